@@ -104,9 +104,10 @@ increasing to the right and y increasing downwards (later rows). The top adds
 3.1 Pipeline
 ------------
 
-The engine is one pipeline that advances on accepted beats. Bubbles (cycles
-without a beat) travel through it and change no state but the link and the
-candidate store. The stages are:
+The engine is one pipeline that advances every cycle. A cycle without an
+accepted beat enters a bubble, which travels through the stages and changes
+no window or counter, so the tail of the last frame of a scan drains and the
+frame closes without further input. The stages are:
 
 #. Input register. Row and beat counters and the framing check (3.2).
 #. Line buffer. Six two-port SRAMs hold the six previous rows of the frame.
@@ -139,11 +140,12 @@ saturating).
 Frames are numbered from 0 after reset. The frame number counts every frame
 started, 16 bits, wrapping.
 
-Records of a frame that carries the framing-error flag are not specified.
-Its trailer (frame number, error flag) is. A frame that ends early at a row
-boundary, with every row complete, has no error in its rows and its records
-are exact: an early frame start after 40 complete rows gives the records of
-centre rows 3 to 36.
+A frame that ends early at a row boundary, with every row complete, carries
+the flag but its records are exact: an early frame start after 40 complete
+rows gives the records of centre rows 3 to 36. Records, count and drop count
+are not specified for a frame in which a row ended otherwise than on beat 66
+with ``pix_eol``, or which started in the middle of a row. Its frame number
+and flag are.
 
 3.3 Line buffer and port schedule
 ---------------------------------
@@ -201,9 +203,9 @@ A centre gives a candidate when all of these hold:
 
 The test runs on the 5 x 5 box sums, not on raw pixels, because on low-dose
 frames about one pixel in nine inside a disk is a raw 3 x 3 maximum. With
-sensor-order ties, a plateau gives exactly one candidate, even across a band
-seam, because both engines at a seam compute the same box sums from the same
-pixels. Two adjacent centres can never both be candidates, so at most one
+sensor-order ties, a rectangular plateau of equal box sums gives exactly one
+candidate, even across a band seam, because both engines at a seam compute
+the same box sums from the same pixels. Two adjacent centres can never both be candidates, so at most one
 candidate is made per cycle.
 
 3.6 Candidate store
@@ -246,12 +248,15 @@ is 1 and ``cand_ready`` is 0.
 3.8 Input back-pressure and configuration
 -----------------------------------------
 
-``pix_ready`` is registered. It is 0 during reset. Otherwise it is 0 exactly
-when the next accepted beat would be the first beat of a row and the half that
-the next frame would use still holds a frame that has not been sent. Because
-any row start can carry an early ``pix_sof``, the check is made at every row
-start. In steady state the previous frame is sent within the first row of the
-next, so ``pix_ready`` stays 1 and a frame takes 34,304 cycles.
+``pix_ready`` is registered. It is 0 during reset and 1 otherwise, with one
+exception. When stage 1 takes a beat with ``pix_sof`` while the half that the
+new frame needs still holds a frame that has not been sent, stage 1 holds that
+beat, ``pix_ready`` is 0 from the next cycle, and the beat enters stage 2 in
+the cycle after the half is free. ``pix_ready`` rises in that cycle. Only a
+beat that starts a frame can be held, so a burst of records at the end of a
+frame never stalls the next one. In steady state the half of frame ``n - 1``
+has been sent long before frame ``n + 1`` starts, so ``pix_ready`` stays 1 and
+a frame takes 34,304 cycles.
 
 ``cfg_threshold`` is registered at the input. The engine latches the
 registered value in the cycle in which stage 1 takes a beat with ``pix_sof``,
@@ -291,7 +296,8 @@ The top counts beats within a row (0 to 63). A row is always 64 beats.
 error flag and changes nothing else. ``pix_sof`` is honoured only on the first
 beat of a row, where it starts a frame. On any other beat it sets the framing
 error flag and is ignored. A frame ends after 512 rows or at the next frame
-start. Beats taken while no frame is open are discarded and set the status
+start. While no frame is open the beat count stays at 0, so ``pix_sof`` is
+honoured on any beat, and beats without it are discarded and set the status
 flag ``discarded``.
 
 A frame start at the top switches the active configuration set (4.7) and pushes
@@ -345,8 +351,8 @@ two words from its bank (single port, sink writes first) and computes the
 centroid in sensor pixels with 12 fraction bits:
 
 * ``qx = trunc(X * 4096 / S)``, ``qy = trunc(Y * 4096 / S)``, truncated
-  toward zero (S is never zero, it includes a centre above the threshold,
-  and ``|X|, |Y| <= 3 S``, so ``|q| <= 12288``),
+  toward zero (S is at least 1, because ``B(0, 0) > B(-1, ex) >= 0``, and
+  ``|X|, |Y| <= 3 S``, so ``|q| <= 12288``),
 * ``px = col * 4096 + qx``, ``py = row * 4096 + qy`` (23 bits, signed).
 
 Refine serves two passes of the fit over the same peaks. After the second pass
@@ -382,7 +388,10 @@ with 12 fraction bits and clamped to 32 bits signed, are:
 * ``ay = tdiv(Skk*Shv - Shk*Skv, D)``, ``by = tdiv(Shh*Skv - Shk*Shv, D)``,
 
 with ``tdiv`` the quotient truncated toward zero. The lattice determinant is
-``E = ax*by - bx*ay``.
+``E = ax*by - bx*ay`` (24 fraction bits). A lattice is singular when
+``|E| < 2^28``, an area below 16 square pixels. Real lattices on this sensor
+are far larger, and truncation in ``tdiv`` turns an exactly rank-deficient set
+of peaks into a tiny non-zero ``E``, so a test for exact zero would miss it.
 
 Pass 2 indexes against the fitted lattice:
 
@@ -394,22 +403,24 @@ sums, ``D`` and the lattice vectors are then formed again.
 
 The outcome of the two passes is:
 
-==========================================  =========================  ===========
+==========================================  =========================  ===============
 Case                                        Lattice used               Flags
-==========================================  =========================  ===========
+==========================================  =========================  ===============
 Pass 1 ``D = 0``                            none, zero strain          no_fit
-Pass 1 ``D != 0``, ``E = 0``                none, zero strain          no_fit
-Pass 2 ``D = 0``                            pass 1                     second_singular
+Pass 1 ``D != 0``, lattice singular         none, zero strain          no_fit
+Pass 2 ``D = 0`` or lattice singular        pass 1                     second_singular
 Otherwise                                   pass 2
-==========================================  =========================  ===========
+==========================================  =========================  ===============
 
 ``D = 0`` covers a frame with only the direct beam, a single disk, and one
 systematic row whose indices are proportional. A systematic row whose rounded
-indices are not proportional gives ``D != 0`` and a singular fitted lattice,
+indices are not proportional gives ``D != 0`` and a singular fitted lattice.
+With the reference basis (40, 0) and (0, 40) and disks at (32, 16) and
+(64, 32) from the origin, the indices are (1, 0) and (2, 1), ``D = 1`` and
 ``E = 0``. No division by zero is ever started.
 
 Strain and rotation come from ``F = L * Minv``, with ``L = [[ax, bx], [ay,
-by]]`` (28 fraction bits):
+by]]`` (12 fraction bits), so that ``F`` has 28 fraction bits:
 
 * ``F11 = ax*m11 + bx*m21``, ``F12 = ax*m12 + bx*m22``,
 * ``F21 = ay*m11 + by*m21``, ``F22 = ay*m12 + by*m22``,
@@ -417,6 +428,13 @@ by]]`` (28 fraction bits):
 * ``exy = sat24((F12 + F21) >>> 9)``, ``rot = sat24((F21 - F12) >>> 9)``,
 
 where ``sat24`` clamps to 24 bits signed. The results have 20 fraction bits.
+Note that the inverse basis has a resolution of 2^-16 per pixel, so a
+40-pixel reference (``m11 = 1,638``) reads a perfect lattice as a strain of
+about -2.4e-4. The host chooses the reference with that in mind.
+
+The fit starts a frame only after its previous record has entered the result
+register, so a held result also holds the peak list and the bank half behind
+it.
 
 4.6 Result
 ----------
@@ -432,7 +450,9 @@ leave in frame order, one per frame started, framing errors included.
 The ring is a 240-bit shift register ``R`` on ``ring_clk`` (section 5.4). In
 a ``ring_clk`` cycle with ``ring_en`` at 1 and no update pending,
 ``R <= {ring_in, R[239:1]}``. ``ring_out`` is ``R[0]``, and 1 while an update
-is pending, so the host can poll it.
+is pending. Every update loads ``R[0]`` with 0 (5.5), so the host polls
+``ring_out`` until it reads 0. An update ends within 10 cycles of
+``ring_clk`` while both clocks run.
 
 An update is requested by ``ring_upd`` at 1 in a ``ring_clk`` cycle with no
 update pending. The ring does not shift in that cycle. The update is a
@@ -449,8 +469,9 @@ four-phase handshake between the clock domains:
 #. The ``clk`` side sees the request low and lowers its acknowledge. The ring
    side sees the acknowledge low and the update is no longer pending.
 
-The pending set becomes the active set at the next frame start at the top.
-A second update before that frame start replaces the pending set. An update
+The pending set becomes the active set at the next frame start at the top. A
+frame start in the cycle of the copy still takes the previous pending set. A
+second update before that frame start replaces the pending set. An update
 made between scans applies to the first frame of the next scan. Engines latch
 their threshold at their own frame start (3.8), and refine and fit use the set
 of their frame (4.8).
@@ -460,7 +481,8 @@ of their frame (4.8).
 
 Each frame start at the top pushes the frame's context (frame number, the fit
 part of the active set, the top's framing-error flag) into a FIFO of 4
-entries. The fit pops it when its record enters the result register. At a row
+entries. The flag of the newest entry collects the top's framing errors until
+that frame ends. The fit pops it when its record enters the result register. At a row
 start the top takes no beat while the FIFO is full.
 
 Every buffer between frame stages is handed over by an explicit release,
@@ -486,17 +508,22 @@ pixel input after a few frames, and no record is lost or changed.
 
 Every engine and every top unit has a root clock gate (the kit's
 ``sg13g2_slgcp_1``, behind a wrapper, with its test enable on ``scan_en``),
-all at the same depth of the tree. The enables are computed on the ungated
-clock from the top's own state, never from an output of the gated logic.
+all at the same depth of the tree. The enables are registers on the ungated
+clock. They are set by events that ungated logic sees itself (a beat at the
+input, a key written) and cleared only by events of a unit whose gate is open
+in that cycle, so an output that froze when its clock stopped is never read.
 
-* Engine ``b`` and its sink: the gate opens when band FIFO ``b`` holds a beat,
-  and ``pix_dist`` forwards a beat only after the gate has been open for one
+* Engine ``b``: the gate opens when band FIFO ``b`` holds a beat, and
+  ``pix_dist`` forwards a beat only after the gate has been open for one
   cycle. It closes when no beat is waiting and every frame forwarded to the
   engine has had its trailer taken by the sink.
-* Sorter: open while a key FIFO holds a key, the sorter holds a frame, or a
-  copy is pending.
-* Refine and fit: open while the peak list is held or a result is being
-  built.
+* Sink ``b`` with its bank and key FIFO: open while engine ``b`` is open or
+  refine and fit are open, because refine reads the banks after the engines
+  have stopped.
+* Sorter and peak list: open while a key FIFO holds a key, the sorter holds
+  keys, a copy is pending, or the peak list is held.
+* Refine, fit and frame-context reads: open while the peak list is held or a
+  result is being built.
 * ``result_out``: open while the result register is being written or holds a
   record.
 * ``pix_dist``: open while ``pix_valid`` is 1 or a band FIFO holds a beat.
@@ -514,21 +541,21 @@ forces to 0 the valid and ready of every port whose clock is stopped.
 
 The following table gives the link words. Unused bits are 0.
 
-======  =========  ==============================================================
-Word    Bits       Field
-======  =========  ==============================================================
-0       15:0       centre pixel ``q(0, 0)``
-0       37:16      S
-0       46:38      column: band-local 0 to 127 at the engine, sensor 0 to 511
+========  =======  ==============================================================
+Word      Bits     Field
+========  =======  ==============================================================
+0         15:0     centre pixel ``q(0, 0)``
+0         37:16    S
+0         46:38    column: band-local 0 to 127 at the engine, sensor 0 to 511
                    in the bank
-0       55:47      row (3 to 508)
-1       22:0       X, two's complement
-1       45:23      Y, two's complement
-Trailer 6:0        record count (0 to 64)
-Trailer 22:7       drop count, saturating at 65,535
-Trailer 38:23      frame number
-Trailer 39         framing error
-======  =========  ==============================================================
+0         55:47    row (3 to 508)
+1         22:0     X, two's complement
+1         45:23    Y, two's complement
+trailer   6:0      record count (0 to 64)
+trailer   22:7     drop count, saturating at 65,535
+trailer   38:23    frame number
+trailer   39       framing error
+========  =======  ==============================================================
 
 5.2 Key and pointer
 -------------------
@@ -583,19 +610,24 @@ Bits        Field            Default     Meaning
 ----------
 
 The status snapshot is taken on the ``clk`` side at each update. Sticky flags
-are cleared by the snapshot.
+are cleared by the snapshot, and an event in the snapshot cycle is kept for
+the next one. Counters are taken as they stood before that cycle. The
+snapshot register is not reset, so a core reset cannot change it while the
+ring side loads it. An update cut short by a ring reset loses its snapshot,
+and the sticky flags that it cleared.
 
 ======  ================  ==========================================================
 Bits    Field             Meaning
 ======  ================  ==========================================================
-15:0    frames            frames started at the top since reset
-31:16   results           result records taken by ``res_ready`` since reset
-32      framing_error     sticky: a framing error at the top or in an engine
-33      dropped           sticky: an engine dropped records
-34      no_fit            sticky: a record had no_fit
-35      discarded         sticky: a beat outside a frame, at the top or an engine
-36      waiting           an earlier update had not yet become active
-39:37   reserved          0
+0       done              0, so that ``ring_out`` reads 0 once the update has ended
+16:1    frames            frames started at the top since reset
+32:17   results           result records taken by ``res_ready`` since reset
+33      framing_error     sticky: a framing error at the top or in an engine
+34      dropped           sticky: an engine dropped records
+35      no_fit            sticky: a record had no_fit
+36      discarded         sticky: a beat outside a frame, at the top or an engine
+37      waiting           an earlier update had not yet become active
+39:38   reserved          0
 ======  ================  ==========================================================
 
 6 Clocks, resets and modes
@@ -637,7 +669,14 @@ Reset             Clears                                        Keeps
                   shift control                                 ``R``, and all ``clk`` state
 ================  ============================================  ==============================
 
-The minimum assertion of ``rst_n`` is 8 cycles of ``clk``. The minimum
+A core reset during an update clears the sets to their defaults. If the ring
+side has not yet seen the acknowledge, the request is still up and is served
+after release. If it has, the update is lost, and the host repeats updates
+made during a core reset.
+
+The minimum assertion of ``rst_n`` is 8 cycles of ``clk``: the two-flop
+synchronizer, one edge for every gated branch (the gates are open in reset)
+and the engines' own 2 cycles, with margin. The minimum
 assertion of ``ring_rst_n`` is 3 cycles of ``ring_clk`` (120 ns), which covers
 the ``clk`` side seeing the request fall and lowering its acknowledge (at most
 4 cycles of ``clk``). A ring reset during an update therefore leaves the core
@@ -651,7 +690,504 @@ and the ring does not shift.
 
 In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
 are 1 and both clocks run at 25 MHz. Every flop is a scan flop. Chains do not
-cross clock domains and are balanced within 10%. Each engine has four chains
+cross clock domains and the chains of one domain are balanced within 10%. Each engine has four chains
 on its own ports. The top has 21 chain ports: engine ``b`` chain ``i`` on
 ``scan_in[4*b + i]``, four ``clk`` chains of the top's own flops on 16 to 19,
 and one ``ring_clk`` chain on 20.
+
+7 Floorplan, sizes and margins
+==============================
+
+The floorplan follows the data flow. Pixels enter at the south edge, pass
+through the pixel strip and rise into the four engines. Candidate records
+leave each engine at its north edge into the banks and the sorter, and the
+result and the ring leave at the east edge. The sizes below are derived from
+the kit's macros and from the cell estimates of the plan.
+
+7.1 Basis
+---------
+
+The following table gives the figures that the sizes rest on. Figures marked
+as estimates come from the cell counts of the plan. The trial netlist replaces
+them before RTL freeze, and with them the engine height, the strips and the
+outline.
+
++--------------------------------+----------------------------------------------+--------------------+
+| Figure                         | Value                                        | Source             |
++================================+==============================================+====================+
+| Two-port SRAM                  | ``RM_IHPSG13_2P_256x32_c2_bm_bist``, 702.83  | kit                |
+|                                | x 136.97 um, 0.0963 mm2                      |                    |
++--------------------------------+----------------------------------------------+--------------------+
+| Single-port SRAM               | ``RM_IHPSG13_1P_256x64_c2_bm_bist``, 784.48  | kit                |
+|                                | x 118.78 um, 0.0932 mm2                      |                    |
++--------------------------------+----------------------------------------------+--------------------+
+| SRAM pins                      | signals on Metal2 along one long edge,       | kit                |
+|                                | supply on vertical Metal4                    |                    |
++--------------------------------+----------------------------------------------+--------------------+
+| Cells of one engine            | about 24,000                                 | estimate           |
++--------------------------------+----------------------------------------------+--------------------+
+| Cells of the top's own logic   | about 26,000                                 | estimate           |
++--------------------------------+----------------------------------------------+--------------------+
+| Area per cell, scan and clock  | about 17.5 um2                               | estimate           |
+| cells included                 |                                              |                    |
++--------------------------------+----------------------------------------------+--------------------+
+| Scan flop                      | 63.5 um2                                     | kit                |
+| (``sg13g2_sdfrbpq_1``)         |                                              |                    |
++--------------------------------+----------------------------------------------+--------------------+
+| Placement site                 | 0.48 x 3.78 um                               | kit                |
++--------------------------------+----------------------------------------------+--------------------+
+| Keep-out around each macro     | 2 um                                         | floorplan          |
++--------------------------------+----------------------------------------------+--------------------+
+| Engine utilization             | 62% of the core outside macros and keep-outs | statement of work  |
++--------------------------------+----------------------------------------------+--------------------+
+
+Utilization counts the standard cells (logic, scan, clock and repair cells,
+without fill, decap or tap cells) over the core area outside the macros and
+their keep-outs. A count that included the macros would need about 1.6 mm2
+per engine and break the 7 mm2 outline.
+
+7.2 Engine outline
+------------------
+
+The six two-port SRAMs of an engine form one column, 702.83 um wide. Three lie
+below a central logic core with their pins facing up (mirrored), and three
+above it with their pins facing down, so every pin edge faces logic. A channel
+of 40 um under each pin edge holds the flops that capture the read data and
+those that drive address and write data, each within 20 um of its pin.
+Because the macros block Metal1 to Metal4 and only horizontal Metal5 passes
+over them, all vertical traffic runs in a side strip on the east side of the
+column. The pixel pins enter at the bottom of this strip and the candidate
+link leaves at its top.
+
+The following table gives the engine's height from south to north.
+
+==========================================================  ======================
+Item                                                        Height (um)
+==========================================================  ======================
+Three SRAMs, pins up                                        3 x 136.97 = 410.91
+Two channels between them                                   2 x 40 = 80
+Central core, with the channels of the two SRAMs beside it  468.18
+Two channels                                                2 x 40 = 80
+Three SRAMs, pins down                                      3 x 136.97 = 410.91
+Engine height                                               1,450
+==========================================================  ======================
+
+The width is the SRAM column (702.83 um), its keep-out (2 um) and a side
+strip of about 175 um, together about 880 um. The following table checks the
+utilization of this outline.
+
+==========================================================  ======================
+Item                                                        Area (um2)
+==========================================================  ======================
+Outline, 880 x 1,450 um                                     1,276,000
+Six SRAMs                                                   577,600
+Keep-outs, 2 um around each SRAM                            20,251
+Core for cells                                              678,149
+Cells, 24,000 x 17.5 um2 (estimate)                         420,000
+Utilization                                                 61.9%
+==========================================================  ======================
+
+Of the core for cells, about 257,000 um2 lie in the side strip, 112,000 um2
+in the four channels and 329,000 um2 in the central core, before keep-outs.
+The floorplan rounds the outline to the site grid. Each 1,000 cells more in
+an engine add about 32 um to its height (1,000 x 17.5 um2 at 62% over 880 um).
+
+7.3 Die
+-------
+
+The die is about 3,700 x 1,890 um, 6.99 mm2 and 1.96:1, inside the 7 mm2
+limit. The four engines stand in a row along the south edge, all in the same
+orientation, with channels of 40 um between them that hold only the grid,
+routing and repeaters. The following table gives the widths.
+
+==============================  ======================
+Item                            Width (um)
+==============================  ======================
+West margin                     30
+Four engines                    4 x 880 = 3,520
+Three channels                  3 x 40 = 120
+East margin                     30
+Die width                       3,700
+==============================  ======================
+
+The heights, from south to north, are given in the next table.
+
+==============================  ======================
+Item                            Height (um)
+==============================  ======================
+Pixel strip                     80
+Margin below the engines        10
+Engines                         1,450
+Margin above the engines        10
+North region                    340
+Die height                      1,890
+==============================  ======================
+
+The following table gives the place of each engine, its side strip and its
+bank along the die, in um from the west edge.
+
+========  ==================  ==================  ==================
+Engine    Outline             Side strip          Bank
+========  ==================  ==================  ==================
+0         30 to 910           735 to 910          78 to 862
+1         950 to 1,830        1,655 to 1,830      998 to 1,782
+2         1,870 to 2,750      2,575 to 2,750      1,918 to 2,702
+3         2,790 to 3,670      3,495 to 3,670      2,838 to 3,622
+========  ==================  ==================  ==================
+
+The engines take 5.10 mm2 of the die, so the engine height is the main area
+risk. The die has no spare height at the estimates, and growth of the engines
+must come out of the north region.
+
+The pixel strip holds ``pix_dist``. Its input registers, four FIFOs of 8
+engine beats and the halo registers are about 1,150 flops, or 73,000 um2 of
+scan flops. With the FIFO read muxes and the halo selection, which are taken
+as about as much again (estimate), the strip holds about 146,000 um2 of cells.
+Each band's registers and FIFO lie under that engine's side strip. The
+following table compares two strip heights over the 3,640 um of the engines.
+
+========================  ================  ====================
+Strip height              Area (um2)        Filled by cells
+========================  ================  ====================
+50 um                     182,000           80%
+80 um                     291,200           50%
+========================  ================  ====================
+
+The north region is 340 um high. The four banks lie along the north edge,
+each above its engine with its pins facing down, and a channel of 40 um under
+each bank holds its capture and write flops. That leaves a band of about
+180 um for the logic, as the following table gives.
+
++----------------+--------------------------+--------------------------------+----------------------+
+| Region         | Size                     | Contents                       | Cells (estimate)     |
++================+==========================+================================+======================+
+| Banks          | 4 x 784.48 x 118.78 um   | Bank ``b`` above engine ``b``  | macros, 0.373 mm2    |
++----------------+--------------------------+--------------------------------+----------------------+
+| Bank channels  | 4 x 784 x 40 um          | Capture and write flops of     | in the sinks and     |
+|                |                          | each bank                      | refine               |
++----------------+--------------------------+--------------------------------+----------------------+
+| Sinks          | above each engine's link | ``cand_sink`` and key FIFO of  | in the east block    |
+|                | pins                     | engine ``b``                   | figure               |
++----------------+--------------------------+--------------------------------+----------------------+
+| Sorter         | about 1,600 x 180 um,    | 64 entries, 8 broadcast        | 0.20 mm2, 70% dense  |
+|                | 0.29 mm2                 | registers, comparators         |                      |
++----------------+--------------------------+--------------------------------+----------------------+
+| East block     | about 840 x 180 um, 0.15 | ``refine``, ``fit``,           | about 0.11 mm2       |
+|                | mm2                      | ``result_out``, ``cfg_ring``   |                      |
++----------------+--------------------------+--------------------------------+----------------------+
+| Clock and      | between banks 1 and 2    | ``clk_rst``, root clock gates  | under 0.01 mm2       |
+| reset          |                          |                                |                      |
++----------------+--------------------------+--------------------------------+----------------------+
+| Reserve        | west part, about 1,000 x | none                           | none                 |
+|                | 180 um                   |                                |                      |
++----------------+--------------------------+--------------------------------+----------------------+
+
+The sorter region is sized from scan-flop area. Its 64 entries of 30 bits (S
+and pointer) are 1,920 scan flops, or 121,900 um2. The shift muxes and the
+30-bit comparators of every entry add about 80,000 um2 (estimate), so the
+sorter has about 0.20 mm2 of cells and needs about 0.29 mm2 at 70% density.
+The east block takes what remains of the top's estimate, 455,000 um2 less the
+strip's 146,000 and the sorter's 200,000, about 109,000 um2. It would sit at
+about 72% in its 0.15 mm2, so these units spread into the reserve if the
+trial netlist is larger. The result registers stay next to the east edge.
+
+7.4 Pins and clock entry
+------------------------
+
+Pins are grouped by interface on the edge that faces their logic. The
+following table gives the pins of ``bse_top``.
+
++----------------+------------------------------------+--------+------------------------------------------+
+| Interface      | Ports                              | Edge   | Placement                                |
++================+====================================+========+==========================================+
+| Pixel data     | ``pix_data[32*b +: 32]``           | south  | under the side strip of engine ``b``,    |
+|                |                                    |        | about 5.5 um apart                       |
++----------------+------------------------------------+--------+------------------------------------------+
+| Pixel control  | ``pix_valid``, ``pix_sof``,        | south  | middle, below the channel between        |
+|                | ``pix_eol``, ``pix_ready``         |        | engines 1 and 2                          |
++----------------+------------------------------------+--------+------------------------------------------+
+| Result         | ``res_data[127:0]``,               | east   | in the north region's part of the edge,  |
+|                | ``res_valid``, ``res_ready``       |        | about 2.5 um apart on Metal3 and Metal5  |
++----------------+------------------------------------+--------+------------------------------------------+
+| Ring           | ``ring_clk``, ``ring_rst_n``,      | east   | next to the result pins                  |
+|                | ``ring_en``, ``ring_upd``,         |        |                                          |
+|                | ``ring_in``, ``ring_out``          |        |                                          |
++----------------+------------------------------------+--------+------------------------------------------+
+| Clock, reset   | ``clk``, ``rst_n``                 | north  | middle, between banks 1 and 2            |
++----------------+------------------------------------+--------+------------------------------------------+
+| Scan           | ``scan_en``, ``test_mode``,        | west   | spread along the edge                    |
+|                | ``scan_in[20:0]``,                 |        |                                          |
+|                | ``scan_out[20:0]``                 |        |                                          |
++----------------+------------------------------------+--------+------------------------------------------+
+
+An engine has its 36 pixel pins at the bottom of its side strip, about 4.9 um
+apart. Its 119 other pins (clock, reset, link, static inputs, threshold,
+status and scan) lie at the top of the strip, about 1.5 um apart on the
+vertical layers Metal2 and Metal4, with ``clk`` in the middle of the group.
+The pixel controls are registered at the middle of the strip and reach the
+bands one cycle later. ``pix_ready`` is formed from all four FIFOs and is
+registered there too.
+
+The clock enters at the middle of the north edge. Every root clock gate sits
+at the same depth near the root. The branch to the farthest engine clock pin
+(engine 0) is about 1.4 mm long (1,030 um west and 350 um south), and inside
+an engine the farthest sink is about 2.1 mm from its pin, so no sink is more
+than about 3.5 mm from the root. The macros' clock pins are taken from a
+point higher in the tree (section 7.6).
+
+7.5 Power grid
+--------------
+
+The following table gives the grid by level and layer.
+
+========  ============  ============  ==========================================================
+Level     Layer         Direction     Use
+========  ============  ============  ==========================================================
+engine    Metal1        horizontal    Cell rails, one for each row of 3.78 um
+engine    Metal5        horizontal    Straps over the whole engine, the SRAMs included, joined
+                                      to the SRAMs' vertical Metal4 supply pins (``VDD``,
+                                      ``VDDARRAY``, ``VSS``) where they cross
+engine    TopMetal1     vertical      Straps that are the engine's supply pins
+top       Metal1        horizontal    Cell rails in the pixel strip and the north region
+top       Metal5        horizontal    Straps over the banks, joined to their Metal4 supply pins
+top       TopMetal1     vertical      Straps outside the engines, in the strip, the channels and
+                                      the north region
+top       TopMetal2     horizontal    Straps over the whole die, joined to the engines'
+                                      TopMetal1 by TopVia2 and fed at the west and east edges
+========  ============  ============  ==========================================================
+
+The block is fed where its TopMetal2 straps meet the chip grid at the west and
+east edges, and the drop analysis is given these feed points. The static drop
+limit of 3% per rail is shared between the levels, because their drops add.
+An engine may drop 1.5% from its TopMetal1 pins to any cell or macro pin, and
+the top 1.5% from the feed points to the engine pins and its own cells (18 mV
+each at the nominal 1.2 V). The TopMetal2 straps carry the current of the
+whole block up to 1,850 um from either feed edge, so their width and pitch are
+set by the top's share.
+
+7.6 Timing budgets
+------------------
+
+Budgets are taken at the slow corner (1.08 V, 125 C) with a period of 6.4 ns,
+0.19 ns of setup uncertainty, 0.05 ns of hold uncertainty and 5% OCV. The
+SRAM figures are the kit's Liberty values. The read clock-to-output is taken
+at the largest input slew and load in the tables, 5.57 ns for the two-port
+macro and 5.46 ns for the single-port bank, and flop setup as about 0.15 ns.
+The following table derives each budget.
+
++------------------------+------------------------------------------+------------------------------------+
+| Path                   | Derivation                               | Budget                             |
++========================+==========================================+====================================+
+| SRAM read to capture   | 6.4 - 0.19 - 5.57 x 1.05 - 0.15          | 0.21 ns with ideal clocks          |
+| flop                   |                                          |                                    |
++------------------------+------------------------------------------+------------------------------------+
+| Same, macro clock      | 0.21 + about 0.4                         | about 0.6 ns for at most 20 um of  |
+| early                  |                                          | wire, skew and OCV on the clock    |
+|                        |                                          | paths                              |
++------------------------+------------------------------------------+------------------------------------+
+| Flop to SRAM input,    | 6.4 - 0.4 - 0.19 - 1.0 (macro setup, at  | about 4.4 ns                       |
+| setup                  | most) - 0.4 (clock to output)            |                                    |
++------------------------+------------------------------------------+------------------------------------+
+| Flop to SRAM input,    | 0.40 (macro hold) + 0.05 - 0.12 to 0.15  | about 0.1 ns to repair with        |
+| hold, fast corner      | (clock to output) - about 0.2 (early     | buffers                            |
+|                        | macro clock)                             |                                    |
++------------------------+------------------------------------------+------------------------------------+
+| Bank read to capture   | 6.4 - 0.19 - 5.46 x 1.05 - 0.15          | 0.33 ns with ideal clocks, handled |
+| flop                   |                                          | as in the engine                   |
++------------------------+------------------------------------------+------------------------------------+
+| Pixel pin to first     | 6.4 - 2.6 - 0.19                         | 3.61 ns less setup, for the input  |
+| flop                   |                                          | buffer and at most 300 um of wire  |
++------------------------+------------------------------------------+------------------------------------+
+| Last flop to result    | 6.4 - 2.9 - 0.19                         | 3.31 ns from the mean clock        |
+| pin                    |                                          | arrival, for clock to output and   |
+|                        |                                          | the buffer into 50 fF              |
++------------------------+------------------------------------------+------------------------------------+
+| Ring ports             | 40 - 20 - 0.19                           | 19.81 ns                           |
++------------------------+------------------------------------------+------------------------------------+
+| Every port in shift    | 40 - 10 - 0.19                           | 29.81 ns                           |
+| mode                   |                                          |                                    |
++------------------------+------------------------------------------+------------------------------------+
+| Engine boundary        | 0.6 x 6.4                                | at least 3.84 ns on the top's      |
+|                        |                                          | side, at most 2.56 ns inside the   |
+|                        |                                          | engine                             |
++------------------------+------------------------------------------+------------------------------------+
+
+The read path leaves about 0.2 ns with ideal clocks, which is not enough for
+the capture flop's wire and clock skew. The macros' clock pins are therefore
+clocked about 0.4 ns (slow corner) before the flops around them, by taking
+them from a point higher in the tree. A buffer inserted at the macro pin would
+delay the macro clock instead. The same tap gives back about 0.2 ns of the
+macros' input hold at the fast corner, and the rest is repaired with buffers
+of drive 2 or more, never with delay cells, so that the late kit update leaves
+the SRAM channels alone. The input paths to the macros lose the 0.4 ns and
+still have about 4.4 ns to spare.
+
+Port budgets are measured from the mean clock arrival at the registers. The
+band's input flops lie within 300 um of their pins, and the result's output
+flops lie next to the east edge within 300 ps of the mean arrival, as sign-off
+requires of port registers. Both sides of the engine boundary are registered.
+The engine's own constraints give its ports 3.84 ns of input and output delay,
+so that the top keeps at least 60% of the period for the wires between the
+pixel strip, the engines and the north region.
+
+8 Verification
+==============
+
+8.1 Reference model
+-------------------
+
+A bit-accurate reference model of sections 2 to 5 is written from this
+specification before the RTL. It takes a frame, the static band inputs and a
+configuration set, and gives each engine's records and trailer, the sorted
+peak list and the result record with its flags. Both testbenches compare
+every record with it. The model also counts candidates per disk on low-dose
+synthetic frames, which gives the figure that the low-dose runs check.
+
+8.2 Testbenches and runs
+------------------------
+
+There is one self-checking testbench for each level, ``tb/bse_engine_tb.sv``
+and ``tb/bse_top_tb.sv``, written from this specification by someone other
+than the RTL's author. A run is chosen with ``+test=NAME`` and ends with
+``BENCH PASS`` or ``BENCH FAIL``. Each testbench builds in Verilator
+(``--binary --timing``) as well as in the simulator, has at most twelve runs,
+and keeps all of them within 40 seconds together. The following table gives
+the runs of the engine's testbench.
+
+============  ==============================================  ==============================================
+Run           Stimulus                                        Checks
+============  ==============================================  ==============================================
+workload      Full frames of synthetic diffraction patterns   Records and trailers against the model,
+              at full rate, ``cand_ready`` at 1               ``FIGURE frame_cycles``
+burst         Maxima at every other column of one row, in a   64 records in 64 cycles, ``pix_ready``, frame
+              middle row and in row 508                       cycles
+link_stall    Random ``cand_ready`` back-pressure, frames     Word order and hold of 3.7, ``pix_ready`` only
+              with many records                               at row starts (3.8), store port use through
+                                                              the SRAM wrapper's assertions
+framing       An early ``pix_sof`` after 40 rows,             Trailers and framing-error flags, exact
+              ``pix_sof`` within a row, short and long rows,  records of the 40-row frame, ``stat_discards``
+              beats outside a frame
+threshold     A new ``cfg_threshold`` at each frame start,    Each frame's centres tested against its own
+              with candidates in the last centre rows         threshold
+ties          Plateaus and equal maxima in every direction,   Sensor-order ties, the edge rule
+              with each setting of ``band_reverse`` and
+              ``band_edge``
+overflow      More than 64 candidates in a frame              Slots 0 to 63 and the drop count
+low_dose      Low-dose synthetic disks                        Candidates per disk within the model's figure
+reset         ``rst_n`` for 2 cycles in mid-traffic and from  No transfer during reset or in that first
+              a random start state, a beat offered in the     cycle, exact frames afterwards
+              first cycle after release
+============  ==============================================  ==============================================
+
+The following table gives the runs of the top's testbench.
+
+==============  ==============================================  ==============================================
+Run             Stimulus                                        Checks
+==============  ==============================================  ==============================================
+workload        Frames at full rate with ``res_ready`` at 1,    Results against the model,
+                then an idle window                             ``FIGURE frame_cycles``, activity for power,
+                                                                bank writes against refine reads
+dr1_burst       Maxima at every other column of one row in all  Frame cycles, all 256 records in the banks
+                four bands, in a middle row and in row 508,
+                and bursts early in the next frame while
+                refine reads
+dr2_idle        Idle, frame, idle, frame                        No beat reaches a stopped engine, and no
+                                                                stopped port shows valid or ready
+dr3_resets      Each reset alone and both together at minimum   The outcomes of 6.2, no transfer during a
+                length, in mid-traffic, at each cycle of the    reset, a pending set either old or complete
+                update handshake and from a random start
+                state, with an access in the first cycle after
+                each release
+dr4_handover    Frames of 1 and 40 rows, ``res_ready`` low for  Every record once and in order, back-pressure
+                three frame times                               reaching ``pix_ready``
+dr5_fit         Vacuum, one disk, a systematic row, two disks,  Flags, strain and rotation against the model
+                the singular fitted lattice of 4.5
+dr6_low_dose    Low-dose frames, and a band with more than 64   Candidates per disk, ``dropped`` and
+                candidates                                      ``overflow``
+dr7_seams       Equal maxima across each seam, peaks at both    One candidate for each pair, the edge rule
+                sensor edges
+sorter_ties     One frame of equal S values under several       The same peak list and result every time
+                back-pressure patterns
+ring_update     Shifting and readback, two updates before one   Ring map and status, ``waiting``, the new set
+                frame start, ``ring_en`` with ``ring_upd``, an  from frame 0 of a scan, each frame with its
+                update between scans, new thresholds            own threshold
+framing         ``pix_eol`` errors, ``pix_sof`` off a row       ``framing_error`` in the result, status
+                start, beats outside a frame                    ``discarded``
+==============  ==============================================  ==============================================
+
+8.3 Workload figure
+-------------------
+
+Each workload run prints ``FIGURE frame_cycles N``, where ``N`` is the number
+of cycles between the first beats of two frames in steady state. ``N`` must be
+at most 34,304. The top's workload run also gives the switching activity for
+power, over a window of frames at full rate and an idle window after the last
+record has been taken.
+
+8.4 Scan shift simulation
+-------------------------
+
+A script of the project shifts a pattern through every chain of each level's
+scan-inserted netlist with ``scan_en`` and ``test_mode`` at 1 and both clocks
+at 25 MHz. Each chain's output must show the pattern after as many cycles as
+the chain has flops. The script also reports the chain lengths against the
+balance of section 6.3.
+
+8.5 Four-state reset simulation
+-------------------------------
+
+The netlist of each level is simulated in four states, starting with every
+flop and memory output unknown. Both resets are applied for their minimum
+lengths, and after release no control output may be unknown (``pix_ready`` and
+``res_valid`` at the top, ``pix_ready`` and ``cand_valid`` at the engine).
+``ring_out`` shows ``R[0]``, which is not reset, so it is checked only after a
+full shift or an update.
+
+8.6 Flat timing
+---------------
+
+The top's netlist is timed with each engine's netlist and parasitics in place,
+at the slow and fast corners in both modes. This covers what the engines'
+timing views leave out: the boundary paths of section 7.6, the SRAM paths with
+the top's clock tree, and hold across the boundary.
+
+8.7 Idle power
+--------------
+
+The standard-cell power of the top is taken over the idle window of the
+workload run, with ``clk`` and ``ring_clk`` running and no pixel traffic, and
+over its window of frames at full rate. Idle power must be at most 15% of the
+power at full load.
+
+8.8 Rules and their checks
+--------------------------
+
+Each level is signed off with its limits file in signoff/. The following table
+gives where each rule of sections 2 to 6 is checked. Runs are those of the
+engine's testbench for section 3 and of the top's testbench otherwise.
+
+============  ==================================  ========================================================
+Section       Rule                                Checked by
+============  ==================================  ========================================================
+2.1 to 2.3    Bus format, band streams,           workload, dr7_seams
+              coordinates
+3.1 to 3.3    Pipeline, framing, line buffer      workload, framing, the SRAM wrapper's assertions in
+                                                  every run
+3.4, 3.5      Moments and peak test               workload, ties, low_dose, threshold
+3.6, 3.7      Candidate store and link            burst, link_stall, overflow
+3.8           Back-pressure and threshold         link_stall, threshold, burst
+3.9           Engine reset                        reset, the four-state simulation
+4.1           Pixel distribution                  workload, framing, dr1_burst
+4.2           Sinks and banks                     workload, dr1_burst, dr4_handover
+4.3           Sorter                              sorter_ties, dr4_handover, dr6_low_dose
+4.4, 4.5      Refine and fit                      dr5_fit, workload
+4.6           Result                              dr4_handover
+4.7           Configuration ring                  ring_update, dr3_resets
+4.8           Frame context and hand-over         dr4_handover
+4.9           Root clock gates                    dr2_idle, the idle power check
+5.1 to 5.5    Records and registers               every run against the model, ring_update
+6.1           Clocks and crossings                sign-off timing and crossing checks
+6.2           Resets                              dr3_resets, the engine's reset run, the four-state
+                                                  simulation
+6.3           Modes and scan                      the scan shift simulation, sign-off timing in shift mode
+============  ==================================  ========================================================

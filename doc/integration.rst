@@ -1,0 +1,169 @@
+.. ============================================================================
+.. integration.rst : notes for placing the strain engine in the chip
+.. ============================================================================
+
+================================================
+Ipoh-BSE Bragg-disk strain engine: integration
+================================================
+
+1 Block
+=======
+
+``bse_top`` is a hard block of about 3,700 x 1,890 um in IHP SG13G2. It holds
+four ``bse_engine`` partitions, each with six two-port SRAMs, and four
+single-port SRAM banks of its own. It runs at 156.25 MHz from ``clk`` and at
+25 MHz from the asynchronous ``ring_clk``. Its signals use Metal1 to
+TopMetal2, and its grid ends on TopMetal2. Ports, protocols and registers are
+given in *Ipoh-BSE Bragg-disk strain engine: interfaces*, and sizes and
+budgets in section 7 of the *Ipoh-BSE Bragg-disk strain engine
+specification*.
+
+2 Views
+=======
+
+``make views`` builds the hand-off views under ``build/views/`` from the
+block's final database. The following table lists them. Liberty and SPEF
+exist for each of the kit's three corners (``slow_1p08V_125C``,
+``typ_1p20V_25C`` and ``fast_1p32V_m40C``).
+
+============  ====================================  ==================================================
+View          File                                  Contents
+============  ====================================  ==================================================
+GDS           ``bse_top.gds``                       Layout with the SRAM macros merged
+LEF           ``bse_top.lef``                       Outline, pins, obstructions and supply pins
+Liberty       ``bse_top_CORNER.lib``                Timing model, one for each corner
+Netlist       ``bse_top.v``                         Final netlist, scan chains stitched
+SPEF          ``bse_top_CORNER.spef``               Extracted parasitics, one for each corner
+SDC           ``bse_top_func.sdc``,                 Constraints of the two modes
+              ``bse_top_shift.sdc``
+============  ====================================  ==================================================
+
+The engines' own views are built on the way and stay inside the block.
+
+3 Power
+=======
+
+The block has one supply, ``VDD``, and one ground, ``VSS``, at 1.2 V
+nominal. The SRAMs' ``VDDARRAY`` pins are joined to ``VDD`` inside the block.
+The top grid ends in horizontal TopMetal2 straps across the whole die, and
+the block is fed where these straps meet the chip grid at the west and east
+edges. Both edges must be connected. The straps reach the engines through
+TopMetal1, and each engine carries its own grid on Metal5 and TopMetal1.
+
+The static drop limit is 3% on each rail, shared as 1.5% inside an engine and
+1.5% from the feed points to the engine pins. The budget is measured from the
+feed points, so the chip grid's own drop up to the west and east edges is not
+part of it.
+
+4 Clocks and resets
+===================
+
+The following table gives the clocks. Both clocks run at 25 MHz in shift
+mode. The two domains are asynchronous in every mode, and the block holds the
+only crossing between them, the update handshake of the configuration ring.
+
+============  ==============  ================  ================  ======================
+Clock         Function        Period, func      Period, shift     Uncertainty, hold and
+                                                                  setup
+============  ==============  ================  ================  ======================
+``clk``       core            6.4 ns            40 ns             0.05 and 0.19 ns
+``ring_clk``  ring            40 ns             40 ns             0.05 and 0.19 ns
+============  ==============  ================  ================  ======================
+
+Each domain has its own reset, active low, asserted asynchronously and
+released through a two-flop synchronizer on its own clock. Either reset may be
+applied alone, at any time, and the block defines the outcome. The following
+table gives the minimum lengths.
+
+==============  ======================  ============================================================
+Reset           Minimum assertion       Notes
+==============  ======================  ============================================================
+``rst_n``       8 cycles of ``clk``     Clears all core state, including the engines, and loads the
+                (51.2 ns)               default configuration. ``clk`` must run during the
+                                        assertion.
+``ring_rst_n``  3 cycles of             Clears the update request and the shift control. The ring's
+                ``ring_clk`` (120 ns)   contents are kept. ``ring_clk`` and ``clk`` must both run,
+                                        because the length covers the core side of the handshake.
+==============  ======================  ============================================================
+
+While a domain is in reset its ports take no transfer: ``pix_ready`` and
+``res_valid`` are 0 and the ring does not shift. In ``test_mode`` the reset
+synchronizers are bypassed, so the reset ports act directly under scan
+control.
+
+5 Port timing
+=============
+
+Port budgets are measured from the mean clock arrival at the block's
+registers. The Liberty views include the block's clock insertion delay in
+every arc, so the chip's clock tree is balanced against them. The following
+table gives the external delays that the block is built for.
+
+==================  ==========  ================  ================  ==================================
+Ports               Mode        Input delay       Output delay      Load and driver
+==================  ==========  ================  ================  ==================================
+``pix_*``           func        0 to 2.6 ns       0 to 2.6 ns       10 fF, driven by ``sg13g2_buf_4``
+``res_*``           func        0 to 2.9 ns       0 to 2.9 ns       50 fF, driven by ``sg13g2_buf_4``
+``ring_*``          func        0 to 20 ns        0 to 20 ns        10 fF, driven by ``sg13g2_buf_4``
+every port          shift       0 to 10 ns        0 to 10 ns        10 fF, driven by ``sg13g2_buf_4``
+==================  ==========  ================  ================  ==================================
+
+The pixel readout abuts the south edge, so its pins have the tightest budget.
+The result link crosses to the serializer and is sized for 50 fF of wire. The
+pixel data pins lie under the engine of their band, and the result and ring
+pins on the east edge next to the north region.
+
+6 Scan
+======
+
+The block has full scan with 21 chains, shifted at 25 MHz with ``scan_en``
+and ``test_mode`` at 1. No chain crosses a clock domain. The following table
+gives the chains.
+
+==========  ==============  ============================================================
+Chains      Clock           Flops
+==========  ==============  ============================================================
+0 to 15     ``clk``         Chain ``i`` of engine ``b`` on ``scan_in[4*b + i]`` and
+                            ``scan_out[4*b + i]``
+16 to 19    ``clk``         Flops of the top on the core clock
+20          ``ring_clk``    Flops of the ring domain
+==========  ==============  ============================================================
+
+``scan_en`` is also the test enable of every root clock gate, so all gates
+pass the clock while shifting.
+
+7 Idle power
+============
+
+Each engine and each unit of the top has a root clock gate near the root of
+the tree. A gate opens only while its unit has work, and the enables are
+computed on the ungated clock. Between scans, with both clocks running and no
+pixel traffic, only the reset synchronizers, the gate enables, the core side
+of the ring handshake, the pending and active configuration sets and the ring
+itself are clocked. The standard-cell power in this state must stay at or
+below 15% of the power at full load, because heat from the readout chip
+reaches the cooled sensor between scans.
+
+Two effects of the gates are seen at the ports. ``pix_ready`` stays 0 while
+the pixel input is idle, so the source must raise ``pix_valid`` with its first
+beat and not wait for ``pix_ready`` first. The first beat is taken a few
+cycles later, once the gates have opened. A result that the serializer has
+not taken keeps the output unit's clock running.
+
+8 Late kit update
+=================
+
+After the first full sign-off a late release of the kit takes effect. A
+build-time script makes an updated copy of the kit in which every delay cell
+(``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``)
+and the weakest buffer and inverter (``sg13g2_buf_1``, ``sg13g2_inv_1``) are
+don't-use, and in which the wire capacitance of Metal1 to Metal5 is 10%
+higher in the technology LEF and in the extraction rules.
+
+The update is closed as an ECO on the frozen databases of both levels. It
+replaces every banned instance and repairs timing with the new capacitance,
+and it keeps the outline, the pins, the macros and the clock tree. The LEF of
+the block therefore does not change. The timing views, the netlist, the
+parasitics and the GDS do, and the chip must take the views built from the
+ECO database. Both levels meet the same limits after the ECO, with no banned
+instance left.
