@@ -1,0 +1,64 @@
+# ============================================================================
+# config.mk : flow settings of the band engine partition
+# ============================================================================
+
+ENGINE_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+ENGINE_ROOT := $(abspath $(ENGINE_FLOW)/../..)
+SRAM_NAME   := RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_VIEWS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export PLATFORM              = ihp-sg13g2
+export DESIGN_NAME           = bse_engine
+export DESIGN_NICKNAME       = bse_engine
+export SDC_FILE              = $(ENGINE_ROOT)/constraints/bse_engine.sdc
+export VERILOG_FILES         = $(SYNTH_NETLIST_FILES)
+
+# ----------------------------------------------------------------------------
+# Libraries and macros
+# ----------------------------------------------------------------------------
+export CORNERS               = slow fast
+export SLOW_LIB_FILES        = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                               $(SRAM_VIEWS)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export FAST_LIB_FILES        = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                               $(SRAM_VIEWS)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_LEFS       = $(SRAM_VIEWS)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_LIBS       = $(SRAM_VIEWS)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS        = $(SRAM_VIEWS)/gds/$(SRAM_NAME).gds
+
+# The pin script stands in the footprint hook, which would otherwise load the
+# platform's pad views as well.
+export LOAD_ADDITIONAL_FILES = 0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# 1,814 sites by 378 rows of 3.78 um inside a die of 880.32 x 1,436.40 um.
+export DIE_AREA              = 0 0 880.32 1436.40
+export CORE_AREA             = 4.80 3.78 875.52 1432.62
+export MAKE_TRACKS           = $(ENGINE_FLOW)/tracks.tcl
+export FASTROUTE_TCL         = $(ENGINE_FLOW)/fastroute.tcl
+export FOOTPRINT_TCL         = $(ENGINE_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL   = $(ENGINE_FLOW)/floorplan.tcl
+export PDN_TCL               = $(ENGINE_FLOW)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.70
+export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/global_place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+export CTS_CLUSTER_SIZE      = 8
+export CTS_BUF_DISTANCE      = 100
+export HOLD_SLACK_MARGIN     = 0.1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = Metal2
+export MAX_ROUTING_LAYER     = Metal5

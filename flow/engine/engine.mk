@@ -1,0 +1,98 @@
+# ============================================================================
+# engine.mk : band engine from RTL to placement
+# ============================================================================
+
+ENGINE_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(ENGINE_ROOT)/tools/tools.mk
+
+ENGINE_BUILD   ?= $(ENGINE_ROOT)/build/engine
+ENGINE_FLOW    := $(ENGINE_ROOT)/flow/engine
+ENGINE_CONFIG  := $(ENGINE_FLOW)/config.mk
+ENGINE_SDC     := $(ENGINE_ROOT)/constraints/bse_engine.sdc
+ENGINE_SOURCES ?= $(ENGINE_ROOT)/rtl/bse_pkg.sv \
+                  $(sort $(wildcard $(ENGINE_ROOT)/rtl/lib/*.sv)) \
+                  $(sort $(wildcard $(ENGINE_ROOT)/rtl/engine/*.sv))
+ENGINE_NETLIST := $(ENGINE_BUILD)/synth/bse_engine.v
+ENGINE_WORK    := $(ENGINE_BUILD)/flow
+ENGINE_RESULTS := $(ENGINE_WORK)/results/ihp-sg13g2/bse_engine/base
+
+ENGINE_KIT     := $(FLOW_HOME)/platforms/ihp-sg13g2
+ENGINE_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+ENGINE_LIBS    := $(ENGINE_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(ENGINE_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+ENGINE_LEFS    := $(ENGINE_KIT)/lef/sg13g2_tech.lef $(ENGINE_KIT)/lef/sg13g2_stdcell.lef
+ENGINE_MACROS  := $(ENGINE_SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+# The platform's don't-use cells
+ENGINE_BARRED  := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+.PHONY: engine-synth engine-floorplan engine-place engine-check-floorplan engine-force
+
+engine-synth:           $(ENGINE_NETLIST)
+engine-floorplan:       $(ENGINE_BUILD)/floorplan.def
+engine-place:           $(ENGINE_BUILD)/place.def $(ENGINE_BUILD)/place.png $(ENGINE_BUILD)/place_timing.rpt
+engine-check-floorplan: $(ENGINE_BUILD)/place.def
+	python3 $(ENGINE_ROOT)/scripts/check_floorplan.py --def $< \
+	  --lef $(ENGINE_LEFS) $(ENGINE_MACROS) --config $(ENGINE_CONFIG)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp is rewritten only when the sha256 of its inputs and settings
+# changes, so a stage runs again on a change of content and never on a date.
+engine-force:
+
+# $(call content_stamp,FILES,SETTINGS)
+define content_stamp
+	@mkdir -p $(@D)
+	@{ for file in $(1); do sha256sum < $$file; done; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+$(ENGINE_BUILD)/synth.sum: engine-force
+	$(call content_stamp,$(ENGINE_SOURCES) $(ENGINE_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(ENGINE_LIBS) $(ENGINE_BARRED))
+
+$(ENGINE_BUILD)/floorplan.sum: $(ENGINE_NETLIST) engine-force
+	$(call content_stamp,$(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_CONFIG) $(addprefix $(ENGINE_FLOW)/,tracks.tcl fastroute.tcl pins.tcl floorplan.tcl pdn.tcl) $(TOOLS_DIR)/tools.mk,$(FLOW_HOME))
+
+$(ENGINE_BUILD)/place.sum: $(ENGINE_BUILD)/floorplan.def engine-force
+	$(call content_stamp,$(ENGINE_BUILD)/floorplan.def $(addprefix $(ENGINE_FLOW)/,global_place.tcl capture.tcl spares.tcl),)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(ENGINE_NETLIST): $(ENGINE_BUILD)/synth.sum
+	@mkdir -p $(@D)
+	$(call synthesize,bse_engine,$@,$(ENGINE_SOURCES),$(ENGINE_SDC),$(ENGINE_LIBS),$(ENGINE_LEFS),$(ENGINE_BARRED),$(@D)/synth.log)
+
+# ----------------------------------------------------------------------------
+# Floorplan, pins and power grid
+# ----------------------------------------------------------------------------
+$(ENGINE_BUILD)/floorplan.def: $(ENGINE_BUILD)/floorplan.sum | $(ENGINE_NETLIST)
+	$(call layout,$(ENGINE_CONFIG),$(ENGINE_WORK),$(ENGINE_NETLIST),do-yosys do-1_synth do-floorplan)
+	$(call layout_def,$(ENGINE_RESULTS)/2_floorplan.odb,$@)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+$(ENGINE_BUILD)/place.def: $(ENGINE_BUILD)/place.sum | $(ENGINE_BUILD)/floorplan.def
+	$(call layout,$(ENGINE_CONFIG),$(ENGINE_WORK),$(ENGINE_NETLIST),do-place)
+	$(call layout_def,$(ENGINE_RESULTS)/3_place.odb,$@)
+
+$(ENGINE_BUILD)/place.png: $(ENGINE_BUILD)/place.def
+	@mkdir -p $(ENGINE_ROOT)/doc/img
+	IMAGE_LEFS='$(ENGINE_LEFS) $(ENGINE_MACROS)' IMAGE_DEF=$< \
+	IMAGE_FILES='$@ 1600 $(ENGINE_ROOT)/doc/img/engine_place.png 480' \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(ENGINE_FLOW)/image.tcl
+
+# Setup at the slow corner with placement parasitics and ideal clocks
+$(ENGINE_BUILD)/place_timing.rpt: $(ENGINE_BUILD)/place.def
+	TIMING_LEFS='$(ENGINE_LEFS) $(ENGINE_MACROS)' TIMING_DEF=$< TIMING_SDC=$(ENGINE_SDC) \
+	TIMING_LIBS='$(ENGINE_LIBS)' TIMING_RC=$(ENGINE_KIT)/setRC.tcl \
+	openroad -no_init -exit $(ENGINE_FLOW)/place_timing.tcl > $@.log 2>&1
+	grep -v '^\[INFO ODB' $@.log > $@
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing follow the same pattern: a stamp over place.def and
+# the stage's hooks, do-cts or do-route, and the database written as DEF.
+# ----------------------------------------------------------------------------

@@ -1,0 +1,180 @@
+# ============================================================================
+# floorplan.tcl : SRAM column, keep-outs and capture channels
+# ============================================================================
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set core    [$block getCoreArea]
+set row     [lindex [$block getRows] 0]
+set pitch_y [[$row getSite] getHeight]
+
+set channel  40.0
+set keepout  2.0
+set pin_band 20.0
+
+# ----------------------------------------------------------------------------
+# Line-buffer SRAMs
+# ----------------------------------------------------------------------------
+# Found by master and taken in the order of their instance names, which
+# follows the row index of the line buffer.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+    lappend srams $inst
+  }
+}
+set srams [lmap entry [lsort -dictionary -index 0 [lmap inst $srams {list [$inst getName] $inst}]] {lindex $entry 1}]
+if {[llength $srams] != 6} {
+  error "expected six line-buffer SRAMs, found [llength $srams]"
+}
+
+# ----------------------------------------------------------------------------
+# Column of six
+# ----------------------------------------------------------------------------
+# Three SRAMs below the logic core are mirrored so that their pins face up,
+# three above it keep their pins facing down. Every pin edge looks into a
+# channel of at least 40 um, and lies one keep-out short of a row boundary,
+# so that the first row of the channel starts right at the keep-out.
+set master  [[lindex $srams 0] getMaster]
+set height  [$master getHeight]
+set gap     [expr {int($keepout * $dbu)}]
+set spacing [expr {int($channel * $dbu)}]
+set base    [$core yMin]
+set x       [$core xMin]
+
+set places {}
+set low $base
+for {set i 0} {$i < 3} {incr i} {
+  set rows [expr {($low + $height + $gap - $base + $pitch_y - 1) / $pitch_y}]
+  set y    [expr {$base + $rows * $pitch_y - $gap - $height}]
+  lappend places [list $y MX]
+  set low  [expr {$y + $height + $spacing}]
+}
+set upper {}
+set high [expr {[$core yMax] - $height}]
+for {set i 0} {$i < 3} {incr i} {
+  set rows [expr {($high - $gap - $base) / $pitch_y}]
+  set y    [expr {$base + $rows * $pitch_y + $gap}]
+  set upper [linsert $upper 0 [list $y R0]]
+  set high [expr {$y - $spacing - $height}]
+}
+lappend places {*}$upper
+
+foreach inst $srams place $places {
+  lassign $place y orient
+  place_macro -macro_name [$inst getName] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -orientation $orient -exact
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+# A hard blockage covers each SRAM and a ring of 2 um around it, so that no
+# cell sits under a macro or against its obstruction.
+foreach inst $srams {
+  set box [$inst getBBox]
+  set x1 [expr {max([$box xMin] - $gap, [$core xMin])}]
+  set y1 [expr {max([$box yMin] - $gap, [$core yMin])}]
+  set x2 [expr {min([$box xMax] + $gap, [$core xMax])}]
+  set y2 [expr {min([$box yMax] + $gap, [$core yMax])}]
+  create_blockage -region [lmap value [list $x1 $y1 $x2 $y2] {expr {$value / double($dbu)}}]
+}
+
+# ----------------------------------------------------------------------------
+# Capture channels
+# ----------------------------------------------------------------------------
+# The 40 um under each pin edge holds only the cells at that SRAM's pins: the
+# read capture flops that its data outputs drive, the address, control and
+# write-data flops that drive it and nothing else, and the tie cells of its
+# constant pins and of those flops. They are fenced into the 20 um next to
+# the pins, so that each stays near its pin. The rest of the channel is an
+# empty fence that keeps the wires to the side strip clear of other cells.
+proc is_tie {inst} {
+  foreach term [[$inst getMaster] getMTerms] {
+    if {[$term getIoType] eq "INPUT"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc loads_only {net cells} {
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [$load getInst] ni $cells} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc pin_cells {inst} {
+  set cells {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+          lappend cells [$load getInst]
+        }
+      }
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set cell [$driver getInst]
+    if {([[$cell getMaster] isSequential] || [is_tie $cell]) && [loads_only $net [list $inst]]} {
+      lappend cells $cell
+    }
+  }
+  set cells [lsort -unique $cells]
+
+  set ties {}
+  foreach cell $cells {
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set driver [[$net getFirstOutput] getInst]
+      if {[is_tie $driver] && [loads_only $net $cells]} {
+        lappend ties $driver
+      }
+    }
+  }
+  lsort -unique [concat $cells $ties]
+}
+
+proc channel_fence {block name x1 y1 x2 y2 members} {
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region $x1 [expr {min($y1, $y2)}] $x2 [expr {max($y1, $y2)}]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+}
+
+foreach inst $srams {
+  set box  [$inst getBBox]
+  set name [string map {. _ / _ [ _ ] _ \\ {}} [$inst getName]]
+  if {[$inst getOrient] eq "MX"} {
+    set edge [$box yMax]
+    set way  1
+  } else {
+    set edge [$box yMin]
+    set way  -1
+  }
+  set near [expr {$edge + $way * $gap}]
+  set mid  [expr {$edge + $way * int(($keepout + $pin_band) * $dbu)}]
+  set far  [expr {$edge + $way * $spacing}]
+  set cells [pin_cells $inst]
+  channel_fence $block pins_$name [$box xMin] $near [$box xMax] $mid $cells
+  channel_fence $block wires_$name [$box xMin] $mid [$box xMax] $far {}
+  puts "pins_$name: [llength $cells] cells"
+}

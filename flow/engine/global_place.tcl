@@ -1,0 +1,7 @@
+# ============================================================================
+# global_place.tcl : steps after global placement
+# ============================================================================
+
+set hooks [file dirname [info script]]
+source $hooks/capture.tcl
+source $hooks/spares.tcl

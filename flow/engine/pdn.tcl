@@ -1,0 +1,37 @@
+# ============================================================================
+# pdn.tcl : engine power grid and SRAM straps
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+# The SRAMs' periphery and array supplies both join VDD.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# Metal1 rails under every row, joined by via stacks to upright TopMetal1
+# straps, which are the supply pins of the partition. No strap uses Metal2 to
+# Metal5 outside the SRAMs, so those layers stay free for signals.
+define_pdn_grid -name engine -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid engine -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid engine -layer TopMetal1 -width 3.2 -pitch 40.0 -offset 10.0
+add_pdn_connect -grid engine -layers {Metal1 TopMetal1}
+
+# ----------------------------------------------------------------------------
+# SRAM grid
+# ----------------------------------------------------------------------------
+# Horizontal Metal5 straps cross the upright Metal4 supply pins of each SRAM
+# (VDD!, VDDARRAY! and VSS!) and reach up to the TopMetal1 straps.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_2P_256x32_c2_bm_bist} -voltage_domains CORE
+add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 16.0 -offset 4.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
