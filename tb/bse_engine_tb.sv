@@ -1,0 +1,1584 @@
+// ============================================================================
+// bse_engine_tb.sv : self-checking testbench of the band engine
+// ============================================================================
+
+`timescale 1ns/1ps
+
+// The clock period and reset offsets are run-time values
+/* verilator lint_off ZERODLY */
+
+module bse_engine_tb;
+  import bse_model_pkg::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+  localparam int ROW_BEATS    = 67;
+  localparam longint FRAME_CYCLES = 512 * ROW_BEATS;
+  localparam longint STALL_LIMIT  = 150000;
+  localparam int PRINT_LIMIT  = 40;
+
+  // ==========================================================================
+  // Bench types
+  // ==========================================================================
+  typedef struct {
+    logic [31:0] data;
+    bit          sof;
+    bit          eol;
+    int          job;
+    int          threshold;
+  } beat_t;
+
+  class tb_job;
+    bse_frame    frame;
+    int          band;
+    int          threshold;
+    bit          records_known;
+    bit          expect_error;
+    logic [63:0] words[$];
+    logic [63:0] trailer_fields;
+  endclass
+
+  // One frame as started at the engine
+  class tb_frame;
+    int          number;
+    int          job;
+    int          band;
+    bit          records_known;
+    bit          closed;
+    bit          error;
+    int          rows_done;
+    int          received;
+    logic [63:0] got[$];
+    logic [63:0] trailer;
+    int          mismatches;
+  endclass
+
+  // ==========================================================================
+  // Clock, reset and the engine
+  // ==========================================================================
+  real         period_ns;
+  logic        clk;
+  logic        rst_n;
+  logic [31:0] pix_data;
+  logic        pix_valid;
+  logic        pix_sof;
+  logic        pix_eol;
+  wire         pix_ready;
+  wire  [63:0] cand_data;
+  wire         cand_valid;
+  wire         cand_last;
+  logic        cand_ready;
+  logic        band_reverse;
+  logic        band_edge;
+  logic [21:0] cfg_threshold;
+  wire  [15:0] stat_discards;
+  logic        scan_en;
+  logic        test_mode;
+  logic [3:0]  scan_in;
+  wire  [3:0]  scan_out;
+
+  bse_engine dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pix_data      (pix_data),
+    .pix_valid     (pix_valid),
+    .pix_sof       (pix_sof),
+    .pix_eol       (pix_eol),
+    .pix_ready     (pix_ready),
+    .cand_data     (cand_data),
+    .cand_valid    (cand_valid),
+    .cand_last     (cand_last),
+    .cand_ready    (cand_ready),
+    .band_reverse  (band_reverse),
+    .band_edge     (band_edge),
+    .cfg_threshold (cfg_threshold),
+    .stat_discards (stat_discards),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+  string   test_name;
+  int      seed;
+  bse_rng  rng;
+  bse_rng  drive_rng;
+  int      errors;
+  int      quiet_errors;
+  longint  cycle;
+  longint  max_cycles;
+  longint  last_progress;
+
+  // stimulus
+  beat_t   tx_q[$];
+  tb_job   jobs[$];
+  int      queued_threshold;
+  int      cfg_value;
+  longint  cfg_change_cycle;
+  real     bubble_rate;
+  int      ready_mode;
+  bit      ready_force_low;
+  int      ready_segment;
+  int      ready_kind;
+  bit      offering;
+
+  // engine as seen from its ports
+  bit      reset_seen;
+  int      after_release;
+  longint  release_cycle;
+  bit      frame_open;
+  int      row;
+  int      beat_in_row;
+  int      started;
+  int      sent;
+  longint  discards;
+  tb_frame current;
+  tb_frame frames_q[$];
+  tb_frame done_q[$];
+  longint  sof_cycles[$];
+  bit      hold_pending;
+  logic [63:0] hold_data;
+  logic    hold_last;
+  int      last_discards;
+  longint  ready_low_cycles;
+  longint  ready_falls;
+  bit      ready_was_low;
+  longint  words_taken;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+  function automatic void fail(string message, bit quiet = 1'b0);
+    errors++;
+    if (quiet)
+      quiet_errors++;
+    else if (errors - quiet_errors <= PRINT_LIMIT)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (!condition)
+      fail(message);
+  endfunction
+
+  function automatic string describe(logic [63:0] word, int index);
+    if (index % 2 == 0)
+      return $sformatf("%h (row %0d col %0d S %0d centre %0d)", word, word[55:47], word[46:38],
+                       word[37:16], word[15:0]);
+    return $sformatf("%h (X %0d Y %0d)", word, $signed(word[22:0]), $signed(word[45:23]));
+  endfunction
+
+  function automatic string describe_trailer(logic [63:0] word);
+    return $sformatf("%h (count %0d drops %0d frame %0d error %0d)", word, word[6:0], word[22:7],
+                     word[38:23], word[39]);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors, %0d record word errors beyond four a frame not shown)",
+               errors, quiet_errors);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Frame tracking from the accepted beats
+  // ==========================================================================
+  function automatic void clear_tracking();
+    frame_open   = 1'b0;
+    row          = 0;
+    beat_in_row  = 0;
+    started      = 0;
+    sent         = 0;
+    discards     = 0;
+    current      = null;
+    hold_pending = 1'b0;
+    frames_q.delete();
+    sof_cycles.delete();
+    last_discards = 0;
+  endfunction
+
+  function automatic void close_frame(bit forced);
+    tb_job job;
+    current.closed = 1'b1;
+    if (forced)
+      current.error = 1'b1;
+    if (current.records_known) begin
+      job = jobs[current.job];
+      if (current.rows_done != job.frame.rows || current.error != job.expect_error)
+        fail($sformatf("bench plan: frame %0d closed after %0d rows, error %0d", current.number,
+                       current.rows_done, current.error));
+    end
+    frame_open = 1'b0;
+  endfunction
+
+  function automatic void start_frame(int job_index, bit mid_row);
+    tb_frame frame;
+    tb_job   job;
+    frame               = new();
+    frame.number        = started & 32'hFFFF;
+    frame.job           = job_index;
+    frame.band          = -1;
+    frame.error         = mid_row;
+    frame.closed        = 1'b0;
+    frame.rows_done     = 0;
+    frame.received      = 0;
+    frame.mismatches    = 0;
+    frame.records_known = 1'b0;
+    if (job_index >= 0) begin
+      job                 = jobs[job_index];
+      frame.band          = job.band;
+      frame.records_known = job.records_known && !mid_row;
+      if (cfg_threshold !== job.threshold[21:0] || cycle - cfg_change_cycle < 4)
+        fail($sformatf("bench plan: threshold %0d set %0d cycles before frame %0d", cfg_threshold,
+                       cycle - cfg_change_cycle, frame.number));
+    end
+    started++;
+    frames_q.push_back(frame);
+    current     = frame;
+    frame_open  = 1'b1;
+    row         = 0;
+    beat_in_row = 0;
+    sof_cycles.push_back(cycle);
+  endfunction
+
+  function automatic void accept_beat(beat_t beat);
+    bit mid_row;
+    if (beat.sof) begin
+      mid_row = frame_open && beat_in_row != 0;
+      if (frame_open)
+        close_frame(1'b1);
+      start_frame(beat.job, mid_row);
+    end else if (!frame_open) begin
+      discards++;
+      return;
+    end
+    if (beat.eol || beat_in_row == ROW_BEATS - 1) begin
+      if (!(beat.eol && beat_in_row == ROW_BEATS - 1))
+        current.error = 1'b1;
+      current.rows_done++;
+      row++;
+      beat_in_row = 0;
+      if (row == 512)
+        close_frame(1'b0);
+    end else
+      beat_in_row++;
+  endfunction
+
+  // ==========================================================================
+  // Link words
+  // ==========================================================================
+  function automatic void accept_word(logic [63:0] data, logic last);
+    tb_frame     frame;
+    tb_job       job;
+    logic [63:0] expected;
+    words_taken++;
+    if (frames_q.size() == 0) begin
+      fail($sformatf("link word %h with no frame started", data));
+      return;
+    end
+    frame = frames_q[0];
+    if (frame.records_known)
+      job = jobs[frame.job];
+    if (last !== 1'b1) begin
+      if (last !== 1'b0)
+        fail("cand_last unknown");
+      if (frame.records_known) begin
+        if (frame.received >= job.words.size()) begin
+          fail($sformatf("frame %0d: extra record word %s", frame.number,
+                         describe(data, frame.received)), frame.mismatches >= 4);
+          frame.mismatches++;
+        end else if (data !== job.words[frame.received]) begin
+          fail($sformatf("frame %0d word %0d: got %s, expected %s", frame.number, frame.received,
+                         describe(data, frame.received),
+                         describe(job.words[frame.received], frame.received)),
+               frame.mismatches >= 4);
+          frame.mismatches++;
+        end
+      end else if (frame.received >= 2 * STORE_SLOTS)
+        fail($sformatf("frame %0d: more than 64 records", frame.number));
+      frame.got.push_back(data);
+      frame.received++;
+      return;
+    end
+
+    // trailer
+    frame.trailer = data;
+    if (!frame.closed)
+      fail($sformatf("frame %0d: trailer %s before the frame closed", frame.number,
+                     describe_trailer(data)));
+    if (frame.received % 2 != 0)
+      fail($sformatf("frame %0d: odd number of record words", frame.number));
+    if (frame.records_known) begin
+      expected        = job.trailer_fields;
+      expected[38:23] = frame.number[15:0];
+      expected[39]    = frame.error;
+      if (frame.received != job.words.size())
+        fail($sformatf("frame %0d: %0d record words, expected %0d", frame.number, frame.received,
+                       job.words.size()));
+      if (data !== expected)
+        fail($sformatf("frame %0d: trailer %s, expected %s", frame.number, describe_trailer(data),
+                       describe_trailer(expected)));
+    end else if (data[63:40] !== '0 || data[39] !== frame.error ||
+                 data[38:23] !== frame.number[15:0])
+      fail($sformatf("frame %0d: trailer %s, expected frame %0d error %0d", frame.number,
+                     describe_trailer(data), frame.number, frame.error));
+    void'(frames_q.pop_front());
+    done_q.push_back(frame);
+    sent++;
+  endfunction
+
+  // ==========================================================================
+  // Drive and check at every edge
+  // ==========================================================================
+  function automatic bit row_start();
+    return !frame_open || beat_in_row == 0;
+  endfunction
+
+  function automatic bit next_ready_level();
+    if (ready_force_low)
+      return 1'b0;
+    if (ready_mode == 0)
+      return 1'b1;
+    if (ready_segment <= 0) begin
+      ready_kind = drive_rng.range(0, 3);
+      case (ready_kind)
+        0, 1:    ready_segment = drive_rng.range(200, 3000);
+        2:       ready_segment = drive_rng.range(2000, 40000);
+        default: ready_segment = drive_rng.range(500, 5000);
+      endcase
+    end
+    ready_segment--;
+    case (ready_kind)
+      0, 1:    return drive_rng.uniform() < 0.6;
+      2:       return 1'b0;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin : edge_process
+    bit   expected_ready;
+    bit   taken;
+    cycle = cycle + 1;
+
+    // watchdog
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", max_cycles));
+      finish_run();
+    end
+    if (cycle - last_progress > STALL_LIMIT) begin
+      fail($sformatf("watchdog: no transfer for %0d cycles (%0d beats waiting, %0d frames unsent)",
+                     STALL_LIMIT, tx_q.size(), frames_q.size()));
+      finish_run();
+    end
+
+    if (rst_n !== 1'b1) begin
+      if (reset_seen) begin
+        check(pix_ready === 1'b0, "pix_ready not 0 during reset");
+        check(cand_valid === 1'b0, "cand_valid not 0 during reset");
+      end
+      reset_seen    = 1'b1;
+      after_release = 0;
+      clear_tracking();
+      last_progress = cycle;
+    end else if (reset_seen) begin
+      after_release++;
+      if (after_release == 1)
+        release_cycle = cycle;
+
+      // pix_ready rule
+      expected_ready = after_release >= 2 && !(row_start() && started >= 2 && sent < started - 1);
+      if (pix_ready !== expected_ready)
+        fail($sformatf("pix_ready %b, expected %b (row start %0d, frames started %0d, sent %0d)",
+                       pix_ready, expected_ready, row_start(), started, sent));
+      if (pix_ready === 1'b0) begin
+        ready_low_cycles++;
+        if (!ready_was_low && after_release >= 2)
+          ready_falls++;
+      end
+      ready_was_low = pix_ready === 1'b0;
+
+      // input transfer
+      taken = offering && pix_ready === 1'b1;
+      if (taken) begin
+        if (tx_q[0].threshold >= 0) begin
+          cfg_value        = tx_q[0].threshold;
+          cfg_change_cycle = cycle;
+        end
+        accept_beat(tx_q.pop_front());
+        last_progress = cycle;
+        offering      = 1'b0;
+      end
+
+      // link
+      if ($isunknown(cand_valid))
+        fail("cand_valid unknown");
+      if (hold_pending && cand_valid === 1'b1 &&
+          (cand_data !== hold_data || cand_last !== hold_last))
+        fail($sformatf("link word changed while waiting: %h to %h", hold_data, cand_data));
+      if (cand_valid === 1'b1 && cand_ready) begin
+        accept_word(cand_data, cand_last);
+        last_progress = cycle;
+      end
+      hold_pending = cand_valid === 1'b1 && !cand_ready;
+      hold_data    = cand_data;
+      hold_last    = cand_last;
+
+      // discard counter
+      if ($isunknown(stat_discards))
+        fail("stat_discards unknown");
+      else begin
+        if (int'(stat_discards) < last_discards)
+          fail($sformatf("stat_discards fell from %0d to %0d", last_discards, stat_discards));
+        if (longint'(stat_discards) > discards)
+          fail($sformatf("stat_discards %0d above the %0d beats discarded", stat_discards,
+                         discards));
+        last_discards = int'(stat_discards);
+      end
+      if (tx_q.size() == 0 && frames_q.size() <= 1)
+        last_progress = cycle;
+    end
+
+    // next input beat, with random sideband on idle cycles
+    if (!offering && tx_q.size() > 0 && !(bubble_rate > 0.0 && drive_rng.uniform() < bubble_rate))
+      offering = 1'b1;
+    if (offering && tx_q.size() == 0)
+      offering = 1'b0;
+    if (offering) begin
+      pix_valid <= 1'b1;
+      pix_data  <= tx_q[0].data;
+      pix_sof   <= tx_q[0].sof;
+      pix_eol   <= tx_q[0].eol;
+    end else begin
+      pix_valid <= 1'b0;
+      pix_data  <= 32'(drive_rng.next());
+      pix_sof   <= 1'(drive_rng.range(0, 1));
+      pix_eol   <= 1'(drive_rng.range(0, 1));
+    end
+    cand_ready    <= next_ready_level();
+    cfg_threshold <= 22'(cfg_value);
+  end
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // Asynchronous assertion at a random point of a cycle; the queue is emptied at once
+  task automatic reset_assert(int band);
+    real offset;
+    offset = period_ns * (0.1 + 0.8 * rng.uniform());
+    @(posedge clk);
+    #(offset);
+    rst_n = 1'b0;
+    tx_q.delete();
+    offering         = 1'b0;
+    queued_threshold = cfg_value;
+    band_reverse     = band_reverse_of(band);
+    band_edge        = band_edge_of(band);
+    #(period_ns / 20.0);
+    check(pix_ready === 1'b0, "pix_ready not 0 just after asynchronous reset");
+    check(cand_valid === 1'b0, "cand_valid not 0 just after asynchronous reset");
+  endtask
+
+  // Synchronous release a tenth of a cycle after an edge, as from a flop. The
+  // bench's own steps run on the falling edge, so that none races the edge process.
+  task automatic reset_release(int edges);
+    repeat (edges) @(posedge clk);
+    #(period_ns / 10.0);
+    rst_n = 1'b1;
+    @(negedge clk);
+  endtask
+
+  task automatic reset_engine(int band, int edges);
+    reset_assert(band);
+    reset_release(edges);
+  endtask
+
+  // Waits past the second cycle after release and checks that the first beat went in then
+  task automatic check_first_beat(string label);
+    while (after_release < 3)
+      @(negedge clk);
+    check(sof_cycles.size() > 0 && sof_cycles[0] == release_cycle + 1,
+          $sformatf("%s: first beat not taken in the second cycle after release", label));
+  endtask
+
+  function automatic int add_job(bse_frame frame, int band, int threshold, bit records_known,
+                                 bit expect_error);
+    tb_job       job;
+    logic [63:0] words[$];
+    logic [63:0] trailer;
+    job               = new();
+    job.frame         = frame;
+    job.band          = band;
+    job.threshold     = threshold;
+    job.records_known = records_known;
+    job.expect_error  = expect_error;
+    if (records_known) begin
+      engine_records(frame, band, threshold, words, trailer);
+      job.words          = words;
+      job.trailer_fields = trailer;
+    end
+    jobs.push_back(job);
+    return jobs.size() - 1;
+  endfunction
+
+  // A new threshold goes on the fourth-last queued beat, or straight to the input when idle
+  task automatic plan_threshold(int threshold);
+    if (threshold == queued_threshold)
+      return;
+    queued_threshold = threshold;
+    if (tx_q.size() >= 4) begin
+      tx_q[tx_q.size() - 4].threshold = threshold;
+      return;
+    end
+    while (tx_q.size() > 0 || offering)
+      @(negedge clk);
+    cfg_value        = threshold;
+    cfg_change_cycle = cycle;
+    wait_cycles(6);
+  endtask
+
+  // Records of one row of maxima at every other column, by band
+  function automatic int row_records(int band);
+    int counts[4];
+    counts = '{62, 64, 64, 63};
+    return counts[band];
+  endfunction
+
+  // Beats of a frame. cut_row stops the frame after cut_beat beats of that row;
+  // short_row ends that row early with pix_eol; no_eol_row drops pix_eol on beat 66.
+  task automatic send_frame(int job_index, int cut_row = -1, int cut_beat = 0,
+                            int short_row = -1, int short_beat = 0, int no_eol_row = -1);
+    tb_job job;
+    beat_t beat;
+    int    last_beat;
+    job = jobs[job_index];
+    plan_threshold(job.threshold);
+    for (int r = 0; r < job.frame.rows; r++) begin
+      last_beat = (r == short_row) ? short_beat : ROW_BEATS - 1;
+      for (int k = 0; k <= last_beat; k++) begin
+        if (r == cut_row && k == cut_beat)
+          return;
+        beat.data      = engine_beat(job.frame, job.band, r, k);
+        beat.sof       = (r == 0 && k == 0);
+        beat.eol       = (k == last_beat) && (r != no_eol_row);
+        beat.job       = job_index;
+        beat.threshold = -1;
+        tx_q.push_back(beat);
+      end
+    end
+  endtask
+
+  task automatic send_strays(int count);
+    beat_t beat;
+    for (int i = 0; i < count; i++) begin
+      beat.data      = 32'(rng.next());
+      beat.sof       = 1'b0;
+      beat.eol       = 1'(rng.range(0, 1));
+      beat.job       = -1;
+      beat.threshold = -1;
+      tx_q.push_back(beat);
+    end
+  endtask
+
+  // Waits until every beat is taken and every closed frame has been sent
+  task automatic wait_drained(int limit = 400000);
+    int waited;
+    bit busy;
+    waited = 0;
+    busy   = 1'b1;
+    while (busy) begin
+      @(negedge clk);
+      waited++;
+      busy = tx_q.size() > 0 || offering;
+      foreach (frames_q[i])
+        if (frames_q[i].closed)
+          busy = 1'b1;
+      if (waited > limit) begin
+        fail($sformatf("time-out: %0d beats waiting, %0d frames unsent", tx_q.size(),
+                       frames_q.size()));
+        return;
+      end
+    end
+    wait_cycles(40);
+  endtask
+
+  function automatic void check_discard_count();
+    longint expected;
+    expected = (discards > 65535) ? 65535 : discards;
+    check(longint'(stat_discards) == expected,
+          $sformatf("stat_discards %0d, expected %0d", stat_discards, expected));
+  endfunction
+
+  function automatic tb_frame find_done(int job_index);
+    foreach (done_q[i])
+      if (done_q[i].job == job_index)
+        return done_q[i];
+    return null;
+  endfunction
+
+  function automatic void check_periods(int first, int last, string label);
+    for (int n = first; n < last && n + 1 < sof_cycles.size(); n++)
+      check(sof_cycles[n + 1] - sof_cycles[n] == FRAME_CYCLES,
+            $sformatf("%s: frame %0d took %0d cycles, expected %0d", label, n,
+                      sof_cycles[n + 1] - sof_cycles[n], FRAME_CYCLES));
+  endfunction
+
+  // Random lattice of disks with counting noise, drawn in a fixed order
+  function automatic void random_pattern(bse_frame frame, int rows = 512);
+    real spacing;
+    real angle;
+    real ratio;
+    real ox;
+    real oy;
+    int  pattern_seed;
+    int  radius;
+    int  counts;
+    int  background;
+    spacing      = 24.0 + 24.0 * rng.uniform();
+    ratio        = 0.8 + 0.4 * rng.uniform();
+    angle        = 3.14159265 * rng.uniform();
+    ox           = 150.0 + 200.0 * rng.uniform();
+    oy           = 150.0 + 200.0 * rng.uniform();
+    pattern_seed = rng.range(1, 1000000);
+    radius       = rng.range(3, 8);
+    counts       = rng.range(80, 600);
+    background   = rng.range(0, 4);
+    make_pattern(frame, pattern_seed, spacing * $cos(angle), spacing * $sin(angle),
+                 -ratio * spacing * $sin(angle), ratio * spacing * $cos(angle), ox, oy, radius,
+                 counts, background, rows);
+  endfunction
+
+  function automatic bse_frame new_frame(int rows = 512);
+    bse_frame frame;
+    frame = new(rows);
+    return frame;
+  endfunction
+
+  // Records of a received frame as sensor positions
+  function automatic void record_positions(tb_frame frame, ref int rows_q[$], ref int cols_q[$],
+                                           ref int sums_q[$]);
+    rows_q.delete();
+    cols_q.delete();
+    sums_q.delete();
+    for (int k = 0; k + 1 < frame.got.size(); k += 2) begin
+      rows_q.push_back(int'(frame.got[k][55:47]));
+      cols_q.push_back(128 * frame.band + int'(frame.got[k][46:38]));
+      sums_q.push_back(int'(frame.got[k][37:16]));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Test: model self-check on directed cases
+  // ==========================================================================
+  // Sensor column of stream column s, -1 outside the sensor
+  function automatic int stream_sensor_col(int band, int s);
+    int col;
+    col = band_reverse_of(band) ? 128 * band + 130 - s : 128 * band + s - 3;
+    return (col < 0 || col > 511) ? -1 : col;
+  endfunction
+
+  function automatic int box_sum(bse_frame f, int r, int c);
+    int sum;
+    sum = 0;
+    for (int dy = -2; dy <= 2; dy++)
+      for (int dx = -2; dx <= 2; dx++)
+        if (c + dx >= 0 && c + dx <= 511)
+          sum += int'(f.pix[r + dy][c + dx]);
+    return sum;
+  endfunction
+
+  // Peak test in sensor coordinates, written apart from the model
+  function automatic void sensor_peaks(bse_frame f, int threshold, ref int rows_q[$],
+                                       ref int cols_q[$], ref int sums_q[$]);
+    int  centre;
+    int  sum;
+    bit  peak;
+    rows_q.delete();
+    cols_q.delete();
+    sums_q.delete();
+    for (int r = 3; r <= f.rows - 4; r++)
+      for (int c = 3; c <= 508; c++) begin
+        centre = box_sum(f, r, c);
+        peak   = 1'b1;
+        for (int ex = -1; ex <= 1; ex++) begin
+          if (!(centre > box_sum(f, r - 1, c + ex)))
+            peak = 1'b0;
+          if (!(centre >= box_sum(f, r + 1, c + ex)))
+            peak = 1'b0;
+        end
+        if (!(centre > box_sum(f, r, c - 1)) || !(centre >= box_sum(f, r, c + 1)))
+          peak = 1'b0;
+        if (!peak)
+          continue;
+        sum = 0;
+        for (int dy = -3; dy <= 3; dy++)
+          for (int dx = -3; dx <= 3; dx++)
+            if (c + dx >= 0 && c + dx <= 511)
+              sum += int'(f.pix[r + dy][c + dx]);
+        if (sum < threshold)
+          continue;
+        rows_q.push_back(r);
+        cols_q.push_back(c);
+        sums_q.push_back(sum);
+      end
+  endfunction
+
+  function automatic void check_fit(logic signed [22:0] px[$], logic signed [22:0] py[$],
+                                    fit_cfg_t cfg, int exx, int eyy, int exy, int rot,
+                                    bit no_fit, bit second_singular, string label);
+    logic [95:0] strain;
+    bit          got_no_fit;
+    bit          got_second;
+    fit(px, py, cfg, strain, got_no_fit, got_second);
+    check(got_no_fit == no_fit && got_second == second_singular &&
+          int'($signed(strain[23:0])) == exx && int'($signed(strain[47:24])) == eyy &&
+          int'($signed(strain[71:48])) == exy && int'($signed(strain[95:72])) == rot,
+          $sformatf("model fit %s: %0d %0d %0d %0d flags %0d %0d", label, $signed(strain[23:0]),
+                    $signed(strain[47:24]), $signed(strain[71:48]), $signed(strain[95:72]),
+                    got_no_fit, got_second));
+  endfunction
+
+  task automatic test_model();
+    bse_frame           f;
+    logic [31:0]        beat;
+    logic [127:0]       wide_beat;
+    logic [31:0]        expected;
+    logic [63:0]        words[$];
+    logic [63:0]        trailer;
+    logic signed [22:0] px[$];
+    logic signed [22:0] py[$];
+    logic signed [22:0] x;
+    logic signed [22:0] y;
+    fit_cfg_t           cfg;
+    cand_t              found[$];
+    int                 rows_q[$];
+    int                 cols_q[$];
+    int                 sums_q[$];
+    int                 col;
+    int                 lo;
+    int                 hi;
+    int                 matched;
+    int                 total;
+    longint             ax;
+    longint             by;
+
+    f = new_frame(24);
+    foreach (f.pix[r, c])
+      f.pix[r][c] = pix_t'(r * 7 + c * 13 + 1);
+
+    // engine beats against the geometric column map
+    for (int b = 0; b < 4; b++)
+      for (int k = 0; k < ROW_BEATS; k++) begin
+        beat = engine_beat(f, b, 5, k);
+        lo   = stream_sensor_col(b, 2 * k);
+        hi   = stream_sensor_col(b, 2 * k + 1);
+        expected[15:0]  = (lo < 0) ? 16'h0 : f.pix[5][lo];
+        expected[31:16] = (hi < 0) ? 16'h0 : f.pix[5][hi];
+        check(beat == expected, $sformatf("model engine beat band %0d beat %0d: %h, expected %h",
+                                          b, k, beat, expected));
+      end
+
+    // a few beats spelled out from the halo table
+    check(engine_beat(f, 1, 5, 0) == {f.pix[5][257], f.pix[5][258]}, "model band 1 beat 0");
+    check(engine_beat(f, 1, 5, 1) == {f.pix[5][255], f.pix[5][256]}, "model band 1 beat 1");
+    check(engine_beat(f, 1, 5, 65) == {f.pix[5][127], f.pix[5][128]}, "model band 1 beat 65");
+    check(engine_beat(f, 2, 5, 66) == {f.pix[5][386], f.pix[5][385]}, "model band 2 beat 66");
+    check(engine_beat(f, 3, 5, 1) == {f.pix[5][511], 16'h0}, "model band 3 beat 1");
+    check(engine_beat(f, 0, 5, 65) == {f.pix[5][128], f.pix[5][127]}, "model band 0 beat 65");
+
+    // top beats
+    for (int j = 0; j < 64; j++) begin
+      wide_beat = top_beat(f, 9, j);
+      for (int b = 0; b < 4; b++) begin
+        lo = band_reverse_of(b) ? 128 * b + 127 - 2 * j : 128 * b + 2 * j;
+        hi = band_reverse_of(b) ? lo - 1 : lo + 1;
+        check(wide_beat[32 * b +: 32] == {f.pix[9][hi], f.pix[9][lo]},
+              $sformatf("model top beat %0d band %0d", j, b));
+      end
+    end
+
+    // peak test against a sensor-coordinate search
+    for (int trial = 0; trial < 3; trial++) begin
+      f = new_frame(trial == 2 ? 30 : 24);
+      case (trial)
+        0: make_pattern(f, 17, 23.1, 4.0, -3.0, 21.7, 100.0, 12.0, 6, 300, 5, 24);
+        1: begin
+          add_seam_pair(f, 8, 127, 900);
+          add_seam_pair(f, 14, 255, 900);
+          add_seam_pair(f, 10, 384, 900);
+          add_plateau(f, 8, 382, 3, 3, 500);
+          add_plateau(f, 13, 126, 2, 4, 400);
+          add_disk(f, 1.0, 10.0, 4, 100);
+          add_disk(f, 510.0, 12.0, 4, 100);
+          add_peak_row(f, 18, 0, 511, 700);
+        end
+        default: make_low_dose(f, 3, 40.0, 30);
+      endcase
+      sensor_peaks(f, 600, rows_q, cols_q, sums_q);
+      matched = 0;
+      total   = 0;
+      for (int b = 0; b < 4; b++) begin
+        band_candidates(f, b, 600, 1'b0, found);
+        foreach (found[n]) begin
+          total++;
+          col = 128 * b + found[n].col;
+          foreach (rows_q[i])
+            if (rows_q[i] == found[n].row && cols_q[i] == col && sums_q[i] == found[n].s)
+              matched++;
+        end
+      end
+      check(matched == total && total == rows_q.size() && total > 0,
+            $sformatf("model peaks trial %0d: %0d from the model, %0d from the search, %0d matched",
+                      trial, total, rows_q.size(), matched));
+    end
+
+    // record of one bright pixel, reversed band
+    f = new_frame();
+    f.add(200, 200, 1000);
+    engine_records(f, 1, 100, words, trailer);
+    check(words.size() == 2 && words[0] == {8'h0, 9'd198, 9'd70, 22'd1000, 16'd0} &&
+          words[1] == {18'h0, 23'sd2000, 23'sd2000} && trailer == 64'd1,
+          "model record of one pixel in band 1");
+    centroid(words[0], words[1], 1, x, y);
+    check(x == 23'(200 * 4096) && y == 23'(200 * 4096), "model centroid of one pixel");
+    f.add(203, 202, 1000);
+    engine_records(f, 2, 100, words, trailer);
+    check(words.size() == 0 && trailer == 64'd0, "model band 2 sees no pixel of band 1");
+
+    // cap of 64 and the drop count
+    f = new_frame();
+    add_peak_row(f, 100, 0, 511, 1000);
+    add_peak_row(f, 300, 0, 511, 1000);
+    engine_records(f, 2, 1500, words, trailer);
+    check(words.size() == 128 && trailer == {41'h0, 16'd64, 7'd64}, "model cap and drop count");
+
+    // fit: exact 40-pixel square lattice, default settings
+    cfg.origin_x = 24'sd1048576;
+    cfg.origin_y = 24'sd1048576;
+    cfg.m11      = 16'sd1638;
+    cfg.m12      = 16'sd0;
+    cfg.m21      = 16'sd0;
+    cfg.m22      = 16'sd1638;
+    px.delete();
+    py.delete();
+    for (int i = -3; i <= 3; i++)
+      for (int j = -3; j <= 3; j++) begin
+        px.push_back(23'((256 + 40 * i) * 4096));
+        py.push_back(23'((256 + 40 * j) * 4096));
+      end
+    check_fit(px, py, cfg, -256, -256, 0, 0, 1'b0, 1'b0, "square lattice");
+
+    // stretched and rotated lattices, expected values from L times the inverse basis
+    ax = 165478;
+    by = 163021;
+    px.delete();
+    py.delete();
+    for (int i = -3; i <= 3; i++)
+      for (int j = -3; j <= 3; j++) begin
+        px.push_back(23'(256 * 4096 + i * ax));
+        py.push_back(23'(256 * 4096 + j * by));
+      end
+    check_fit(px, py, cfg, int'((ax * 1638 - 268435456) >>> 8), int'((by * 1638 - 268435456) >>> 8),
+              0, 0, 1'b0, 1'b0, "stretched lattice");
+    px.delete();
+    py.delete();
+    for (int i = -2; i <= 2; i++)
+      for (int j = -2; j <= 2; j++) begin
+        px.push_back(23'(256 * 4096 + i * 163800 - j * 3277));
+        py.push_back(23'(256 * 4096 + i * 3277 + j * 163800));
+      end
+    check_fit(px, py, cfg, int'((163800 * 1638 - 268435456) >>> 8),
+              int'((163800 * 1638 - 268435456) >>> 8), 0, int'((2 * 3277 * 1638) >>> 9),
+              1'b0, 1'b0, "rotated lattice");
+
+    // singular cases
+    px = '{23'(256 * 4096)};
+    py = '{23'(256 * 4096)};
+    check_fit(px, py, cfg, 0, 0, 0, 0, 1'b1, 1'b0, "direct beam only");
+    px = '{23'(256 * 4096), 23'(296 * 4096)};
+    py = '{23'(256 * 4096), 23'(256 * 4096)};
+    check_fit(px, py, cfg, 0, 0, 0, 0, 1'b1, 1'b0, "one disk");
+    px = '{23'(216 * 4096), 23'(256 * 4096), 23'(296 * 4096)};
+    py = '{23'(256 * 4096), 23'(256 * 4096), 23'(256 * 4096)};
+    check_fit(px, py, cfg, 0, 0, 0, 0, 1'b1, 1'b0, "systematic row");
+    px = '{23'(256 * 4096), 23'(296 * 4096), 23'(256 * 4096)};
+    py = '{23'(256 * 4096), 23'(256 * 4096), 23'(296 * 4096)};
+    check_fit(px, py, cfg, -256, -256, 0, 0, 1'b0, 1'b0, "two disks");
+
+    // one row whose indices are not proportional: D is not 0 but E is
+    cfg.m21 = 16'sd492;
+    px = '{23'(256 * 4096), 23'(296 * 4096), 23'(336 * 4096), 23'(376 * 4096)};
+    py = '{23'(256 * 4096), 23'(256 * 4096), 23'(256 * 4096), 23'(256 * 4096)};
+    check_fit(px, py, cfg, 0, 0, 0, 0, 1'b1, 1'b0, "row with unproportional indices");
+
+    // second pass singular, values from a separate exact-integer computation
+    cfg.m11 = 16'sd1905;
+    cfg.m12 = 16'sd2414;
+    cfg.m21 = -16'sd1020;
+    cfg.m22 = -16'sd2329;
+    px = '{23'(271 * 4096), 23'(302 * 4096), 23'(271 * 4096)};
+    py = '{23'(287 * 4096), 23'(348 * 4096), 23'(285 * 4096)};
+    check_fit(px, py, cfg, -813864, -265767, 430415, 39020, 1'b0, 1'b1, "second pass singular");
+
+    // rounding helpers
+    check(rdiv(7, 2) == 4 && rdiv(-7, 2) == -4 && rdiv(7, -2) == -4 && rdiv(5, 2) == 3 &&
+          rdiv(-5, 2) == -3 && rdiv(1, 3) == 0 && rdiv(2, 3) == 1 && rdiv(0, -5) == 0,
+          "model rdiv");
+    check(clamp_signed(300, 8) == 127 && clamp_signed(-300, 8) == -128 &&
+          clamp_signed(wide_t'(1) <<< 40, 32) == 2147483647, "model clamp");
+
+    // result record of a lattice of 5 x 5 squares, one centred candidate each
+    f = new_frame();
+    for (int i = -6; i <= 5; i++)
+      for (int j = -6; j <= 5; j++)
+        add_plateau(f, 254 + 40 * j, 254 + 40 * i, 5, 5, 200);
+    cfg.m11 = 16'sd1638;
+    cfg.m12 = 16'sd0;
+    cfg.m21 = 16'sd0;
+    cfg.m22 = 16'sd1638;
+    begin
+      logic [127:0] result;
+      int           thresholds[4];
+      logic [7:0]   pointers[$];
+      bit           overflow;
+      bit           dropped;
+      thresholds = '{1500, 1500, 1500, 1500};
+      top_peaks(f, thresholds, pointers, overflow, dropped);
+      result = top_result(f, thresholds, cfg, 7, 1'b1);
+      check(pointers.size() == 64 && pointers[0] == 8'h00 && pointers[63][7:6] == 2'd1 &&
+            overflow && !dropped && result == {4'h0, 5'b10100, 7'd64, 16'd7, 24'd0, 24'd0,
+                                               -24'sd256, -24'sd256},
+            $sformatf("model result record %h", result));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: full-rate workload
+  // ==========================================================================
+  task automatic test_workload(int band);
+    longint worst;
+    bse_frame f;
+    reset_engine(band, 4);
+    for (int n = 0; n < 4; n++) begin
+      f = new_frame();
+      random_pattern(f);
+      send_frame(add_job(f, band, 1500, 1'b1, 1'b0));
+    end
+    wait_drained();
+    check(sof_cycles.size() == 4, "workload: four frames started");
+    check_periods(0, 3, "workload");
+    worst = 0;
+    for (int n = 1; n + 1 < sof_cycles.size(); n++)
+      if (sof_cycles[n + 1] - sof_cycles[n] > worst)
+        worst = sof_cycles[n + 1] - sof_cycles[n];
+    $display("FIGURE frame_cycles %0d", worst);
+  endtask
+
+  // ==========================================================================
+  // Test: one record a cycle (DR-1)
+  // ==========================================================================
+  task automatic test_burst(int band);
+    bse_frame f;
+    int       job_index[6];
+    tb_frame  frame;
+    reset_engine(band, 4);
+    for (int n = 0; n < 6; n++) begin
+      f = new_frame();
+      case (n)
+        0: add_peak_row(f, 200, 0, 511, 1000);
+        1: begin
+          add_peak_row(f, 100, 0, 511, 1000);
+          add_peak_row(f, 300, 0, 511, 1000);
+        end
+        2: add_peak_row(f, 510, 0, 511, 1000);
+        3: add_peak_row(f, 5, 0, 511, 1000);
+        default: random_pattern(f);
+      endcase
+      job_index[n] = add_job(f, band, 1500, 1'b1, 1'b0);
+      send_frame(job_index[n]);
+    end
+    wait_drained();
+    check(sof_cycles.size() == 6, "burst: six frames started");
+    check_periods(0, 3, "burst");
+    check_periods(4, 5, "burst");
+    if (sof_cycles.size() == 6)
+      $display("burst: frame after the last-row burst took %0d cycles",
+               sof_cycles[4] - sof_cycles[3]);
+    frame = find_done(job_index[0]);
+    check(frame != null && frame.trailer[6:0] == 7'(row_records(band)) &&
+          frame.trailer[22:7] == 16'd0, "burst: records of one row");
+    frame = find_done(job_index[1]);
+    check(frame != null && frame.trailer[6:0] == 7'd64 &&
+          frame.trailer[22:7] == 16'(2 * row_records(band) - 64),
+          "burst: two rows give 64 records and drops");
+  endtask
+
+  // ==========================================================================
+  // Test: low dose (DR-6) and the record cap
+  // ==========================================================================
+  task automatic test_lowdose(int band);
+    bse_frame f;
+    int       job_index[4];
+    tb_frame  frame;
+    int       rows_q[$];
+    int       cols_q[$];
+    int       sums_q[$];
+    real      cx[$];
+    real      cy[$];
+    int       index_i[$];
+    int       index_j[$];
+    int       per_disk[$];
+    int       disks;
+    int       nearest;
+    real      best;
+    real      distance;
+    reset_engine(band, 4);
+
+    f = new_frame();
+    make_pattern(f, seed, 64.0, 0.0, 0.0, 170.0, 160.0, 100.0, 8, 20, 1);
+    job_index[0] = add_job(f, band, 490, 1'b1, 1'b0);
+    send_frame(job_index[0]);
+
+    f = new_frame();
+    make_low_dose(f, seed);
+    job_index[1] = add_job(f, band, 490, 1'b1, 1'b0);
+    send_frame(job_index[1]);
+
+    for (int n = 2; n < 4; n++) begin
+      f = new_frame();
+      add_peak_row(f, 250, 0, 511, 300);
+      for (int extra = 0; extra < 64 - row_records(band) + n - 2; extra++)
+        f.add(330 + 10 * extra, 128 * band + 60, 600);
+      job_index[n] = add_job(f, band, 490, 1'b1, 1'b0);
+      send_frame(job_index[n]);
+    end
+    wait_drained();
+
+    // candidates per disk in the sparse frame
+    frame = find_done(job_index[0]);
+    check(frame != null, "lowdose: sparse frame received");
+    if (frame != null) begin
+      record_positions(frame, rows_q, cols_q, sums_q);
+      lattice_points(64.0, 0.0, 0.0, 170.0, 160.0, 100.0, 8, 512, cx, cy, index_i, index_j);
+      per_disk.delete();
+      foreach (cx[n])
+        per_disk.push_back(0);
+      foreach (rows_q[k]) begin
+        best    = 1.0e9;
+        nearest = -1;
+        foreach (cx[n]) begin
+          distance = (cols_q[k] - cx[n]) ** 2 + (rows_q[k] - cy[n]) ** 2;
+          if (distance < best) begin
+            best    = distance;
+            nearest = n;
+          end
+        end
+        check(best <= 100.0, $sformatf("lowdose: candidate at row %0d col %0d far from a disk",
+                                       rows_q[k], cols_q[k]));
+        if (best <= 100.0)
+          per_disk[nearest]++;
+      end
+      disks = 0;
+      foreach (cx[n])
+        if (cx[n] >= 128 * band + 8 && cx[n] <= 128 * band + 119 && cy[n] > 0.0 &&
+            cy[n] < 512.0) begin
+          disks++;
+          check(per_disk[n] >= 1 && per_disk[n] <= 15,
+                $sformatf("lowdose: disk at %0.1f, %0.1f has %0d candidates, outside 1 to 15",
+                          cx[n], cy[n], per_disk[n]));
+          $display("lowdose: disk at col %0.1f row %0.1f: %0d candidates", cx[n], cy[n],
+                   per_disk[n]);
+        end
+      check(disks == 6, $sformatf("lowdose: %0d disks in the band, expected 6", disks));
+      check(frame.trailer[22:7] == 16'd0, "lowdose: sparse frame dropped records");
+    end
+
+    // the lattice frame overflows the store
+    frame = find_done(job_index[1]);
+    check(frame != null && frame.trailer[6:0] == 7'd64 && frame.trailer[22:7] > 16'd0,
+          "lowdose: lattice frame keeps 64 records and counts drops");
+    if (frame != null)
+      $display("lowdose: lattice frame kept %0d records, dropped %0d", frame.trailer[6:0],
+               frame.trailer[22:7]);
+    frame = find_done(job_index[2]);
+    check(frame != null && frame.trailer[6:0] == 7'd64 && frame.trailer[22:7] == 16'd0,
+          "lowdose: exactly 64 candidates");
+    frame = find_done(job_index[3]);
+    check(frame != null && frame.trailer[6:0] == 7'd64 && frame.trailer[22:7] == 16'd1,
+          "lowdose: 65 candidates drop one");
+  endtask
+
+  // ==========================================================================
+  // Test: link back-pressure and input bubbles
+  // ==========================================================================
+  task automatic test_backpressure(int band);
+    bse_frame f;
+    reset_engine(band, 4);
+    ready_mode  = 1;
+    bubble_rate = 0.1;
+    for (int n = 0; n < 16; n++) begin
+      if (n == 2) begin
+        f = new_frame();
+        make_low_dose(f, seed + n);
+        send_frame(add_job(f, band, 490, 1'b1, 1'b0));
+      end else if (n == 5) begin
+        f = new_frame();
+        add_peak_row(f, 300, 0, 511, 1000);
+        add_peak_row(f, 510, 0, 511, 1000);
+        send_frame(add_job(f, band, 1500, 1'b1, 1'b0));
+      end else if (n % 3 == 1 && n < 15) begin
+        f = new_frame(40);
+        random_pattern(f, 40);
+        add_peak_row(f, 30, 0, 511, 1000);
+        send_frame(add_job(f, band, 1500, 1'b1, 1'b1));
+      end else if (n % 3 == 2 && n < 15) begin
+        f = new_frame(1);
+        send_frame(add_job(f, band, 1500, 1'b1, 1'b1));
+      end else begin
+        f = new_frame();
+        random_pattern(f);
+        send_frame(add_job(f, band, 1500, 1'b1, 1'b0));
+      end
+    end
+    wait_drained(1000000);
+    check(started == 16 && sent == 16, $sformatf("backpressure: %0d frames started, %0d sent",
+                                               started, sent));
+    $display("backpressure: pix_ready fell %0d times, low for %0d cycles", ready_falls,
+             ready_low_cycles);
+    check(ready_falls >= 3, "backpressure: the link held the input back fewer than three times");
+  endtask
+
+  // ==========================================================================
+  // Test: framing errors, early starts and discards
+  // ==========================================================================
+  task automatic test_framing(int band);
+    bse_frame f;
+    int       job_index[11];
+    int       first;
+    reset_engine(band, 4);
+    bubble_rate = 0.02;
+
+    // beats outside a frame
+    send_strays(5);
+    wait_drained();
+    check_discard_count();
+
+    // frames of 1 and 40 rows, then a full one
+    f = new_frame(1);
+    job_index[0] = add_job(f, band, 1500, 1'b1, 1'b1);
+    send_frame(job_index[0]);
+    f = new_frame(40);
+    random_pattern(f, 40);
+    add_disk(f, 128.0 * band + 60.0, 34.0, 4, 300);
+    job_index[1] = add_job(f, band, 1500, 1'b1, 1'b1);
+    send_frame(job_index[1]);
+    f = new_frame();
+    random_pattern(f);
+    job_index[2] = add_job(f, band, 1500, 1'b1, 1'b0);
+    send_frame(job_index[2]);
+    send_strays(3);
+
+    // a short row, a missing pix_eol, a frame cut mid-row and the one that cut it
+    f = new_frame();
+    random_pattern(f);
+    job_index[3] = add_job(f, band, 1500, 1'b0, 1'b1);
+    send_frame(job_index[3], -1, 0, 200, 40);
+    f = new_frame();
+    random_pattern(f);
+    job_index[4] = add_job(f, band, 1500, 1'b0, 1'b1);
+    send_frame(job_index[4], -1, 0, -1, 0, 300);
+    f = new_frame();
+    random_pattern(f);
+    job_index[5] = add_job(f, band, 1500, 1'b0, 1'b1);
+    send_frame(job_index[5], 100, 30);
+    f = new_frame();
+    random_pattern(f);
+    job_index[6] = add_job(f, band, 1500, 1'b0, 1'b1);
+    send_frame(job_index[6]);
+    wait_drained();
+    check_discard_count();
+
+    // a start in the first row of a frame while the older half is unsent
+    first = started;
+    f = new_frame();
+    random_pattern(f);
+    job_index[7] = add_job(f, band, 1500, 1'b1, 1'b0);
+    send_frame(job_index[7]);
+    f = new_frame();
+    random_pattern(f);
+    job_index[8] = add_job(f, band, 1500, 1'b0, 1'b1);
+    send_frame(job_index[8], 0, 20);
+    f = new_frame();
+    random_pattern(f);
+    job_index[9] = add_job(f, band, 1500, 1'b0, 1'b1);
+    send_frame(job_index[9]);
+    f = new_frame();
+    random_pattern(f);
+    job_index[10] = add_job(f, band, 1500, 1'b1, 1'b0);
+    send_frame(job_index[10]);
+    while (!(started == first + 1 && row >= 500))
+      @(negedge clk);
+    ready_force_low = 1'b1;
+    while (started < first + 3)
+      @(negedge clk);
+    wait_cycles(300);
+    ready_force_low = 1'b0;
+    wait_drained();
+    check(find_done(job_index[7]) != null && find_done(job_index[8]) != null &&
+          find_done(job_index[9]) != null && find_done(job_index[10]) != null,
+          "framing: frames around the start in a first row");
+
+    // discard counter saturates
+    send_strays(65540);
+    wait_drained();
+    check_discard_count();
+    check(stat_discards == 16'hFFFF, "framing: stat_discards saturates at 65535");
+  endtask
+
+  // ==========================================================================
+  // Test: threshold change between adjacent frames
+  // ==========================================================================
+  task automatic threshold_pattern(bse_frame f, int band, int last_row, int low, int high);
+    int values[5];
+    int base;
+    values = '{low - 1, low, (low + high) / 2, high - 1, high};
+    base   = 128 * band;
+    for (int i = 0; i < 5; i++) begin
+      f.add(last_row, base + 2 + 10 * i, values[i]);
+      f.add(5, base + 60 + 10 * i, values[i]);
+      f.add(last_row, base + 80 + 9 * i, values[i]);
+    end
+    add_disk(f, base + 64.0, 200.0, 3, 200);
+    add_disk(f, base + 70.0, last_row - 4.0, 3, 100);
+  endtask
+
+  // Records of a frame inside a window of rows and band-local columns
+  function automatic int count_near(tb_frame frame, int row_low, int row_high, int col_low,
+                                    int col_high);
+    int count;
+    int r;
+    int c;
+    count = 0;
+    if (frame == null)
+      return -1;
+    for (int k = 0; k + 1 < frame.got.size(); k += 2) begin
+      r = int'(frame.got[k][55:47]);
+      c = int'(frame.got[k][46:38]);
+      if (r >= row_low && r <= row_high && c >= col_low && c <= col_high)
+        count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int count_row(tb_frame frame, int row_index);
+    int count;
+    count = 0;
+    if (frame == null)
+      return -1;
+    for (int k = 0; k + 1 < frame.got.size(); k += 2)
+      if (int'(frame.got[k][55:47]) == row_index)
+        count++;
+    return count;
+  endfunction
+
+  task automatic test_threshold(int band);
+    localparam int LOW  = 1500;
+    localparam int HIGH = 4000;
+    bse_frame f;
+    int       job_index[5];
+    int       thresholds[5];
+    thresholds = '{LOW, HIGH, LOW, HIGH, LOW};
+    reset_engine(band, 4);
+    for (int n = 0; n < 5; n++) begin
+      f = new_frame(n == 3 ? 40 : 512);
+      threshold_pattern(f, band, n == 3 ? 38 : 510, LOW, HIGH);
+      job_index[n] = add_job(f, band, thresholds[n], 1'b1, n == 3);
+      send_frame(job_index[n]);
+    end
+    wait_drained();
+    check(count_row(find_done(job_index[0]), 508) == 8, "threshold: last row of the first frame");
+    check(count_row(find_done(job_index[1]), 508) == 2, "threshold: last row of the second frame");
+    check(count_row(find_done(job_index[2]), 508) == 8, "threshold: last row of the third frame");
+    check(count_row(find_done(job_index[3]), 36) == 2, "threshold: last row of the short frame");
+    check(count_row(find_done(job_index[1]), 3) == 1, "threshold: first row of the second frame");
+    for (int n = 0; n < 5; n++)
+      check((count_near(find_done(job_index[n]), (n == 3) ? 26 : 498, (n == 3) ? 36 : 508, 64, 76)
+             > 0) == (thresholds[n] == LOW),
+            $sformatf("threshold: disk in the last rows of frame %0d (threshold %0d)", n,
+                      thresholds[n]));
+  endtask
+
+  // ==========================================================================
+  // Test: reset in traffic
+  // ==========================================================================
+  task automatic test_reset(int band);
+    bse_frame f;
+    int       wait_rows;
+    ready_mode = 1;
+
+    // random start, shortest reset, a beat offered throughout
+    wait_cycles(5);
+    f = new_frame();
+    random_pattern(f);
+    reset_assert(band);
+    send_frame(add_job(f, band, 1500, 1'b1, 1'b0));
+    reset_release(2);
+    check_first_beat("reset");
+    f = new_frame();
+    random_pattern(f);
+    send_frame(add_job(f, band, 1500, 1'b1, 1'b0));
+    send_strays(3);
+
+    // in the second frame, in the first row of the second frame while the first
+    // is being sent, and in the first frame
+    for (int n = 0; n < 3; n++) begin
+      wait_rows = (n == 1) ? 0 : rng.range(5, 400);
+      while (!(started == ((n == 2) ? 1 : 2) && row >= wait_rows))
+        @(negedge clk);
+      if (n == 1)
+        wait_cycles(rng.range(0, 60));
+      f = new_frame();
+      random_pattern(f);
+      reset_assert(band);
+      send_frame(add_job(f, band, 1500, 1'b1, 1'b0));
+      f = new_frame();
+      random_pattern(f);
+      send_frame(add_job(f, band, 1500, 1'b1, 1'b0));
+      reset_release(2);
+      check(stat_discards == 16'd0, "reset: stat_discards not cleared");
+      check_first_beat("reset in traffic");
+    end
+    wait_drained();
+  endtask
+
+  // ==========================================================================
+  // Test: band direction, tie rule and edge rule
+  // ==========================================================================
+  // Pairs of equal pixels around every seam, single pixels at the edges
+  task automatic seam_pattern(bse_frame f);
+    int seams[3];
+    int r;
+    seams = '{128, 256, 384};
+    r     = 20;
+    foreach (seams[i])
+      for (int p = seams[i] - 2; p <= seams[i] + 1; p++) begin
+        add_seam_pair(f, r, p, 900);
+        r += 10;
+      end
+    foreach (seams[i]) begin
+      add_plateau(f, r, seams[i] - 1, 3, 3, 600);
+      r += 10;
+      add_plateau(f, r, seams[i] - 2, 2, 4, 600);
+      r += 10;
+    end
+    for (int c = 0; c <= 5; c++) begin
+      f.add(r, c, 800);
+      f.add(r, 511 - c, 800);
+      r += 8;
+    end
+    foreach (seams[i])
+      for (int c = seams[i] - 5; c <= seams[i] + 4; c++) begin
+        f.add(r, c, 800);
+        r += 7;
+      end
+    add_disk(f, 1.0, 480.0, 4, 300);
+    add_disk(f, 510.0, 480.0, 4, 300);
+    add_disk(f, 300.0, 505.0, 4, 300);
+    add_disk(f, 60.0, 4.0, 4, 300);
+  endtask
+
+  function automatic int count_at(ref int rows_q[$], ref int cols_q[$], input int r, int c_low,
+                                  int c_high);
+    int count;
+    count = 0;
+    foreach (rows_q[k])
+      if (rows_q[k] == r && cols_q[k] >= c_low && cols_q[k] <= c_high)
+        count++;
+    return count;
+  endfunction
+
+  task automatic test_bands();
+    bse_frame seam_frame;
+    bse_frame row_frame;
+    bse_frame one_row;
+    int       seam_job[4];
+    int       row_job[4];
+    tb_frame  frame;
+    int       rows_q[$];
+    int       cols_q[$];
+    int       sums_q[$];
+    int       all_rows[$];
+    int       all_cols[$];
+    int       seams[3];
+    int       r;
+    int       expected_row_records[4];
+    seams = '{128, 256, 384};
+    expected_row_records = '{62, 64, 64, 63};
+    bubble_rate = 0.05;
+    seam_frame = new_frame();
+    seam_pattern(seam_frame);
+    row_frame = new_frame(40);
+    add_peak_row(row_frame, 20, 0, 511, 1000);
+    one_row = new_frame(1);
+
+    for (int b = 0; b < 4; b++) begin
+      reset_engine(b, 2 + b);
+      seam_job[b] = add_job(seam_frame, b, 500, 1'b1, 1'b0);
+      send_frame(seam_job[b]);
+      row_job[b] = add_job(row_frame, b, 1500, 1'b1, 1'b1);
+      send_frame(row_job[b]);
+      send_frame(add_job(one_row, b, 1500, 1'b1, 1'b1));
+      wait_drained();
+      frame = find_done(row_job[b]);
+      check(frame != null && int'(frame.trailer[6:0]) == expected_row_records[b],
+            $sformatf("bands: band %0d row of maxima gave %0d records, expected %0d", b,
+                      frame == null ? -1 : int'(frame.trailer[6:0]), expected_row_records[b]));
+      frame = find_done(seam_job[b]);
+      if (frame != null) begin
+        record_positions(frame, rows_q, cols_q, sums_q);
+        foreach (rows_q[k]) begin
+          all_rows.push_back(rows_q[k]);
+          all_cols.push_back(cols_q[k]);
+        end
+      end
+    end
+
+    // one candidate for each pair across the seams, none at the sensor edges
+    r = 20;
+    foreach (seams[i])
+      for (int p = seams[i] - 2; p <= seams[i] + 1; p++) begin
+        check(count_at(all_rows, all_cols, r - 2, p - 1, p - 1) == 1 &&
+              count_at(all_rows, all_cols, r - 2, 0, 511) == 1,
+              $sformatf("bands: pair at row %0d columns %0d, %0d gave %0d candidates", r, p, p + 1,
+                        count_at(all_rows, all_cols, r - 2, 0, 511)));
+        r += 10;
+      end
+    foreach (seams[i]) begin
+      check(count_at(all_rows, all_cols, r, seams[i] - 1, seams[i] - 1) == 1 &&
+            count_at(all_rows, all_cols, r, 0, 511) == 1 &&
+            count_at(all_rows, all_cols, r + 1, 0, 511) == 0,
+            $sformatf("bands: 3 x 3 plateau across seam %0d", seams[i]));
+      r += 10;
+      check(count_at(all_rows, all_cols, r - 1, seams[i] - 1, seams[i] - 1) == 1 &&
+            count_at(all_rows, all_cols, r - 1, 0, 511) == 1 &&
+            count_at(all_rows, all_cols, r, 0, 511) == 0,
+            $sformatf("bands: 2 x 4 plateau across seam %0d", seams[i]));
+      r += 10;
+    end
+    foreach (all_cols[k])
+      check(all_cols[k] >= 3 && all_cols[k] <= 508,
+            $sformatf("bands: candidate at sensor edge column %0d", all_cols[k]));
+    for (int c = 0; c <= 5; c++) begin
+      check(count_at(all_rows, all_cols, r - 2, 0, 63) == int'(c == 5) &&
+            count_at(all_rows, all_cols, r - 2, 3, 3) == int'(c == 5) &&
+            count_at(all_rows, all_cols, r - 2, 448, 511) == int'(c >= 1) &&
+            count_at(all_rows, all_cols, r - 2, 509 - c, 509 - c) == int'(c >= 1),
+            $sformatf("bands: edge pixels at columns %0d and %0d", c, 511 - c));
+      r += 8;
+    end
+    foreach (seams[i])
+      for (int c = seams[i] - 5; c <= seams[i] + 4; c++) begin
+        check(count_at(all_rows, all_cols, r - 2, c - 2, c - 2) == 1 &&
+              count_at(all_rows, all_cols, r - 2, 0, 511) == 1,
+              $sformatf("bands: pixel at column %0d near seam %0d", c, seams[i]));
+        r += 7;
+      end
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  initial begin : main
+    string period_text;
+    int    band;
+
+    // bench state first, so that a random start leaves none of it
+    errors           = 0;
+    quiet_errors     = 0;
+    cycle            = 0;
+    last_progress    = 0;
+    max_cycles       = 3000000;
+    cfg_value        = 1500;
+    queued_threshold = cfg_value;
+    cfg_change_cycle = -100;
+    bubble_rate      = 0.0;
+    ready_mode       = 0;
+    ready_force_low  = 1'b0;
+    ready_segment    = 0;
+    ready_kind       = 0;
+    offering         = 1'b0;
+    reset_seen       = 1'b0;
+    after_release    = 0;
+    release_cycle    = 0;
+    ready_low_cycles = 0;
+    ready_falls      = 0;
+    ready_was_low    = 1'b0;
+    words_taken      = 0;
+    clear_tracking();
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("band=%d", band))
+      band = -1;
+    if ($value$plusargs("period_ns=%s", period_text))
+      period_ns = period_text.atoreal();
+    else
+      period_ns = 6.4;
+    rng       = new(seed);
+    drive_rng = new(seed + 1000);
+
+    clk           = 1'b0;
+    rst_n         = (test_name == "reset") ? 1'b1 : 1'b0;
+    pix_valid     = 1'b0;
+    pix_data      = '0;
+    pix_sof       = 1'b0;
+    pix_eol       = 1'b0;
+    cand_ready    = 1'b1;
+    cfg_threshold = 22'(cfg_value);
+    band_reverse  = 1'b0;
+    band_edge     = 1'b0;
+    scan_en       = 1'b0;
+    test_mode     = 1'b0;
+    scan_in       = '0;
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk = ~clk;
+      end
+    join_none
+
+    case (test_name)
+      "model":        begin
+        test_model();
+        reset_engine(0, 4);
+        wait_cycles(20);
+      end
+      "workload":     test_workload(band < 0 ? 2 : band);
+      "burst":        test_burst(band < 0 ? 1 : band);
+      "lowdose":      test_lowdose(band < 0 ? 2 : band);
+      "backpressure": test_backpressure(band < 0 ? 3 : band);
+      "framing":      test_framing(band < 0 ? 0 : band);
+      "threshold":    test_threshold(band < 0 ? 1 : band);
+      "reset":        test_reset(band < 0 ? 3 : band);
+      "bands":        test_bands();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("%s: %0d frames sent, %0d link words, %0d cycles", test_name, done_q.size(),
+             words_taken, cycle);
+    finish_run();
+  end
+
+endmodule

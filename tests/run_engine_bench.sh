@@ -1,0 +1,89 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_engine_bench.sh : build and run the band engine testbench
+# ============================================================================
+# Usage: tests/run_engine_bench.sh [verilator|poppy] [TEST ...]
+# Runs every test when none is named. Exits non-zero on any failure.
+
+set -u
+cd "$(dirname "$0")/.."
+
+simulator=${1:-verilator}
+shift || true
+build=build/tb-engine
+period=6.4
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+mkdir -p "$build"
+
+# Runs, as the sign-off bench configuration lists them
+runs=(
+  "+test=model"
+  "+test=workload"
+  "+test=burst"
+  "+test=lowdose"
+  "+test=backpressure +seed=2"
+  "+test=framing"
+  "+test=threshold"
+  "+test=reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+  "+test=bands"
+)
+if [ $# -gt 0 ]; then
+  runs=()
+  for name in "$@"; do
+    runs+=("+test=$name")
+  done
+fi
+
+# File list
+files=$build/files.f
+{
+  echo "+define+FUNCTIONAL"
+  echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+  echo "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+  echo "rtl/bse_pkg.sv"
+  ls rtl/lib/*.sv
+  ls rtl/engine/*.sv
+  echo "model/bse_model_pkg.sv"
+  echo "tb/bse_engine_tb.sv"
+} > "$files"
+
+# Build
+if [ "$simulator" = verilator ]; then
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module bse_engine_tb \
+    -f "$files" --Mdir "$build/obj" -o bse_engine_tb > "$build/build.log" 2>&1 || {
+    tail -20 "$build/build.log"
+    echo "build failed"
+    exit 1
+  }
+fi
+
+# Runs
+failed=0
+passed=0
+for plusargs in "${runs[@]}"; do
+  name=$(echo "$plusargs" | sed 's/+test=//; s/ +/,/g; s/+//g')
+  log=$build/run.$name.log
+  start=$(date +%s.%N)
+  if [ "$simulator" = verilator ]; then
+    # shellcheck disable=SC2086
+    "$build/obj/bse_engine_tb" $plusargs +period_ns=$period > "$log" 2>&1
+  else
+    # shellcheck disable=SC2086
+    poppy sim -f "$files" --top bse_engine_tb --timescale 1ns/1ps --seed 1 $plusargs +period_ns=$period > "$log" 2>&1
+  fi
+  code=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+  if [ "$verdict" = "BENCH PASS" ] && [ $code -eq 0 ] && ! grep -q 'BENCH FAIL' "$log"; then
+    passed=$((passed + 1))
+    printf '%-60s PASS  %6.2f s\n' "$plusargs" "$seconds"
+  else
+    failed=$((failed + 1))
+    printf '%-60s FAIL  %6.2f s  (%s)\n' "$plusargs" "$seconds" "$log"
+    grep -E '^ERROR' "$log" | head -5
+  fi
+  grep -E '^FIGURE' "$log"
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
