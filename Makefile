@@ -16,6 +16,7 @@ all: test
 # ----------------------------------------------------------------------------
 include tools/tools.mk
 include flow/engine/engine.mk
+include flow/top/top.mk
 
 # ----------------------------------------------------------------------------
 # Lint
@@ -52,3 +53,9 @@ lock:
 signoff-function:
 	signoff run signoff/bse_engine.toml --only lock,design,bench
 	signoff run signoff/bse_top.toml --only lock,design,bench
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh

@@ -1,0 +1,154 @@
+# ============================================================================
+# top.mk : strain engine top from RTL to placement
+# ============================================================================
+
+TOP_ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(TOP_ROOT)/tools/tools.mk
+include $(TOP_ROOT)/tools/top.mk
+
+TOP_BUILD      ?= $(TOP_ROOT)/build/top
+TOP_FLOW       := $(TOP_ROOT)/flow/top
+TOP_CONFIG     := $(TOP_FLOW)/config.mk
+TOP_SDC        := $(TOP_ROOT)/constraints/bse_top.sdc
+TOP_MAIN       ?= $(TOP_ROOT)/rtl/top/bse_top.sv
+TOP_SOURCES    ?= $(TOP_ROOT)/rtl/bse_pkg.sv \
+                  $(sort $(wildcard $(TOP_ROOT)/rtl/lib/*.sv)) \
+                  $(filter-out %/bse_top.sv,$(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv))) \
+                  $(TOP_MAIN)
+TOP_NETLIST    := $(TOP_BUILD)/synth/bse_top.v
+TOP_WORK       := $(TOP_BUILD)/flow
+TOP_RESULTS    := $(TOP_WORK)/results/ihp-sg13g2/bse_top/base
+
+TOP_KIT        := $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_SRAM       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_LEFS       := $(TOP_KIT)/lef/sg13g2_tech.lef $(TOP_KIT)/lef/sg13g2_stdcell.lef
+TOP_DONT_USE   := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+# The engine is a hard macro at the top, seen through the views below. The
+# config reads them from TOP_VIEWS.
+export TOP_VIEWS ?= $(TOP_BUILD)/engine_views
+TOP_ENGINE_LEF := $(TOP_VIEWS)/bse_engine.lef
+TOP_ENGINE_LIB  = $(TOP_VIEWS)/bse_engine_$(1).lib
+TOP_MACROS     := $(TOP_SRAM)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(TOP_ENGINE_LEF)
+TOP_SYNTH_LIBS := $(TOP_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(TOP_SRAM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+                  $(call TOP_ENGINE_LIB,slow)
+
+.PHONY: top-views top-synth top-floorplan top-place top-force
+
+top-views:     $(TOP_ENGINE_LEF)
+top-synth:     $(TOP_NETLIST) $(TOP_BUILD)/synth/cells.txt
+top-floorplan: $(TOP_BUILD)/floorplan.def
+top-place:     $(TOP_BUILD)/synth/cells.txt $(TOP_BUILD)/place.def $(TOP_BUILD)/place.png $(TOP_BUILD)/place_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp is rewritten only when the sha256 of its inputs and settings
+# changes, so a stage runs again on a change of content and never on a date.
+top-force:
+
+ifndef content_stamp
+# $(call content_stamp,FILES,SETTINGS)
+define content_stamp
+	@mkdir -p $(@D)
+	@{ for file in $(1); do sha256sum < $$file; done; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+endif
+
+# ----------------------------------------------------------------------------
+# Engine views
+# ----------------------------------------------------------------------------
+# The latest of the engine's placed, clock-tree and routed databases. Each
+# corner's Liberty is written in a session of its own, from the engine's
+# constraints without the driving cell, which write_timing_model would
+# otherwise count into every arc.
+TOP_ENGINE_BUILD    ?= $(TOP_ROOT)/build/engine
+TOP_ENGINE_SDC      := $(TOP_ROOT)/constraints/bse_engine.sdc
+TOP_ENGINE_DATABASE := $(firstword $(shell ls -t $(wildcard $(addprefix $(TOP_ENGINE_BUILD)/,route.def cts.def place.def)) 2>/dev/null))
+TOP_ENGINE_STAGE    := $(basename $(notdir $(TOP_ENGINE_DATABASE)))
+TOP_VIEW_CORNERS    := slow fast typ
+TOP_VIEW_LEFS       := $(TOP_LEFS) $(TOP_SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+TOP_CELLS_slow := $(TOP_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(TOP_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+TOP_CELLS_fast := $(TOP_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                  $(TOP_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+TOP_CELLS_typ  := $(TOP_KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                  $(TOP_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+
+$(TOP_VIEWS)/views.sum: top-force
+	@test -n "$(TOP_ENGINE_DATABASE)" || { echo "no engine database in $(TOP_ENGINE_BUILD): run engine-place first"; exit 1; }
+	$(call content_stamp,$(TOP_ENGINE_DATABASE) $(TOP_ENGINE_SDC) $(TOP_FLOW)/views.tcl $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/top.mk,$(TOP_ENGINE_STAGE) $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_CELLS_$(corner))))
+
+$(TOP_ENGINE_LEF) $(foreach corner,$(TOP_VIEW_CORNERS),$(call TOP_ENGINE_LIB,$(corner))) &: $(TOP_VIEWS)/views.sum
+	grep -v '^ *set_driving_cell' $(TOP_ENGINE_SDC) > $(TOP_VIEWS)/bse_engine.sdc
+	$(foreach corner,$(TOP_VIEW_CORNERS),\
+	  VIEW_LEFS='$(TOP_VIEW_LEFS)' VIEW_LIBS='$(TOP_CELLS_$(corner))' \
+	  VIEW_DEF=$(TOP_ENGINE_DATABASE) VIEW_STAGE=$(TOP_ENGINE_STAGE) \
+	  VIEW_SDC=$(TOP_VIEWS)/bse_engine.sdc VIEW_RC=$(TOP_KIT)/setRC.tcl \
+	  VIEW_EXTRACTION_RULES=$(TOP_KIT)/rcx_patterns.rules VIEW_CORNER=$(corner) \
+	  VIEW_LIBERTY=$(call TOP_ENGINE_LIB,$(corner)) \
+	  VIEW_LEF=$(if $(filter slow,$(corner)),$(TOP_ENGINE_LEF)) \
+	  $(call layout_script,$(TOP_FLOW)/views.tcl,$(TOP_VIEWS)/views_$(corner).log) &&) true
+	@echo "engine views from $(TOP_ENGINE_DATABASE)"
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The engine is a macro here: its RTL is left out, and its slow Liberty
+# stands last among the libraries.
+$(TOP_BUILD)/synth.sum: $(TOP_ENGINE_LEF) top-force
+	$(call content_stamp,$(TOP_SOURCES) $(TOP_SDC) $(call TOP_ENGINE_LIB,slow) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(TOP_SYNTH_LIBS) $(TOP_DONT_USE))
+
+$(TOP_NETLIST): $(TOP_BUILD)/synth.sum
+	@mkdir -p $(@D)
+	$(call synthesize,bse_top,$@,$(TOP_SOURCES),$(TOP_SDC),$(TOP_SYNTH_LIBS),$(TOP_LEFS),$(TOP_DONT_USE),$(@D)/synth.log)
+
+# The top's own logic cells, without macros, buffers and ties.
+$(TOP_BUILD)/synth/cells.txt: $(TOP_NETLIST)
+	awk '$$1 ~ /^[0-9]+$$/ && $$3 ~ /^sg13g2_/ { all += $$1; area += $$2; \
+	      if ($$3 ~ /^sg13g2_(buf|tiehi|tielo)/) { left += $$1; left_area += $$2 } } \
+	     END { printf "standard cells      %8d %12.1f um2\n", all, area; \
+	           printf "buffers and ties    %8d %12.1f um2\n", left, left_area; \
+	           printf "own logic cells     %8d %12.1f um2\n", all - left, area - left_area }' \
+	  $(@D)/synth.log > $@
+	@cat $@
+
+# ----------------------------------------------------------------------------
+# Floorplan: engines, banks, regions, pins and grid
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/floorplan.sum: $(TOP_NETLIST) top-force
+	$(call content_stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_ENGINE_LEF) $(foreach corner,$(TOP_VIEW_CORNERS),$(call TOP_ENGINE_LIB,$(corner))) $(addprefix $(TOP_FLOW)/,fastroute.tcl geometry.tcl pins.tcl floorplan.tcl pdn.tcl) $(TOP_ROOT)/flow/engine/tracks.tcl $(TOOLS_DIR)/tools.mk,$(FLOW_HOME))
+
+$(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/floorplan.sum | $(TOP_NETLIST)
+	rm -rf $(TOP_WORK)
+	$(call layout,$(TOP_CONFIG),$(TOP_WORK),$(TOP_NETLIST),do-yosys do-1_synth do-floorplan) > $(TOP_BUILD)/floorplan.make.log 2>&1
+	$(call layout_def,$(TOP_RESULTS)/2_floorplan.odb,$@)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+$(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.def top-force
+	$(call content_stamp,$(TOP_BUILD)/floorplan.sum $(TOP_FLOW)/join_units.tcl,$(TOP_PLACE_THREADS))
+
+# Placement alone may take more threads, as the machine allows.
+TOP_PLACE_THREADS ?= $(PNR_THREADS)
+
+$(TOP_BUILD)/place.def: $(TOP_BUILD)/place.sum | $(TOP_BUILD)/floorplan.def
+	$(call layout,$(TOP_CONFIG),$(TOP_WORK),$(TOP_NETLIST),do-place NUM_CORES=$(TOP_PLACE_THREADS)) > $(TOP_BUILD)/place.make.log 2>&1
+	$(call layout_def,$(TOP_RESULTS)/3_place.odb,$@)
+
+# Slow-corner timing with placement parasitics, the longest paths by
+# interface and the utilization of each region.
+$(TOP_BUILD)/place_timing.rpt: $(TOP_BUILD)/place.def $(TOP_FLOW)/place_timing.tcl
+	TIMING_LEFS='$(TOP_LEFS) $(TOP_MACROS)' TIMING_DEF=$< TIMING_SDC=$(TOP_SDC) \
+	TIMING_LIBS='$(TOP_SYNTH_LIBS)' TIMING_RC=$(TOP_KIT)/setRC.tcl \
+	$(call layout_script,$(TOP_FLOW)/place_timing.tcl,$@)
+
+$(TOP_BUILD)/place.png: $(TOP_BUILD)/place.def $(TOP_FLOW)/image.tcl
+	@mkdir -p $(TOP_ROOT)/doc/img
+	IMAGE_LEFS='$(TOP_LEFS) $(TOP_MACROS)' IMAGE_DEF=$< \
+	IMAGE_FILES='$@ 2000 $(TOP_ROOT)/doc/img/top_place.png 640' \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/image.log 2>&1
