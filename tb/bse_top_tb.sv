@@ -87,15 +87,14 @@ module bse_top_tb;
   bit       junk_when_idle;
   bit       armed;
   bit       reset_flushed;
-  longint   last_beat_cycle;
 
   // frames at the top as the bench sees them
   frame_job exp_q[$];
   frame_job open_job;
   int       top_rows;
   int       frames_started;
-  longint   sof_cycles[$];
   int       beats_discarded;
+  real      last_beat_ns;
 
   // results
   int           res_mode;
@@ -124,13 +123,11 @@ module bse_top_tb;
   logic [239:0] ring_known;
   bit           ring_known_ok;
   bit           status_valid;
-  bit           status_exact;
   bit           status_flags_ok;
   int           status_frames;
   int           status_res_lo;
   int           status_res_hi;
   bit [4:0]     status_flags;
-  bit           exact_mode;
 
   // ===========================================================================
   // Reporting
@@ -190,9 +187,9 @@ module bse_top_tb;
     job.number       = frames_started % 65536;
     job.cv           = pending_var;
     job.start_cycle  = cycle;
+    job.start_ns     = $realtime;
     frames_started++;
     update_waiting   = 0;
-    sof_cycles.push_back(cycle);
     exp_q.push_back(job);
     if (verbose)
       $display("[%0.1f ns] start of frame %0d: %s, %0d rows", $realtime, job.number, job.name, job.rows);
@@ -207,7 +204,7 @@ module bse_top_tb;
     j   = cur_beat;
     sof = (j == 0 && rc.sof) || (j == rc.sof_beat);
     eol = (j == rc.eol_beat);
-    last_beat_cycle = cycle;
+    last_beat_ns = $realtime;
 
     if (sof && j == 0) begin
       start_frame(rc.job);
@@ -293,7 +290,6 @@ module bse_top_tb;
         $display("    model %0d  %s   [%s]", i, result_string(want[i]), cfg_string(cands[i]));
       st_unsure = 1;
     end else begin
-      job.used = cands[hits[0]];
       if (cands.size() > 1) begin
         if (hits.size() == 1) begin
           job.outcome = (hits[0] == cands.size() - 1) ? 1 : 0;
@@ -378,13 +374,13 @@ module bse_top_tb;
   always @(negedge clk) begin
     if (!armed) begin
       drive_junk();
-      if (!rst_n && cycle > 0 && (pix_ready !== 1'b0 || res_valid !== 1'b0))
+      if (!rst_n && cycle > 3 && (pix_ready !== 1'b0 || res_valid !== 1'b0))
         fail("pix_ready or res_valid is 1 while rst_n is asserted");
     end else begin
-      if (accept_pending)
+      if (accept_pending) begin
         beat_accepted();
-      if (accept_pending)
         presenting = 0;
+      end
       accept_pending = 0;
       if (take_pending)
         result_taken(take_data);
@@ -466,14 +462,18 @@ module bse_top_tb;
   endtask
 
   // Every closed frame delivered, then a quiet stretch with no extra record.
-  task automatic drain(int limit = 400000);
+  task automatic drain(int limit = 100000);
     longint t0;
+    int     missing;
     wait_pixels_sent();
     t0 = cycle;
     while (exp_q.size() > 0 && exp_q[0].closed) begin
       @(negedge clk);
       if (cycle - t0 > limit) begin
-        fail($sformatf("%0d results missing after %0d cycles (next %s)", exp_q.size(), limit, exp_q[0].name));
+        missing = 0;
+        foreach (exp_q[i])
+          missing += exp_q[i].closed;
+        fail($sformatf("%0d results missing after %0d cycles (next %s)", missing, limit, exp_q[0].name));
         return;
       end
     end
@@ -508,12 +508,25 @@ module bse_top_tb;
       fail($sformatf("status frames %0d, expected %0d", s[16:1], status_frames));
     if (int'(s[32:17]) < status_res_lo || int'(s[32:17]) > status_res_hi)
       fail($sformatf("status results %0d, expected %0d to %0d", s[32:17], status_res_lo, status_res_hi));
-    if (status_exact && status_flags_ok && s[37:33] != status_flags)
+    if (status_flags_ok && s[37:33] != status_flags)
       fail($sformatf("status flags %b (waiting, discarded, no_fit, dropped, framing), expected %b",
                      s[37:33], status_flags));
     if (verbose)
       $display("[%0.1f ns] status frames %0d results %0d flags %b", $realtime, s[16:1], s[32:17], s[37:33]);
   endtask
+
+  // Sticky flags are set when their event happens inside the design, which the
+  // bench only knows once the frame's result is out. They are compared only
+  // when no closed frame is still waiting for its result and the open frame
+  // has no framing error at the top.
+  function automatic bit flags_settled();
+    foreach (exp_q[i])
+      if (exp_q[i].closed)
+        return 0;
+    if (open_job == null)
+      return 1;
+    return !open_job.top_error;
+  endfunction
 
   // Shifts the image in, bit 0 first, reading the old contents out.
   task automatic ring_load(logic [239:0] image, int pad = 0);
@@ -561,8 +574,7 @@ module bse_top_tb;
     status_frames   = frames_started % 65536;
     status_res_lo   = results_taken;
     status_flags    = {update_waiting, st_discarded, st_no_fit, st_dropped, st_framing};
-    status_flags_ok = !st_unsure;
-    status_exact    = exact_mode;
+    status_flags_ok = !st_unsure && flags_settled();
     @(posedge ring_clk);
     edge_ns = $realtime;
     fork
@@ -590,9 +602,10 @@ module bse_top_tb;
       fail($sformatf("update still pending %0d ring cycles after the request", k));
     else if (verbose)
       $display("[%0.1f ns] update ended after %0d ring cycles", $realtime, k);
-    status_res_hi = results_taken;
-    status_valid  = 1;
-    st_unsure     = (status_res_hi != status_res_lo);
+    status_res_hi   = results_taken;
+    status_valid    = 1;
+    status_flags_ok = status_flags_ok && flags_settled();
+    st_unsure       = (status_res_hi != status_res_lo) || !flags_settled();
     st_framing    = 0;
     st_dropped    = 0;
     st_no_fit     = 0;
@@ -791,10 +804,23 @@ module bse_top_tb;
   // ===========================================================================
   // Run workload: full frames at full rate, then an idle window
   // ===========================================================================
+  // The bench drives beats of its own making, so they are held against the
+  // model's bus format first.
+  function automatic void check_bus_format();
+    bse_frame f;
+    f = pattern::blank(512);
+    pattern::noise(f, 0, 511, 65535);
+    for (int r = 0; r < 512; r += 73)
+      for (int j = 0; j < 64; j++)
+        if (pattern::beat(f, r, j) !== top_beat(f, r, j))
+          fail($sformatf("beat %0d of row %0d differs from the model's bus format", j, r));
+  endfunction
+
   task automatic run_workload();
     frame_job jobs[$];
     cfg_set_t next;
 
+    check_bus_format();
     junk_when_idle = 0;
     wait_cycles(50);
     for (int i = 0; i < 4; i++)
@@ -806,6 +832,8 @@ module bse_top_tb;
     update_after(next, jobs[1]);
     drain();
     check_periods(jobs, 0, 3);
+    $display("FIGURE load_start_ns %0d", longint'(jobs[1].start_ns));
+    $display("FIGURE load_end_ns %0d", longint'(last_beat_ns));
 
     wait_cycles(300);
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
@@ -897,7 +925,6 @@ module bse_top_tb;
     drain();
 
     // update between scans, then core reset between scans and frame 0
-    exact_mode = 1;
     c = probe_cfg();
     ring_update(c);
     queue_frame(probe_job("first frame of the next scan"));
@@ -930,7 +957,6 @@ module bse_top_tb;
     queue_frame(probe_job("frame 0 after a request held through reset"));
     queue_frame(closing_job());
     drain();
-    exact_mode = 0;
 
     // core reset at each phase of the handshake, frames in flight
     for (d = 0.0; d <= 400.0; d += 10.0) begin
@@ -1172,14 +1198,14 @@ module bse_top_tb;
     queue_frame(job);
     jobs.push_back(job);
 
-    // pass 2 indexes every peak to the same saturated order
+    // pass 1 truncates a near-degenerate set to E = -4096, below 2^28
     fs.origin_x = 24'sd1048576;
     fs.origin_y = 24'sd81920;
     fs.m11      = 16'sd2028;
     fs.m12      = 16'sd1494;
     fs.m21      = -16'sd1131;
     fs.m22      = -16'sd680;
-    job = fit_job("singular second pass", 50, 5, 0, 1);
+    job = fit_job("tiny first-pass lattice", 50, 5, 1, 0);
     pattern::disk(job.f, 20, 256, 300);
     pattern::disk(job.f, 46, 325, 300);
     pattern::disk(job.f, 30, 194, 300);
@@ -1189,23 +1215,39 @@ module bse_top_tb;
     queue_frame(job);
     jobs.push_back(job);
 
-    // skewed inverse basis: eyy beyond 24 bits
+    // pass 2 fits a lattice of about 15 square pixels: the first pass stands
     fs.origin_x = 24'sd1048576;
     fs.origin_y = 24'sd32768;
-    fs.m11      = 16'sd22697;
-    fs.m12      = 16'sd2278;
-    fs.m21      = 16'sd31732;
-    fs.m22      = -16'sd2369;
-    job = fit_job("saturated strain", 20, 3, 0, 0);
+    fs.m11      = 16'sd566;
+    fs.m12      = -16'sd8881;
+    fs.m21      = 16'sd12836;
+    fs.m22      = 16'sd0;
+    job = fit_job("singular second pass", 20, 4, 0, 1);
     pattern::disk(job.f, 8, 256, 300);
-    pattern::disk(job.f, 13, 202, 300);
-    pattern::disk(job.f, 4, 234, 300);
+    pattern::disk(job.f, 10, 143, 300);
+    pattern::disk(job.f, 5, 177, 300);
+    pattern::disk(job.f, 11, 361, 300);
     update_after(make_cfg(1500, 1500, 1500, 1500, fs), jobs[$]);
     queue_frame(job);
     jobs.push_back(job);
 
-    // 2-pixel basis: pass 1 orders saturate
-    job = fit_job("saturated orders", 30, 4, -1, -1);
+    // skewed inverse basis: eyy beyond 24 bits
+    fs.origin_x = 24'sd1048576;
+    fs.origin_y = 24'sd32768;
+    fs.m11      = 16'sd28977;
+    fs.m12      = 16'sd0;
+    fs.m21      = 16'sd31585;
+    fs.m22      = 16'sd6461;
+    job = fit_job("saturated strain", 34, 3, 0, 0);
+    pattern::disk(job.f, 8, 256, 300);
+    pattern::disk(job.f, 28, 201, 300);
+    pattern::disk(job.f, 12, 205, 300);
+    update_after(make_cfg(1500, 1500, 1500, 1500, fs), jobs[$]);
+    queue_frame(job);
+    jobs.push_back(job);
+
+    // 2-pixel basis: pass 1 orders saturate and the fitted lattice is tiny
+    job = fit_job("saturated orders", 30, 4, 1, 0);
     pattern::disk(job.f, 8, 10, 300);
     pattern::disk(job.f, 8, 400, 300);
     pattern::disk(job.f, 24, 10, 300);
@@ -1218,8 +1260,8 @@ module bse_top_tb;
     drain();
 
     job = jobs[jobs.size() - 2];
-    if (job.delivered && job.got[47:24] != 24'h800000)
-      fail($sformatf("saturated strain frame: eyy %h, expected 800000", job.got[47:24]));
+    if (job.delivered && job.got[47:24] != 24'h7fffff)
+      fail($sformatf("saturated strain frame: eyy %h, expected 7fffff", job.got[47:24]));
     job = jobs[5];
     if (job.delivered && job.got[95:0] != '0)
       fail("two disks on the exact 16-pixel basis: strain is not zero");
@@ -1285,6 +1327,8 @@ module bse_top_tb;
         fail($sformatf("%s: the disk at %0.1f, %0.1f gives no candidate", job.name, cx[n], cy[n]));
     end
     $display("%s: %0d candidates on %0d disks, at most %0d on one disk", job.name, total, cx.size(), most);
+    if (total > 64)
+      fail($sformatf("%s: %0d candidates, more than the peak count can show", job.name, total));
   endfunction
 
   task automatic run_dr6_low_dose();
@@ -1295,14 +1339,14 @@ module bse_top_tb;
     cfg_set_t low;
 
     gap_pct = 5;
-    low     = make_cfg(490, 490, 490, 490, make_fit(160.0, 20.0, 64.0, 0.0, 0.0, 170.0));
+    low     = make_cfg(490, 490, 490, 490, make_fit(160.0, 20.0, 128.0, 0.0, 0.0, 170.0));
     update_after(low, null);
 
-    // one row of eight disks: every candidate reaches the peak list
+    // one row of four disks, whose candidates all fit in the peak list
     sparse = new(pattern::blank(48), "low-dose row of disks");
-    make_pattern(sparse.f, int'($urandom_range(1, 1000000)), 64.0, 0.0, 0.0, 170.0, 160.0, 20.0, 8, 20, 1, 48);
-    for (int i = 0; i < 8; i++) begin
-      cx.push_back(32.0 + 64.0 * i);
+    make_pattern(sparse.f, int'($urandom_range(1, 1000000)), 128.0, 0.0, 0.0, 170.0, 160.0, 20.0, 8, 20, 1, 48);
+    for (int i = 0; i < 4; i++) begin
+      cx.push_back(32.0 + 128.0 * i);
       cy.push_back(20.0);
     end
     count_per_disk(sparse, 490, cx, cy);
@@ -1481,7 +1525,6 @@ module bse_top_tb;
     real      e0;
     int       levels[4];
 
-    exact_mode = 1;
     low   = make_cfg(500, 500, 500, 500, default_cfg().fit);
     high  = make_cfg(5000, 5000, 5000, 5000, default_cfg().fit);
     other = make_cfg(700, 900, 1100, 1300, make_fit(256.0, 20.0, 39.0, 1.0, -1.0, 39.5));
@@ -1556,7 +1599,6 @@ module bse_top_tb;
     frame_job bad;
     frame_job good;
 
-    exact_mode = 1;
 
     // beats before the first frame start
     queue_loose_rows(pattern::blank(1), 1, 10);
@@ -1665,11 +1707,10 @@ module bse_top_tb;
     sof_waiting     = 0;
     ring_known_ok   = 0;
     status_valid    = 0;
-    exact_mode      = 0;
     reset_flushed   = 0;
     results_checked = 0;
     beats_discarded = 0;
-    last_beat_cycle = 0;
+    last_beat_ns    = 0.0;
     cycle           = 0;
     pix_valid       = 1'b0;
     pix_data        = '0;
@@ -1710,9 +1751,12 @@ module bse_top_tb;
         ring_rst_n = 1'b1;
       end
     join_none
-    repeat (junk_cycles) @(posedge clk);
+    // From a random two-state start, a flop whose reset was already low sees
+    // no reset edge and clears only on its first (gated) clock edge, so the
+    // outputs are judged from the fourth cycle of this first reset on.
+    repeat (junk_cycles + 3) @(posedge clk);
     armed = 1;
-    repeat (RST_CYCLES) @(posedge clk);
+    repeat (RST_CYCLES - 3) @(posedge clk);
     #0.5;
     rst_n = 1'b1;
     wait (ring_rst_n === 1'b1);

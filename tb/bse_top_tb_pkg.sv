@@ -16,16 +16,22 @@ package bse_top_tb_pkg;
 
   localparam int RING_BITS = 240;
 
+  function automatic int inverse_term(real value);
+    int term;
+    term = $rtoi(value * 65536.0);
+    return (term > 32767) ? 32767 : (term < -32768) ? -32768 : term;
+  endfunction
+
   function automatic fit_cfg_t make_fit(real ox, real oy, real ax, real ay, real bx, real by);
     fit_cfg_t c;
     real det;
     det = ax * by - bx * ay;
     c.origin_x = 24'($rtoi(ox * 4096.0));
     c.origin_y = 24'($rtoi(oy * 4096.0));
-    c.m11      = 16'($rtoi(by / det * 65536.0));
-    c.m12      = 16'($rtoi(-bx / det * 65536.0));
-    c.m21      = 16'($rtoi(-ay / det * 65536.0));
-    c.m22      = 16'($rtoi(ax / det * 65536.0));
+    c.m11      = 16'(inverse_term(by / det));
+    c.m12      = 16'(inverse_term(-bx / det));
+    c.m21      = 16'(inverse_term(-ay / det));
+    c.m22      = 16'(inverse_term(ax / det));
     return c;
   endfunction
 
@@ -227,12 +233,12 @@ package bse_top_tb_pkg;
     int       number;
     cfg_var   cv;
     longint   start_cycle;
+    real      start_ns;
     bit       started;
     bit       closed;
     bit       early_closed;
     bit       top_error;
     bit       delivered;
-    cfg_set_t used;
     logic [127:0] got;
     int       outcome;
 

@@ -2,7 +2,9 @@
 # ============================================================================
 # run_top_bench.sh : build and run the top-level testbench
 # ============================================================================
-# Usage: tests/run_top_bench.sh [verilator|poppy] [TEST ...]
+# Usage: tests/run_top_bench.sh [verilator|other] [TEST ...]
+# 'other' runs the same list in the team's simulator through
+# tools/bench_runs.sh.
 # With no test named, every run of the sign-off list is made. The exit code
 # is non-zero when a run fails or the runs take more than 40 s together.
 
@@ -78,8 +80,7 @@ for plusargs in "${runs[@]}"; do
     "$build/obj/bse_top_tb" $plusargs +period_ns=$period > "$log" 2>&1
   else
     # shellcheck disable=SC2086
-    poppy sim -f "$files" --top bse_top_tb --seed 1 --threads 1 --build-threads 4 \
-      $(echo "$plusargs" | sed 's/+verilator[^ ]*//g') +period_ns=$period > "$log" 2>&1
+    bash tools/bench_runs.sh "$files" bse_top_tb bse_top "$plusargs" $period > "$log" 2>&1
   fi
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
@@ -91,7 +92,7 @@ for plusargs in "${runs[@]}"; do
   else
     failed=$((failed + 1))
     printf '%-72s FAIL  %6.2f s  (%s)\n' "$plusargs" "$seconds" "$log"
-    grep -E 'check failed|watchdog' "$log" | head -5
+    grep -E 'check failed|watchdog|Assertion|ERROR' "$log" | head -5
   fi
   grep -E '^FIGURE' "$log"
 done
