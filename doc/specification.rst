@@ -205,8 +205,18 @@ The test runs on the 5 x 5 box sums, not on raw pixels, because on low-dose
 frames about one pixel in nine inside a disk is a raw 3 x 3 maximum. With
 sensor-order ties, a rectangular plateau of equal box sums gives exactly one
 candidate, even across a band seam, because both engines at a seam compute
-the same box sums from the same pixels. Two adjacent centres can never both be candidates, so at most one
-candidate is made per cycle.
+the same box sums from the same pixels. Two adjacent centres can never both
+be candidates, so at most one candidate is made per cycle.
+
+Candidates per disk were measured with the reference model on low-dose
+synthetic frames: disks of radius 8 with a mean of 20 counts inside on a
+background of 1, four seeds on each of two lattices, 1,296 interior disks and
+a threshold of 490 on S. The box-sum test gives a mean of 8.1 to 8.3
+candidates per disk and at most 15, against 23.5 to 24.5 and at most 32 for a
+raw 3 x 3 maximum test. It cuts the candidates about three times but does not
+reach one per disk. A band of a 40-pixel lattice holds about 39 disks, so a
+low-dose frame still reaches the cap of 64 records (3.6). The bench run
+``bse_engine_tb +test=lowdose`` checks 1 to 15 candidates per disk.
 
 3.6 Candidate store
 -------------------
@@ -251,8 +261,10 @@ is 1 and ``cand_ready`` is 0.
 ``pix_ready`` is registered. It is 0 during reset and 1 otherwise, with one
 exception. When stage 1 takes a beat with ``pix_sof`` while the half that the
 new frame needs still holds a frame that has not been sent, stage 1 holds that
-beat, ``pix_ready`` is 0 from the next cycle, and the beat enters stage 2 in
-the cycle after the half is free. ``pix_ready`` rises in that cycle. Only a
+beat, and ``pix_ready`` is 0 from the next cycle. If the trailer that frees
+the half is taken in cycle ``u``, the held beat enters stage 2 and
+``pix_ready`` is 1 in cycle ``u + 2``. The extra cycle keeps ``cand_ready``
+out of the enables of the input stage at the far edge of the engine. Only a
 beat that starts a frame can be held, so a burst of records at the end of a
 frame never stalls the next one. In steady state the half of frame ``n - 1``
 has been sent long before frame ``n + 1`` starts, so ``pix_ready`` stays 1 and
@@ -273,10 +285,16 @@ input and change nothing during a frame.
 ----------------
 
 ``rst_n`` is asserted asynchronously and released synchronously by the top.
-It clears the counters, frames, store halves, trailers and link. While it is
-0, ``pix_ready`` and ``cand_valid`` are 0. The minimum assertion is 2 cycles
-of ``clk``. In the first cycle after release the engine takes no beat,
-because ``pix_ready`` rises one cycle after release.
+Inside the engine it passes through a reset synchronizer of its own (bypassed
+in ``test_mode``), placed near the port and buffered from there, because the
+reset reaches the channels of all six SRAMs and would not meet recovery from
+the port within the engine's share of the period. The reset clears the
+counters, frames, store halves, trailers and link. While it is asserted, and
+for the two cycles of the synchronizer after release, ``pix_ready`` and
+``cand_valid`` are 0. The minimum assertion is 2 cycles of ``clk``.
+Counting as edge 0 the first rising edge of ``clk`` at which ``rst_n`` is
+high, ``pix_ready`` becomes 1 at edge 3, and a beat offered in that cycle is
+taken at edge 4.
 
 4 Top level
 ===========
@@ -482,8 +500,8 @@ of their frame (4.8).
 Each frame start at the top pushes the frame's context (frame number, the fit
 part of the active set, the top's framing-error flag) into a FIFO of 4
 entries. The flag of the newest entry collects the top's framing errors until
-that frame ends. The fit pops it when its record enters the result register. At a row
-start the top takes no beat while the FIFO is full.
+that frame ends. The fit pops it when its record enters the result register.
+At a row start the top takes no beat while the FIFO is full.
 
 Every buffer between frame stages is handed over by an explicit release,
 never by elapsed time. The following table lists them.
@@ -530,8 +548,8 @@ in that cycle, so an output that froze when its clock stopped is never read.
 
 The reset synchronizers, the gate enables, the ``clk`` side of the update
 handshake and the pending and active sets run on the ungated clock. Gates are
-open during a reset and for 4 cycles after its release. The top
-forces to 0 the valid and ready of every port whose clock is stopped.
+open during a reset and for 4 cycles after its release. The top forces to 0
+the valid and ready of every port whose clock is stopped.
 
 5 Records and registers
 =======================
@@ -676,8 +694,8 @@ made during a core reset.
 
 The minimum assertion of ``rst_n`` is 8 cycles of ``clk``: the two-flop
 synchronizer, one edge for every gated branch (the gates are open in reset)
-and the engines' own 2 cycles, with margin. The minimum
-assertion of ``ring_rst_n`` is 3 cycles of ``ring_clk`` (120 ns), which covers
+and the engines' own 2 cycles, with margin. The minimum assertion of
+``ring_rst_n`` is 3 cycles of ``ring_clk`` (120 ns), which covers
 the ``clk`` side seeing the request fall and lowering its acknowledge (at most
 4 cycles of ``clk``). A ring reset during an update therefore leaves the core
 with either its previous pending set or the complete new one, because the
@@ -690,8 +708,8 @@ and the ring does not shift.
 
 In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
 are 1 and both clocks run at 25 MHz. Every flop is a scan flop. Chains do not
-cross clock domains and the chains of one domain are balanced within 10%. Each engine has four chains
-on its own ports. The top has 21 chain ports: engine ``b`` chain ``i`` on
+cross clock domains, and the chains of one domain are balanced within 10%.
+Each engine has four chains on its own ports. The top has 21 chain ports: engine ``b`` chain ``i`` on
 ``scan_in[4*b + i]``, four ``clk`` chains of the top's own flops on 16 to 19,
 and one ``ring_clk`` chain on 20.
 
@@ -702,15 +720,13 @@ The floorplan follows the data flow. Pixels enter at the south edge, pass
 through the pixel strip and rise into the four engines. Candidate records
 leave each engine at its north edge into the banks and the sorter, and the
 result and the ring leave at the east edge. The sizes below are derived from
-the kit's macros and from the cell estimates of the plan.
+the kit's macros and were set by the first placements of both levels, whose
+cell counts replaced the estimates of the plan.
 
 7.1 Basis
 ---------
 
-The following table gives the figures that the sizes rest on. Figures marked
-as estimates come from the cell counts of the plan. The trial netlist replaces
-them before RTL freeze, and with them the engine height, the strips and the
-outline.
+The following table gives the kit figures that the sizes rest on.
 
 +--------------------------------+----------------------------------------------+--------------------+
 | Figure                         | Value                                        | Source             |
@@ -724,14 +740,9 @@ outline.
 | SRAM pins                      | signals on Metal2 along one long edge,       | kit                |
 |                                | supply on vertical Metal4                    |                    |
 +--------------------------------+----------------------------------------------+--------------------+
-| Cells of one engine            | about 24,000                                 | estimate           |
+| Flop (``sg13g2_dfrbpq_1``)     | 48.99 um2                                    | kit                |
 +--------------------------------+----------------------------------------------+--------------------+
-| Cells of the top's own logic   | about 26,000                                 | estimate           |
-+--------------------------------+----------------------------------------------+--------------------+
-| Area per cell, scan and clock  | about 17.5 um2                               | estimate           |
-| cells included                 |                                              |                    |
-+--------------------------------+----------------------------------------------+--------------------+
-| Scan flop                      | 63.5 um2                                     | kit                |
+| Scan flop                      | 63.50 um2                                    | kit                |
 | (``sg13g2_sdfrbpq_1``)         |                                              |                    |
 +--------------------------------+----------------------------------------------+--------------------+
 | Placement site                 | 0.48 x 3.78 um                               | kit                |
@@ -746,150 +757,185 @@ without fill, decap or tap cells) over the core area outside the macros and
 their keep-outs. A count that included the macros would need about 1.6 mm2
 per engine and break the 7 mm2 outline.
 
+The following table gives the figures of the first placements. They replace
+the estimates of the plan, which are kept in the second column for reference
+and no longer hold.
+
++--------------------------------+------------------------------+------------------------------------------+
+| Figure                         | Estimate (replaced)          | First placement                          |
++================================+==============================+==========================================+
+| Cells of one engine            | about 24,000                 | 18,806 after synthesis, of which 18,091  |
+|                                |                              | logic cells without buffers and ties,    |
+|                                |                              | and 3,336 flops                          |
++--------------------------------+------------------------------+------------------------------------------+
+| Engine outline                 | 880 x 1,450 um               | 880.32 x 1,436.40 um                     |
++--------------------------------+------------------------------+------------------------------------------+
+| Engine utilization             | 61.9% with scan              | 51.0% before scan                        |
++--------------------------------+------------------------------+------------------------------------------+
+| Cells of the top's own logic   | about 26,000                 | 42,003 without buffers and ties (684,000 |
+|                                |                              | um2), 44,881 standard cells after        |
+|                                |                              | synthesis                                |
++--------------------------------+------------------------------+------------------------------------------+
+| Die                            | 3,700 x 1,890 um, 6.99 mm2   | 3,702.72 x 1,886.22 um, 6.984 mm2        |
++--------------------------------+------------------------------+------------------------------------------+
+| Engine pitch and channels      | 920 um, 40 um channels       | 920.64 um from x = 30.24 um, 40.32 um    |
+|                                |                              | channels                                 |
++--------------------------------+------------------------------+------------------------------------------+
+| Pixel strip                    | 80 um                        | 68.04 um                                 |
++--------------------------------+------------------------------+------------------------------------------+
+| North logic band               | about 180 um                 | 209.26 um                                |
++--------------------------------+------------------------------+------------------------------------------+
+| Cells of the block             | 122,000                      | about 120,000 (4 x 18,806 + 44,881)      |
++--------------------------------+------------------------------+------------------------------------------+
+
+The engines are smaller and the top's own logic larger than the plan
+estimated. The block as a whole comes to about 120,000 cells against the
+122,000 of the plan, which is nearest at two lanes, so ``LANES`` stays 2.
+
 7.2 Engine outline
 ------------------
 
-The six two-port SRAMs of an engine form one column, 702.83 um wide. Three lie
-below a central logic core with their pins facing up (mirrored), and three
-above it with their pins facing down, so every pin edge faces logic. A channel
-of 40 um under each pin edge holds the flops that capture the read data and
-those that drive address and write data, each within 20 um of its pin.
-Because the macros block Metal1 to Metal4 and only horizontal Metal5 passes
-over them, all vertical traffic runs in a side strip on the east side of the
-column. The pixel pins enter at the bottom of this strip and the candidate
-link leaves at its top.
+The six two-port SRAMs of an engine form one column, 702.83 um wide, at the
+west edge of the core. Three lie below a central logic core with their pins
+facing up (mirrored), and three above it with their pins facing down, so every
+pin edge faces logic. A channel of at least 40 um under each pin edge holds
+the flops that capture the read data and those that drive address and write
+data, each within 20 um of its pin. Because the macros block Metal1 to Metal4
+and only horizontal Metal5 passes over them, all vertical traffic runs in a
+side strip on the east side of the column. The pixel pins enter at the bottom
+of this strip and the candidate link leaves at its top.
 
-The following table gives the engine's height from south to north.
+The following table gives the engine's height from south to north as placed.
+Each channel is 40.69 um, because the SRAMs are aligned so that the first row
+of cells starts at the keep-out.
 
 ==========================================================  ======================
 Item                                                        Height (um)
 ==========================================================  ======================
+South edge to the first SRAM                                4.67
 Three SRAMs, pins up                                        3 x 136.97 = 410.91
-Two channels between them                                   2 x 40 = 80
-Central core, with the channels of the two SRAMs beside it  468.18
-Two channels                                                2 x 40 = 80
+Two channels between them                                   2 x 40.69 = 81.38
+Central core, with the channels of the two SRAMs beside it  442.48
+Two channels                                                2 x 40.69 = 81.38
 Three SRAMs, pins down                                      3 x 136.97 = 410.91
-Engine height                                               1,450
+Last SRAM to the north edge                                 4.67
+Engine height                                               1,436.40
 ==========================================================  ======================
 
-The width is the SRAM column (702.83 um), its keep-out (2 um) and a side
-strip of about 175 um, together about 880 um. The following table checks the
-utilization of this outline.
+The width is 880.32 um: a core margin of 4.80 um, the SRAM column (702.83 um),
+its keep-out (2 um) and the side strip (170.69 um, the east core margin of
+4.80 um included). The following table derives the utilization of this
+outline. The core for cells is the figure that the floorplan check gives for
+the placed engine.
 
 ==========================================================  ======================
 Item                                                        Area (um2)
 ==========================================================  ======================
-Outline, 880 x 1,450 um                                     1,276,000
-Six SRAMs                                                   577,600
-Keep-outs, 2 um around each SRAM                            20,251
-Core for cells                                              678,149
-Cells, 24,000 x 17.5 um2 (estimate)                         420,000
-Utilization                                                 61.9%
+Outline, 880.32 x 1,436.40 um                               1,264,492
+Core for cells, outside the SRAMs and their keep-outs       649,525
+Cells before scan, 51.0%                                    331,300
+Scan flops, 3,336 x 14.51 um2 more than a plain flop        48,400
+Cells with scan                                             379,700
+Utilization with scan                                       58.5%
+Room to 62% for the clock tree, repair and spare cells      23,000
 ==========================================================  ======================
 
-Of the core for cells, about 257,000 um2 lie in the side strip, 112,000 um2
-in the four channels and 329,000 um2 in the central core, before keep-outs.
-The floorplan rounds the outline to the site grid. Each 1,000 cells more in
-an engine add about 32 um to its height (1,000 x 17.5 um2 at 62% over 880 um).
+The floorplan rounds the outline to the site grid. A cell of the first
+placement takes about 20.2 um2 with scan (379,700 um2 over 18,806 cells), so
+each 1,000 cells more in an engine add about 37 um to its height at 62%.
 
 7.3 Die
 -------
 
-The die is about 3,700 x 1,890 um, 6.99 mm2 and 1.96:1, inside the 7 mm2
-limit. The four engines stand in a row along the south edge, all in the same
-orientation, with channels of 40 um between them that hold only the grid,
-routing and repeaters. The following table gives the widths.
+The die is 3,702.72 x 1,886.22 um, 6.984 mm2 and 1.96:1, which is 0.016 mm2
+or about 4 um of height inside the 7 mm2 limit. The four engines stand in a
+row along the south edge, all in the same orientation, on a pitch of
+920.64 um. The channels between them are 40.32 um (84 sites) and hold only the
+grid, routing and repeaters. The following table gives the widths.
 
 ==============================  ======================
 Item                            Width (um)
 ==============================  ======================
-West margin                     30
-Four engines                    4 x 880 = 3,520
-Three channels                  3 x 40 = 120
-East margin                     30
-Die width                       3,700
+West margin                     30.24
+Four engines                    4 x 880.32 = 3,521.28
+Three channels                  3 x 40.32 = 120.96
+East margin                     30.24
+Die width                       3,702.72
 ==============================  ======================
 
-The heights, from south to north, are given in the next table.
+The heights, from south to north, are given in the next table. The engines'
+keep-outs lie inside the pixel strip and the north region.
 
 ==============================  ======================
 Item                            Height (um)
 ==============================  ======================
-Pixel strip                     80
-Margin below the engines        10
-Engines                         1,450
-Margin above the engines        10
-North region                    340
-Die height                      1,890
+Core margin                     3.78
+Pixel strip, 18 rows            68.04
+Engines                         1,436.40
+North region                    378.00
+Die height                      1,886.22
 ==============================  ======================
 
 The following table gives the place of each engine, its side strip and its
 bank along the die, in um from the west edge.
 
-========  ==================  ==================  ==================
-Engine    Outline             Side strip          Bank
-========  ==================  ==================  ==================
-0         30 to 910           735 to 910          78 to 862
-1         950 to 1,830        1,655 to 1,830      998 to 1,782
-2         1,870 to 2,750      2,575 to 2,750      1,918 to 2,702
-3         2,790 to 3,670      3,495 to 3,670      2,838 to 3,622
-========  ==================  ==================  ==================
+========  ======================  ======================  ======================
+Engine    Outline                 Side strip              Bank
+========  ======================  ======================  ======================
+0         30.24 to 910.56         739.87 to 910.56        77.76 to 862.24
+1         950.88 to 1,831.20      1,660.51 to 1,831.20    998.40 to 1,782.88
+2         1,871.52 to 2,751.84    2,581.15 to 2,751.84    1,919.04 to 2,703.52
+3         2,792.16 to 3,672.48    3,501.79 to 3,672.48    2,839.68 to 3,624.16
+========  ======================  ======================  ======================
 
-The engines take 5.10 mm2 of the die, so the engine height is the main area
-risk. The die has no spare height at the estimates, and growth of the engines
-must come out of the north region.
+The engines take 5.06 mm2 of the die, so the engine height is the main area
+risk. The die has no spare height, and any growth of the engines must come
+out of the north region.
 
-The pixel strip holds ``pix_dist``. Its input registers, four FIFOs of 8
-engine beats and the halo registers are about 1,150 flops, or 73,000 um2 of
-scan flops. With the FIFO read muxes and the halo selection, which are taken
-as about as much again (estimate), the strip holds about 146,000 um2 of cells.
-Each band's registers and FIFO lie under that engine's side strip. The
-following table compares two strip heights over the 3,640 um of the engines.
+The pixel strip holds ``pix_dist``: its input registers, four FIFOs of 8
+engine beats and the halo registers, about 1,150 flops, with the FIFO read
+muxes and the halo selection. Each band's registers and FIFO lie under that
+engine, and the framing and ready logic lies in the middle of the strip below
+the pixel control pins. The strip is 18 rows (68.04 um) high, sized for the
+pixel distribution at about 60%. In the first placement the four band regions
+are 58.4% to 64.6% full.
 
-========================  ================  ====================
-Strip height              Area (um2)        Filled by cells
-========================  ================  ====================
-50 um                     182,000           80%
-80 um                     291,200           50%
-========================  ================  ====================
-
-The north region is 340 um high. The four banks lie along the north edge,
+The north region is 378 um high. The four banks lie along the north edge,
 each above its engine with its pins facing down, and a channel of 40 um under
-each bank holds its capture and write flops. That leaves a band of about
-180 um for the logic, as the following table gives.
+each bank holds its sink with the bank's capture and write flops. Between the
+engines' and the banks' keep-outs that leaves a logic band of 209.26 um. The
+following table gives the regions, with the utilization that the report of
+the first placement gives for each.
 
 +----------------+--------------------------+--------------------------------+----------------------+
-| Region         | Size                     | Contents                       | Cells (estimate)     |
+| Region         | Size                     | Contents                       | Utilization          |
 +================+==========================+================================+======================+
 | Banks          | 4 x 784.48 x 118.78 um   | Bank ``b`` above engine ``b``  | macros, 0.373 mm2    |
 +----------------+--------------------------+--------------------------------+----------------------+
-| Bank channels  | 4 x 784 x 40 um          | Capture and write flops of     | in the sinks and     |
-|                |                          | each bank                      | refine               |
+| Bank channels  | 4 x 920.64 x 40 um       | ``cand_sink`` and key FIFO of  | 62.3% to 65.5%       |
+|                |                          | engine ``b``, capture and      |                      |
+|                |                          | write flops of its bank        |                      |
 +----------------+--------------------------+--------------------------------+----------------------+
-| Sinks          | above each engine's link | ``cand_sink`` and key FIFO of  | in the east block    |
-|                | pins                     | engine ``b``                   | figure               |
+| Sorter         | 1,928.00 x 209.26 um,    | ``sorter`` (64 entries, 8      | 66.1%                |
+|                | 0.403 mm2, from 100 um   | broadcast registers,           |                      |
+|                | east of the core's west  | comparators) and the peak list |                      |
+|                | edge                     |                                |                      |
 +----------------+--------------------------+--------------------------------+----------------------+
-| Sorter         | about 1,600 x 180 um,    | 64 entries, 8 broadcast        | 0.20 mm2, 70% dense  |
-|                | 0.29 mm2                 | registers, comparators         |                      |
+| East block     | 1,665.12 x 209.26 um,    | ``refine``, ``fit``,           | 66.3%                |
+|                | 0.348 mm2, to the east   | ``result_out``, ``cfg_ring``,  |                      |
+|                | edge                     | ``frame_ctx``                  |                      |
 +----------------+--------------------------+--------------------------------+----------------------+
-| East block     | about 840 x 180 um, 0.15 | ``refine``, ``fit``,           | about 0.11 mm2       |
-|                | mm2                      | ``result_out``, ``cfg_ring``   |                      |
+| Clock and      | 132.16 x 120.96 um,      | ``clk_rst``, root clock gates  | 18.0%                |
+| reset          | between banks 1 and 2    |                                |                      |
 +----------------+--------------------------+--------------------------------+----------------------+
-| Clock and      | between banks 1 and 2    | ``clk_rst``, root clock gates  | under 0.01 mm2       |
-| reset          |                          |                                |                      |
-+----------------+--------------------------+--------------------------------+----------------------+
-| Reserve        | west part, about 1,000 x | none                           | none                 |
-|                | 180 um                   |                                |                      |
+| Reserve        | west 100 um of the logic | cells of no unit               | none                 |
+|                | band                     |                                |                      |
 +----------------+--------------------------+--------------------------------+----------------------+
 
-The sorter region is sized from scan-flop area. Its 64 entries of 30 bits (S
-and pointer) are 1,920 scan flops, or 121,900 um2. The shift muxes and the
-30-bit comparators of every entry add about 80,000 um2 (estimate), so the
-sorter has about 0.20 mm2 of cells and needs about 0.29 mm2 at 70% density.
-The east block takes what remains of the top's estimate, 455,000 um2 less the
-strip's 146,000 and the sorter's 200,000, about 109,000 um2. It would sit at
-about 72% in its 0.15 mm2, so these units spread into the reserve if the
-trial netlist is larger. The result registers stay next to the east edge.
+The sorter's 64 entries of 30 bits (S and pointer) alone are 1,920 scan
+flops, or 121,900 um2. The sorter and east block regions share the logic band
+in proportion to their cells in the synthesized netlist, so both stand at
+about 66%. The result registers stay next to the east edge.
 
 7.4 Pins and clock entry
 ------------------------
@@ -930,7 +976,7 @@ registered there too.
 
 The clock enters at the middle of the north edge. Every root clock gate sits
 at the same depth near the root. The branch to the farthest engine clock pin
-(engine 0) is about 1.4 mm long (1,030 um west and 350 um south), and inside
+(engine 0) is about 1.43 mm long (1,053 um west and 378 um south), and inside
 an engine the farthest sink is about 2.1 mm from its pin, so no sink is more
 than about 3.5 mm from the root. The macros' clock pins are taken from a
 point higher in the tree (section 7.6).
@@ -1057,62 +1103,86 @@ the runs of the engine's testbench.
 ============  ==============================================  ==============================================
 Run           Stimulus                                        Checks
 ============  ==============================================  ==============================================
-workload      Full frames of synthetic diffraction patterns   Records and trailers against the model,
-              at full rate, ``cand_ready`` at 1               ``FIGURE frame_cycles``
-burst         Maxima at every other column of one row, in a   64 records in 64 cycles, ``pix_ready``, frame
-              middle row and in row 508                       cycles
-link_stall    Random ``cand_ready`` back-pressure, frames     Word order and hold of 3.7, ``pix_ready`` only
-              with many records                               at row starts (3.8), store port use through
-                                                              the SRAM wrapper's assertions
-framing       An early ``pix_sof`` after 40 rows,             Trailers and framing-error flags, exact
-              ``pix_sof`` within a row, short and long rows,  records of the 40-row frame, ``stat_discards``
-              beats outside a frame
-threshold     A new ``cfg_threshold`` at each frame start,    Each frame's centres tested against its own
-              with candidates in the last centre rows         threshold
-ties          Plateaus and equal maxima in every direction,   Sensor-order ties, the edge rule
-              with each setting of ``band_reverse`` and
-              ``band_edge``
-overflow      More than 64 candidates in a frame              Slots 0 to 63 and the drop count
-low_dose      Low-dose synthetic disks                        Candidates per disk within the model's figure
-reset         ``rst_n`` for 2 cycles in mid-traffic and from  No transfer during reset or in that first
-              a random start state, a beat offered in the     cycle, exact frames afterwards
-              first cycle after release
+model         The reference model alone, without traffic      Beats against the column map and halo table,
+                                                              the peak test against a separate search in
+                                                              sensor coordinates, records, the cap, fit
+                                                              cases on both sides of the singular bound
+workload      Four full frames of synthetic patterns at full  Records and trailers against the model,
+              rate, ``cand_ready`` at 1                       ``FIGURE frame_cycles``
+burst         Maxima at every other column of rows 200, 510   Frame periods of 34,304 cycles, no frame start
+              and 5, and of two rows in one frame, then       held and ``pix_ready`` never 0, the records of
+              random frames                                   centre row 508, 64 records and the drop count
+lowdose       A sparse lattice of low-dose disks, a           Candidates per disk within the bounds of 3.5,
+              low-dose 40-pixel lattice frame, frames of      the cap and the drop count
+              exactly 64 and 65 candidates
+backpressure  ``cand_ready`` held at 0 from row 100 of a      The held frame-start beat of 3.8, with
+              frame, then random ``cand_ready`` and input     ``pix_ready`` checked every cycle, word order
+              bubbles over 16 frames of many kinds            and hold of 3.7, records against the model
+framing       Beats outside a frame, frames of 1 and 40       Trailers and framing-error flags, exact records
+              rows, a short row, a missing ``pix_eol``, a     of frames that end at a row boundary, the hold
+              frame cut within a row, a start within a row    of a start, ``stat_discards`` and its
+              into an unsent half, 65,540 stray beats         saturation
+threshold     ``cfg_threshold`` alternating between 1,500     Each frame's centres tested against its own
+              and 4,000 at frame starts, values around each   threshold
+              in the first and last centre rows, one 40-row
+              frame
+reset         ``rst_n`` for 2 cycles from a random start and  ``pix_ready`` and ``cand_valid`` at 0 in reset
+              in traffic, in the first row of a frame while   and in the synchronizer's cycles, the first
+              the previous one is sent, a beat offered        beat taken in the third cycle, exact frames
+              throughout                                      afterwards
+bands         Each band's engine with its ``band_reverse``    One candidate for each pair and plateau across
+              and ``band_edge``, on pairs, plateaus and       a seam, none in the sensor's outermost three
+              single pixels at every seam and sensor edge,    columns, 62, 64, 64 and 63 records from the row
+              a row of maxima, a one-row frame
 ============  ==============================================  ==============================================
 
-The following table gives the runs of the top's testbench.
+The following table gives the runs of the top's testbench. The gate
+assertions of ``bse_top`` (no beat to an engine whose gate has not been open
+for a cycle, no valid or ready from a stopped unit) are checked in every run
+in the simulator.
 
 ==============  ==============================================  ==============================================
 Run             Stimulus                                        Checks
 ==============  ==============================================  ==============================================
-workload        Frames at full rate with ``res_ready`` at 1,    Results against the model,
-                then an idle window                             ``FIGURE frame_cycles``, activity for power,
-                                                                bank writes against refine reads
-dr1_burst       Maxima at every other column of one row in all  Frame cycles, all 256 records in the banks
-                four bands, in a middle row and in row 508,
-                and bursts early in the next frame while
-                refine reads
-dr2_idle        Idle, frame, idle, frame                        No beat reaches a stopped engine, and no
-                                                                stopped port shows valid or ready
-dr3_resets      Each reset alone and both together at minimum   The outcomes of 6.2, no transfer during a
-                length, in mid-traffic, at each cycle of the    reset, a pending set either old or complete
-                update handshake and from a random start
-                state, with an access in the first cycle after
-                each release
-dr4_handover    Frames of 1 and 40 rows, ``res_ready`` low for  Every record once and in order, back-pressure
-                three frame times                               reaching ``pix_ready``
-dr5_fit         Vacuum, one disk, a systematic row, two disks,  Flags, strain and rotation against the model
-                the singular fitted lattice of 4.5
-dr6_low_dose    Low-dose frames, and a band with more than 64   Candidates per disk, ``dropped`` and
-                candidates                                      ``overflow``
-dr7_seams       Equal maxima across each seam, peaks at both    One candidate for each pair, the edge rule
-                sensor edges
-sorter_ties     One frame of equal S values under several       The same peak list and result every time
-                back-pressure patterns
+workload        Four frames at full rate with ``res_ready`` at  Results against the model,
+                1, an update during the second, then an idle    ``FIGURE frame_cycles``, the windows for power
+                window
+dr1_burst       Maxima at every other column of one row in all  Frame periods of 34,304 cycles, 64 peaks with
+                four bands, on centre rows 198 and 508 and on   ``overflow`` and no drop, results against the
+                row 6 of a 40-row frame while refine reads      model
+dr2_idle        Idle, frame, its result held into the idle      Both results against the model
+                window, idle, frame
+dr3_resets      Both resets at minimum length from a random     The outcomes of 6.2, no transfer during a
+                start with a frame offered during reset, a      reset, a pending set either old or complete,
+                request held through a core reset, core-reset   both outcomes reached in each sweep
+                and ring-reset sweeps in 10 ns steps over
+                400 ns of the handshake with frames in flight,
+                both resets together, shifts during a ring
+                reset
+dr4_handover    Frames of 1 and 40 rows, ``res_ready`` at 0     Every record once and in order, back-pressure
+                for three frame times, then random lengths,     reaching ``pix_ready``, ``res_data`` held
+                gaps and result back-pressure
+dr5_fit         Vacuum, one disk, systematic rows, two disks,   Flags, strain and rotation against the model
+                the singular fitted lattice of 4.5, a tiny
+                first-pass lattice, a singular second pass,
+                saturated strain and orders
+dr6_low_dose    A row of four low-dose disks, a low-dose full   A model candidate on every disk, all within
+                frame, a band with 80 candidates                the peak list, results against the model,
+                                                                ``dropped`` and ``overflow``
+dr7_seams       Twin maxima across each seam, disks at and      Peak counts and results against the model
+                near both sensor edges and the seams, square
+                plateaus across each seam
+sorter_ties     One frame of equal S at the 64th place under    The same peak list and result every time
+                four patterns of gaps and back-pressure
 ring_update     Shifting and readback, two updates before one   Ring map and status, ``waiting``, the new set
                 frame start, ``ring_en`` with ``ring_upd``, an  from frame 0 of a scan, each frame with its
                 update between scans, new thresholds            own threshold
-framing         ``pix_eol`` errors, ``pix_sof`` off a row       ``framing_error`` in the result, status
-                start, beats outside a frame                    ``discarded``
+framing         ``pix_eol`` errors, ``pix_sof`` inside a row,   ``framing_error`` in the result, status
+                beats before and after frames, a frame start    ``discarded`` and ``framing_error``
+                37 beats into a row
+random          Thirty frames of random lengths and patterns,   Every result against the model
+                random gaps, ``res_ready`` and updates, a core
+                reset halfway
 ==============  ==============================================  ==============================================
 
 8.3 Workload figure
@@ -1164,30 +1234,30 @@ power at full load.
 
 Each level is signed off with its limits file in signoff/. The following table
 gives where each rule of sections 2 to 6 is checked. Runs are those of the
-engine's testbench for section 3 and of the top's testbench otherwise.
+engine's testbench for sections 2 and 3 and of the top's testbench otherwise,
+except where the testbench is named.
 
 ============  ==================================  ========================================================
 Section       Rule                                Checked by
 ============  ==================================  ========================================================
-2.1 to 2.3    Bus format, band streams,           workload, dr7_seams
+2.1 to 2.3    Bus format, band streams,           model, bands, ``bse_top_tb`` dr7_seams
               coordinates
-3.1 to 3.3    Pipeline, framing, line buffer      workload, framing, the SRAM wrapper's assertions in
-                                                  every run
-3.4, 3.5      Moments and peak test               workload, ties, low_dose, threshold
-3.6, 3.7      Candidate store and link            burst, link_stall, overflow
-3.8           Back-pressure and threshold         link_stall, threshold, burst
+3.1 to 3.3    Pipeline, framing, line buffer      workload, framing, backpressure
+3.4, 3.5      Moments and peak test               workload, bands, lowdose, threshold
+3.6, 3.7      Candidate store and link            burst, backpressure, lowdose
+3.8           Back-pressure and threshold         backpressure, framing, threshold, burst
 3.9           Engine reset                        reset, the four-state simulation
 4.1           Pixel distribution                  workload, framing, dr1_burst
 4.2           Sinks and banks                     workload, dr1_burst, dr4_handover
 4.3           Sorter                              sorter_ties, dr4_handover, dr6_low_dose
-4.4, 4.5      Refine and fit                      dr5_fit, workload
+4.4, 4.5      Refine and fit                      dr5_fit, workload, random
 4.6           Result                              dr4_handover
 4.7           Configuration ring                  ring_update, dr3_resets
-4.8           Frame context and hand-over         dr4_handover
-4.9           Root clock gates                    dr2_idle, the idle power check
+4.8           Frame context and hand-over         dr4_handover, framing, random
+4.9           Root clock gates                    dr2_idle, the gate assertions, the idle power check
 5.1 to 5.5    Records and registers               every run against the model, ring_update
 6.1           Clocks and crossings                sign-off timing and crossing checks
-6.2           Resets                              dr3_resets, the engine's reset run, the four-state
-                                                  simulation
+6.2           Resets                              dr3_resets, random, ``bse_engine_tb`` reset, the
+                                                  four-state simulation
 6.3           Modes and scan                      the scan shift simulation, sign-off timing in shift mode
 ============  ==================================  ========================================================

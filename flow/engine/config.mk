@@ -44,11 +44,17 @@ export FOOTPRINT_TCL         = $(ENGINE_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL   = $(ENGINE_FLOW)/floorplan.tcl
 export PDN_TCL               = $(ENGINE_FLOW)/pdn.tcl
 
+# Scan flops go in before the power grid, since swapping cells on a built
+# grid has crashed on this kit.
+export POST_FLOORPLAN_TCL    = $(ENGINE_ROOT)/flow/common/scan_swap.tcl
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.70
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/global_place.tcl
+export SCAN_CHAINS           = clk {0 1 2 3}
+export SCAN_LOCKUP           = none
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -53,10 +53,10 @@ $(ENGINE_BUILD)/synth.sum: engine-force
 	$(call content_stamp,$(ENGINE_SOURCES) $(ENGINE_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(ENGINE_LIBS) $(ENGINE_BARRED))
 
 $(ENGINE_BUILD)/floorplan.sum: $(ENGINE_NETLIST) engine-force
-	$(call content_stamp,$(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_CONFIG) $(addprefix $(ENGINE_FLOW)/,tracks.tcl fastroute.tcl pins.tcl floorplan.tcl pdn.tcl) $(TOOLS_DIR)/tools.mk,$(FLOW_HOME))
+	$(call content_stamp,$(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_CONFIG) $(addprefix $(ENGINE_FLOW)/,tracks.tcl fastroute.tcl pins.tcl floorplan.tcl pdn.tcl) $(ENGINE_ROOT)/flow/common/scan_swap.tcl $(TOOLS_DIR)/tools.mk,$(FLOW_HOME))
 
 $(ENGINE_BUILD)/place.sum: $(ENGINE_BUILD)/floorplan.def engine-force
-	$(call content_stamp,$(ENGINE_BUILD)/floorplan.def $(addprefix $(ENGINE_FLOW)/,global_place.tcl capture.tcl spares.tcl),)
+	$(call content_stamp,$(ENGINE_BUILD)/floorplan.def $(addprefix $(ENGINE_FLOW)/,global_place.tcl capture.tcl spares.tcl) $(ENGINE_ROOT)/flow/common/scan_stitch.tcl,)
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -4,4 +4,5 @@
 
 set hooks [file dirname [info script]]
 source $hooks/capture.tcl
+source $hooks/../common/scan_stitch.tcl
 source $hooks/spares.tcl

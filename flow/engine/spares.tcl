@@ -10,12 +10,13 @@ set db    [ord::get_db]
 # ----------------------------------------------------------------------------
 # Kinds and count
 # ----------------------------------------------------------------------------
-# One cluster holds a gate of each common function and a flop, about 1% of
-# the cells in all, for a later metal-only change.
+# One cluster holds a gate of each common function and a scan flop (outside
+# the chains, inputs tied), about 1% of the cells in all, for a later
+# metal-only change.
 set kinds {
   sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_2 sg13g2_nor2_2
   sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_mux2_1
-  sg13g2_dfrbpq_1
+  sg13g2_sdfrbpq_1
 }
 set cells 0
 foreach inst [$block getInsts] {

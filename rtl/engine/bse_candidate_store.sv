@@ -45,14 +45,12 @@ module bse_candidate_store
   // --------------------------------------------------------------------------
   // Frames leave in number order. The oldest unsent frame is number oldest,
   // and unsent counts the frames started here whose trailer is not yet taken.
-  // Frame n keeps its records in half n mod 2. A frame that starts while its
-  // half still holds frame n - 2 can only have started in the middle of a
-  // row. It keeps no records and is sent as a trailer with its error flag.
+  // Frame n keeps its records in half n mod 2. The input holds a frame start
+  // until frame n - 2 is sent, so a new frame always finds its half free.
   logic [15:0]              oldest;
-  logic [15:0]              unsent;
+  logic [1:0]               unsent;
   logic                     newest_half;
   logic                     newest_open;
-  logic                     newest_empty;
   logic [1:0][COUNT_W-1:0]  count;
   logic [1:0][15:0]         drops;
   logic [1:0]               error;
@@ -60,25 +58,17 @@ module bse_candidate_store
 
   logic        full;
   logic        record_drop;
-  logic        unsent_le1;
-  logic        unsent_le2;
-  logic        claim;
-  logic        waiting_moves;
   logic [15:0] oldest_next;
-  logic [15:0] unsent_up;
-  logic [15:0] unsent_down;
+  logic [1:0]  unsent_up;
+  logic [1:0]  unsent_down;
 
-  assign full          = count[newest_half][RECORD_IDX_W];
-  assign record_write  = record_valid & ~newest_empty & ~full;
-  assign record_drop   = record_valid & ~newest_empty & full;
-  assign record_slot   = {newest_half, count[newest_half][RECORD_IDX_W-1:0]};
-  assign unsent_le1    = (unsent[15:1] == 15'd0);
-  assign unsent_le2    = (unsent[15:2] == 14'd0) & (unsent[1:0] != 2'd3);
-  assign claim         = record_frame_start & (trailer_taken ? unsent_le2 : unsent_le1);
-  assign waiting_moves = trailer_taken & ~unsent_le2;
-  assign oldest_next   = oldest + 16'd1;
-  assign unsent_up     = unsent + {15'd0, record_frame_start};
-  assign unsent_down   = unsent - {15'd0, ~record_frame_start};
+  assign full         = count[newest_half][RECORD_IDX_W];
+  assign record_write = record_valid & ~full;
+  assign record_drop  = record_valid & full;
+  assign record_slot  = {newest_half, count[newest_half][RECORD_IDX_W-1:0]};
+  assign oldest_next  = oldest + 16'd1;
+  assign unsent_up    = unsent + {1'b0, record_frame_start};
+  assign unsent_down  = unsent - {1'b0, ~record_frame_start};
 
   // Record words
   logic [LINK_W-1:0] word_first;
@@ -91,17 +81,15 @@ module bse_candidate_store
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       oldest <= 16'd0;
-      unsent <= 16'd0;
+      unsent <= 2'd0;
       newest_half <= 1'b1;
       newest_open <= 1'b0;
-      newest_empty <= 1'b0;
     end else begin
       oldest <= trailer_taken ? oldest_next : oldest;
       unsent <= trailer_taken ? unsent_down : unsent_up;
       if (record_frame_start) begin
         newest_half <= ~newest_half;
         newest_open <= 1'b1;
-        newest_empty <= ~claim;
       end else if (record_frame_close) begin
         newest_open <= 1'b0;
       end
@@ -116,14 +104,10 @@ module bse_candidate_store
       error <= '0;
     end else begin
       for (int half = 0; half < 2; half++) begin
-        if (claim && 1'(half) != newest_half) begin
+        if (record_frame_start && 1'(half) != newest_half) begin
           count[half] <= '0;
           drops[half] <= '0;
           error[half] <= 1'b0;
-        end else if (waiting_moves && 1'(half) == oldest[0]) begin
-          count[half] <= '0;
-          drops[half] <= '0;
-          error[half] <= 1'b1;
         end else if (1'(half) == newest_half) begin
           if (record_write) begin
             count[half] <= count[half] + COUNT_W'(1);
@@ -131,7 +115,7 @@ module bse_candidate_store
           if (record_drop && drops[half] != 16'hffff) begin
             drops[half] <= drops[half] + 16'd1;
           end
-          if (record_frame_close && record_close_error && !newest_empty) begin
+          if (record_frame_close && record_close_error) begin
             error[half] <= 1'b1;
           end
         end
@@ -195,8 +179,8 @@ module bse_candidate_store
   logic                    trailer_go;
 
   assign send_half    = oldest[0];
-  assign send_ready   = (unsent != 16'd0);
-  assign send_closed  = (unsent != 16'd1) | ~newest_open;
+  assign send_ready   = (unsent != 2'd0);
+  assign send_closed  = (unsent != 2'd1) | ~newest_open;
   assign send_count   = count[send_half];
   assign slot         = read_position[8:2];
   assign part         = read_position[1:0];

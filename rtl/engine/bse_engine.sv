@@ -22,7 +22,9 @@ module bse_engine
   output logic [15:0]            stat_discards,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                   scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                   test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [ENG_CHAINS-1:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [ENG_CHAINS-1:0]  scan_out
@@ -30,6 +32,20 @@ module bse_engine
 
   // Scan chains are stitched after placement
   assign scan_out = '0;
+
+  // --------------------------------------------------------------------------
+  // Reset
+  // --------------------------------------------------------------------------
+  // The released reset is synchronized again next to the port, so that the
+  // recovery paths across the block start at a local flop.
+  logic engine_rst_n;
+
+  bse_reset_sync u_reset_sync (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (engine_rst_n)
+  );
 
   // --------------------------------------------------------------------------
   // Input and framing
@@ -50,7 +66,7 @@ module bse_engine
 
   bse_engine_input u_input (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (engine_rst_n),
     .pix_data         (pix_data),
     .pix_valid        (pix_valid),
     .pix_sof          (pix_sof),
@@ -97,7 +113,7 @@ module bse_engine
 
   bse_line_buffer u_line_buffer (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (engine_rst_n),
     .beat_valid          (beat_valid),
     .beat_column         (beat_column),
     .beat_live           (beat_live),
@@ -137,7 +153,7 @@ module bse_engine
 
   bse_row_align u_row_align (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (engine_rst_n),
     .capture_valid       (capture_valid),
     .capture_live        (capture_live),
     .capture_data        (capture_data),
@@ -172,7 +188,7 @@ module bse_engine
 
   bse_column_tree u_column_tree (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (engine_rst_n),
     .rows_valid         (rows_valid),
     .rows               (rows),
     .rows_row_end       (rows_row_end),
@@ -213,7 +229,7 @@ module bse_engine
 
   bse_row_tree u_row_tree (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (engine_rst_n),
     .window_valid        (window_valid),
     .column_sum          (column_sum),
     .column_moment       (column_moment),
@@ -258,7 +274,7 @@ module bse_engine
 
   bse_peak_test u_peak_test (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (engine_rst_n),
     .reverse             (reverse),
     .edge_start          (edge_start),
     .frame_threshold     (frame_threshold),
@@ -307,7 +323,7 @@ module bse_engine
 
   bse_candidate_store u_store (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (engine_rst_n),
     .record_valid       (record_valid),
     .record_row         (record_row),
     .record_column      (record_column),
@@ -344,7 +360,7 @@ module bse_engine
   // --------------------------------------------------------------------------
   bse_candidate_link u_link (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (engine_rst_n),
     .issue_valid     (issue_valid),
     .issue_low       (issue_low),
     .issue_high      (issue_high),

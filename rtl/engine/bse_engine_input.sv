@@ -42,6 +42,7 @@ module bse_engine_input
   logic                   in_eol;
   logic [PIX_W*LANES-1:0] in_data;
   logic [SUM_W-1:0]       in_threshold;
+  logic                   hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -51,17 +52,22 @@ module bse_engine_input
       reverse <= 1'b0;
       edge_start <= 1'b0;
     end else begin
-      in_valid <= pix_valid & pix_ready;
-      in_sof <= pix_sof;
-      in_eol <= pix_eol;
+      if (!hold) begin
+        in_valid <= pix_valid & pix_ready;
+        in_sof <= pix_sof;
+        in_eol <= pix_eol;
+      end
       reverse <= band_reverse;
       edge_start <= band_edge;
     end
   end
 
+  // Pixels and threshold stay with a held frame start
   always_ff @(posedge clk) begin
-    in_data <= pix_data;
-    in_threshold <= cfg_threshold;
+    if (!hold) begin
+      in_data <= pix_data;
+      in_threshold <= cfg_threshold;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -72,8 +78,12 @@ module bse_engine_input
   logic [8:0]  row;
   logic [2:0]  live;
   logic        frame_error;
-  logic [15:0] frames_unsent;
 
+  // Frames started and not yet sent. There are at most two, because a frame
+  // start waits here while its half still holds the frame before last.
+  logic [1:0]  frames_unsent;
+
+  logic        half_busy;
   logic        start;
   logic        accepted;
   logic        discard;
@@ -88,8 +98,10 @@ module bse_engine_input
   logic        close_early;
   logic        close_normal;
 
-  assign start        = in_valid & in_sof;
-  assign accepted     = in_valid & (in_sof | frame_open);
+  assign half_busy    = frames_unsent[1];
+  assign hold         = in_valid & in_sof & half_busy;
+  assign start        = in_valid & in_sof & ~half_busy;
+  assign accepted     = start | (in_valid & ~in_sof & frame_open);
   assign discard      = in_valid & ~in_sof & ~frame_open;
   assign column       = in_sof ? 7'd0 : next_beat;
   assign row_now      = in_sof ? 9'd0 : row;
@@ -108,8 +120,8 @@ module bse_engine_input
   logic [8:0]  row_after;
   logic [2:0]  live_after;
   logic        error_after;
-  logic [15:0] unsent_up;
-  logic [15:0] unsent_down;
+  logic [1:0]  unsent_up;
+  logic [1:0]  unsent_down;
 
   always_comb begin
     open_after = frame_open;
@@ -133,8 +145,8 @@ module bse_engine_input
   end
 
   // Both outcomes are ready before cand_ready arrives
-  assign unsent_up   = frames_unsent + {15'd0, start};
-  assign unsent_down = frames_unsent - {15'd0, ~start};
+  assign unsent_up   = frames_unsent + {1'b0, start};
+  assign unsent_down = frames_unsent - {1'b0, ~start};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -143,7 +155,7 @@ module bse_engine_input
       row <= 9'd0;
       live <= 3'd0;
       frame_error <= 1'b0;
-      frames_unsent <= 16'd0;
+      frames_unsent <= 2'd0;
       stat_discards <= 16'd0;
     end else begin
       frame_open <= open_after;
@@ -167,46 +179,17 @@ module bse_engine_input
   // --------------------------------------------------------------------------
   // Back-pressure
   // --------------------------------------------------------------------------
-  // The ready flop looks one beat ahead: the beat on the pins in this cycle
-  // decides whether the beat after it starts a row. Only pix_valid, pix_sof,
-  // pix_eol and cand_ready reach it, each through a few gates.
-  logic pin_accept;
-  logic row_start_hold;
-  logic row_start_pin;
-  logic row_start_next;
-  logic unsent_ge1;
-  logic unsent_ge2;
-  logic unsent_ge3;
-  logic half_busy;
+  // Ready falls in the cycle after a frame start is taken into a busy half
+  // and rises when the held start enters the next stage. A trailer taken in
+  // the cycle of the start is not counted, so that cand_ready stays out of
+  // the ready flop's cone.
+  logic pin_start;
+  logic busy_next;
   logic ready_next;
 
-  assign pin_accept     = pix_valid & pix_ready;
-  assign row_start_hold = ~open_after | (beat_after == 7'd0);
-  assign row_start_pin  = pix_sof ? pix_eol : (~open_after | pix_eol | (beat_after == LAST_BEAT));
-  assign row_start_next = pin_accept ? row_start_pin : row_start_hold;
-
-  // Frames started and not yet sent, counting a start in the input register
-  logic frames_ge1;
-  logic frames_ge2;
-  logic frames_ge3;
-
-  assign frames_ge1 = (frames_unsent != 16'd0);
-  assign frames_ge2 = (frames_unsent[15:1] != 15'd0);
-  assign frames_ge3 = (frames_unsent[15:2] != 14'd0) | (frames_unsent[1:0] == 2'd3);
-  assign unsent_ge1 = frames_ge1 | start;
-  assign unsent_ge2 = frames_ge2 | (start & frames_ge1);
-  assign unsent_ge3 = frames_ge3 | (start & frames_ge2);
-
-  always_comb begin
-    case ({trailer_taken, pin_accept & pix_sof})
-      2'b00:   half_busy = unsent_ge2;
-      2'b01:   half_busy = unsent_ge1;
-      2'b10:   half_busy = unsent_ge3;
-      default: half_busy = unsent_ge2;
-    endcase
-  end
-
-  assign ready_next = ~(row_start_next & half_busy);
+  assign pin_start  = pix_valid & pix_ready & pix_sof;
+  assign busy_next  = frames_unsent[1] | (frames_unsent[0] & start);
+  assign ready_next = ~hold & ~(pin_start & busy_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,0 +1,9 @@
+# ============================================================================
+# scan_netlist.tcl : placed DEF written as a Verilog netlist
+# ============================================================================
+
+foreach lef $::env(NETLIST_LEFS) {
+  read_lef $lef
+}
+read_def $::env(NETLIST_DEF)
+write_verilog $::env(NETLIST_OUT)
