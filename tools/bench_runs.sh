@@ -20,5 +20,5 @@ if [ -n "$random_seed" ]; then
 fi
 
 # shellcheck disable=SC2086
-poppy sim -f "$files" --top "$bench" --seed 1 --threads 1 --build-threads 4 $initial_state \
+poppy sim -f "$files" --top "$bench" --timescale 1ns/1ps --seed 1 --threads 1 --build-threads 4 $initial_state \
   $(echo "$plusargs" | sed 's/+verilator[^ ]*//g') +period_ns=$period
