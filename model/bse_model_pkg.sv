@@ -519,6 +519,18 @@ package bse_model_pkg;
       by = clamp_signed((shh * skv - shk * shv) / d, 32);
     endfunction
 
+    // Lattice determinant E, 24 fraction bits
+    static function wide_t determinant(wide_t ax, wide_t bx, wide_t ay, wide_t by);
+      return ax * by - bx * ay;
+    endfunction
+
+    // Singular below 16 square pixels, so that in-line peaks with a truncated E count too
+    static function bit lattice_singular(wide_t e);
+      wide_t area;
+      area = (e < 0) ? -e : e;
+      return area < (wide_t'(1) <<< 28);
+    endfunction
+
     static function void fit(input logic signed [22:0] px[$], input logic signed [22:0] py[$],
                              fit_cfg_t cfg, output logic [95:0] strain, output bit no_fit,
                              output bit second_singular);
@@ -576,8 +588,8 @@ package bse_model_pkg;
         no_fit = 1'b1;
         return;
       end
-      e = ax * by - bx * ay;
-      if (e == 0) begin
+      e = determinant(ax, bx, ay, by);
+      if (lattice_singular(e)) begin
         no_fit = 1'b1;
         return;
       end
@@ -588,7 +600,7 @@ package bse_model_pkg;
         k[i] = clamp_signed(rdiv(ax * v[i] - ay * u[i], e), 8);
       end
       fit_solve(h, k, u, v, singular, ax2, bx2, ay2, by2);
-      if (singular)
+      if (singular || lattice_singular(determinant(ax2, bx2, ay2, by2)))
         second_singular = 1'b1;
       else begin
         ax = ax2;
@@ -933,6 +945,14 @@ package bse_model_pkg;
                                     ref wide_t v[$], output bit singular, output wide_t ax,
                                     output wide_t bx, output wide_t ay, output wide_t by);
     bse_model::fit_solve(h, k, u, v, singular, ax, bx, ay, by);
+  endfunction
+
+  function automatic wide_t determinant(wide_t ax, wide_t bx, wide_t ay, wide_t by);
+    return bse_model::determinant(ax, bx, ay, by);
+  endfunction
+
+  function automatic bit lattice_singular(wide_t e);
+    return bse_model::lattice_singular(e);
   endfunction
 
   function automatic void fit(input logic signed [22:0] px[$], input logic signed [22:0] py[$],

@@ -105,6 +105,7 @@ module bse_engine_tb;
   // ==========================================================================
   string   test_name;
   int      seed;
+  bit      trace;
   bse_rng  rng;
   bse_rng  drive_rng;
   int      errors;
@@ -147,7 +148,18 @@ module bse_engine_tb;
   longint  ready_low_cycles;
   longint  ready_falls;
   bit      ready_was_low;
+  longint  first_fall_cycle;
   longint  words_taken;
+
+  // frame starts held in stage 1 while their store half is busy
+  bit      hold_active;
+  int      hold_until_sent;
+  longint  hold_start_cycle;
+  longint  holds;
+  longint  holds_mid_row;
+  longint  holds_empty;
+  longint  hold_cycles;
+  longint  longest_hold;
 
   // ==========================================================================
   // Reporting
@@ -198,6 +210,7 @@ module bse_engine_tb;
     discards     = 0;
     current      = null;
     hold_pending = 1'b0;
+    hold_active  = 1'b0;
     frames_q.delete();
     sof_cycles.delete();
     last_discards = 0;
@@ -336,8 +349,37 @@ module bse_engine_tb;
   // ==========================================================================
   // Drive and check at every edge
   // ==========================================================================
-  function automatic bit row_start();
-    return !frame_open || beat_in_row == 0;
+  // A frame-start beat taken while frame n - 2 is unsent holds stage 1 until
+  // that frame's trailer has been taken
+  function automatic void note_frame_start(bit mid_row);
+    if (started < 2 || sent >= started - 1)
+      return;
+    hold_active      = 1'b1;
+    hold_until_sent  = started - 1;
+    hold_start_cycle = cycle;
+    holds++;
+    if (mid_row)
+      holds_mid_row++;
+  endfunction
+
+  // A trailer taken in cycle u frees the half for a held start in cycle u + 2,
+  // so the hold ends one call after the trailer is seen
+  bit hold_freed;
+
+  function automatic void note_hold_end();
+    if (!hold_active || sent < hold_until_sent)
+      return;
+    if (!hold_freed) begin
+      hold_freed = 1'b1;
+      return;
+    end
+    hold_freed  = 1'b0;
+    hold_active = 1'b0;
+    if (cycle == hold_start_cycle)
+      holds_empty++;
+    hold_cycles += cycle - hold_start_cycle;
+    if (cycle - hold_start_cycle > longest_hold)
+      longest_hold = cycle - hold_start_cycle;
   endfunction
 
   function automatic bit next_ready_level();
@@ -391,16 +433,27 @@ module bse_engine_tb;
       if (after_release == 1)
         release_cycle = cycle;
 
-      // pix_ready rule
-      expected_ready = after_release >= 2 && !(row_start() && started >= 2 && sent < started - 1);
+      // ready from edge 3 after release, except while a frame start is held
+      expected_ready = after_release >= 4 && !hold_active;
       if (pix_ready !== expected_ready)
-        fail($sformatf("pix_ready %b, expected %b (row start %0d, frames started %0d, sent %0d)",
-                       pix_ready, expected_ready, row_start(), started, sent));
+        fail($sformatf("pix_ready %b, expected %b (cycle %0d after release, %s)", pix_ready,
+                       expected_ready, after_release,
+                       hold_active ? $sformatf("start held since cycle %0d for frame %0d",
+                                               hold_start_cycle, hold_until_sent - 1)
+                                   : "no start held"));
+      // no link word in the two cycles of the reset synchronizer
+      if (after_release <= 2 && cand_valid !== 1'b0)
+        fail($sformatf("cand_valid %b in cycle %0d after release", cand_valid, after_release));
       if (pix_ready === 1'b0) begin
         ready_low_cycles++;
-        if (!ready_was_low && after_release >= 2)
+        if (!ready_was_low && after_release >= 3) begin
           ready_falls++;
+          if (first_fall_cycle < 0)
+            first_fall_cycle = cycle;
+        end
       end
+      if (trace && ready_was_low != (pix_ready === 1'b0))
+        $display("TRACE cycle %0d: pix_ready %b", cycle, pix_ready);
       ready_was_low = pix_ready === 1'b0;
 
       // input transfer
@@ -409,6 +462,12 @@ module bse_engine_tb;
         if (tx_q[0].threshold >= 0) begin
           cfg_value        = tx_q[0].threshold;
           cfg_change_cycle = cycle;
+        end
+        if (tx_q[0].sof) begin
+          note_frame_start(frame_open && beat_in_row != 0);
+          if (trace)
+            $display("TRACE cycle %0d: frame %0d start taken, %0d sent, held %0d", cycle,
+                     started, sent, hold_active && hold_start_cycle == cycle);
         end
         accept_beat(tx_q.pop_front());
         last_progress = cycle;
@@ -422,12 +481,15 @@ module bse_engine_tb;
           (cand_data !== hold_data || cand_last !== hold_last))
         fail($sformatf("link word changed while waiting: %h to %h", hold_data, cand_data));
       if (cand_valid === 1'b1 && cand_ready) begin
+        if (trace && cand_last === 1'b1)
+          $display("TRACE cycle %0d: trailer of frame %0d taken", cycle, sent);
         accept_word(cand_data, cand_last);
         last_progress = cycle;
       end
       hold_pending = cand_valid === 1'b1 && !cand_ready;
       hold_data    = cand_data;
       hold_last    = cand_last;
+      note_hold_end();
 
       // discard counter
       if ($isunknown(stat_discards))
@@ -502,12 +564,12 @@ module bse_engine_tb;
     reset_release(edges);
   endtask
 
-  // Waits past the second cycle after release and checks that the first beat went in then
+  // Waits past edge 3 after release and checks that the first beat went in then
   task automatic check_first_beat(string label);
-    while (after_release < 3)
+    while (after_release < 5)
       @(negedge clk);
-    check(sof_cycles.size() > 0 && sof_cycles[0] == release_cycle + 1,
-          $sformatf("%s: first beat not taken in the second cycle after release", label));
+    check(sof_cycles.size() > 0 && sof_cycles[0] == release_cycle + 3,
+          $sformatf("%s: first beat not taken at edge 4 after release", label));
   endtask
 
   function automatic int add_job(bse_frame frame, int band, int threshold, bit records_known,
@@ -747,6 +809,34 @@ module bse_engine_tb;
                     got_no_fit, got_second));
   endfunction
 
+  // E of the first pass, from the model's solve
+  function automatic longint first_determinant(logic signed [22:0] px[$],
+                                               logic signed [22:0] py[$], fit_cfg_t cfg);
+    wide_t h[$];
+    wide_t k[$];
+    wide_t u[$];
+    wide_t v[$];
+    wide_t ax;
+    wide_t bx;
+    wide_t ay;
+    wide_t by;
+    wide_t half;
+    bit    singular;
+    half = wide_t'(1) <<< 27;
+    foreach (px[i]) begin
+      u.push_back(wide_t'(px[i]) - wide_t'(signed'(cfg.origin_x)));
+      v.push_back(wide_t'(py[i]) - wide_t'(signed'(cfg.origin_y)));
+      h.push_back(clamp_signed((wide_t'(signed'(cfg.m11)) * u[i] +
+                                wide_t'(signed'(cfg.m12)) * v[i] + half) >>> 28, 8));
+      k.push_back(clamp_signed((wide_t'(signed'(cfg.m21)) * u[i] +
+                                wide_t'(signed'(cfg.m22)) * v[i] + half) >>> 28, 8));
+    end
+    fit_solve(h, k, u, v, singular, ax, bx, ay, by);
+    if (singular)
+      return 0;
+    return longint'(determinant(ax, bx, ay, by));
+  endfunction
+
   task automatic test_model();
     bse_frame           f;
     logic [31:0]        beat;
@@ -920,14 +1010,74 @@ module bse_engine_tb;
     py = '{23'(256 * 4096), 23'(256 * 4096), 23'(256 * 4096), 23'(256 * 4096)};
     check_fit(px, py, cfg, 0, 0, 0, 0, 1'b1, 1'b0, "row with unproportional indices");
 
-    // second pass singular, values from a separate exact-integer computation
+    // first lattice of 2^-12 square pixels (E = 4,096)
     cfg.m11 = 16'sd1905;
     cfg.m12 = 16'sd2414;
     cfg.m21 = -16'sd1020;
     cfg.m22 = -16'sd2329;
     px = '{23'(271 * 4096), 23'(302 * 4096), 23'(271 * 4096)};
     py = '{23'(287 * 4096), 23'(348 * 4096), 23'(285 * 4096)};
-    check_fit(px, py, cfg, -813864, -265767, 430415, 39020, 1'b0, 1'b1, "second pass singular");
+    check(first_determinant(px, py, cfg) == 4096,
+          $sformatf("model fit: tiny first lattice gives E = %0d, expected 4096",
+                    first_determinant(px, py, cfg)));
+    check_fit(px, py, cfg, 0, 0, 0, 0, 1'b1, 1'b0, "tiny first lattice");
+
+    // peaks exactly in line with the origin: truncation leaves E = 52,422
+    cfg.m11 = 16'sd1638;
+    cfg.m12 = 16'sd0;
+    cfg.m21 = 16'sd0;
+    cfg.m22 = 16'sd1638;
+    px.delete();
+    py.delete();
+    for (int t = 1; t <= 3; t++) begin
+      px.push_back(23'(256 * 4096 + t * 109103));
+      py.push_back(23'(256 * 4096 - t * 131056));
+    end
+    check(first_determinant(px, py, cfg) == 52422,
+          $sformatf("model fit: collinear peaks give E = %0d, expected 52422",
+                    first_determinant(px, py, cfg)));
+    check_fit(px, py, cfg, 0, 0, 0, 0, 1'b1, 1'b0, "peaks in line with the origin");
+
+    // singular bound: exact 4-pixel lattices with E = +-2^28 fit, +-(2^28 - 1) do not
+    cfg.m11 = 16'sd16384;
+    for (int n = 0; n < 4; n++) begin
+      ax = (n % 2 == 0) ? 16384 : 16383;
+      by = (n % 2 == 0) ? 16384 : 16385;
+      if (n >= 2)
+        by = -by;
+      cfg.m22 = (n >= 2) ? -16'sd16384 : 16'sd16384;
+      px.delete();
+      py.delete();
+      for (int i = 0; i <= 2; i++)
+        for (int j = 0; j <= 1; j++) begin
+          px.push_back(23'(256 * 4096 + i * ax));
+          py.push_back(23'(256 * 4096 + j * by));
+        end
+      check(first_determinant(px, py, cfg) == ax * by,
+            $sformatf("model fit: E %0d of the %0d by %0d lattice", first_determinant(px, py, cfg),
+                      ax, by));
+      check_fit(px, py, cfg, 0, 0, 0, 0, 1'(n % 2), 1'b0,
+                $sformatf("lattice with E = %0d", ax * by));
+    end
+
+    // second pass singular, values from a separate exact-integer computation:
+    // D = 0 in pass 2, then a second lattice of 14.8 square pixels
+    cfg.m11 = 16'sd2980;
+    cfg.m12 = 16'sd2282;
+    cfg.m21 = 16'sd358;
+    cfg.m22 = 16'sd2404;
+    px = '{23'(184 * 4096), 23'(280 * 4096), 23'(190 * 4096)};
+    py = '{23'(206 * 4096), 23'(272 * 4096), 23'(207 * 4096)};
+    check_fit(px, py, cfg, -150400, -1140432, 399984, 325584, 1'b0, 1'b1,
+              "second pass with D = 0");
+    cfg.m11 = -16'sd2170;
+    cfg.m12 = 16'sd238;
+    cfg.m21 = 16'sd2439;
+    cfg.m22 = 16'sd1506;
+    px = '{23'(310 * 4096), 23'(311 * 4096), 23'(230 * 4096)};
+    py = '{23'(198 * 4096), 23'(198 * 4096), 23'(284 * 4096)};
+    check_fit(px, py, cfg, -48296, -990144, -544488, -505720, 1'b0, 1'b1,
+              "second lattice below 16 square pixels");
 
     // rounding helpers
     check(rdiv(7, 2) == 4 && rdiv(-7, 2) == -4 && rdiv(7, -2) == -4 && rdiv(5, 2) == 3 &&
@@ -958,6 +1108,14 @@ module bse_engine_tb;
             overflow && !dropped && result == {4'h0, 5'b10100, 7'd64, 16'd7, 24'd0, 24'd0,
                                                -24'sd256, -24'sd256},
             $sformatf("model result record %h", result));
+
+      // four squares in line with the origin: D = 1, E = -4,096, no fit
+      f = new_frame();
+      for (int t = 0; t < 4; t++)
+        add_plateau(f, 254 - 32 * t, 254 + 27 * t, 5, 5, 200);
+      result = top_result(f, thresholds, cfg, 9, 1'b0);
+      check(result == {4'h0, 5'b00001, 7'd4, 16'd9, 96'd0},
+            $sformatf("model result record of collinear peaks %h", result));
     end
   endtask
 
@@ -1007,15 +1165,22 @@ module bse_engine_tb;
       send_frame(job_index[n]);
     end
     wait_drained();
+
+    // the records of row 508 go out while the next frame runs at full rate
     check(sof_cycles.size() == 6, "burst: six frames started");
-    check_periods(0, 3, "burst");
-    check_periods(4, 5, "burst");
+    check_periods(0, 5, "burst");
+    check(holds == 0 && ready_falls == 0,
+          $sformatf("burst: %0d frame starts held, pix_ready fell %0d times", holds, ready_falls));
     if (sof_cycles.size() == 6)
       $display("burst: frame after the last-row burst took %0d cycles",
                sof_cycles[4] - sof_cycles[3]);
     frame = find_done(job_index[0]);
     check(frame != null && frame.trailer[6:0] == 7'(row_records(band)) &&
           frame.trailer[22:7] == 16'd0, "burst: records of one row");
+    frame = find_done(job_index[2]);
+    check(frame != null && frame.trailer[6:0] == 7'(row_records(band)) &&
+          frame.trailer[22:7] == 16'd0 && count_row(frame, 508) == row_records(band),
+          "burst: records of row 508");
     frame = find_done(job_index[1]);
     check(frame != null && frame.trailer[6:0] == 7'd64 &&
           frame.trailer[22:7] == 16'(2 * row_records(band) - 64),
@@ -1123,6 +1288,31 @@ module bse_engine_tb;
   task automatic test_backpressure(int band);
     bse_frame f;
     reset_engine(band, 4);
+
+    // link held off from row 100 of frame 0: frame 1 runs at full rate, and the
+    // start of frame 2 is held until frame 0 has been sent
+    for (int n = 0; n < 3; n++) begin
+      f = new_frame();
+      random_pattern(f);
+      send_frame(add_job(f, band, 1500, 1'b1, 1'b0));
+    end
+    while (!(started == 1 && row >= 100))
+      @(negedge clk);
+    ready_force_low = 1'b1;
+    while (started < 3)
+      @(negedge clk);
+    wait_cycles(500);
+    check(sof_cycles.size() == 3 && first_fall_cycle == sof_cycles[2] + 1 && holds == 1 &&
+          hold_active,
+          $sformatf("backpressure: pix_ready first fell in cycle %0d, frame 2 started in %0d",
+                    first_fall_cycle, sof_cycles.size() == 3 ? sof_cycles[2] : -1));
+    check_periods(0, 2, "backpressure with the link held off");
+    ready_force_low = 1'b0;
+    while (hold_active)
+      @(negedge clk);
+    check(longest_hold >= 500, "backpressure: start of frame 2 held fewer than 500 cycles");
+
+    // random link and input bubbles
     ready_mode  = 1;
     bubble_rate = 0.1;
     for (int n = 0; n < 16; n++) begin
@@ -1150,7 +1340,7 @@ module bse_engine_tb;
       end
     end
     wait_drained(1000000);
-    check(started == 16 && sent == 16, $sformatf("backpressure: %0d frames started, %0d sent",
+    check(started == 19 && sent == 19, $sformatf("backpressure: %0d frames started, %0d sent",
                                                started, sent));
     $display("backpressure: pix_ready fell %0d times, low for %0d cycles", ready_falls,
              ready_low_cycles);
@@ -1164,6 +1354,7 @@ module bse_engine_tb;
     bse_frame f;
     int       job_index[11];
     int       first;
+    longint   held;
     reset_engine(band, 4);
     bubble_rate = 0.02;
 
@@ -1228,9 +1419,12 @@ module bse_engine_tb;
     while (!(started == first + 1 && row >= 500))
       @(negedge clk);
     ready_force_low = 1'b1;
+    held = holds_mid_row;
     while (started < first + 3)
       @(negedge clk);
     wait_cycles(300);
+    check(hold_active && holds_mid_row == held + 1 && cycle - hold_start_cycle >= 300,
+          "framing: the mid-row start into the unsent half is not held");
     ready_force_low = 1'b0;
     wait_drained();
     check(find_done(job_index[7]) != null && find_done(job_index[8]) != null &&
@@ -1398,10 +1592,15 @@ module bse_engine_tb;
 
   function automatic int count_at(ref int rows_q[$], ref int cols_q[$], input int r, int c_low,
                                   int c_high);
+    return count_in(rows_q, cols_q, r, r, c_low, c_high);
+  endfunction
+
+  function automatic int count_in(ref int rows_q[$], ref int cols_q[$], input int r_low,
+                                  int r_high, int c_low, int c_high);
     int count;
     count = 0;
     foreach (rows_q[k])
-      if (rows_q[k] == r && cols_q[k] >= c_low && cols_q[k] <= c_high)
+      if (rows_q[k] >= r_low && rows_q[k] <= r_high && cols_q[k] >= c_low && cols_q[k] <= c_high)
         count++;
     return count;
   endfunction
@@ -1457,30 +1656,30 @@ module bse_engine_tb;
     foreach (seams[i])
       for (int p = seams[i] - 2; p <= seams[i] + 1; p++) begin
         check(count_at(all_rows, all_cols, r - 2, p - 1, p - 1) == 1 &&
-              count_at(all_rows, all_cols, r - 2, 0, 511) == 1,
+              count_in(all_rows, all_cols, r - 2, r + 2, 0, 511) == 1,
               $sformatf("bands: pair at row %0d columns %0d, %0d gave %0d candidates", r, p, p + 1,
-                        count_at(all_rows, all_cols, r - 2, 0, 511)));
+                        count_in(all_rows, all_cols, r - 2, r + 2, 0, 511)));
         r += 10;
       end
     foreach (seams[i]) begin
       check(count_at(all_rows, all_cols, r, seams[i] - 1, seams[i] - 1) == 1 &&
-            count_at(all_rows, all_cols, r, 0, 511) == 1 &&
-            count_at(all_rows, all_cols, r + 1, 0, 511) == 0,
-            $sformatf("bands: 3 x 3 plateau across seam %0d", seams[i]));
+            count_in(all_rows, all_cols, r - 2, r + 4, 0, 511) == 1,
+            $sformatf("bands: 3 x 3 plateau across seam %0d gave %0d candidates", seams[i],
+                      count_in(all_rows, all_cols, r - 2, r + 4, 0, 511)));
       r += 10;
       check(count_at(all_rows, all_cols, r - 1, seams[i] - 1, seams[i] - 1) == 1 &&
-            count_at(all_rows, all_cols, r - 1, 0, 511) == 1 &&
-            count_at(all_rows, all_cols, r, 0, 511) == 0,
-            $sformatf("bands: 2 x 4 plateau across seam %0d", seams[i]));
+            count_in(all_rows, all_cols, r - 2, r + 3, 0, 511) == 1,
+            $sformatf("bands: 2 x 4 plateau across seam %0d gave %0d candidates", seams[i],
+                      count_in(all_rows, all_cols, r - 2, r + 3, 0, 511)));
       r += 10;
     end
     foreach (all_cols[k])
       check(all_cols[k] >= 3 && all_cols[k] <= 508,
             $sformatf("bands: candidate at sensor edge column %0d", all_cols[k]));
     for (int c = 0; c <= 5; c++) begin
-      check(count_at(all_rows, all_cols, r - 2, 0, 63) == int'(c == 5) &&
+      check(count_in(all_rows, all_cols, r - 2, r + 2, 0, 63) == int'(c == 5) &&
             count_at(all_rows, all_cols, r - 2, 3, 3) == int'(c == 5) &&
-            count_at(all_rows, all_cols, r - 2, 448, 511) == int'(c >= 1) &&
+            count_in(all_rows, all_cols, r - 2, r + 2, 448, 511) == int'(c >= 1) &&
             count_at(all_rows, all_cols, r - 2, 509 - c, 509 - c) == int'(c >= 1),
             $sformatf("bands: edge pixels at columns %0d and %0d", c, 511 - c));
       r += 8;
@@ -1488,7 +1687,7 @@ module bse_engine_tb;
     foreach (seams[i])
       for (int c = seams[i] - 5; c <= seams[i] + 4; c++) begin
         check(count_at(all_rows, all_cols, r - 2, c - 2, c - 2) == 1 &&
-              count_at(all_rows, all_cols, r - 2, 0, 511) == 1,
+              count_in(all_rows, all_cols, r - 2, r + 2, 0, 511) == 1,
               $sformatf("bands: pixel at column %0d near seam %0d", c, seams[i]));
         r += 7;
       end
@@ -1522,7 +1721,13 @@ module bse_engine_tb;
     ready_low_cycles = 0;
     ready_falls      = 0;
     ready_was_low    = 1'b0;
+    first_fall_cycle = -1;
     words_taken      = 0;
+    holds            = 0;
+    holds_mid_row    = 0;
+    holds_empty      = 0;
+    hold_cycles      = 0;
+    longest_hold     = 0;
     clear_tracking();
 
     if (!$value$plusargs("test=%s", test_name))
@@ -1531,6 +1736,7 @@ module bse_engine_tb;
       seed = 1;
     if (!$value$plusargs("band=%d", band))
       band = -1;
+    trace = $test$plusargs("trace");
     if ($value$plusargs("period_ns=%s", period_text))
       period_ns = period_text.atoreal();
     else
@@ -1578,6 +1784,8 @@ module bse_engine_tb;
     endcase
     $display("%s: %0d frames sent, %0d link words, %0d cycles", test_name, done_q.size(),
              words_taken, cycle);
+    $display("%s: %0d frame starts held (%0d mid-row, %0d freed at once), %0d cycles, longest %0d",
+             test_name, holds, holds_mid_row, holds_empty, hold_cycles, longest_hold);
     finish_run();
   end
 

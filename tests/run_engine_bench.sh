@@ -2,15 +2,18 @@
 # ============================================================================
 # run_engine_bench.sh : build and run the band engine testbench
 # ============================================================================
-# Usage: tests/run_engine_bench.sh [verilator|poppy] [TEST ...]
+# Usage: tests/run_engine_bench.sh [verilator|other] [TEST ...]
+# 'other' runs the same list in the team's simulator through
+# tools/bench_runs.sh.
 # Runs every test when none is named. Exits non-zero on any failure.
+# ENGINE_BENCH_BUILD names another build folder.
 
 set -u
 cd "$(dirname "$0")/.."
 
 simulator=${1:-verilator}
 shift || true
-build=build/tb-engine
+build=${ENGINE_BENCH_BUILD:-build/tb-engine}
 period=6.4
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
@@ -60,6 +63,7 @@ fi
 # Runs
 failed=0
 passed=0
+total=0
 for plusargs in "${runs[@]}"; do
   name=$(echo "$plusargs" | sed 's/+test=//; s/ +/,/g; s/+//g')
   log=$build/run.$name.log
@@ -69,10 +73,11 @@ for plusargs in "${runs[@]}"; do
     "$build/obj/bse_engine_tb" $plusargs +period_ns=$period > "$log" 2>&1
   else
     # shellcheck disable=SC2086
-    poppy sim -f "$files" --top bse_engine_tb --timescale 1ns/1ps --seed 1 $plusargs +period_ns=$period > "$log" 2>&1
+    bash tools/bench_runs.sh "$files" bse_engine_tb bse_engine "$plusargs" $period > "$log" 2>&1
   fi
   code=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
   if [ "$verdict" = "BENCH PASS" ] && [ $code -eq 0 ] && ! grep -q 'BENCH FAIL' "$log"; then
     passed=$((passed + 1))
@@ -85,5 +90,5 @@ for plusargs in "${runs[@]}"; do
   grep -E '^FIGURE' "$log"
 done
 
-echo "$passed passed, $failed failed"
+printf '%d passed, %d failed, %.2f s of runs\n' "$passed" "$failed" "$total"
 [ $failed -eq 0 ]
