@@ -130,6 +130,14 @@ if {$top_mode eq "flow"} {
   set_false_path -from [get_ports test_mode]
 }
 
+# scan_en is held at 0 by case analysis in the functional mode and moves only
+# at the 40 ns shift clock, so the flow gives it six periods (38.4 ns) for
+# setup, as the engine's own constraints do, and keeps its hold check.
+if {$top_mode eq "flow"} {
+  set_multicycle_path -setup 6 -from [get_ports scan_en]
+  set_multicycle_path -hold  5 -from [get_ports scan_en]
+}
+
 # ----------------------------------------------------------------------------
 # Reset synchronizers
 # ----------------------------------------------------------------------------
@@ -137,11 +145,15 @@ if {$top_mode eq "flow"} {
 # asynchronously, and their release is retimed there, so the port path has
 # no hold check and is only kept within one period of its clock.
 set core_reset_sync [get_pins {u_clk_rst.u_core_reset.u_release.*/RESET_B}]
+# Core reset into its synchronizer, within one core period
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_sync
+# Asynchronous core reset, no hold relation
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_sync
 
 set ring_reset_sync [get_pins {u_clk_rst.u_ring_reset.u_release.*/RESET_B}]
+# Ring reset into its synchronizer, within one ring period
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_sync
+# Asynchronous ring reset, no hold relation
 set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync
 
 # ----------------------------------------------------------------------------
@@ -153,12 +165,16 @@ set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync
 # relation.
 set request     [get_pins {u_cfg_ring.request*/CLK}]
 set request_in  [get_pins {u_cfg_ring.u_request_sync.first_stage*/D}]
+# Request into the core side, within one core period
 set_max_delay $core_period -ignore_clock_latency -from $request -to $request_in
+# Asynchronous clocks, no hold relation for the request
 set_false_path -hold -from $request -to $request_in
 
 set acknowledge    [get_pins {u_cfg_ring.acknowledge*/CLK}]
 set acknowledge_in [get_pins {u_cfg_ring.u_acknowledge_sync.first_stage*/D}]
+# Acknowledge into the ring side, within one core period
 set_max_delay $core_period -ignore_clock_latency -from $acknowledge -to $acknowledge_in
+# Asynchronous clocks, no hold relation for the acknowledge
 set_false_path -hold -from $acknowledge -to $acknowledge_in
 
 # The shadow stops shifting when the request rises and is copied into the
@@ -166,12 +182,16 @@ set_false_path -hold -from $acknowledge -to $acknowledge_in
 # within one core period of settling and have no hold relation.
 set shadow  [get_pins {u_cfg_ring.ring*/CLK}]
 set pending [get_pins {u_cfg_ring.pending_set*/D}]
+# Shadow into the pending set, within one core period
 set_max_delay $core_period -ignore_clock_latency -from $shadow -to $pending
+# Shadow held by the handshake, no hold relation
 set_false_path -hold -from $shadow -to $pending
 
 # The snapshot is written with the acknowledge and loaded into the ring two
 # ring edges after the ring side sees it, so it is bounded the same way.
 set snapshot [get_pins {u_cfg_ring.snapshot*/CLK}]
 set status   [get_pins {u_cfg_ring.ring*/D}]
+# Snapshot into the ring, within one core period
 set_max_delay $core_period -ignore_clock_latency -from $snapshot -to $status
+# Snapshot held by the handshake, no hold relation
 set_false_path -hold -from $snapshot -to $status

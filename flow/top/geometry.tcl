@@ -23,12 +23,13 @@ set bank_height   [$bank_master getHeight]
 # ----------------------------------------------------------------------------
 # Sizes
 # ----------------------------------------------------------------------------
-# The channel between engines and the keep-out around every macro are
-# rounded up to whole sites. The pixel strip is 18 rows (68.04 um) below the
+# The channel between engines is rounded down to whole sites (39.84 um),
+# because the channels may be 40 um at most. The keep-out around every macro
+# is a whole number of sites too. The pixel strip is 18 rows (68.04 um) below the
 # engines, sized for the pixel distribution at about 60% of its core.
 set engines    4
 set keepout    [expr {2 * $dbu}]
-set channel    [expr {int(ceil(40.0 * $dbu / $site_width)) * $site_width}]
+set channel    [expr {int(floor(40.0 * $dbu / $site_width)) * $site_width}]
 set bank_gap   [expr {40 * $dbu}]
 set strip_rows 18
 
