@@ -13,12 +13,13 @@ The plan was reviewed before design work began. Each finding below was shown
 with a concrete failing case, and the plan was changed as the fix column
 states. A second reading of the plan added the cases SR-1 to SR-5. Every row
 has since been worked through the *Ipoh-BSE Bragg-disk strain engine
-specification* again, and the fix column says where that check found the fix
-incomplete. Section numbers refer to that specification.
+specification* again, which now states each fix in full. DR-6 is fixed only
+in part, and its remedy is still open. Section numbers refer to that
+specification.
 
 A bench run is named after its testbench and its ``+test`` argument
-(``bse_top_tb +test=dr1_burst``). A flow run is named after the report that
-covers it.
+(``bse_top_tb +test=dr1_burst``). A flow run is named after its report. Where
+no run covers a finding yet, the table says so.
 
 2 Findings
 ==========
@@ -26,98 +27,115 @@ covers it.
 The following table gives the findings, their severity, the fix, and the run
 that covers each of them.
 
-=====  ========================================  ========  ==============================================  ==================================
+=====  ========================================  ========  ==============================================  ========================================
 ID     Failing case                              Severity  Fix, or reason for none                         Covered by
-=====  ========================================  ========  ==============================================  ==================================
-DR-1   Maxima at every other column of one row   high      Each engine keeps two frames of records in the  ``bse_engine_tb +test=burst``,
-       make one record per cycle for 64 cycles.            spare words 128 to 255 of its line-buffer       ``bse_top_tb +test=dr1_burst``
-       The link carries one two-word record                SRAMs, written and read through idle B ports,   (burst in a middle row and in row
-       every two cycles, so a candidate FIFO of            so it never stalls its pixels for candidates    508 of all four bands, 34,304
-       4 records stops the engine for about 57             within a frame. The key FIFOs of the top are    frame cycles, all 256 records in
-       cycles, the shared ``pix_ready`` stops              short and push back on ``cand_ready`` (3.6,     the banks)
-       every band, and the frame takes longer              4.2). Still open for a burst in the last
-       than 34,304 cycles.                                 centre row (508). At the close of that frame
-                                                           each engine still holds its 128 link words and
-                                                           the four engines 256 keys, the trailers are
-                                                           taken about 130 to 260 cycles later, and the
-                                                           row-start check of 3.8 holds ``pix_ready`` at
-                                                           0 from the start of row 1 of the next frame
-                                                           for about 70 to 200 cycles.
-DR-2   The "empty" output of an engine holds 1   high      Gate enables are computed on the ungated clock  ``bse_top_tb +test=dr2_idle``
-       once its gate closes. The first beat of             from the top's own state. A gate opens when     (idle, frame, idle, frame, with
-       the next frame opens the gate, the stale            its band FIFO holds a beat, a beat is           assertions that no beat reaches a
-       1 closes it after one edge, and the                 forwarded only after the gate has been open     stopped engine and no stopped port
-       frame is fed to a stopped engine whose              for one cycle, and the gate closes when no      shows valid or ready)
-       frozen ``pix_ready`` reads 1. No trailer            beat waits and every forwarded frame's trailer
-       arrives and the sorter waits for ever.              has been taken. Gates are open during reset
-                                                           and for 4 cycles after. Valid and ready of a
-                                                           stopped port are forced to 0 (4.9).
-DR-3   An update toggle cleared by               high      Four-phase request and acknowledge. The         ``bse_top_tb +test=dr3_resets``
-       ``ring_rst_n`` alone reads as a new                 ``clk`` side copies the shadow into a pending   (each reset alone and both
-       update after an odd number of updates,              set on the ungated clock as soon as it sees     together at minimum length, in
-       and a core reset alone sees one or not              the request. The ring ignores ``ring_en`` and   mid-traffic and at each cycle of
-       depending on history. The shadow can                ``ring_upd`` while the update is pending and    the handshake, with an access in
-       change while the core copies it, up to a            ``ring_out`` shows 1. The pending set becomes   the first cycle after each
-       frame later. An update between scans                active at the next frame start, and each frame  release),
-       reaches the core during frame 0 of the              keeps the set of its start. Each reset's        ``bse_top_tb +test=ring_update``
-       next scan, so frame 0 runs with old                 effect and minimum length are given (4.7, 4.8,  (update between scans applies to
-       settings and a record can mix two sets.             6.2). Still open for a core reset between the   frame 0)
-                                                           acknowledge rising and the ring loading the
-                                                           snapshot. The update is then either lost or
-                                                           served after release, depending on the phase,
-                                                           and the snapshot register can be cleared while
-                                                           the ring samples it.
+=====  ========================================  ========  ==============================================  ========================================
+DR-1   Maxima at every other column of one row   high      Each engine keeps two frames of records in the  ``bse_engine_tb +test=burst`` (maxima at
+       make one record per cycle for 64 cycles.            spare words 128 to 255 of its line-buffer       every other column of rows 200, 510 and
+       The link carries one two-word record                SRAMs, written and read through idle B ports,   5 and of two rows in one frame, frame
+       every two cycles, so a candidate FIFO of            so it never stalls its pixels for candidates    periods of 34,304 cycles, no frame start
+       4 records stops the engine for about 57             within a frame. The key FIFOs of the top are    held), ``bse_top_tb +test=dr1_burst``
+       cycles, the shared ``pix_ready`` stops              short and push back on ``cand_ready`` (3.6,     (bursts on centre rows 198 and 508 of
+       every band, and the frame takes longer              4.2). Only a beat that starts a frame is held,  all four bands and on row 6 of a 40-row
+       than 34,304 cycles.                                 in stage 1, while the store half that it needs  frame while refine reads, frame periods
+                                                           still holds an unsent frame (3.8). The records  of 34,304 cycles, 64 peaks and no drop)
+                                                           of a burst in row 508 leave during the next
+                                                           frame, which uses the other half, so no frame
+                                                           is stalled.
+DR-2   The "empty" output of an engine holds 1   high      Gate enables are registers on the ungated       ``bse_top_tb +test=dr2_idle`` (idle,
+       once its gate closes. The first beat of             clock. They are set by events that ungated      frame, result held into the idle window,
+       the next frame opens the gate, the stale            logic sees itself and cleared only by events    idle, frame), with the gate assertions
+       1 closes it after one edge, and the                 of a unit whose gate is open, so no frozen      of ``bse_top`` in every run in the
+       frame is fed to a stopped engine whose              output is read. An engine's gate opens when     simulator (no beat to an engine whose
+       frozen ``pix_ready`` reads 1. No trailer            its band FIFO holds a beat, a beat is           gate has not been open a cycle, no valid
+       arrives and the sorter waits for ever.              forwarded only after the gate has been open     or ready from a stopped unit)
+                                                           for one cycle, and the gate closes when no
+                                                           beat waits and every forwarded frame's trailer
+                                                           has been taken. A sink with its bank and key
+                                                           FIFO runs while its engine or refine and fit
+                                                           run. Gates are open during reset and for 4
+                                                           cycles after. Valid and ready of a stopped
+                                                           port are forced to 0 (4.9).
+DR-3   An update toggle cleared by               high      Four-phase request and acknowledge. The         ``bse_top_tb +test=dr3_resets`` (both
+       ``ring_rst_n`` alone reads as a new                 ``clk`` side copies the shadow into a pending   resets at minimum length from a random
+       update after an odd number of updates,              set on the ungated clock as soon as it sees     start with a frame offered during reset,
+       and a core reset alone sees one or not              the request. The ring ignores ``ring_en`` and   a request held through a core reset,
+       depending on history. The shadow can                ``ring_upd`` while the update is pending and    core-reset and ring-reset sweeps in 10
+       change while the core copies it, up to a            ``ring_out`` shows 1. Every update loads        ns steps over 400 ns of the handshake,
+       frame later. An update between scans                status bit 0 with 0, so ``ring_out`` reads 0    each reaching both outcomes, both resets
+       reaches the core during frame 0 of the              once the update has ended, within 10            together),
+       next scan, so frame 0 runs with old                 ``ring_clk`` cycles. The pending set becomes    ``bse_top_tb +test=ring_update`` (an
+       settings and a record can mix two sets.             active at the next frame start, and each frame  update between scans applies to frame 0)
+                                                           keeps the set of its start. A core reset
+                                                           during an update restores the default sets.
+                                                           The request is served after release unless the
+                                                           ring side had already seen the acknowledge, in
+                                                           which case the update is lost and the host
+                                                           repeats it. The snapshot register is not
+                                                           reset, so the ring never loads a changing
+                                                           value (4.7, 5.5, 6.2).
 DR-4   A framing error ends frame n+1 after 40   medium    Bank halves, sorter, peak list, frame context   ``bse_top_tb +test=dr4_handover``
-       rows (2,680 cycles), and the frame-end              and result register are handed over by          (frames of 1 and 40 rows,
-       copy overwrites the peak list while the             explicit release. A stage that needs a held     ``res_ready`` low for three frame
-       fit of frame n still reads it. A                    buffer waits, and the wait reaches              times, every record once and in
-       serializer that holds ``res_ready`` low             ``pix_ready``. ``res_data`` holds until taken,  order)
-       for a frame sees ``res_data`` change                and each record carries its frame number and
-       under ``res_valid``, and the host places            flags (4.6, 4.8, 5.3). Still open in one
-       every later result one scan position                point: the fit's finished result is not in the
-       early.                                              hand-over table of 4.8, so refine may start
-                                                           the next frame while the fit waits for a free
-                                                           result register.
-DR-5   A vacuum position shows only the direct   high      The determinant D is exact. At D = 0 the solve  ``bse_top_tb +test=dr5_fit``
-       beam at index (0,0), one disk gives rank            is skipped and the record carries zero strain   (vacuum, one disk, systematic row,
-       1, and a systematic row at (1,0) and                and rotation with ``no_fit``. A singular        two disks)
-       (-1,0) gives the normal matrix                      second pass keeps the first solution and sets
-       [[2,0],[0,0]]. The determinant is 0 and             ``second_singular`` (4.5).
-       the 2 x 2 solve divides by it. Vacuum
-       frames occur in most scans.
-DR-6   Inside a disk of mean 20 counts,          high      The 3 x 3 maximum test runs on the 5 x 5 box    ``bse_engine_tb +test=low_dose``,
-       independent Poisson pixels pass a raw 3             sums, whose nine values come from the seven     ``bse_top_tb +test=dr6_low_dose``
-       x 3 maximum test about one time in nine,            rows already in the window, and the threshold   (candidates per disk, a band with
-       about 25 candidates per disk. With six              applies to S (3.5). Not adopted: the test on S  more than 64 candidates shows its
-       disks in a band the 64-record cap is                itself, which needs two more rows of S in the   drop count),
-       reached halfway down the frame, later               idle ports and leaves none for the candidate    ``bse_engine_tb +test=overflow``
-       disks are lost, and the sorter fills                store of DR-1. Still open: the specification
-       with copies of the brightest disks.                 does not yet state the figure of candidates
-                                                           per disk that the test needs.
-DR-7   With ties broken in stream order, equal   medium    Static inputs ``band_reverse`` and              ``bse_top_tb +test=dr7_seams``
-       maxima at columns 127 and 128 are                   ``band_edge``, tied in the top. Ties are        (equal maxima across each seam
-       reported by engines 0 and 1 both, and               broken in sensor raster order, and the edge     give one candidate, peaks at the
-       equal maxima at 255 and 256 by neither.             rule drops stream columns 3 to 5 only at the    sensor edges are dropped and those
-       An engine that does not know its band               sensor edge (2.3, 3.5).                         at the seams kept),
-       cannot tell whether its stream starts at                                                            ``bse_engine_tb +test=ties``
-       the sensor edge.
-DR-8   The SRAM's input hold is about 0.40 ns    medium    The macro clock pins are taken from a point     Flow run ``cts_sram_paths``: SRAM
-       plus 0.05 ns of uncertainty at the fast             higher in the tree, about 0.4 ns early at the   read and write paths after the
-       corner, against 0.12 to 0.15 ns of flop             slow corner, which helps both the read path     clock tree, slow and fast corners,
-       clock-to-output, so every write and                 and input hold. The rest is repaired with       both levels
+       rows (2,680 cycles), and the frame-end              and result register are handed over by          (frames of 1 and 40 rows back to back,
+       copy overwrites the peak list while the             explicit release. A stage that needs a held     ``res_ready`` at 0 for three frame times
+       fit of frame n still reads it. A                    buffer waits, and the wait reaches              until the input stalls, random lengths,
+       serializer that holds ``res_ready`` low             ``pix_ready``. The fit starts a frame only      gaps and result back-pressure, every
+       for a frame sees ``res_data`` change                after its previous record has entered the       record once and in order),
+       under ``res_valid``, and the host places            result register, so a held result also holds    ``bse_top_tb +test=random``
+       every later result one scan position                the peak list and the bank half behind it.
+       early.                                              ``res_data`` holds until taken, and each
+                                                           record carries its frame number and flags
+                                                           (4.5, 4.6, 4.8, 5.3).
+DR-5   A vacuum position shows only the direct   high      The normal-matrix determinant D is exact. At    ``bse_top_tb +test=dr5_fit`` (vacuum,
+       beam at index (0,0), one disk gives rank            D = 0 the solve is skipped and the record       one disk, systematic rows, two disks, a
+       1, and a systematic row at (1,0) and                carries zero strain and rotation with           tiny first-pass lattice, a singular
+       (-1,0) gives the normal matrix                      ``no_fit``. A fitted lattice with               second pass, saturated strain and
+       [[2,0],[0,0]]. The determinant is 0 and             ``|E| < 2^28`` (below 16 square pixels) is      orders)
+       the 2 x 2 solve divides by it. Vacuum               singular as well. After pass 1 it gives
+       frames occur in most scans.                         ``no_fit``, and after pass 2 the first
+                                                           solution is kept with ``second_singular``
+                                                           (4.5).
+DR-6   Inside a disk of mean 20 counts,          high      Partly fixed. The 3 x 3 maximum test runs on    ``bse_engine_tb +test=lowdose`` (1 to 15
+       independent Poisson pixels pass a raw 3             the 5 x 5 box sums, whose nine values come      candidates per disk, the cap and the
+       x 3 maximum test about one time in nine,            from the seven rows already in the window, and  drop count),
+       about 25 candidates per disk. With six              the threshold applies to S (3.5). Measured      ``bse_top_tb +test=dr6_low_dose``
+       disks in a band the 64-record cap is                with the reference model, the box sums give a   (low-dose disks, a band with 80
+       reached halfway down the frame, later               mean of 8.1 to 8.3 candidates per disk (at      candidates sets ``dropped`` and
+       disks are lost, and the sorter fills                most 15) against 23.5 to 24.5 (at most 32) for  ``overflow``)
+       with copies of the brightest disks.                 raw pixels, about three times fewer but not
+                                                           one per disk. A band of a 40-pixel lattice
+                                                           holds about 39 disks, so the cap is still
+                                                           reached at low dose. A low-dose lattice frame
+                                                           of the engine bench kept 64 records and
+                                                           dropped 299. Open: the remedy, a wider
+                                                           suppression, needs rows that the line buffer
+                                                           does not hold. Not adopted: the test on S
+                                                           itself, which needs two more rows of S in the
+                                                           idle ports and leaves none for the candidate
+                                                           store of DR-1.
+DR-7   With ties broken in stream order, equal   medium    Static inputs ``band_reverse`` and              ``bse_top_tb +test=dr7_seams`` (twin
+       maxima at columns 127 and 128 are                   ``band_edge``, tied in the top. Ties are        maxima and plateaus across each seam,
+       reported by engines 0 and 1 both, and               broken in sensor raster order, so a             disks at and near both sensor edges),
+       equal maxima at 255 and 256 by neither.             rectangular plateau of equal box sums gives     ``bse_engine_tb +test=bands`` (each
+       An engine that does not know its band               exactly one candidate, and the edge rule drops  band's static inputs, one candidate for
+       cannot tell whether its stream starts at            stream columns 3 to 5 only at the sensor edge   each pair and plateau across a seam,
+       the sensor edge.                                    (2.3, 3.5).                                     none in the outermost three columns)
+DR-8   The SRAM's input hold is about 0.40 ns    medium    The macro clock pins are taken from a point     No run yet. The check needs the clock
+       plus 0.05 ns of uncertainty at the fast             higher in the tree, about 0.4 ns early at the   tree. The engine placement report times
+       corner, against 0.12 to 0.15 ns of flop             slow corner, which helps both the read path     the SRAM paths with ideal clocks only.
+       clock-to-output, so every write and                 and input hold. The rest is repaired with
        address bit misses by about 0.3 ns with             buffers of drive 2 or more, never delay cells
        balanced clocks. Skew buffers at the                (7.6). Not adopted: a macro clock later than
        macro clock pin would delay it and make             its launch flops, which makes input hold
        the read path worse.                                worse.
-DR-9   The sorter is 1,920 scan flops of 63.5    medium    Regions are sized from scan-flop area. The      Flow run ``floorplan_check``:
-       um2 with muxes and comparators, about               sorter region is about 0.29 mm2 and the pixel   utilization by region on the trial
-       0.20 mm2 of cells against a region of               strip about 80 um. The outline then only just   placement
-       0.15 mm2. The pixel strip's FIFOs and               fits 7 mm2 at the cell estimates, so the trial
-       registers, about 1,150 flops, fill 80%              netlist sets it before RTL freeze (7.1, 7.3).
+DR-9   The sorter is 1,920 scan flops of 63.5    medium    Regions are sized from scan-flop area and from  Top placement report (utilization by
+       um2 with muxes and comparators, about               the cells of the first placements. The die is   region: sorter 66.1%, east block 66.3%,
+       0.20 mm2 of cells against a region of               6.984 mm2 with a pixel strip of 68.04 um and a  pixel bands 58.4% to 64.6%), engine
+       0.15 mm2. The pixel strip's FIFOs and               logic band of 209.26 um, in which the sorter    placement report with its floorplan
+       registers, about 1,150 flops, fill 80%              region has 0.403 mm2 (7.1, 7.3).                check
        of a 50 um strip before routing.
-DR-10  The clock enters at the middle of the     medium    The engine's ``clk`` pin is on its north edge   Flow run ``cts_report``: insertion
-       north edge, while each engine took its              beside the link. Port budgets are measured      delay and skew of the trial tree,
-       clock on its south edge. The branch to              from the mean clock arrival at the registers,   both levels
+DR-10  The clock enters at the middle of the     medium    The engine's ``clk`` pin is on its north edge   No run yet. The check needs the clock
+       north edge, while each engine took its              beside the link. Port budgets are measured      tree of both levels.
+       clock on its south edge. The branch to              from the mean clock arrival at the registers,
        an outer engine runs about 1.8 mm down a            and the result registers stay within 300 ps of
        channel and 1.4 mm along the strip,                 it (7.4, 7.6). Not adopted: clocking the
        about 5 mm from the root to the far                 result registers from an early tap, which
@@ -125,9 +143,9 @@ DR-10  The clock enters at the middle of the     medium    The engine's ``clk`` 
        make skew at the engine boundary and at             the mean arrival.
        the result registers hard to hold.
 SR-1   With ``res_ready`` held low, keys of      high      The sorter is a handed-over buffer, held from   ``bse_top_tb +test=dr4_handover``
-       frame n+1 enter the sorter while it                 the first key of its frame until the copy, and
-       still holds frame n, so the copied list             a sink takes the words of frame n only while
-       mixes two frames.                                   the sorter collects frame n (4.2, 4.3). Worked
+       frame n+1 enter the sorter while it                 the first key of its frame until the copy, and  (results held over eight 40-row frames,
+       still holds frame n, so the copied list             a sink takes the words of frame n only while    two of which give different results if
+       mixes two frames.                                   the sorter collects frame n (4.2, 4.3). Worked  mixed)
                                                            through: with the result register holding
                                                            frame n, the sorter copies frame n+2 once
                                                            refine ends pass 2 of frame n+1, then holds
@@ -135,45 +153,46 @@ SR-1   With ``res_ready`` held low, keys of      high      The sorter is a hande
                                                            engines. The frame-context FIFO, holding
                                                            frames n+1 to n+4, then stops the input at the
                                                            start of frame n+5. No key of a later frame
-                                                           enters the sorter. The fix holds, given that
-                                                           refine waits while the fit holds a finished
-                                                           result (see DR-4).
-SR-2   A new threshold applied at the frame      medium    The threshold travels with the frame. The       ``bse_engine_tb +test=threshold``,
-       start also tests the last centres of the            engine takes it with the ``pix_sof`` beat, and  ``bse_top_tb +test=ring_update``
-       previous frame, which are still in                  the peak test switches when that beat arrives
-       stages 2 to 6.                                      there. The top changes ``cfg_threshold`` only
-                                                           at its own frame start, at least four cycles
-                                                           before the engine takes that frame's first
-                                                           beat (3.8). Worked through: the last centres
+                                                           enters the sorter. The fix holds, because the
+                                                           fit starts frame n+2 only after the record of
+                                                           frame n+1 has entered the result register
+                                                           (4.5).
+SR-2   A new threshold applied at the frame      medium    The threshold travels with the frame. The       ``bse_engine_tb +test=threshold``
+       start also tests the last centres of the            engine takes it with the ``pix_sof`` beat, and  (thresholds of 1,500 and 4,000
+       previous frame, which are still in                  the peak test switches when that beat arrives   alternating at frame starts, values
+       stages 2 to 6.                                      there. The top changes ``cfg_threshold`` only   around each in the last centre row),
+                                                           at its own frame start, at least four cycles    ``bse_top_tb +test=ring_update`` (a
+                                                           before the engine takes that frame's first      threshold raised in the last rows of a
+                                                           beat (3.8). Worked through: the last centres    frame applies from the next)
                                                            of a frame (row 508, stream columns up to 130)
                                                            come from beats up to beat 66 of row 511,
                                                            which precede the ``pix_sof`` beat in the
                                                            pipeline, and centres of rows 0 to 2 of the
                                                            new frame are not made. The fix holds.
-SR-3   Equal keys make the choice of the 64      medium    Keys rank by S and then by the lower pointer,   ``bse_top_tb +test=sorter_ties``
-       strongest depend on arrival order, which            a total order (4.3). Worked through: the        (one frame of equal keys under
-       follows the round robin and the                     pointer ``{b, k}`` is unique within a frame,    several back-pressure patterns
-       back-pressure of the four links.                    so no two keys of a frame compare equal, and    gives the same result)
-                                                           an insertion list keeps the 64 largest of a
+SR-3   Equal keys make the choice of the 64      medium    Keys rank by S and then by the lower pointer,   ``bse_top_tb +test=sorter_ties`` (equal
+       strongest depend on arrival order, which            a total order (4.3). Worked through: the        S at the 64th place under four patterns
+       follows the round robin and the                     pointer ``{b, k}`` is unique within a frame,    of gaps and ``res_ready``, after frames
+       back-pressure of the four links.                    so no two keys of a frame compare equal, and    whose refine reads the banks, the same
+                                                           an insertion list keeps the 64 largest of a     result every time)
                                                            totally ordered set in the same order whatever
                                                            the order of insertion. The fix holds.
-SR-4   Reference basis (40,0), (0,40) and disks  high      E is tested after pass 1 and a zero E gives     ``bse_top_tb +test=dr5_fit``
-       at (32,16) and (64,32) from the origin              ``no_fit`` (4.5). Worked through with m11 =
-       give indices (1,0) and (2,1), D = 1 and             m22 = 1,638: Shh = 5, Shk = 2, Skk = 1, D = 1,
-       E = 0. The fitted lattice is singular               a = (131,072, 65,536) and b = (0, 0) in units
-       although the normal equations are not,              of 1/4096 pixel, E = 0, so the record has
-       and pass 2 divides by E.                            ``no_fit`` and zero strain. The fix holds for
-                                                           this case. Still open for collinear disks
-                                                           whose truncated quotients break the
-                                                           proportion. Disks at t x (109,103,
-                                                           -131,056)/4096 pixels for t = 1, 2, 3 give
-                                                           indices (1,-1), (1,-2) and (2,-2), D = 5 and E
-                                                           = 52,422 (0.003 square pixels), and pass 2
-                                                           reports exx of about -0.60 with no flag.
+SR-4   Reference basis (40,0), (0,40) and disks  high      E is tested after each pass against the         ``bse_top_tb +test=dr5_fit`` (this case
+       at (32,16) and (64,32) from the origin              singular bound ``|E| < 2^28`` (4.5). Worked     and a tiny first-pass lattice with
+       give indices (1,0) and (2,1), D = 1 and             through with m11 = m22 = 1,638: Shh = 5,        E = -4,096),
+       E = 0. The fitted lattice is singular               Shk = 2, Skk = 1, D = 1, a = (131,072, 65,536)  ``bse_engine_tb +test=model`` (the
+       although the normal equations are not,              and b = (0, 0) in units of 1/4096 pixel,        collinear case and both sides of the
+       and pass 2 divides by E.                            E = 0, so the record has ``no_fit`` and zero    bound in the reference model)
+                                                           strain. Collinear disks whose truncated
+                                                           quotients break the proportion, at t x
+                                                           (109,103, -131,056)/4096 pixels for t = 1, 2,
+                                                           3, give indices (1,-1), (1,-2) and (2,-2),
+                                                           D = 5 and E = 52,422 (0.003 square pixels).
+                                                           That is below the bound and also gives
+                                                           ``no_fit``. The fix holds.
 SR-5   A ring reset during an update loads a     high      The shadow is not reset. ``ring_rst_n`` clears  ``bse_top_tb +test=dr3_resets``
-       cleared or mixed configuration into the             only the request, the acknowledge synchronizer
-       core.                                               and the shift control, and its minimum length
-                                                           of 3 ``ring_clk`` cycles covers the handshake
+       cleared or mixed configuration into the             only the request, the acknowledge synchronizer  (ring-reset sweep over the handshake,
+       core.                                               and the shift control, and its minimum length   both outcomes reached, shifts during a
+                                                           of 3 ``ring_clk`` cycles covers the handshake   ring reset)
                                                            (6.2). Worked through: the request falls at
                                                            assertion. If the core never saw it, nothing
                                                            is copied. If it did, it copies the whole
@@ -183,6 +202,6 @@ SR-5   A ring reset during an update loads a     high      The shadow is not res
                                                            before the reset is released. The core holds
                                                            the previous pending set or the complete new
                                                            one. The fix holds. The snapshot of that
-                                                           update is lost, and its sticky flags were
-                                                           already cleared.
-=====  ========================================  ========  ==============================================  ==================================
+                                                           update is lost with the sticky flags that it
+                                                           cleared, as 5.5 states.
+=====  ========================================  ========  ==============================================  ========================================

@@ -9,14 +9,13 @@ Ipoh-BSE Bragg-disk strain engine: integration
 1 Block
 =======
 
-``bse_top`` is a hard block of about 3,700 x 1,890 um in IHP SG13G2. It holds
-four ``bse_engine`` partitions, each with six two-port SRAMs, and four
-single-port SRAM banks of its own. It runs at 156.25 MHz from ``clk`` and at
-25 MHz from the asynchronous ``ring_clk``. Its signals use Metal1 to
+``bse_top`` is a hard block of 3,702.72 x 1,886.22 um (6.984 mm2) in IHP
+SG13G2. It holds four ``bse_engine`` partitions, each with six two-port SRAMs,
+and four single-port SRAM banks of its own. It runs at 156.25 MHz from ``clk``
+and at 25 MHz from the asynchronous ``ring_clk``. Its signals use Metal1 to
 TopMetal2, and its grid ends on TopMetal2. Ports, protocols and registers are
 given in *Ipoh-BSE Bragg-disk strain engine: interfaces*, and sizes and
-budgets in section 7 of the *Ipoh-BSE Bragg-disk strain engine
-specification*.
+budgets in section 7 of the *Ipoh-BSE Bragg-disk strain engine specification*.
 
 2 Views
 =======
@@ -80,7 +79,8 @@ Reset           Minimum assertion       Notes
 ==============  ======================  ============================================================
 ``rst_n``       8 cycles of ``clk``     Clears all core state, including the engines, and loads the
                 (51.2 ns)               default configuration. ``clk`` must run during the
-                                        assertion.
+                                        assertion. An update made during a core reset may be lost,
+                                        so the host repeats it after release.
 ``ring_rst_n``  3 cycles of             Clears the update request and the shift control. The ring's
                 ``ring_clk`` (120 ns)   contents are kept. ``ring_clk`` and ``clk`` must both run,
                                         because the length covers the core side of the handshake.
@@ -117,8 +117,8 @@ pins on the east edge next to the north region.
 ======
 
 The block has full scan with 21 chains, shifted at 25 MHz with ``scan_en``
-and ``test_mode`` at 1. No chain crosses a clock domain. The following table
-gives the chains.
+and ``test_mode`` at 1. No chain crosses a clock domain, and the chains of one
+domain are balanced within 10%. The following table gives the chains.
 
 ==========  ==============  ============================================================
 Chains      Clock           Flops
@@ -136,11 +136,12 @@ pass the clock while shifting.
 ============
 
 Each engine and each unit of the top has a root clock gate near the root of
-the tree. A gate opens only while its unit has work, and the enables are
-computed on the ungated clock. Between scans, with both clocks running and no
-pixel traffic, only the reset synchronizers, the gate enables, the core side
-of the ring handshake, the pending and active configuration sets and the ring
-itself are clocked. The standard-cell power in this state must stay at or
+the tree. A gate opens only while its unit has work. The enables are registers
+on the ungated clock, set by events that the ungated logic sees and cleared
+only by a unit whose gate is open. Between scans, with both clocks running and
+no pixel traffic, only the reset synchronizers, the gate enables, the core
+side of the ring handshake, the pending and active configuration sets and the
+ring itself are clocked. The standard-cell power in this state must stay at or
 below 15% of the power at full load, because heat from the readout chip
 reaches the cooled sensor between scans.
 

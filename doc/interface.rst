@@ -61,7 +61,8 @@ ring_en      in    1      ``ring_clk``             east            Shift enable.
 ring_upd     in    1      ``ring_clk``             east            Update request.
 ring_in      in    1      ``ring_clk``             east            Serial input, shifted into ``R[239]``.
 ring_out     out   1      ``ring_clk``  ``R[0]``   east            ``R[0]``, or 1 while an update is
-                                                                   pending. R itself is not reset.
+                                                                   pending. R itself is not reset. Reads
+                                                                   0 once an update has ended.
 scan_en      in    1      static                   west            Scan shift enable. Also the test enable
                                                                    of every root clock gate.
 test_mode    in    1      static                   west            Test mode. Bypasses the reset
@@ -82,7 +83,9 @@ Port           Dir   Width  Clock      Reset      Edge    Meaning
 clk            in    1                            north   Core clock, gated in the top.
 rst_n          in    1      async                 north   Reset, active low. Asserted
                                                           asynchronously and released
-                                                          synchronously by the top.
+                                                          synchronously by the top, then
+                                                          synchronized again inside the
+                                                          engine.
 pix_data       in    32     ``clk``               south   Two pixels of the band stream. Bits 15:0
                                                           hold the first column in stream order.
 pix_valid      in    1      ``clk``               south   The beat is valid.
@@ -127,8 +130,9 @@ Band    ``band_reverse``  ``band_edge``  Stream order     Stream column 3 is
 --------
 
 In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
-25 MHz. Every flop is a scan flop, and no chain crosses a clock domain. The
-following table gives the chains of ``bse_top``.
+25 MHz. Every flop is a scan flop, no chain crosses a clock domain, and the
+chains of one domain are balanced within 10%. The following table gives the
+chains of ``bse_top``.
 
 ================  ============  ==================================================
 Chain             Clock         Flops
@@ -180,15 +184,16 @@ first beat and must not wait for ``pix_ready`` first.
 3.3 Framing
 -----------
 
-The top counts 64 beats to every row. The following table gives how it treats
-the framing bits.
+The top counts 64 beats to every row of a frame. While no frame is open the
+count stays at 0, so every beat counts as the first of a row. The following
+table gives how the top treats the framing bits.
 
 +--------------------------------+----------------------------------------------------+
 | Input                          | Outcome                                            |
 +================================+====================================================+
 | ``pix_sof`` on the first beat  | A frame starts at row 0, and an open frame ends.   |
-| of a row                       | The pending configuration set becomes active and   |
-|                                | the frame's context is stored.                     |
+| of a row, or on any beat while | The pending configuration set becomes active and   |
+| no frame is open               | the frame's context is stored.                     |
 +--------------------------------+----------------------------------------------------+
 | ``pix_sof`` on any other beat  | The open frame's framing-error flag is set. The    |
 |                                | bit is otherwise ignored.                          |
@@ -198,8 +203,8 @@ the framing bits.
 +--------------------------------+----------------------------------------------------+
 | Last beat of row 511           | The frame ends.                                    |
 +--------------------------------+----------------------------------------------------+
-| A beat while no frame is open  | The beat is discarded and the status flag          |
-|                                | ``discarded`` is set.                              |
+| A beat without ``pix_sof``     | The beat is discarded and the status flag          |
+| while no frame is open         | ``discarded`` is set.                              |
 +--------------------------------+----------------------------------------------------+
 
 Every frame started at the top gives exactly one result record, framing errors
@@ -246,6 +251,10 @@ Bits      Field                Meaning
 127:124   reserved             0
 ========  ===================  ========================================================
 
+A lattice counts as singular when its normal matrix has a zero determinant or
+when its own determinant is below 2^28 in magnitude (24 fraction bits), an
+area below 16 square pixels (specification 4.5).
+
 5 Engine interfaces
 ===================
 
@@ -259,11 +268,17 @@ bands, or 0 beyond the sensor edge (specification 2.2). ``pix_sof`` is set on
 beat 0 of row 0 and ``pix_eol`` on beat 66 of every row. A beat is taken at a
 rising edge at which ``pix_valid`` and ``pix_ready`` are both 1.
 
-``pix_ready`` is 0 during reset and in the first cycle after its release.
-After that it is 0 only at a row start, while the store half that the next
-frame would use still holds a frame that has not been sent. A frame takes
-34,304 cycles when the previous frame has been sent by the end of the first
-row of the next.
+``pix_ready`` is registered. It is 0 during reset and for the two cycles of
+the engine's reset synchronizer after release. It rises in the third cycle,
+and the first beat offered then is taken. After that it is 1, with one
+exception. When the engine takes a beat with ``pix_sof`` while the store half
+that the new frame needs still holds a frame that has not been sent, it holds
+that beat, and ``pix_ready`` is 0 from the next cycle. If the trailer that
+frees the half is taken in cycle ``u``, the held beat moves on and
+``pix_ready`` is 1 in cycle ``u + 2``. Only a beat that starts a frame is
+held. In steady state the half of frame ``n - 1`` has been sent long before
+frame ``n + 1`` starts, so ``pix_ready`` stays 1 and a frame takes 34,304
+cycles.
 
 The engine counts rows and beats from the beat that carries ``pix_sof``. The
 following table gives how it treats the framing bits.
@@ -288,10 +303,11 @@ following table gives how it treats the framing bits.
 
 Frames are numbered from 0 after reset, every frame started, 16 bits,
 wrapping. The frame number and framing-error flag of every trailer are exact.
-The records of a frame with the framing-error flag are not specified, except
-that a frame which ends early at a row boundary with every row complete has
-exact records (an early frame start after 40 complete rows gives the records
-of centre rows 3 to 36).
+A frame that ends early at a row boundary, with every row complete, carries
+the flag but its records are exact (an early frame start after 40 complete
+rows gives the records of centre rows 3 to 36). Records, count and drop count
+are not specified for a frame in which a row ended otherwise than on beat 66
+with ``pix_eol``, or which started in the middle of a row.
 
 5.2 Threshold and static inputs
 -------------------------------
@@ -312,7 +328,8 @@ sends them in that order, each as word 0 then word 1, followed by the frame's
 trailer with ``cand_last`` at 1. Frames are sent in order. Records can be sent
 while their frame is still open. The trailer is sent once the frame is closed.
 ``cand_data`` and ``cand_last`` do not change while ``cand_valid`` is 1 and
-``cand_ready`` is 0. ``cand_valid`` is 0 during reset.
+``cand_ready`` is 0. ``cand_valid`` is 0 during reset and for two cycles
+after its release.
 
 The following table gives the link words. Unused bits are 0. Which centres are
 candidates, and their moments, are defined in specification 3.4 and 3.5.
@@ -355,16 +372,19 @@ on ``ring_en`` and ``ring_upd`` are ignored, ``ring_out`` is 1, and
 ``R[239:40]`` stays as it is. The core copies ``R[239:40]`` into its pending
 set, takes a status snapshot and clears the sticky status flags. The ring
 then loads the snapshot into ``R[39:0]``, and the update is no longer pending
-once the handshake has returned to idle (specification 4.7). Because
+once the handshake has returned to idle (specification 4.7). The snapshot's
+bit 0 is always 0, so ``ring_out`` reads 0 once the update has ended. An
+update ends within 10 cycles of ``ring_clk`` while both clocks run. Because
 ``ring_upd`` is read as a level, a ``ring_upd`` still at 1 when an update ends
 requests the next one.
 
 The pending set becomes the active set at the next frame start at the top. A
-second update before that frame start replaces the pending set, and its
-snapshot shows ``waiting``. An update made between scans applies to the first
-frame of the next scan. Each engine tests a frame against the threshold that
-was active when that frame started, and refine and fit use the origin and
-basis of the frame they work on.
+frame start in the cycle in which the core copies the shadow still takes the
+previous pending set. A second update before that frame start replaces the
+pending set, and its snapshot shows ``waiting``. An update made between scans
+applies to the first frame of the next scan. Each engine tests a frame against
+the threshold that was active when that frame started, and refine and fit use
+the origin and basis of the frame they work on.
 
 6.3 Ring map
 ------------
@@ -395,20 +415,25 @@ bits with ``F`` fraction bits.
 ----------
 
 The snapshot is taken on the ``clk`` side at each update, and the sticky flags
-are cleared by it. The following table gives its fields.
+are cleared by it. An event in the cycle of the snapshot is kept for the next
+one, and the counters are taken as they stood before that cycle. The snapshot
+register is not reset, so a core reset cannot change it while the ring loads
+it. An update cut short by a ring reset loses its snapshot and the sticky
+flags that it cleared. The following table gives the fields.
 
 =======  ===============  ============================================================
 Bits     Field            Meaning
 =======  ===============  ============================================================
-15:0     frames           Frames started at the top since the core reset
-31:16    results          Records taken by ``res_ready`` since the core reset
-32       framing_error    Sticky. A framing error at the top or in an engine.
-33       dropped          Sticky. An engine dropped records.
-34       no_fit           Sticky. A record had ``no_fit`` set.
-35       discarded        Sticky. A beat was taken outside a frame, at the top or in
+0        done             0, so that ``ring_out`` reads 0 once the update has ended
+16:1     frames           Frames started at the top since the core reset
+32:17    results          Records taken by ``res_ready`` since the core reset
+33       framing_error    Sticky. A framing error at the top or in an engine.
+34       dropped          Sticky. An engine dropped records.
+35       no_fit           Sticky. A record had ``no_fit`` set.
+36       discarded        Sticky. A beat was taken outside a frame, at the top or in
                           an engine.
-36       waiting          An earlier update had not yet become active.
-39:37    reserved         0
+37       waiting          An earlier update had not yet become active.
+39:38    reserved         0
 =======  ===============  ============================================================
 
 6.5 Write and read sequence
@@ -420,7 +445,8 @@ A host writes settings and reads status in one pass:
    Before each shift ``ring_out`` shows the next bit of the old R, so the first
    40 bits read are the status of the previous update.
 #. Hold ``ring_en`` at 0 and set ``ring_upd`` to 1 for one ``ring_clk`` cycle.
-#. Wait until the update is no longer pending. ``ring_out`` is 1 until then.
+#. Poll ``ring_out`` until it reads 0, which it does once the update has
+   ended, within 10 ``ring_clk`` cycles.
 #. The snapshot of this update is now in ``R[39:0]`` and is read by the next
    pass.
 
@@ -434,23 +460,25 @@ are counted in cycles of the domain's own clock.
 ================  ==========  ==================================  ==================================
 Reset             Minimum     While asserted                      After release
 ================  ==========  ==================================  ==================================
-``rst_n``         8 cycles    ``pix_ready`` and ``res_valid``     A request raised before or during
-                              are 0. All ``clk`` state is         the reset is served. Status
-                              cleared, the pending and active     counters start from 0.
-                              sets take their defaults and the
-                              engines are reset. The ring, its
-                              shadow and a request already
-                              raised are kept.
+``rst_n``         8 cycles    ``pix_ready`` and ``res_valid``     A request that the ring side
+                              are 0. All ``clk`` state is         raised before or during the reset
+                              cleared, the pending and active     and whose acknowledge it has not
+                              sets take their defaults and the    yet seen is served. An update
+                              engines are reset. The ring, its    whose acknowledge it had seen is
+                              shadow, the snapshot register and   lost, and the host repeats it.
+                              a request already raised are        Status counters start from 0.
+                              kept.
 ``ring_rst_n``    3 cycles    The ring does not shift. The        The core holds either its previous
                   (120 ns)    request, the acknowledge            pending set or the complete new
-                              synchronizer and the shift control  one.
-                              are cleared. The shadow, the
+                              synchronizer and the shift control  one. An update cut short loses its
+                              are cleared. The shadow, the        snapshot.
                               status bits of R and all ``clk``
                               state are kept.
-engine ``rst_n``  2 cycles    ``pix_ready`` and ``cand_valid``    The engine takes no beat in the
-                              are 0. Counters, frames, store      first cycle, because ``pix_ready``
-                              halves, trailers and the link are   rises one cycle after release.
-                              cleared.
+engine ``rst_n``  2 cycles    ``pix_ready`` and ``cand_valid``    Both stay 0 for the two cycles of
+                              are 0. Counters, frames, store      the engine's reset synchronizer.
+                              halves, trailers and the link are   ``pix_ready`` rises in the third
+                              cleared.                            cycle, and the first beat offered
+                                                                  then is taken.
 ================  ==========  ==================================  ==================================
 
 In ``test_mode`` the reset synchronizers are bypassed, so that scan controls
@@ -483,10 +511,12 @@ table gives the outcome, or states that the order is free.
 |                        | most until the row changes. A slot is read only after    |          |
 |                        | its record was written.                                  |          |
 +------------------------+----------------------------------------------------------+----------+
-| Store half reuse       | A frame uses store half ``n mod 2``. At each row start   | 3.6, 3.8 |
-|                        | ``pix_ready`` stays 0 while the half that the next frame |          |
-|                        | would use holds a frame whose trailer has not been       |          |
-|                        | taken.                                                   |          |
+| Store half reuse       | A frame uses store half ``n mod 2``. A beat with         | 3.6, 3.8 |
+|                        | ``pix_sof`` taken while the half that the new frame      |          |
+|                        | needs holds a frame whose trailer has not been taken is  |          |
+|                        | held in stage 1, and ``pix_ready`` is 0 from the next    |          |
+|                        | cycle. It moves on, and ``pix_ready`` is 1, two cycles   |          |
+|                        | after that trailer is taken. No other beat is held.      |          |
 +------------------------+----------------------------------------------------------+----------+
 | Bank write and refine  | The sink's write goes first. A pending refine read makes | 4.2, 4.4 |
 | read                   | ``cand_ready`` 0 for one cycle and takes the bank in the |          |
@@ -508,22 +538,27 @@ table gives the outcome, or states that the order is free.
 |                        | pointer ``{b, k}`` first. The order is total, so the     |          |
 |                        | kept set and its order do not depend on arrival order.   |          |
 +------------------------+----------------------------------------------------------+----------+
-| Held result            | ``res_data`` holds while ``res_valid`` is 1. The fit     | 4.6, 4.8 |
-|                        | writes the next record only into a free result register, |          |
-|                        | and the wait reaches ``pix_ready`` through the held      |          |
-|                        | buffers.                                                 |          |
+| Held result            | ``res_data`` holds while ``res_valid`` is 1. The fit     | 4.5,     |
+|                        | writes the next record only into a free result register, | 4.6, 4.8 |
+|                        | and starts a frame only after its previous record has    |          |
+|                        | entered the result register. The wait reaches            |          |
+|                        | ``pix_ready`` through the held buffers.                  |          |
 +------------------------+----------------------------------------------------------+----------+
 | Context FIFO full at a | The top takes no beat at a row start while the           | 4.8      |
 | row start              | frame-context FIFO holds 4 frames.                       |          |
++------------------------+----------------------------------------------------------+----------+
+| Top framing error and  | The flag of the newest frame-context entry collects the  | 4.8      |
+| the frame context      | top's framing errors until that frame ends, so an error  |          |
+|                        | is never charged to an earlier frame.                    |          |
 +------------------------+----------------------------------------------------------+----------+
 | Threshold and the      | The engine takes the threshold with the ``pix_sof`` beat | 3.8      |
 | frame boundary         | and switches at the peak test when that beat arrives     |          |
 |                        | there. Centres of the previous frame keep its threshold. |          |
 +------------------------+----------------------------------------------------------+----------+
 | Update and frame start | A pending set copied before the cycle of a frame start   | 4.7      |
-|                        | becomes active at that frame start. A copy after it      |          |
-|                        | waits for the next frame start. The outcome of a copy in |          |
-|                        | the same cycle as a frame start is not yet specified.    |          |
+|                        | becomes active at that frame start. A frame start in the |          |
+|                        | cycle of the copy still takes the previous pending set,  |          |
+|                        | and the new one waits for the next frame start.          |          |
 +------------------------+----------------------------------------------------------+----------+
 | Two updates before one | The second replaces the pending set. Only the second     | 4.7      |
 | frame start            | becomes active.                                          |          |
@@ -532,17 +567,21 @@ table gives the outcome, or states that the order is free.
 | ``ring_upd``           | does not shift. While an update is pending, both are     |          |
 |                        | ignored.                                                 |          |
 +------------------------+----------------------------------------------------------+----------+
-| Update and ``rst_n``   | The shadow and a raised request are kept, and the        | 6.2      |
-|                        | request is served after release into the pending set     |          |
-|                        | that the reset set to its defaults.                      |          |
+| Update and ``rst_n``   | The reset restores the default sets. If the ring side    | 5.5, 6.2 |
+|                        | has not yet seen the acknowledge, the request is still   |          |
+|                        | up and is served after release into the default pending  |          |
+|                        | set. If it has, the update is lost and the host repeats  |          |
+|                        | it. The snapshot register is not reset, so the ring      |          |
+|                        | never loads a changing value.                            |          |
 +------------------------+----------------------------------------------------------+----------+
 | Update and             | The request falls. The shadow is neither reset nor       | 6.2      |
 | ``ring_rst_n``         | shifted while the core may still copy it, so the core    |          |
 |                        | keeps either its previous pending set or the complete    |          |
 |                        | new one.                                                 |          |
 +------------------------+----------------------------------------------------------+----------+
-| Sticky event and       | The outcome of a sticky event in the cycle of the        | 4.7, 5.5 |
-| snapshot               | snapshot that clears it is not yet specified.            |          |
+| Sticky event and       | An event in the cycle of the snapshot that clears its    | 5.5      |
+| snapshot               | flag is kept for the next snapshot. Counters are taken   |          |
+|                        | as they stood before that cycle.                         |          |
 +------------------------+----------------------------------------------------------+----------+
 | Gate opening and first | The gate of engine ``b`` opens when its band FIFO holds  | 4.9      |
 | beat                   | a beat, and the first beat is forwarded only after the   |          |

@@ -709,9 +709,9 @@ and the ring does not shift.
 In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
 are 1 and both clocks run at 25 MHz. Every flop is a scan flop. Chains do not
 cross clock domains, and the chains of one domain are balanced within 10%.
-Each engine has four chains on its own ports. The top has 21 chain ports: engine ``b`` chain ``i`` on
-``scan_in[4*b + i]``, four ``clk`` chains of the top's own flops on 16 to 19,
-and one ``ring_clk`` chain on 20.
+Each engine has four chains on its own ports. The top has 21 chain ports:
+engine ``b`` chain ``i`` on ``scan_in[4*b + i]``, four ``clk`` chains of the
+top's own flops on 16 to 19, and one ``ring_clk`` chain on 20.
 
 7 Floorplan, sizes and margins
 ==============================
@@ -726,7 +726,7 @@ cell counts replaced the estimates of the plan.
 7.1 Basis
 ---------
 
-The following table gives the kit figures that the sizes rest on.
+The following table gives the figures that the sizes rest on.
 
 +--------------------------------+----------------------------------------------+--------------------+
 | Figure                         | Value                                        | Source             |
@@ -788,9 +788,12 @@ and no longer hold.
 | Cells of the block             | 122,000                      | about 120,000 (4 x 18,806 + 44,881)      |
 +--------------------------------+------------------------------+------------------------------------------+
 
-The engines are smaller and the top's own logic larger than the plan
-estimated. The block as a whole comes to about 120,000 cells against the
-122,000 of the plan, which is nearest at two lanes, so ``LANES`` stays 2.
+The first placement had channels of 40.32 um, rounded up to whole sites. They
+have since been rounded down to 39.84 um, because a plain channel may be 40 um
+at most, and 7.3 gives that floorplan. The engines are smaller and the top's
+own logic larger than the plan estimated. The block as a whole comes to about
+120,000 cells against the 122,000 of the plan, which is nearest at two lanes,
+so ``LANES`` stays 2.
 
 7.2 Engine outline
 ------------------
@@ -850,16 +853,17 @@ each 1,000 cells more in an engine add about 37 um to its height at 62%.
 The die is 3,702.72 x 1,886.22 um, 6.984 mm2 and 1.96:1, which is 0.016 mm2
 or about 4 um of height inside the 7 mm2 limit. The four engines stand in a
 row along the south edge, all in the same orientation, on a pitch of
-920.64 um. The channels between them are 40.32 um (84 sites) and hold only the
-grid, routing and repeaters. The following table gives the widths.
+920.16 um. The channels between them are 39.84 um (83 sites) and hold only the
+grid, routing and repeaters. The row is centred on the site grid. The
+following table gives the widths.
 
 ==============================  ======================
 Item                            Width (um)
 ==============================  ======================
-West margin                     30.24
+West margin                     30.72
 Four engines                    4 x 880.32 = 3,521.28
-Three channels                  3 x 40.32 = 120.96
-East margin                     30.24
+Three channels                  3 x 39.84 = 119.52
+East margin                     31.20
 Die width                       3,702.72
 ==============================  ======================
 
@@ -882,10 +886,10 @@ bank along the die, in um from the west edge.
 ========  ======================  ======================  ======================
 Engine    Outline                 Side strip              Bank
 ========  ======================  ======================  ======================
-0         30.24 to 910.56         739.87 to 910.56        77.76 to 862.24
+0         30.72 to 911.04         740.35 to 911.04        78.24 to 862.72
 1         950.88 to 1,831.20      1,660.51 to 1,831.20    998.40 to 1,782.88
-2         1,871.52 to 2,751.84    2,581.15 to 2,751.84    1,919.04 to 2,703.52
-3         2,792.16 to 3,672.48    3,501.79 to 3,672.48    2,839.68 to 3,624.16
+2         1,871.04 to 2,751.36    2,580.67 to 2,751.36    1,918.56 to 2,703.04
+3         2,791.20 to 3,671.52    3,500.83 to 3,671.52    2,838.72 to 3,623.20
 ========  ======================  ======================  ======================
 
 The engines take 5.06 mm2 of the die, so the engine height is the main area
@@ -905,14 +909,15 @@ each above its engine with its pins facing down, and a channel of 40 um under
 each bank holds its sink with the bank's capture and write flops. Between the
 engines' and the banks' keep-outs that leaves a logic band of 209.26 um. The
 following table gives the regions, with the utilization that the report of
-the first placement gives for each.
+the first placement gives for each. The sizes of the bank channels and the
+clock and reset region follow the channels of 39.84 um.
 
 +----------------+--------------------------+--------------------------------+----------------------+
 | Region         | Size                     | Contents                       | Utilization          |
 +================+==========================+================================+======================+
 | Banks          | 4 x 784.48 x 118.78 um   | Bank ``b`` above engine ``b``  | macros, 0.373 mm2    |
 +----------------+--------------------------+--------------------------------+----------------------+
-| Bank channels  | 4 x 920.64 x 40 um       | ``cand_sink`` and key FIFO of  | 62.3% to 65.5%       |
+| Bank channels  | 4 x 920.16 x 40 um       | ``cand_sink`` and key FIFO of  | 62.3% to 65.5%       |
 |                |                          | engine ``b``, capture and      |                      |
 |                |                          | write flops of its bank        |                      |
 +----------------+--------------------------+--------------------------------+----------------------+
@@ -925,7 +930,7 @@ the first placement gives for each.
 |                | 0.348 mm2, to the east   | ``result_out``, ``cfg_ring``,  |                      |
 |                | edge                     | ``frame_ctx``                  |                      |
 +----------------+--------------------------+--------------------------------+----------------------+
-| Clock and      | 132.16 x 120.96 um,      | ``clk_rst``, root clock gates  | 18.0%                |
+| Clock and      | 131.68 x 120.96 um,      | ``clk_rst``, root clock gates  | 18.0%                |
 | reset          | between banks 1 and 2    |                                |                      |
 +----------------+--------------------------+--------------------------------+----------------------+
 | Reserve        | west 100 um of the logic | cells of no unit               | none                 |
