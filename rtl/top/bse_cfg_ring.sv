@@ -31,7 +31,7 @@ module bse_cfg_ring
 
   localparam int SET_W       = RING_LEN - STATUS_W;
   localparam int ORIGIN_W    = 24;
-  localparam int STATUS_USED = 37;
+  localparam int STATUS_USED = 38;
 
   localparam logic [SUM_W-1:0]    THRESHOLD_RESET = 22'd1500;
   localparam logic [ORIGIN_W-1:0] ORIGIN_RESET    = 24'd1048576;
@@ -56,7 +56,7 @@ module bse_cfg_ring
   logic                   pending;
   logic                   shift;
   logic                   load_status;
-  logic [STATUS_USED-1:0] snapshot;
+  logic [STATUS_USED-1:1] snapshot;
 
   bse_sync u_acknowledge_sync (
     .clk   (ring_clk),
@@ -79,11 +79,12 @@ module bse_cfg_ring
   end
 
   // The shadow has no reset, so that a ring reset keeps it for the core.
+  // Status bit 0 is loaded with 0, so ring_out falls when the update ends.
   always_ff @(posedge ring_clk) begin
     if (shift)
       ring <= {ring_in, ring[RING_LEN-1:1]};
     else if (load_status)
-      ring[STATUS_W-1:0] <= {{(STATUS_W-STATUS_USED){1'b0}}, snapshot};
+      ring[STATUS_W-1:0] <= {{(STATUS_W-STATUS_USED){1'b0}}, snapshot, 1'b0};
   end
 
   assign ring_out = pending | ring[0];

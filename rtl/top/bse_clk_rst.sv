@@ -115,7 +115,9 @@ module bse_clk_rst
   // Gate enables
   // --------------------------------------------------------------------------
 
-  // Every enable is a flop on the ungated clock, set while in reset.
+  // Every enable is a flop on the ungated clock, set while in reset. A sink
+  // that completes a frame can make the sorter's copy due in the next cycle,
+  // so the completion opens the sorter before the copy is seen.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       engine_on   <= '1;
@@ -127,7 +129,7 @@ module bse_clk_rst
       for (int b = 0; b < BANDS; b++)
         engine_on[b] <= settling | band_beat_waiting[b] | (outstanding[b] != 2'd0);
       pix_dist_on <= settling | pix_dist_busy;
-      sorter_on   <= settling | sorter_busy;
+      sorter_on   <= settling | sorter_busy | list_held | (band_frame_done != '0);
       refine_on   <= settling | list_held | building;
       result_on   <= settling | result_busy;
     end
@@ -138,9 +140,9 @@ module bse_clk_rst
   // --------------------------------------------------------------------------
 
   for (genvar b = 0; b < BANDS; b++) begin : g_check
-    frames_bounded : assert property (@(posedge clk) disable iff (test_mode)
+    frames_bounded : assert property (@(posedge clk) disable iff (test_mode || !core_rst_n)
       (band_frame_sent[b] && !band_frame_done[b]) |-> (outstanding[b] != 2'd3));
-    frames_counted : assert property (@(posedge clk) disable iff (test_mode)
+    frames_counted : assert property (@(posedge clk) disable iff (test_mode || !core_rst_n)
       (band_frame_done[b] && !band_frame_sent[b]) |-> (outstanding[b] != 2'd0));
   end
 

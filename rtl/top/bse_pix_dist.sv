@@ -42,36 +42,14 @@ module bse_pix_dist
   localparam int LAST    = TOP_BEATS - 1;
 
   // --------------------------------------------------------------------------
-  // Input registers
-  // --------------------------------------------------------------------------
-  // The slices are captured every cycle and qualified by in_valid, so that
-  // no enable has to travel from the control pins to the far bands.
-  logic [BANDS-1:0][SLICE_W-1:0] in_data;
-  logic                          in_valid;
-  logic                          in_sof;
-  logic                          in_eol;
-  logic                          ready_q;
-
-  always_ff @(posedge clk) begin
-    in_data <= pix_data;
-    in_sof  <= pix_sof;
-    in_eol  <= pix_eol;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      in_valid <= 1'b0;
-    else
-      in_valid <= pix_valid && ready_q;
-  end
-
-  assign pix_ready = ready_q;
-
-  // --------------------------------------------------------------------------
   // Framing
   // --------------------------------------------------------------------------
-  // beat is the position in the row of the next beat of the open frame, and
-  // stays 0 while no frame is open, so a beat with pix_sof always starts one.
+  // The beat is classified as it is accepted, so that the band FIFOs are
+  // written from flops in the next cycle. beat is the position in the row of
+  // the next beat of the open frame, and stays 0 while no frame is open, so a
+  // beat with pix_sof always starts one.
+  logic       ready_q;
+  logic       accept;
   logic [5:0] beat;
   logic [8:0] row;
   logic       frame_open;
@@ -81,8 +59,9 @@ module bse_pix_dist
   logic       row_end;
   logic       frame_end;
 
-  assign start     = in_valid && in_sof && (beat == 6'd0);
-  assign forward   = start || (in_valid && frame_open);
+  assign accept    = pix_valid && ready_q;
+  assign start     = accept && pix_sof && (beat == 6'd0);
+  assign forward   = start || (accept && frame_open);
   assign row_end   = forward && (beat == 6'(LAST));
   assign frame_end = row_end && (row == 9'(ROWS - 1));
 
@@ -105,24 +84,53 @@ module bse_pix_dist
     end
   end
 
-  assign frame_start    = start;
-  assign beat_discarded = in_valid && !forward;
-  assign frame_error    = forward && ((in_eol != (beat == 6'(LAST))) || (in_sof && (beat != 6'd0)));
+  assign pix_ready = ready_q;
 
   // --------------------------------------------------------------------------
-  // Engine beats made by the forwarded beat
+  // Input registers
   // --------------------------------------------------------------------------
+  // The slices are captured every cycle and used only with a push, so that
+  // no enable has to travel from the control pins to the far bands.
   // Beat 0 writes engine beat 1 one slot ahead, beat 1 fills engine beats 0
   // and 2 around it, and beat 63 writes engine beats 64 to 66.
-  logic push_first;
-  logic push_second;
-  logic push_middle;
-  logic push_last;
+  logic [BANDS-1:0][SLICE_W-1:0] in_data;
+  logic                          in_valid;
+  logic                          push_first;
+  logic                          push_second;
+  logic                          push_middle;
+  logic                          push_last;
+  logic                          push_any;
+  logic                          first_frame_beat;
 
-  assign push_first  = forward && (beat == 6'd0);
-  assign push_second = forward && (beat == 6'd1);
-  assign push_middle = forward && (beat > 6'd1) && (beat < 6'(LAST));
-  assign push_last   = row_end;
+  always_ff @(posedge clk) begin
+    in_data <= pix_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid         <= 1'b0;
+      push_first       <= 1'b0;
+      push_second      <= 1'b0;
+      push_middle      <= 1'b0;
+      push_last        <= 1'b0;
+      first_frame_beat <= 1'b0;
+      frame_start      <= 1'b0;
+      frame_error      <= 1'b0;
+      beat_discarded   <= 1'b0;
+    end else begin
+      in_valid         <= accept;
+      push_first       <= forward && (beat == 6'd0);
+      push_second      <= forward && (beat == 6'd1);
+      push_middle      <= forward && (beat > 6'd1) && (beat < 6'(LAST));
+      push_last        <= row_end;
+      first_frame_beat <= first_row;
+      frame_start      <= start;
+      frame_error      <= forward && ((pix_eol != (beat == 6'(LAST))) || (pix_sof && (beat != 6'd0)));
+      beat_discarded   <= accept && !forward;
+    end
+  end
+
+  assign push_any = push_first || push_second || push_middle || push_last;
 
   // --------------------------------------------------------------------------
   // Frame start wait
@@ -135,7 +143,7 @@ module bse_pix_dist
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       start_wait <= '0;
-    else if (start)
+    else if (frame_start)
       start_wait <= 2'd2;
     else if (start_wait != 2'd0)
       start_wait <= start_wait - 2'd1;
@@ -176,11 +184,9 @@ module bse_pix_dist
   // --------------------------------------------------------------------------
   // Input ready
   // --------------------------------------------------------------------------
-  // next_beat is the position of the next beat. A beat accepted in this
+  // beat is the position of the next beat. A beat accepted in this
   // cycle is not yet counted, so ready must leave room for it and for the
   // beat after it. The pin only selects between the two precomputed cases.
-  logic [5:0] next_beat;
-  logic       next_open;
   logic [3:0] room_single;
   logic [3:0] room_pair;
   logic       fit_single;
@@ -188,17 +194,14 @@ module bse_pix_dist
   logic       ready_idle;
   logic       ready_accept;
 
-  assign next_beat = forward ? beat + 6'd1 : beat;
-  assign next_open = forward ? !frame_end : frame_open;
-
   always_comb begin
-    if (next_beat == 6'd0) begin
+    if (beat == 6'd0) begin
       room_single = 4'd2;
       room_pair   = 4'd3;
-    end else if (next_beat == 6'(LAST - 1)) begin
+    end else if (beat == 6'(LAST - 1)) begin
       room_single = 4'd1;
       room_pair   = 4'd4;
-    end else if (next_beat == 6'(LAST)) begin
+    end else if (beat == 6'(LAST)) begin
       room_single = 4'd3;
       room_pair   = 4'd5;
     end else begin
@@ -219,13 +222,13 @@ module bse_pix_dist
   end
 
   // No row start is taken while the frame context FIFO is full.
-  assign ready_idle   = fit_single && !((next_beat == 6'd0) && context_full);
-  assign ready_accept = fit_pair && !(((next_beat == 6'(LAST)) || !next_open) && context_full);
+  assign ready_idle   = fit_single && !((beat == 6'd0) && context_full);
+  assign ready_accept = fit_pair && !(((beat == 6'(LAST)) || !frame_open) && context_full);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       ready_q <= 1'b0;
-    else if (pix_valid && ready_q)
+    else if (accept)
       ready_q <= ready_accept;
     else
       ready_q <= ready_idle;
@@ -276,13 +279,13 @@ module bse_pix_dist
     logic [PIX_W-1:0] held_hi;
 
     always_ff @(posedge clk) begin
-      if (forward)
+      if (push_any)
         held_hi <= own_hi;
     end
 
     assign prev_hi[b] = held_hi;
 
-    assign slot0 = push_second ? {first_row, 1'b0, first_prev_hi, first_lo} : {2'b00, own_lo, prev_hi[b]};
+    assign slot0 = push_second ? {first_frame_beat, 1'b0, first_prev_hi, first_lo} : {2'b00, own_lo, prev_hi[b]};
     assign slot1 = push_first ? {2'b00, own_lo, first_lo} : {2'b00, last_hi, own_hi};
     assign slot2 = push_second ? {2'b00, own_lo, prev_hi[b]} : {2'b01, last_prev_hi, last_lo};
 

@@ -26,23 +26,28 @@ module bse_result_out
   localparam int NO_FIT_BIT = 119;
 
   logic take;
+  logic taken;
 
   assign record_ready = !res_valid;
   assign take         = record_valid && !res_valid;
 
+  // The count follows a registered pulse, because res_ready arrives late
+  // from its pin and the 16-bit increment does not fit behind it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid    <= 1'b0;
+      taken        <= 1'b0;
       stat_results <= '0;
       stat_no_fit  <= 1'b0;
     end else begin
       stat_no_fit <= take && record_data[NO_FIT_BIT];
+      taken       <= res_valid && res_ready;
       if (take) begin
         res_valid <= 1'b1;
       end else if (res_ready) begin
         res_valid <= 1'b0;
       end
-      if (res_valid && res_ready) begin
+      if (taken) begin
         stat_results <= stat_results + 16'd1;
       end
     end

@@ -6,6 +6,7 @@ module bse_sorter
   import bse_pkg::*;
 (
   input  logic                                       clk,
+  input  logic                                       clock_on,
   input  logic                                       rst_n,
 
   // Key FIFOs
@@ -40,9 +41,13 @@ module bse_sorter
   // --------------------------------------------------------------------------
   // Round robin over the key FIFOs
   // --------------------------------------------------------------------------
+  // clock_on is the sorter's gate enable in this cycle. A key is popped and a
+  // list copied only in a cycle whose clock edge reaches the sorter, because
+  // the sinks and the peak list's hand-over flag see both on other clocks.
   logic [1:0]            turn;
   logic [1:0]            chosen;
   logic                  any_key;
+  logic                  take;
   logic [RANK_W-1:0]     chosen_rank;
 
   always_comb begin
@@ -60,15 +65,17 @@ module bse_sorter
   // equal sums favour the lower pointer.
   assign chosen_rank = {key_data[chosen][RANK_W-1:POINTER_W], ~key_data[chosen][POINTER_W-1:0]};
 
+  assign take = any_key && clock_on;
+
   always_comb begin
     key_pop = '0;
-    key_pop[chosen] = any_key;
+    key_pop[chosen] = take;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       turn <= '0;
-    else if (any_key)
+    else if (take)
       turn <= chosen + 2'd1;
   end
 
@@ -84,11 +91,11 @@ module bse_sorter
     if (!rst_n)
       key_live <= '0;
     else
-      key_live <= {GROUPS{any_key}};
+      key_live <= {GROUPS{take}};
   end
 
   always_ff @(posedge clk) begin
-    if (any_key)
+    if (take)
       key_rank <= {GROUPS{chosen_rank}};
   end
 
@@ -152,7 +159,7 @@ module bse_sorter
   logic [8:0]  total;
 
   assign trailers_in = (sink_parity == {BANDS{!collect_parity}});
-  assign copy        = trailers_in && (key_valid == '0) && !key_live[0] && !list_held;
+  assign copy        = trailers_in && (key_valid == '0) && !key_live[0] && !list_held && clock_on;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)

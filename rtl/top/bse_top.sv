@@ -40,7 +40,11 @@ module bse_top
   // Clocks and resets
   // --------------------------------------------------------------------------
 
+  // The checks below are disabled in reset, which lint counts as a
+  // synchronous use of the reset.
+  /* verilator lint_off SYNCASYNCNET */
   logic             core_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic             ring_sync_rst_n;
   logic [BANDS-1:0] engine_clk;
   logic [BANDS-1:0] engine_on;
@@ -326,6 +330,7 @@ module bse_top
 
   bse_sorter u_sorter (
     .clk             (sorter_clk),
+    .clock_on        (sorter_on),
     .rst_n           (core_rst_n),
     .key_valid       (key_valid),
     .key_data        (key_data),
@@ -502,34 +507,37 @@ module bse_top
 
   // Gated units must hold every valid low while their clock is stopped, and
   // a beat may reach an engine only after its gate has been open a cycle.
+  // The checks start at the reset release, because a two-state simulation
+  // that starts with the synchronizer at 0 sees no reset edge and leaves the
+  // gated flops at their start values until their first clock.
   for (genvar b = 0; b < BANDS; b++) begin : g_check
-    beat_to_open_engine : assert property (@(posedge clk) disable iff (test_mode)
+    beat_to_open_engine : assert property (@(posedge clk) disable iff (test_mode || !core_rst_n)
       stream_valid[b] |-> (engine_on[b] && $past(engine_on[b]) && pix_dist_on));
-    link_of_open_engine : assert property (@(posedge clk) disable iff (test_mode)
+    link_of_open_engine : assert property (@(posedge clk) disable iff (test_mode || !core_rst_n)
       g_band[b].cand_valid |-> engine_on[b]);
-    key_of_open_sink : assert property (@(posedge clk) disable iff (test_mode)
+    key_of_open_sink : assert property (@(posedge clk) disable iff (test_mode || !core_rst_n)
       g_band[b].sink_key_valid |-> engine_on[b]);
-    read_of_open_refine : assert property (@(posedge clk) disable iff (test_mode)
+    read_of_open_refine : assert property (@(posedge clk) disable iff (test_mode || !core_rst_n)
       read_request[b] |-> refine_on);
-    stopped_engine_ports : assert property (@(posedge clk) disable iff (test_mode)
+    stopped_engine_ports : assert property (@(posedge clk) disable iff (test_mode || !core_rst_n)
       !engine_on[b] |-> !(g_band[b].engine_pix_valid || g_band[b].engine_cand_ready
                           || g_band[b].sink_cand_valid || stream_ready[b] || key_valid[b]
                           || frame_done[b]));
   end
 
-  copy_of_open_sorter : assert property (@(posedge clk) disable iff (test_mode)
+  copy_of_open_sorter : assert property (@(posedge clk) disable iff (test_mode || !core_rst_n)
     sorter_copy |-> sorter_on);
-  record_of_open_fit : assert property (@(posedge clk) disable iff (test_mode)
+  record_of_open_fit : assert property (@(posedge clk) disable iff (test_mode || !core_rst_n)
     record_valid |-> refine_on);
-  result_of_open_output : assert property (@(posedge clk) disable iff (test_mode)
+  result_of_open_output : assert property (@(posedge clk) disable iff (test_mode || !core_rst_n)
     result_valid |-> result_on);
-  stopped_pix_dist_ports : assert property (@(posedge clk) disable iff (test_mode)
+  stopped_pix_dist_ports : assert property (@(posedge clk) disable iff (test_mode || !core_rst_n)
     !pix_dist_on |-> !(pix_ready || frame_start || (frame_sent != '0)));
-  stopped_sorter_ports : assert property (@(posedge clk) disable iff (test_mode)
+  stopped_sorter_ports : assert property (@(posedge clk) disable iff (test_mode || !core_rst_n)
     !sorter_on |-> !((key_pop != '0) || list_copy));
-  stopped_refine_ports : assert property (@(posedge clk) disable iff (test_mode)
+  stopped_refine_ports : assert property (@(posedge clk) disable iff (test_mode || !core_rst_n)
     !refine_on |-> !(context_pop || record_offered || list_free || (bank_request != '0)));
-  stopped_result_ports : assert property (@(posedge clk) disable iff (test_mode)
+  stopped_result_ports : assert property (@(posedge clk) disable iff (test_mode || !core_rst_n)
     !result_on |-> !(res_valid || record_accept));
 
 endmodule
