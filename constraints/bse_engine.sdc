@@ -99,12 +99,19 @@ set_input_delay  {*}$outside -min 0.0       $scan_in_ports
 set_output_delay {*}$outside -max $boundary [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0       [get_ports {scan_out[*]}]
 
-# The layout flow times every path at the functional period. scan_en and
-# test_mode are held at 0 by case analysis in the functional mode and move
-# only at the 40 ns shift clock, so the flow gives them six periods (38.4 ns)
-# for setup and keeps their hold check. Sign-off never sees this exception,
+# The layout flow times every path at the functional period. scan_en is held
+# at 0 by case analysis in the functional mode and moves only at the 40 ns
+# shift clock, so the flow gives it six periods (38.4 ns) for setup and keeps
+# its hold check. Sign-off never sees this exception,
 # because it sets SIGNOFF_MODE.
 if {$engine_mode eq "flow"} {
-  set_multicycle_path -setup 6 -from [get_ports {scan_en test_mode}]
-  set_multicycle_path -hold  5 -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -setup 6 -from [get_ports scan_en]
+  set_multicycle_path -hold  5 -from [get_ports scan_en]
+}
+
+# test_mode only selects the reset bypass, so the flow holds it at 0 as func
+# does, and rst_n is not timed through the bypass as if it were the
+# synchronized reset.
+if {$engine_mode eq "flow"} {
+  set_case_analysis 0 [get_ports test_mode]
 }

@@ -63,7 +63,8 @@ set_load 0.050 [get_ports {res_data[*] res_valid}]
 
 # Budgets count from the mean clock arrival at the registers. In shift every
 # port has the tester's 10 ns. The scan data ports carry nothing at the core
-# rate, so in func they get half a period outside the block. The reset and
+# rate, so in func they get 1 ns outside the block, which leaves the engines'
+# chain ends time to reach the west edge. The reset and
 # the scan controls are asynchronous or constant in func, and get no time
 # outside it, so that their trees have the budget of the synchronized reset
 # that they bypass.
@@ -79,7 +80,7 @@ if {$top_mode eq "shift"} {
 } else {
   set pixel_budget   2.6
   set result_budget  2.9
-  set scan_budget    [expr {0.5 * $core_period}]
+  set scan_budget    1.0
   set control_budget 0.0
 }
 set ring_budget 20.0
@@ -117,17 +118,31 @@ set_output_delay {*}$ring_outside -min 0.0          [get_ports ring_out]
 set control_in [get_ports {rst_n scan_en test_mode}]
 set_input_delay  {*}$core_outside -max $control_budget $control_in
 set_input_delay  {*}$core_outside -min 0.0             $control_in
-set_input_delay  {*}$core_outside -max $scan_budget [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_outside -min 0.0          [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0.0          [get_ports {scan_out[*]}]
+set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+  scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
+  scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17]
+  scan_in[18] scan_in[19]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+  scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+  scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17]
+  scan_out[18] scan_out[19]}]
+set_input_delay  {*}$core_outside -max $scan_budget $core_scan_in
+set_input_delay  {*}$core_outside -min 0.0          $core_scan_in
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0.0          $core_scan_out
+
+# Chain 20 holds the ring domain's flops
+set_input_delay  {*}$ring_outside -max $scan_budget [get_ports {scan_in[20]}]
+set_input_delay  {*}$ring_outside -min 0.0          [get_ports {scan_in[20]}]
+set_output_delay {*}$ring_outside -max $scan_budget [get_ports {scan_out[20]}]
+set_output_delay {*}$ring_outside -min 0.0          [get_ports {scan_out[20]}]
 
 # test_mode only selects the reset bypass of both domains and is held
-# constant in every sign-off mode. The flow leaves it free without timing
-# its select paths, which would otherwise be taken as crossings into the
-# ring domain.
+# constant in every sign-off mode. The flow holds it at 0 as func does, so
+# that the reset ports are not timed through the bypass muxes as if they
+# were the synchronized resets.
 if {$top_mode eq "flow"} {
-  set_false_path -from [get_ports test_mode]
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # scan_en is held at 0 by case analysis in the functional mode and moves only

@@ -36,10 +36,12 @@ def read_lefs(paths):
             if words[0] == "LAYER" and len(words) == 2 and macro is None:
                 layers.append(words[1])
             elif words[0] == "MACRO":
-                macro = {"class": "", "size": (0.0, 0.0), "pins": {}}
+                macro = {"class": "", "size": (0.0, 0.0), "pins": {}, "layers": set()}
                 macros[words[1]] = macro
             elif macro is None:
                 continue
+            elif words[0] == "LAYER":
+                macro["layers"].add(words[1])
             elif words[0] == "CLASS" and pin is None:
                 macro["class"] = " ".join(words[1:]).rstrip(" ;")
             elif words[0] == "SIZE":

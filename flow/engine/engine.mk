@@ -4,6 +4,7 @@
 
 ENGINE_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 include $(ENGINE_ROOT)/tools/tools.mk
+include $(ENGINE_ROOT)/tools/top.mk
 
 ENGINE_BUILD   ?= $(ENGINE_ROOT)/build/engine
 ENGINE_FLOW    := $(ENGINE_ROOT)/flow/engine
@@ -30,8 +31,8 @@ ENGINE_BARRED  := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 engine-synth:           $(ENGINE_NETLIST)
 engine-floorplan:       $(ENGINE_BUILD)/floorplan.def
-engine-place:           $(ENGINE_BUILD)/place.def $(ENGINE_BUILD)/place.png $(ENGINE_BUILD)/place_timing.rpt
-engine-check-floorplan: $(ENGINE_BUILD)/place.def
+engine-place:           $(ENGINE_BUILD)/place_repaired.def $(ENGINE_BUILD)/place.png $(ENGINE_BUILD)/place_timing.rpt
+engine-check-floorplan: $(ENGINE_BUILD)/place_repaired.def
 	python3 $(ENGINE_ROOT)/scripts/check_floorplan.py --def $< \
 	  --lef $(ENGINE_LEFS) $(ENGINE_MACROS) --config $(ENGINE_CONFIG)
 
@@ -58,6 +59,9 @@ $(ENGINE_BUILD)/floorplan.sum: $(ENGINE_NETLIST) engine-force
 $(ENGINE_BUILD)/place.sum: $(ENGINE_BUILD)/floorplan.def engine-force
 	$(call content_stamp,$(ENGINE_BUILD)/floorplan.def $(addprefix $(ENGINE_FLOW)/,global_place.tcl capture.tcl spares.tcl) $(ENGINE_ROOT)/flow/common/scan_stitch.tcl,)
 
+$(ENGINE_BUILD)/repair.sum: $(ENGINE_BUILD)/place.def engine-force
+	$(call content_stamp,$(ENGINE_BUILD)/place.def $(ENGINE_SDC) $(ENGINE_ROOT)/flow/common/place_repair.tcl $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/top.mk,$(ENGINE_LIBS) $(ENGINE_BARRED) $(ENGINE_SETUP_MARGIN))
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -79,20 +83,36 @@ $(ENGINE_BUILD)/place.def: $(ENGINE_BUILD)/place.sum | $(ENGINE_BUILD)/floorplan
 	$(call layout,$(ENGINE_CONFIG),$(ENGINE_WORK),$(ENGINE_NETLIST),do-place)
 	$(call layout_def,$(ENGINE_RESULTS)/3_place.odb,$@)
 
-$(ENGINE_BUILD)/place.png: $(ENGINE_BUILD)/place.def
+# ----------------------------------------------------------------------------
+# Repair after placement
+# ----------------------------------------------------------------------------
+# Slew, load and setup repair at the slow corner, aiming a little past zero,
+# and legalization. Later stages start from its database.
+ENGINE_SETUP_MARGIN := 0.05
+
+$(ENGINE_BUILD)/place_repaired.def: $(ENGINE_BUILD)/repair.sum | $(ENGINE_BUILD)/place.def
+	REPAIR_FROM=$(ENGINE_RESULTS)/3_place.odb REPAIR_LIBS='$(ENGINE_LIBS)' REPAIR_SDC=$(ENGINE_SDC) \
+	REPAIR_RC=$(ENGINE_KIT)/setRC.tcl REPAIR_DONT_USE='$(ENGINE_BARRED)' \
+	REPAIR_SETUP_MARGIN=$(ENGINE_SETUP_MARGIN) \
+	REPAIR_ODB=$(ENGINE_BUILD)/place_repaired.odb REPAIR_DEF=$@ \
+	$(call layout_script,$(ENGINE_ROOT)/flow/common/place_repair.tcl,$(ENGINE_BUILD)/place_repair.log)
+
+$(ENGINE_BUILD)/place.png: $(ENGINE_BUILD)/place_repaired.def
 	@mkdir -p $(ENGINE_ROOT)/doc/img
 	IMAGE_LEFS='$(ENGINE_LEFS) $(ENGINE_MACROS)' IMAGE_DEF=$< \
 	IMAGE_FILES='$@ 1600 $(ENGINE_ROOT)/doc/img/engine_place.png 480' \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(ENGINE_FLOW)/image.tcl
 
-# Setup at the slow corner with placement parasitics and ideal clocks
-$(ENGINE_BUILD)/place_timing.rpt: $(ENGINE_BUILD)/place.def
+# Setup at the slow corner with placement parasitics and ideal clocks, in the
+# layout tool whose estimates the repair used
+$(ENGINE_BUILD)/place_timing.rpt: $(ENGINE_BUILD)/place_repaired.def $(ENGINE_FLOW)/place_timing.tcl $(ENGINE_ROOT)/flow/common/path_groups.tcl
 	TIMING_LEFS='$(ENGINE_LEFS) $(ENGINE_MACROS)' TIMING_DEF=$< TIMING_SDC=$(ENGINE_SDC) \
 	TIMING_LIBS='$(ENGINE_LIBS)' TIMING_RC=$(ENGINE_KIT)/setRC.tcl \
-	openroad -no_init -exit $(ENGINE_FLOW)/place_timing.tcl > $@.log 2>&1
+	$(call layout_script,$(ENGINE_FLOW)/place_timing.tcl,$@.log)
 	grep -v '^\[INFO ODB' $@.log > $@
 
 # ----------------------------------------------------------------------------
-# Clock tree and routing follow the same pattern: a stamp over place.def and
-# the stage's hooks, do-cts or do-route, and the database written as DEF.
+# Clock tree and routing follow the same pattern: a stamp over
+# place_repaired.def and the stage's hooks, do-cts or do-route from the
+# repaired database, and the database written as DEF.
 # ----------------------------------------------------------------------------

@@ -178,3 +178,74 @@ foreach inst $srams {
   channel_fence $block wires_$name [$box xMin] $mid [$box xMax] $far {}
   puts "pins_$name: [llength $cells] cells"
 }
+
+# ----------------------------------------------------------------------------
+# Reset synchronizer
+# ----------------------------------------------------------------------------
+# The synchronizer's two flops and its test bypass, which drives every reset
+# pin of the engine, stand in the middle of the logic core between the two
+# halves of the column, so that the reset tree fans out from the centre. They
+# are the flops that rst_n clears and the one gate that takes both rst_n and
+# the second flop's output. FIRM keeps them there through placement and
+# legalization.
+set reset_net [[$block findBTerm rst_n] getNet]
+set stages {}
+set gates  {}
+foreach iterm [$reset_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isSequential]} {
+    lappend stages $inst
+  } else {
+    lappend gates $inst
+  }
+}
+if {[llength $stages] != 2} {
+  error "reset synchronizer: rst_n clears [llength $stages] flops, not 2"
+}
+
+lassign $stages first second
+if {[[$first findITerm D] getNet] eq [[$second findITerm Q] getNet]} {
+  lassign $stages second first
+}
+if {[[$second findITerm D] getNet] ne [[$first findITerm Q] getNet]} {
+  error "reset synchronizer: [$second getName] is not fed by [$first getName]"
+}
+
+set released [[$second findITerm Q] getNet]
+set bypass {}
+foreach gate $gates {
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq $released} {
+      lappend bypass $gate
+    }
+  }
+}
+if {[llength $bypass] != 1} {
+  error "reset synchronizer: [llength $bypass] gates take both rst_n and [$released getName]"
+}
+
+set lower [lindex $srams 2]
+set upper [lindex $srams 3]
+set site_width [[$row getSite] getWidth]
+set middle_y [expr {([[$lower getBBox] yMax] + [[$upper getBBox] yMin]) / 2}]
+set reset_y  [expr {[$core yMin] + (($middle_y - [$core yMin]) / $pitch_y) * $pitch_y}]
+set reset_x  [expr {[$core xMin] + (([$core dx] / 2) / $site_width) * $site_width}]
+set orient   NULL
+foreach core_row [$block getRows] {
+  if {[lindex [$core_row getOrigin] 1] == $reset_y && $orient eq "NULL"} {
+    set orient [$core_row getOrient]
+  }
+}
+if {$orient eq "NULL"} {
+  error "reset synchronizer: no row at y = [expr {double($reset_y) / $dbu}] um"
+}
+
+set x $reset_x
+foreach inst [list $first $second {*}$bypass] {
+  $inst setOrient $orient
+  $inst setLocation $x $reset_y
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + [[$inst getMaster] getWidth] + 2 * $site_width}]
+}
+puts [format "reset synchronizer: %s, %s and %s at (%.2f, %.2f) um" [$first getName] [$second getName] \
+  [[lindex $bypass 0] getName] [expr {double($reset_x) / $dbu}] [expr {double($reset_y) / $dbu}]]

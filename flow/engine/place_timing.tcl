@@ -20,6 +20,10 @@ report_wns -max -digits 3
 report_tns -max -digits 3
 report_checks -path_delay max -group_path_count 5 -format end
 
+source [file join [file dirname [info script]] .. common path_groups.tcl]
+report_group_slack {clk asynchronous}
+report_worst_by_unit clk 5
+
 # ----------------------------------------------------------------------------
 # SRAM read and write paths
 # ----------------------------------------------------------------------------

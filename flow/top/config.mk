@@ -42,8 +42,8 @@ export LOAD_ADDITIONAL_FILES = 0
 # Floorplan
 # ----------------------------------------------------------------------------
 # 7,694 sites by 497 rows of core inside a die of 3,702.72 x 1,886.22 um.
-# The engines stand on a pitch of 920.64 um (880.32 um and a 40.32 um
-# channel) from x = 30.24 um, above a pixel strip of 18 rows. The banks take
+# The engines stand on a pitch of 920.16 um (880.32 um and a 39.84 um
+# channel) from x = 30.72 um, above a pixel strip of 18 rows. The banks take
 # the top rows, and the logic band between them and the engines is 209 um.
 export DIE_AREA            = 0 0 3702.72 1886.22
 export CORE_AREA           = 4.80 3.78 3697.92 1882.44
@@ -52,6 +52,10 @@ export FASTROUTE_TCL       = $(TOP_FLOW)/fastroute.tcl
 export FOOTPRINT_TCL       = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+
+# Scan flops go in before the power grid, since swapping cells on a built
+# grid has crashed on this kit.
+export POST_FLOORPLAN_TCL  = $(TOP_ROOT)/flow/common/scan_swap.tcl
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -62,8 +66,14 @@ export PLACE_DENSITY       = 0.60
 # none, and port and repair buffers are joined to their units before the
 # steps that place them.
 export GPL_KEEP_OVERFLOW     = 0
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/join_units.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL  = $(TOP_FLOW)/join_units.tcl
+
+# The top's own flops form four chains on the core clock and one on the ring
+# clock. A chain that passes from one root gate's branch to another gets a
+# lockup latch there.
+export SCAN_CHAINS           = clk {16 17 18 19} ring_clk {20}
+export SCAN_LOCKUP           = branch
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -187,6 +187,31 @@ foreach inst $bank_insts {
   lappend queue $inst
 }
 
+# The gates that the reset synchronizers drive (the test bypass at the root
+# of each reset tree) stay in the clock and reset region. The walk back from
+# the registers would give each to the first unit whose reset pins it
+# reaches, which put the root of the core reset under engine 0.
+set clock_reset [$block findGroup clock_reset]
+foreach inst [$clock_reset getInsts] {
+  if {![[$inst getMaster] isSequential] || [$inst findITerm Q] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set cell [$iterm getInst]
+    set master [$cell getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock] || [$master isSequential] || [dict exists $unit_of [$cell getName]]} {
+      continue
+    }
+    dict set unit_of [$cell getName] $clock_reset
+    $clock_reset addInst $cell
+    lappend queue $cell
+  }
+}
+
 # Gates in front of an engine's pins join the pixel band below it or the
 # sink above it, before any other unit can claim them.
 set band 0

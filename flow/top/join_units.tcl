@@ -2,12 +2,18 @@
 # join_units.tcl : new buffers into the region of their unit
 # ============================================================================
 # The placer closes a unit's region to every cell outside its group, so a
-# port or repair buffer that joins no group would be pushed out of the
-# region that holds its net. Each cell of no unit therefore joins the unit
-# that most of its neighbours on nets of up to 32 loads belong to, and is
-# moved inside that unit's region if it lies outside. Passes repeat so that
-# chains of buffers follow their ends. Cells whose neighbours belong to no
-# unit stay free.
+# port or repair buffer that joins no group would be pushed out of the region
+# that it stands in. Each cell of no unit that stands inside a region
+# therefore joins that region's unit where it is. Repeaters that a repair
+# spreads along a long net so keep their places: moving them to the edge of
+# their neighbours' region stacked them there and left the wire between them
+# unbuffered.
+#
+# After global placement (join_by_neighbours set), a cell outside every
+# region also joins the unit that most of its neighbours on nets of up to 32
+# loads belong to, and is moved inside that unit's region. Passes repeat so
+# that chains of buffers follow their ends. Cells whose neighbours belong to
+# no unit stay free.
 
 set block [ord::get_db_block]
 
@@ -36,9 +42,46 @@ proc nearest_inside {inst region} {
   return $best
 }
 
+# ----------------------------------------------------------------------------
+# Cells inside a region
+# ----------------------------------------------------------------------------
+set region_boxes {}
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL"} {
+    continue
+  }
+  foreach bound [$region getBoundaries] {
+    lappend region_boxes [list $group [$bound xMin] [$bound yMin] [$bound xMax] [$bound yMax]]
+  }
+}
+
+set in_place 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isCore] || [dict exists $group_of [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach entry $region_boxes {
+    lassign $entry group x1 y1 x2 y2
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      $group addInst $inst
+      dict set group_of [$inst getName] $group
+      incr in_place
+      break
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Cells outside every region, after global placement
+# ----------------------------------------------------------------------------
 set joined 0
 set moved  0
-for {set pass 0} {$pass < 8} {incr pass} {
+set by_neighbours [expr {[info exists ::join_by_neighbours] && $::join_by_neighbours}]
+for {set pass 0} {$by_neighbours && $pass < 8} {incr pass} {
   set changed 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isCore] || [dict exists $group_of [$inst getName]]} {
@@ -85,4 +128,4 @@ foreach inst [$block getInsts] {
     incr free
   }
 }
-puts "cells joined to units: $joined, moved into their region: $moved, cells of no unit: $free"
+puts "cells joined in place: $in_place, to their neighbours' unit: $joined, moved into its region: $moved, cells of no unit: $free"

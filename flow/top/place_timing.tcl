@@ -20,6 +20,10 @@ report_wns -digits 3
 report_tns -digits 3
 report_checks -path_delay max -group_path_count 10 -format end -digits 3
 
+source [file join [file dirname [info script]] .. common path_groups.tcl]
+report_group_slack {clk ring_clk asynchronous}
+report_worst_by_unit clk 5
+
 # ----------------------------------------------------------------------------
 # Paths by interface
 # ----------------------------------------------------------------------------
@@ -117,22 +121,3 @@ foreach cell $cells {
 }
 puts [format "%-14s %10d %12.0f %12.0f %5.1f%%" core [llength $cells] \
   [expr {$used / $dbu / $dbu}] [expr {$free / $dbu / $dbu}] [expr {100.0 * $used / $free}]]
-
-# ----------------------------------------------------------------------------
-# Trial setup repair
-# ----------------------------------------------------------------------------
-# The placement step repairs only slew and load, so long wires between units
-# are still driven by small gates. A setup repair in this session alone,
-# which is not written back, shows how much of the miss buffering and sizing
-# can take.
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-repair_timing -setup -skip_last_gasp
-puts "\nAfter a trial setup repair, not kept"
-report_wns -digits 3
-report_tns -digits 3
-report_checks -path_delay max -group_path_count 10 -format end -digits 3
-set sorter [get_cells {u_sorter.*}]
-set sinks  [get_cells {g_band*u_sink.*}]
-worst "Pixel bus into the engines, repaired"          -to $engine_pixels
-worst "Keys from the sinks into the sorter, repaired" -from $sinks -to $sorter
-worst "Sorter insert, repaired"                       -from $sorter -to $sorter

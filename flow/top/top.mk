@@ -34,12 +34,15 @@ TOP_SYNTH_LIBS := $(TOP_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                   $(TOP_SRAM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
                   $(call TOP_ENGINE_LIB,slow)
 
-.PHONY: top-views top-synth top-floorplan top-place top-force
+.PHONY: top-views top-synth top-floorplan top-place top-check-floorplan top-force
 
 top-views:     $(TOP_ENGINE_LEF)
 top-synth:     $(TOP_NETLIST) $(TOP_BUILD)/synth/cells.txt
 top-floorplan: $(TOP_BUILD)/floorplan.def
-top-place:     $(TOP_BUILD)/synth/cells.txt $(TOP_BUILD)/place.def $(TOP_BUILD)/place.png $(TOP_BUILD)/place_timing.rpt
+top-place:     $(TOP_BUILD)/synth/cells.txt $(TOP_BUILD)/place_repaired.def $(TOP_BUILD)/place.png $(TOP_BUILD)/place_timing.rpt
+top-check-floorplan: $(TOP_BUILD)/place_repaired.def
+	python3 $(TOP_ROOT)/scripts/check_floorplan_top.py --def $< \
+	  --lef $(TOP_LEFS) $(TOP_MACROS) --config $(TOP_CONFIG)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -60,13 +63,13 @@ endif
 # ----------------------------------------------------------------------------
 # Engine views
 # ----------------------------------------------------------------------------
-# The latest of the engine's placed, clock-tree and routed databases. Each
+# The latest of the engine's repaired, clock-tree and routed databases. Each
 # corner's Liberty is written in a session of its own, from the engine's
 # constraints without the driving cell, which write_timing_model would
 # otherwise count into every arc.
 TOP_ENGINE_BUILD    ?= $(TOP_ROOT)/build/engine
 TOP_ENGINE_SDC      := $(TOP_ROOT)/constraints/bse_engine.sdc
-TOP_ENGINE_DATABASE := $(firstword $(shell ls -t $(wildcard $(addprefix $(TOP_ENGINE_BUILD)/,route.def cts.def place.def)) 2>/dev/null))
+TOP_ENGINE_DATABASE := $(firstword $(shell ls -t $(wildcard $(addprefix $(TOP_ENGINE_BUILD)/,route.def cts.def place_repaired.def)) 2>/dev/null))
 TOP_ENGINE_STAGE    := $(basename $(notdir $(TOP_ENGINE_DATABASE)))
 TOP_VIEW_CORNERS    := slow fast typ
 TOP_VIEW_LEFS       := $(TOP_LEFS) $(TOP_SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
@@ -120,7 +123,7 @@ $(TOP_BUILD)/synth/cells.txt: $(TOP_NETLIST)
 # Floorplan: engines, banks, regions, pins and grid
 # ----------------------------------------------------------------------------
 $(TOP_BUILD)/floorplan.sum: $(TOP_NETLIST) top-force
-	$(call content_stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_ENGINE_LEF) $(foreach corner,$(TOP_VIEW_CORNERS),$(call TOP_ENGINE_LIB,$(corner))) $(addprefix $(TOP_FLOW)/,fastroute.tcl geometry.tcl pins.tcl floorplan.tcl pdn.tcl) $(TOP_ROOT)/flow/engine/tracks.tcl $(TOOLS_DIR)/tools.mk,$(FLOW_HOME))
+	$(call content_stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_ENGINE_LEF) $(foreach corner,$(TOP_VIEW_CORNERS),$(call TOP_ENGINE_LIB,$(corner))) $(addprefix $(TOP_FLOW)/,fastroute.tcl geometry.tcl pins.tcl floorplan.tcl pdn.tcl) $(TOP_ROOT)/flow/engine/tracks.tcl $(TOP_ROOT)/flow/common/scan_swap.tcl $(TOOLS_DIR)/tools.mk,$(FLOW_HOME))
 
 $(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/floorplan.sum | $(TOP_NETLIST)
 	rm -rf $(TOP_WORK)
@@ -131,7 +134,10 @@ $(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/floorplan.sum | $(TOP_NETLIST)
 # Placement
 # ----------------------------------------------------------------------------
 $(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.def top-force
-	$(call content_stamp,$(TOP_BUILD)/floorplan.sum $(TOP_FLOW)/join_units.tcl,$(TOP_PLACE_THREADS))
+	$(call content_stamp,$(TOP_BUILD)/floorplan.sum $(addprefix $(TOP_FLOW)/,global_place.tcl join_units.tcl) $(TOP_ROOT)/flow/common/scan_stitch.tcl,$(TOP_PLACE_THREADS))
+
+$(TOP_BUILD)/repair.sum: $(TOP_BUILD)/place.def top-force
+	$(call content_stamp,$(TOP_BUILD)/place.def $(TOP_SDC) $(TOP_SYNTH_LIBS) $(addprefix $(TOP_FLOW)/,open_units.tcl close_units.tcl join_units.tcl) $(TOP_ROOT)/flow/common/place_repair.tcl $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/top.mk,$(TOP_DONT_USE) $(TOP_SETUP_MARGIN))
 
 # Placement alone may take more threads, as the machine allows.
 TOP_PLACE_THREADS ?= $(PNR_THREADS)
@@ -140,14 +146,31 @@ $(TOP_BUILD)/place.def: $(TOP_BUILD)/place.sum | $(TOP_BUILD)/floorplan.def
 	$(call layout,$(TOP_CONFIG),$(TOP_WORK),$(TOP_NETLIST),do-place NUM_CORES=$(TOP_PLACE_THREADS)) > $(TOP_BUILD)/place.make.log 2>&1
 	$(call layout_def,$(TOP_RESULTS)/3_place.odb,$@)
 
-# Slow-corner timing with placement parasitics, the longest paths by
-# interface and the utilization of each region.
-$(TOP_BUILD)/place_timing.rpt: $(TOP_BUILD)/place.def $(TOP_FLOW)/place_timing.tcl
+# ----------------------------------------------------------------------------
+# Repair after placement
+# ----------------------------------------------------------------------------
+# Slew, load and setup repair at the slow corner, aiming a little past zero,
+# with the unit regions off and the buffers of placement removed, then the
+# regions back, new cells joined to their units and legalization. Later
+# stages start from its database.
+TOP_SETUP_MARGIN := 0.05
+
+$(TOP_BUILD)/place_repaired.def: $(TOP_BUILD)/repair.sum | $(TOP_BUILD)/place.def
+	REPAIR_FROM=$(TOP_RESULTS)/3_place.odb REPAIR_LIBS='$(TOP_SYNTH_LIBS)' REPAIR_SDC=$(TOP_SDC) \
+	REPAIR_RC=$(TOP_KIT)/setRC.tcl REPAIR_DONT_USE='$(TOP_DONT_USE)' \
+	REPAIR_SETUP_MARGIN=$(TOP_SETUP_MARGIN) REPAIR_OPEN_TCL=$(TOP_FLOW)/open_units.tcl \
+	REPAIR_CLOSE_TCL=$(TOP_FLOW)/close_units.tcl \
+	REPAIR_ODB=$(TOP_BUILD)/place_repaired.odb REPAIR_DEF=$@ \
+	$(call layout_script,$(TOP_ROOT)/flow/common/place_repair.tcl,$(TOP_BUILD)/place_repair.log)
+
+# Slow-corner timing with placement parasitics after the repair, the longest
+# paths by interface and the utilization of each region.
+$(TOP_BUILD)/place_timing.rpt: $(TOP_BUILD)/place_repaired.def $(TOP_FLOW)/place_timing.tcl $(TOP_ROOT)/flow/common/path_groups.tcl
 	TIMING_LEFS='$(TOP_LEFS) $(TOP_MACROS)' TIMING_DEF=$< TIMING_SDC=$(TOP_SDC) \
 	TIMING_LIBS='$(TOP_SYNTH_LIBS)' TIMING_RC=$(TOP_KIT)/setRC.tcl \
 	$(call layout_script,$(TOP_FLOW)/place_timing.tcl,$@)
 
-$(TOP_BUILD)/place.png: $(TOP_BUILD)/place.def $(TOP_FLOW)/image.tcl
+$(TOP_BUILD)/place.png: $(TOP_BUILD)/place_repaired.def $(TOP_FLOW)/image.tcl
 	@mkdir -p $(TOP_ROOT)/doc/img
 	IMAGE_LEFS='$(TOP_LEFS) $(TOP_MACROS)' IMAGE_DEF=$< \
 	IMAGE_FILES='$@ 2000 $(TOP_ROOT)/doc/img/top_place.png 640' \

@@ -16,7 +16,7 @@ source $::env(VIEW_RC)
 # Parasitics by stage of the engine database
 # ----------------------------------------------------------------------------
 set stage $::env(VIEW_STAGE)
-if {$stage ne "place"} {
+if {$stage in {cts route}} {
   set_propagated_clock [all_clocks]
 }
 if {$stage eq "route"} {
