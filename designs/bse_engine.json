@@ -46,7 +46,10 @@
       "+test=framing",
       "+test=threshold",
       "+test=reset +seed=3",
-      "+test=bands"
+      "+test=bands",
+      "+test=bright",
+      "+test=testmode",
+      "+test=starts"
     ]
   },
   "spec": "doc/specification.rst",

@@ -292,9 +292,12 @@ the port within the engine's share of the period. The reset clears the
 counters, frames, store halves, trailers and link. While it is asserted, and
 for the two cycles of the synchronizer after release, ``pix_ready`` and
 ``cand_valid`` are 0. The minimum assertion is 2 cycles of ``clk``.
-Counting as edge 0 the first rising edge of ``clk`` at which ``rst_n`` is
-high, ``pix_ready`` becomes 1 at edge 3, and a beat offered in that cycle is
-taken at edge 4.
+Counting as cycle 1 the first cycle of ``clk`` in which ``rst_n`` is high,
+``pix_ready`` is 1 from cycle 4, and a beat offered in cycle 4 is taken at
+the end of it. With ``test_mode`` at 1 the synchronizer is bypassed, reset
+acts from the port, and ``pix_ready`` is 1 from cycle 2. The engine works
+normally with ``test_mode`` at 1 and ``scan_en`` at 0. A frame-start beat
+that is held (3.8) keeps the threshold that was latched when it arrived.
 
 4 Top level
 ===========
@@ -1129,12 +1132,21 @@ framing       Beats outside a frame, frames of 1 and 40       Trailers and frami
               into an unsent half, 65,540 stray beats         saturation
 threshold     ``cfg_threshold`` alternating between 1,500     Each frame's centres tested against its own
               and 4,000 at frame starts, values around each   threshold
-              in the first and last centre rows, one 40-row
-              frame
+              in the first and last centre rows, 40-row
+              frames with changes after the start, in
+              stalls and during a held start
 reset         ``rst_n`` for 2 cycles from a random start and  ``pix_ready`` and ``cand_valid`` at 0 in reset
               in traffic, in the first row of a frame while   and in the synchronizer's cycles, the first
-              the previous one is sent, a beat offered        beat taken in the third cycle, exact frames
+              the previous one is sent, a beat offered        beat taken in cycle 4, exact frames
               throughout                                      afterwards
+bright        Cones peaking at 32,768 to 65,535 and           Centre pixel, S, X and Y of every record
+              saturated squares in every row position,        against the frame, one record per cone and
+              both lanes, 10% input bubbles                   square
+testmode      ``test_mode`` at 1 with resets of 2 to 4        ``pix_ready`` after release, exact frames,
+              cycles in traffic                               ``stat_discards`` cleared at once
+starts        Early starts after 1 to 13 rows, starts at      Exact records, every held start, trailer
+              beats 1 to 66 of a row, one-beat frames back    frame numbers up to 210
+              to back, 150 short frames
 bands         Each band's engine with its ``band_reverse``    One candidate for each pair and plateau across
               and ``band_edge``, on pairs, plateaus and       a seam, none in the sensor's outermost three
               single pixels at every seam and sensor edge,    columns, 62, 64, 64 and 63 records from the row

@@ -47,6 +47,8 @@ signoff_only() {
 step lock          signoff lock
 step engine_bench  signoff_only signoff/bse_engine.toml build/signoff/ci-engine-bench --only lock,design,bench
 step top_bench     signoff_only signoff/bse_top.toml build/signoff/ci-top-bench --only lock,design,bench
+step engine_mutants signoff_only signoff/bse_engine.toml build/signoff/ci-engine-mutants --only mutants
+step top_mutants   signoff_only signoff/bse_top.toml build/signoff/ci-top-mutants --only mutants
 step four_state    bash tools/four_state.sh
 step four_state_bad bash tests/four_state_bad.sh
 
@@ -56,13 +58,17 @@ step four_state_bad bash tests/four_state_bad.sh
 step engine_place  make --no-print-directory engine-place
 step floorplan_engine make --no-print-directory engine-check-floorplan
 step floorplan_bad bash tests/check_floorplan_bad.sh
-step engine_early  signoff run signoff/bse_engine.toml -j "$THREADS" --early build/engine/place.def
+step scan_shift_engine bash tests/scan_shift.sh build/engine/place_repaired.def
+step scan_shift_bad bash tests/scan_shift_bad.sh
+step engine_early  signoff run signoff/bse_engine.toml -j "$THREADS" --early build/engine/place_repaired.def
 
 # ----------------------------------------------------------------------------
 # Top layout
 # ----------------------------------------------------------------------------
 step top_place     make --no-print-directory top-place
-step top_early     signoff run signoff/bse_top.toml -j "$THREADS" --early build/top/place.def
+step floorplan_top make --no-print-directory top-check-floorplan
+step floorplan_top_bad bash tests/check_floorplan_top_bad.sh
+step top_early     signoff run signoff/bse_top.toml -j "$THREADS" --early build/top/place_repaired.def
 
 echo "ci: $listed listed misses"
 echo "$passed passed, $failed failed"

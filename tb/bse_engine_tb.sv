@@ -17,6 +17,7 @@ module bse_engine_tb;
   localparam longint FRAME_CYCLES = 512 * ROW_BEATS;
   localparam longint STALL_LIMIT  = 150000;
   localparam int PRINT_LIMIT  = 40;
+  localparam int RISE_LIMIT   = 1000;
 
   // ==========================================================================
   // Bench types
@@ -27,6 +28,8 @@ module bse_engine_tb;
     bit          eol;
     int          job;
     int          threshold;
+    int          threshold_delay;
+    int          gap;
   } beat_t;
 
   class tb_job;
@@ -120,6 +123,8 @@ module bse_engine_tb;
   int      queued_threshold;
   int      cfg_value;
   longint  cfg_change_cycle;
+  int      pending_threshold;
+  int      pending_delay;
   real     bubble_rate;
   int      ready_mode;
   bit      ready_force_low;
@@ -131,6 +136,8 @@ module bse_engine_tb;
   bit      reset_seen;
   int      after_release;
   longint  release_cycle;
+  bit      ready_risen;
+  int      ready_rise_edge;
   bit      frame_open;
   int      row;
   int      beat_in_row;
@@ -426,6 +433,7 @@ module bse_engine_tb;
       end
       reset_seen    = 1'b1;
       after_release = 0;
+      ready_risen   = 1'b0;
       clear_tracking();
       last_progress = cycle;
     end else if (reset_seen) begin
@@ -433,8 +441,21 @@ module bse_engine_tb;
       if (after_release == 1)
         release_cycle = cycle;
 
-      // ready from edge 3 after release, except while a frame start is held
-      expected_ready = after_release >= 4 && !hold_active;
+      // ready from edge 3 after release, except while a frame start is held.
+      // In test mode ready is judged from its first rise on, and the edge of
+      // that rise is only reported.
+      if (!ready_risen && pix_ready === 1'b1) begin
+        ready_risen     = 1'b1;
+        ready_rise_edge = after_release - 1;
+      end
+      if (test_mode === 1'b1) begin
+        if (!ready_risen && after_release > RISE_LIMIT) begin
+          fail($sformatf("test mode: pix_ready still 0 %0d cycles after release", RISE_LIMIT));
+          finish_run();
+        end
+        expected_ready = ready_risen && !hold_active;
+      end else
+        expected_ready = after_release >= 4 && !hold_active;
       if (pix_ready !== expected_ready)
         fail($sformatf("pix_ready %b, expected %b (cycle %0d after release, %s)", pix_ready,
                        expected_ready, after_release,
@@ -442,7 +463,7 @@ module bse_engine_tb;
                                                hold_start_cycle, hold_until_sent - 1)
                                    : "no start held"));
       // no link word in the two cycles of the reset synchronizer
-      if (after_release <= 2 && cand_valid !== 1'b0)
+      if (test_mode !== 1'b1 && after_release <= 2 && cand_valid !== 1'b0)
         fail($sformatf("cand_valid %b in cycle %0d after release", cand_valid, after_release));
       if (pix_ready === 1'b0) begin
         ready_low_cycles++;
@@ -456,10 +477,22 @@ module bse_engine_tb;
         $display("TRACE cycle %0d: pix_ready %b", cycle, pix_ready);
       ready_was_low = pix_ready === 1'b0;
 
+      // threshold change due some cycles after its beat
+      if (pending_delay > 0) begin
+        pending_delay--;
+        if (pending_delay == 0) begin
+          cfg_value        = pending_threshold;
+          cfg_change_cycle = cycle;
+        end
+      end
+
       // input transfer
       taken = offering && pix_ready === 1'b1;
       if (taken) begin
-        if (tx_q[0].threshold >= 0) begin
+        if (tx_q[0].threshold >= 0 && tx_q[0].threshold_delay > 0) begin
+          pending_threshold = tx_q[0].threshold;
+          pending_delay     = tx_q[0].threshold_delay;
+        end else if (tx_q[0].threshold >= 0) begin
           cfg_value        = tx_q[0].threshold;
           cfg_change_cycle = cycle;
         end
@@ -506,8 +539,11 @@ module bse_engine_tb;
         last_progress = cycle;
     end
 
-    // next input beat, with random sideband on idle cycles
-    if (!offering && tx_q.size() > 0 && !(bubble_rate > 0.0 && drive_rng.uniform() < bubble_rate))
+    // next input beat, after its gap, with random sideband on idle cycles
+    if (!offering && tx_q.size() > 0 && tx_q[0].gap > 0)
+      tx_q[0].gap--;
+    else if (!offering && tx_q.size() > 0 &&
+             !(bubble_rate > 0.0 && drive_rng.uniform() < bubble_rate))
       offering = 1'b1;
     if (offering && tx_q.size() == 0)
       offering = 1'b0;
@@ -542,6 +578,7 @@ module bse_engine_tb;
     rst_n = 1'b0;
     tx_q.delete();
     offering         = 1'b0;
+    pending_delay    = 0;
     queued_threshold = cfg_value;
     band_reverse     = band_reverse_of(band);
     band_edge        = band_edge_of(band);
@@ -629,11 +666,13 @@ module bse_engine_tb;
       for (int k = 0; k <= last_beat; k++) begin
         if (r == cut_row && k == cut_beat)
           return;
-        beat.data      = engine_beat(job.frame, job.band, r, k);
-        beat.sof       = (r == 0 && k == 0);
-        beat.eol       = (k == last_beat) && (r != no_eol_row);
-        beat.job       = job_index;
-        beat.threshold = -1;
+        beat.data            = engine_beat(job.frame, job.band, r, k);
+        beat.sof             = (r == 0 && k == 0);
+        beat.eol             = (k == last_beat) && (r != no_eol_row);
+        beat.job             = job_index;
+        beat.threshold       = -1;
+        beat.threshold_delay = 0;
+        beat.gap             = 0;
         tx_q.push_back(beat);
       end
     end
@@ -642,11 +681,13 @@ module bse_engine_tb;
   task automatic send_strays(int count);
     beat_t beat;
     for (int i = 0; i < count; i++) begin
-      beat.data      = 32'(rng.next());
-      beat.sof       = 1'b0;
-      beat.eol       = 1'(rng.range(0, 1));
-      beat.job       = -1;
-      beat.threshold = -1;
+      beat.data            = 32'(rng.next());
+      beat.sof             = 1'b0;
+      beat.eol             = 1'(rng.range(0, 1));
+      beat.job             = -1;
+      beat.threshold       = -1;
+      beat.threshold_delay = 0;
+      beat.gap             = 0;
       tx_q.push_back(beat);
     end
   endtask
@@ -1487,9 +1528,17 @@ module bse_engine_tb;
   task automatic test_threshold(int band);
     localparam int LOW  = 1500;
     localparam int HIGH = 4000;
-    bse_frame f;
-    int       job_index[5];
-    int       thresholds[5];
+    bse_frame    f;
+    int          job_index[5];
+    int          thresholds[5];
+    int          late_job[9];
+    int          first;
+    int          own;
+    int          base;
+    int          change;
+    tb_frame     frame;
+    logic [63:0] words[$];
+    logic [63:0] trailer;
     thresholds = '{LOW, HIGH, LOW, HIGH, LOW};
     reset_engine(band, 4);
     for (int n = 0; n < 5; n++) begin
@@ -1509,6 +1558,64 @@ module bse_engine_tb;
              > 0) == (thresholds[n] == LOW),
             $sformatf("threshold: disk in the last rows of frame %0d (threshold %0d)", n,
                       thresholds[n]));
+
+    // Late frames: each changes the threshold for the next one a few beats
+    // after its start, in a stall after its start, in a stall within the frame
+    // or while its start is held. No change may act before the next start.
+    first = started;
+    for (int n = 0; n < 9; n++) begin
+      own = (n % 2 == 0) ? HIGH : LOW;
+      f   = new_frame((n == 8) ? 1 : 40);
+      threshold_pattern(f, band, 38, LOW, HIGH);
+      late_job[n] = add_job(f, band, own, 1'b1, 1'b1);
+      send_frame(late_job[n]);
+      if (n == 8)
+        break;
+      base = tx_q.size() - 40 * ROW_BEATS;
+      case (n)
+        3, 4: begin
+          tx_q[base + 1].gap = 30;
+          change = base;
+          tx_q[change].threshold_delay = (n == 3) ? 2 : 9;
+        end
+        5: begin
+          tx_q[base + 20 * ROW_BEATS + 10].gap = 40;
+          change = base + 20 * ROW_BEATS + 9;
+          tx_q[change].threshold_delay = 5;
+        end
+        6: begin
+          change = base;
+          tx_q[change].threshold_delay = 20;
+        end
+        default: change = base + 1 + n + n / 2;
+      endcase
+      tx_q[change].threshold = LOW + HIGH - own;
+      queued_threshold       = LOW + HIGH - own;
+    end
+
+    // the link holds late frame 4 unsent, so that the start of late frame 6 waits
+    // in stage 1
+    while (started < first + 6)
+      @(negedge clk);
+    ready_force_low = 1'b1;
+    while (started < first + 7)
+      @(negedge clk);
+    wait_cycles(200);
+    check(hold_active && cycle - hold_start_cycle >= 200,
+          "threshold: the start of late frame 6 into the unsent half is not held");
+    ready_force_low = 1'b0;
+    wait_drained();
+
+    for (int n = 0; n < 8; n++) begin
+      own = (n % 2 == 0) ? HIGH : LOW;
+      engine_records(jobs[late_job[n]].frame, band, LOW + HIGH - own, words, trailer);
+      frame = find_done(late_job[n]);
+      check(frame != null && frame.trailer[6:0] == jobs[late_job[n]].trailer_fields[6:0] &&
+            jobs[late_job[n]].trailer_fields[6:0] != trailer[6:0],
+            $sformatf("threshold: late frame %0d kept %0d records, %0d at %0d", n,
+                      (frame == null) ? -1 : int'(frame.trailer[6:0]),
+                      jobs[late_job[n]].trailer_fields[6:0], own));
+    end
   endtask
 
   // ==========================================================================
@@ -1694,6 +1801,355 @@ module bse_engine_tb;
   endtask
 
   // ==========================================================================
+  // Test: bright and saturated disks
+  // ==========================================================================
+  typedef struct {
+    int job;
+    int row;
+    int col;
+    int centre;
+    int sum;
+  } planted_t;
+
+  // 7 x 7 cone that falls from its peak by step for each squared pixel of distance
+  function automatic void add_cone(bse_frame f, int r, int c, int peak, int step);
+    int value;
+    for (int dy = -3; dy <= 3; dy++)
+      for (int dx = -3; dx <= 3; dx++) begin
+        value = peak - step * (dy * dy + dx * dx);
+        f.add(r + dy, c + dx, (value > 0) ? value : 0);
+      end
+  endfunction
+
+  // Disk of radius 3 with pixels drawn between low and 65,535
+  function automatic void add_bright_disk(bse_frame f, int r, int c, int low);
+    for (int dy = -3; dy <= 3; dy++)
+      for (int dx = -3; dx <= 3; dx++)
+        if (dy * dy + dx * dx <= 9)
+          f.add(r + dy, c + dx, rng.range(low, 65535));
+  endfunction
+
+  function automatic int window_sum(bse_frame f, int r, int c);
+    int sum;
+    sum = 0;
+    for (int dy = -3; dy <= 3; dy++)
+      for (int dx = -3; dx <= 3; dx++)
+        if (c + dx >= 0 && c + dx <= 511)
+          sum += int'(f.pix[r + dy][c + dx]);
+    return sum;
+  endfunction
+
+  // Centre pixel, S, X and Y of every record against the frame itself, in
+  // sensor coordinates. Counts records whose centre pixel has bit 15 set by lane.
+  function automatic void check_fields(tb_frame frame, string label, ref int bright_lanes[2]);
+    bse_frame    f;
+    logic [63:0] first;
+    logic [63:0] second;
+    int          r;
+    int          local_col;
+    int          c;
+    int          value;
+    int          sum;
+    int          x;
+    int          y;
+    int          stream;
+    if (frame == null || frame.job < 0)
+      return;
+    f = jobs[frame.job].frame;
+    for (int k = 0; k + 1 < frame.got.size(); k += 2) begin
+      first     = frame.got[k];
+      second    = frame.got[k + 1];
+      r         = int'(first[55:47]);
+      local_col = int'(first[46:38]);
+      c         = 128 * frame.band + local_col;
+      if (r < 3 || r > f.rows - 4 || local_col > 127) begin
+        fail($sformatf("%s: record outside the frame: %s", label, describe(first, 0)));
+        continue;
+      end
+      sum = 0;
+      x   = 0;
+      y   = 0;
+      for (int dy = -3; dy <= 3; dy++)
+        for (int dx = -3; dx <= 3; dx++)
+          if (c + dx >= 0 && c + dx <= 511) begin
+            value = int'(f.pix[r + dy][c + dx]);
+            sum += value;
+            x += dx * value;
+            y += dy * value;
+          end
+      check(first[15:0] == f.pix[r][c] && first[37:16] == 22'(sum) && second[22:0] == 23'(x) &&
+            second[45:23] == 23'(y),
+            $sformatf({"%s: record at row %0d col %0d: centre %0d S %0d X %0d Y %0d, ",
+                       "expected %0d %0d %0d %0d"}, label, r, c, first[15:0], first[37:16],
+                      $signed(second[22:0]), $signed(second[45:23]), f.pix[r][c], sum, x, y));
+      stream = band_reverse_of(frame.band) ? 130 - local_col : local_col + 3;
+      if (first[15])
+        bright_lanes[stream % 2]++;
+    end
+  endfunction
+
+  function automatic void check_planted(ref planted_t planted[$], input string label);
+    tb_frame frame;
+    int      found;
+    foreach (planted[i]) begin
+      frame = find_done(planted[i].job);
+      found = -1;
+      if (frame != null)
+        for (int k = 0; k + 1 < frame.got.size(); k += 2)
+          if (int'(frame.got[k][55:47]) == planted[i].row &&
+              128 * frame.band + int'(frame.got[k][46:38]) == planted[i].col)
+            found = k;
+      check(found >= 0 && int'(frame.got[found][15:0]) == planted[i].centre &&
+            int'(frame.got[found][37:16]) == planted[i].sum,
+            $sformatf("%s: peak at row %0d col %0d: %s, expected centre %0d S %0d", label,
+                      planted[i].row, planted[i].col,
+                      (found < 0) ? "no record" : describe(frame.got[found], 0),
+                      planted[i].centre, planted[i].sum));
+    end
+  endfunction
+
+  function automatic void plant(ref planted_t planted[$], input bse_frame f, int job, int r,
+                                int c);
+    planted_t peak;
+    peak.job    = job;
+    peak.row    = r;
+    peak.col    = c;
+    peak.centre = int'(f.pix[r][c]);
+    peak.sum    = window_sum(f, r, c);
+    planted.push_back(peak);
+  endfunction
+
+  task automatic test_bright();
+    int       bands[2];
+    bse_frame f;
+    int       job_index[4];
+    int       cones[$];
+    int       peak;
+    int       r;
+    int       c;
+    int       bright_lanes[2];
+    planted_t planted[$];
+    bands = '{0, 1};
+    foreach (bands[n]) begin
+      reset_engine(bands[n], 4);
+      bubble_rate = 0.1;
+      bright_lanes = '{0, 0};
+      planted.delete();
+
+      // cones in 40-row frames, five rows of ten, every row position and both lanes
+      for (int m = 0; m < 2; m++) begin
+        f = new_frame(40);
+        cones.delete();
+        for (int j = 0; j < 5; j++)
+          for (int i = 0; i < 10; i++) begin
+            r    = 3 + m + 8 * j;
+            c    = 128 * bands[n] + 8 + 5 * m + 11 * i;
+            peak = ((i + j + m) % 3 == 0) ? 65535 : rng.range(32768, 65535);
+            add_cone(f, r, c, peak, rng.range(60, peak / 18));
+            cones.push_back(r);
+            cones.push_back(c);
+          end
+        job_index[m] = add_job(f, bands[n], 1500, 1'b1, 1'b1);
+        for (int k = 0; k + 1 < cones.size(); k += 2)
+          plant(planted, f, job_index[m], cones[k], cones[k + 1]);
+        send_frame(job_index[m]);
+      end
+
+      // saturated squares and near-saturated disks
+      f = new_frame(40);
+      c = 128 * bands[n] + 10;
+      add_plateau(f, 6, c, 5, 5, 65535);
+      add_plateau(f, 6, c + 14, 7, 7, 65535);
+      add_plateau(f, 7, c + 30, 1, 1, 65535);
+      add_plateau(f, 7, c + 42, 2, 2, 65535);
+      add_plateau(f, 6, c + 56, 3, 3, 65535);
+      add_plateau(f, 6, c + 70, 3, 5, 65535);
+      add_plateau(f, 6, c + 86, 4, 6, 65534);
+      for (int i = 0; i < 8; i++)
+        add_bright_disk(f, 20 + 8 * (i % 2), c + 6 + 13 * i, (i % 2 == 0) ? 49152 : 32768);
+      job_index[2] = add_job(f, bands[n], 1500, 1'b1, 1'b1);
+      plant(planted, f, job_index[2], 8, c + 2);
+      plant(planted, f, job_index[2], 8, c + 16);
+      send_frame(job_index[2]);
+
+      // a full frame with cones on the first and last centre rows
+      f = new_frame();
+      cones.delete();
+      for (int j = 0; j < 6; j++)
+        for (int i = 0; i < 10; i++) begin
+          r    = (j == 0) ? 3 : (j == 5) ? 508 : 100 * j + i % 6;
+          c    = 128 * bands[n] + 9 + 11 * i;
+          peak = (i % 4 == j % 4) ? 65535 : rng.range(32768, 65535);
+          add_cone(f, r, c, peak, rng.range(60, peak / 18));
+          cones.push_back(r);
+          cones.push_back(c);
+        end
+      job_index[3] = add_job(f, bands[n], 1500, 1'b1, 1'b0);
+      for (int k = 0; k + 1 < cones.size(); k += 2)
+        plant(planted, f, job_index[3], cones[k], cones[k + 1]);
+      send_frame(job_index[3]);
+      wait_drained();
+
+      for (int m = 0; m < 4; m++)
+        check_fields(find_done(job_index[m]), $sformatf("bright band %0d frame %0d", bands[n], m),
+                     bright_lanes);
+      check(count_near(find_done(job_index[0]), 0, 511, 0, 127) == 50 &&
+            count_near(find_done(job_index[1]), 0, 511, 0, 127) == 50 &&
+            count_near(find_done(job_index[3]), 0, 511, 0, 127) == 60,
+            $sformatf("bright band %0d: one record for every cone", bands[n]));
+      check_planted(planted, $sformatf("bright band %0d", bands[n]));
+      $display("bright: band %0d, %0d and %0d centres of 32,768 or more in lanes 0 and 1",
+               bands[n], bright_lanes[0], bright_lanes[1]);
+      check(bright_lanes[0] >= 40 && bright_lanes[1] >= 40,
+            $sformatf("bright band %0d: too few bright centres in a lane", bands[n]));
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: reset in test mode
+  // ==========================================================================
+  // The synchronizer is bypassed, so the reset acts through the port. The edge
+  // at which pix_ready first rises is reported, not judged, and every later
+  // cycle is checked as in functional mode.
+  task automatic test_testmode(int band);
+    bse_frame f;
+    int       wait_rows;
+    int       rise_edges[$];
+
+    for (int n = 0; n < 3; n++) begin
+      if (n > 0) begin
+        wait_rows = rng.range(5, 300);
+        while (!(started >= 1 && row >= wait_rows))
+          @(negedge clk);
+      end
+      f = new_frame(40);
+      random_pattern(f, 40);
+      add_cone(f, 20, 128 * band + 64, 40000, 900);
+      reset_assert(band);
+      check(n == 0 || stat_discards == 16'd0, "test mode: stat_discards not cleared");
+      send_strays(3);
+      send_frame(add_job(f, band, 1500, 1'b1, 1'b1));
+      f = new_frame();
+      random_pattern(f);
+      send_frame(add_job(f, band, 1500, 1'b1, 1'b0));
+      reset_release(2 + n);
+      while (!ready_risen)
+        @(negedge clk);
+      rise_edges.push_back(ready_rise_edge);
+    end
+    wait_drained();
+    check_discard_count();
+    $display("testmode: pix_ready first seen at 1 on edge %0d, %0d and %0d after release",
+             rise_edges[0], rise_edges[1], rise_edges[2]);
+  endtask
+
+  // ==========================================================================
+  // Test: frame starts at row offsets, back-to-back starts, many frames
+  // ==========================================================================
+  task automatic test_starts(int band);
+    bse_frame f;
+    int       first;
+    int       clean[$];
+    int       offsets[7];
+    int       job_index;
+    int       last_job;
+    longint   held;
+    tb_frame  frame;
+    reset_engine(band, 4);
+
+    // early starts at a row boundary after 1 to 13 complete rows
+    for (int n = 1; n <= 13; n++) begin
+      f = new_frame(n);
+      if (n >= 7)
+        add_cone(f, n - 4, 128 * band + 20 + 7 * n, 30000 + 2000 * n, 500);
+      clean.push_back(add_job(f, band, 1500, 1'b1, 1'b1));
+      send_frame(clean[$]);
+    end
+
+    // starts within a row, each followed by a frame that starts at a row boundary
+    offsets = '{1, 2, 3, 31, 64, 65, 66};
+    foreach (offsets[i]) begin
+      f = new_frame(20);
+      random_pattern(f, 20);
+      send_frame(add_job(f, band, 1500, 1'b0, 1'b1), 1 + i % 4, offsets[i]);
+      f = new_frame(9);
+      random_pattern(f, 9);
+      send_frame(add_job(f, band, 1500, 1'b0, 1'b1));
+      f = new_frame(9);
+      add_cone(f, 4, 128 * band + 30 + 9 * i, 50000, 1000);
+      clean.push_back(add_job(f, band, 1500, 1'b1, 1'b1));
+      send_frame(clean[$]);
+    end
+    wait_drained();
+
+    // back-to-back starts of one-beat frames behind an open frame: the second
+    // goes to the half of the open one. A one-row frame ends each group, so
+    // that the next frame starts at a row boundary.
+    for (int n = 0; n < 4; n++) begin
+      held = holds;
+      f = new_frame(1);
+      for (int k = 0; k < 2 + n % 2; k++)
+        send_frame(add_job(f, band, 1500, 1'b0, 1'b1), 0, 1);
+      send_frame(add_job(f, band, 1500, 1'b0, 1'b1));
+      if (n >= 2)
+        tx_q[tx_q.size() - ROW_BEATS].gap = n - 1;
+      f = new_frame(9);
+      add_cone(f, 4, 128 * band + 40 + 11 * n, 45000, 800);
+      clean.push_back(add_job(f, band, 1500, 1'b1, 1'b1));
+      send_frame(clean[$]);
+      f = new_frame(1);
+      send_frame(add_job(f, band, 1500, 1'b1, 1'b1));
+      wait_drained();
+      check(holds > held, $sformatf("starts: back-to-back starts %0d held no start", n));
+    end
+
+    // a start into the half of a frame that the link holds unsent
+    ready_force_low = 1'b1;
+    held = holds;
+    f = new_frame(1);
+    send_frame(add_job(f, band, 1500, 1'b1, 1'b1));
+    send_frame(add_job(f, band, 1500, 1'b0, 1'b1), 0, 1);
+    send_frame(add_job(f, band, 1500, 1'b0, 1'b1));
+    f = new_frame(9);
+    add_cone(f, 5, 128 * band + 90, 60000, 1200);
+    clean.push_back(add_job(f, band, 1500, 1'b1, 1'b1));
+    send_frame(clean[$]);
+    wait_cycles(400);
+    check(hold_active && holds == held + 1 && cycle - hold_start_cycle >= 300,
+          "starts: a start into the half of an unsent frame is not held");
+    ready_force_low = 1'b0;
+    wait_drained();
+
+    // 150 short frames at full rate carry frame numbers beyond 128
+    first = started;
+    for (int n = 0; n < 150; n++) begin
+      f = new_frame((n % 10 == 9) ? 7 : 1);
+      if (n % 10 == 9)
+        add_cone(f, 3, 128 * band + 10 + 7 * (n / 10), 20000 + 3000 * (n / 10), 300);
+      job_index = add_job(f, band, 1500, 1'b1, 1'b1);
+      if (n % 10 == 9)
+        clean.push_back(job_index);
+      send_frame(job_index);
+    end
+    f = new_frame();
+    random_pattern(f);
+    last_job = add_job(f, band, 1500, 1'b1, 1'b0);
+    send_frame(last_job);
+    wait_drained();
+
+    foreach (clean[i]) begin
+      frame = find_done(clean[i]);
+      check(frame != null && frame.received == jobs[clean[i]].words.size(),
+            $sformatf("starts: frame of job %0d not received whole", clean[i]));
+    end
+    frame = find_done(last_job);
+    check(frame != null && int'(frame.trailer[38:23]) == first + 150 && started == sent,
+          $sformatf("starts: last frame number %0d, %0d frames started, %0d sent",
+                    (frame == null) ? -1 : int'(frame.trailer[38:23]), started, sent));
+    check_discard_count();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin : main
@@ -1709,6 +2165,10 @@ module bse_engine_tb;
     cfg_value        = 1500;
     queued_threshold = cfg_value;
     cfg_change_cycle = -100;
+    pending_threshold = 0;
+    pending_delay    = 0;
+    ready_risen      = 1'b0;
+    ready_rise_edge  = -1;
     bubble_rate      = 0.0;
     ready_mode       = 0;
     ready_force_low  = 1'b0;
@@ -1755,7 +2215,7 @@ module bse_engine_tb;
     band_reverse  = 1'b0;
     band_edge     = 1'b0;
     scan_en       = 1'b0;
-    test_mode     = 1'b0;
+    test_mode     = (test_name == "testmode") ? 1'b1 : 1'b0;
     scan_in       = '0;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
@@ -1780,6 +2240,9 @@ module bse_engine_tb;
       "threshold":    test_threshold(band < 0 ? 1 : band);
       "reset":        test_reset(band < 0 ? 3 : band);
       "bands":        test_bands();
+      "bright":       test_bright();
+      "testmode":     test_testmode(band < 0 ? 2 : band);
+      "starts":       test_starts(band < 0 ? 1 : band);
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%s: %0d frames sent, %0d link words, %0d cycles", test_name, done_q.size(),

@@ -29,6 +29,9 @@ runs=(
   "+test=threshold"
   "+test=reset +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
   "+test=bands"
+  "+test=bright"
+  "+test=testmode"
+  "+test=starts"
 )
 if [ $# -gt 0 ]; then
   runs=()
