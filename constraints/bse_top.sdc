@@ -63,8 +63,8 @@ set_load 0.050 [get_ports {res_data[*] res_valid}]
 
 # Budgets count from the mean clock arrival at the registers. In shift every
 # port has the tester's 10 ns. The scan data ports carry nothing at the core
-# rate, so in func they get 1 ns outside the block, which leaves the engines'
-# chain ends time to reach the west edge. The reset and
+# rate, so in func they get no time outside the block, which leaves the
+# engines' chain ends time to reach the west edge. The reset and
 # the scan controls are asynchronous or constant in func, and get no time
 # outside it, so that their trees have the budget of the synchronized reset
 # that they bypass.
@@ -80,7 +80,7 @@ if {$top_mode eq "shift"} {
 } else {
   set pixel_budget   2.6
   set result_budget  2.9
-  set scan_budget    1.0
+  set scan_budget    0.0
   set control_budget 0.0
 }
 set ring_budget 20.0
@@ -170,6 +170,15 @@ set ring_reset_sync [get_pins {u_clk_rst.u_ring_reset.u_release.*/RESET_B}]
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_sync
 # Asynchronous ring reset, no hold relation
 set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync
+
+# Every engine resynchronizes its reset at its own input, so the release
+# from the core synchronizer is retimed there. The path is kept within one
+# core period, without a hold relation.
+set engine_reset [get_pins {g_band*.u_engine/rst_n}]
+# Core reset release into the engines, within one core period
+set_max_delay $core_period -ignore_clock_latency -from [get_pins {u_clk_rst.u_core_reset.u_release.q*/CLK}] -to $engine_reset
+# Retimed inside each engine, no hold relation
+set_false_path -hold -from [get_pins {u_clk_rst.u_core_reset.u_release.q*/CLK}] -to $engine_reset
 
 # ----------------------------------------------------------------------------
 # Ring and core crossings
