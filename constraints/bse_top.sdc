@@ -63,7 +63,7 @@ set_load 0.050 [get_ports {res_data[*] res_valid}]
 
 # Budgets count from the mean clock arrival at the registers. In shift every
 # port has the tester's 10 ns. The scan data ports carry nothing at the core
-# rate, so in func they get no time outside the block, which leaves the
+# rate, so in func they get 0.1 ns outside the block, which leaves the
 # engines' chain ends time to reach the west edge. The reset and
 # the scan controls are asynchronous or constant in func, and get no time
 # outside it, so that their trees have the budget of the synchronized reset
@@ -80,7 +80,7 @@ if {$top_mode eq "shift"} {
 } else {
   set pixel_budget   2.6
   set result_budget  2.9
-  set scan_budget    0.0
+  set scan_budget    0.1
   set control_budget 0.0
 }
 set ring_budget 20.0

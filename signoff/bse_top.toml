@@ -58,9 +58,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # Scan ports in the functional mode
 # ----------------------------------------------------------------------------
 # The chains are idle in func (scan_en held at 0), but their ports keep a
-# delay of 0 ns outside, so that no path from them goes untimed.
+# delay of 0.1 ns outside, so that no path from them goes untimed.
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]

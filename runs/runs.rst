@@ -1,0 +1,37 @@
+.. ============================================================================
+.. runs.rst : table of layout runs of both levels
+.. ============================================================================
+
+===========
+Layout runs
+===========
+
+1 Table
+=======
+
+Every layout run that decided something is listed below with the commit of
+its inputs. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and
+0.19 ns setup uncertainty, from placement parasitics with ideal clocks.
+Hold, overflow and DRC count are not measured before the clock tree and
+routing, so those columns read n/a until the first routed run.
+
+=====  ======  =======  =========  ========================  =========  ====  ========  ====  ===========  =====
+Run    Level   Commit   Stage      WNS (ns)                  TNS (ns)   Hold  Overflow  DRC   Cell area    Util.
+=====  ======  =======  =========  ========================  =========  ====  ========  ====  ===========  =====
+E1     engine  057c6b1  placement  -1.019 reset, clk +0.14   -3.538     n/a   n/a       n/a   331,442 um2  51.0%
+E2     engine  3364829  placement  -1.208 reset, clk -0.13   -7.228     n/a   n/a       n/a   387,824 um2  59.7%
+E3     engine  34b2b4d  repaired   +0.584 reset, clk +0.343  0          n/a   n/a       n/a   383,307 um2  59.0%
+T1     top     9f222f9  placement  -7.506                    -6,311.6   n/a   n/a       n/a   744,882 um2  51.2%
+T2     top     34b2b4d  repaired   -0.871 reset, clk -0.429  -39.6      n/a   n/a       n/a   893,534 um2  61.4%
+T3     top     8f07d35  repaired   -1.291 reset, clk -0.047  -46.1      n/a   n/a       n/a   896,903 um2  61.6%
+=====  ======  =======  =========  ========================  =========  ====  ========  ====  ===========  =====
+
+Utilization is the engine's standard-cell area over the core outside the
+SRAMs and their keep-outs (specification section 7.2), and the top's over
+its whole core.
+
+2 Records
+=========
+
+* ``engine_place.rst``: runs E1 to E3.
+* ``top_place.rst``: runs T1 to T3.
