@@ -173,7 +173,14 @@ set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_sync
 
 # Every engine resynchronizes its reset at its own input, so the release
 # from the core synchronizer is retimed there. The path is kept within one
-# core period, without a hold relation.
+# core period, without a hold relation. Proof that dropping hold is safe:
+# inside the engine, rst_n drives only the asynchronous clears of its
+# two-flop reset synchronizer (bse_reset_sync, whose D input is a constant
+# 1), and test_mode is 0 in func. A release that arrives in the same cycle
+# as the launching edge can only make the first stage leave reset one cycle
+# early or late, which the second stage retimes; assertion has no timing
+# requirement at all. The engine bench's reset runs release at every phase
+# of the clock.
 set engine_reset [get_pins {g_band*.u_engine/rst_n}]
 # Core reset release into the engines, within one core period
 set_max_delay $core_period -ignore_clock_latency -from [get_pins {u_clk_rst.u_core_reset.u_release.q*/CLK}] -to $engine_reset
