@@ -4,6 +4,7 @@
 
 set hooks [file dirname [info script]]
 source $hooks/../common/scan_stitch.tcl
+source $hooks/spares.tcl
 
 # Port buffers and the cells that the stitch adds are joined to the unit of
 # their neighbours as well.

@@ -134,7 +134,7 @@ $(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/floorplan.sum | $(TOP_NETLIST)
 # Placement
 # ----------------------------------------------------------------------------
 $(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.def top-force
-	$(call content_stamp,$(TOP_BUILD)/floorplan.sum $(addprefix $(TOP_FLOW)/,global_place.tcl join_units.tcl) $(TOP_ROOT)/flow/common/scan_stitch.tcl,$(TOP_PLACE_THREADS))
+	$(call content_stamp,$(TOP_BUILD)/floorplan.sum $(addprefix $(TOP_FLOW)/,global_place.tcl spares.tcl join_units.tcl) $(TOP_ROOT)/flow/common/scan_stitch.tcl,$(TOP_PLACE_THREADS))
 
 $(TOP_BUILD)/repair.sum: $(TOP_BUILD)/place.def top-force
 	$(call content_stamp,$(TOP_BUILD)/place.def $(TOP_SDC) $(TOP_SYNTH_LIBS) $(addprefix $(TOP_FLOW)/,open_units.tcl close_units.tcl join_units.tcl) $(TOP_ROOT)/flow/common/place_repair.tcl $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/top.mk,$(TOP_DONT_USE) $(TOP_SETUP_MARGIN))
