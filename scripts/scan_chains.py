@@ -59,16 +59,30 @@ def is_buffer(master):
     return master.startswith("sg13g2_buf_")
 
 
+def is_inverter(master):
+    return master.startswith("sg13g2_inv_")
+
+
 def same_signal(net, cells, loads):
-    """The net and every net that buffers repeat it."""
-    nets, index = [net], 0
+    """The net and every net that buffers or inverter pairs repeat it.
+
+    Repair stages insert both, so a net reached through an odd number of
+    inverters is followed but carries the inverted signal and is left out.
+    """
+    nets, parities, index = [net], [0], 0
     while index < len(nets):
         for name, pin in loads.get(nets[index], []):
             master, pins = cells[name]
-            if is_buffer(master) and pin == "A" and "X" in pins and pins["X"] not in nets:
+            if pin != "A":
+                continue
+            if is_buffer(master) and "X" in pins and pins["X"] not in nets:
                 nets.append(pins["X"])
+                parities.append(parities[index])
+            elif is_inverter(master) and "Y" in pins and pins["Y"] not in nets:
+                nets.append(pins["Y"])
+                parities.append(1 - parities[index])
         index += 1
-    return nets
+    return [each for each, parity in zip(nets, parities) if parity == 0]
 
 
 def trace(index, cells, loads):
@@ -146,7 +160,9 @@ def main():
             if spread > BALANCE:
                 faults.append("%s chains differ by %.1f%%" % (name, 100 * spread))
 
-    scan_flops = [name for name, (master, _) in cells.items() if is_scan_flop(master)]
+    # Spare flops are scan flops with tied inputs, kept off the chains
+    scan_flops = [name for name, (master, _) in cells.items()
+                  if is_scan_flop(master) and not name.startswith("spare_")]
     off_chain = [name for name in scan_flops if name not in on_chain]
     twice = [name for name, chains in on_chain.items() if len(chains) > 1]
     plain = [name for name, (master, _) in cells.items() if is_flop(master) and not is_scan_flop(master)]

@@ -12,7 +12,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-def=${1:-build/engine/place.def}
+def=${1:-build/engine/place_repaired.def}
 build=${SCAN_SIM_BUILD:-build/scan/sim}
 kit=$FLOW_HOME/platforms/ihp-sg13g2
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
