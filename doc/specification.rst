@@ -317,7 +317,9 @@ The top counts beats within a row (0 to 63). A row is always 64 beats.
 error flag and changes nothing else. ``pix_sof`` is honoured only on the first
 beat of a row, where it starts a frame. On any other beat it sets the framing
 error flag and is ignored. A frame ends after 512 rows or at the next frame
-start. While no frame is open the beat count stays at 0, so ``pix_sof`` is
+start. A frame ended by a frame start closes in the engines of bands 1 and 2
+only once the new frame's second top beat has been taken, because their
+first engine beat needs halo pixels from it. While no frame is open the beat count stays at 0, so ``pix_sof`` is
 honoured on any beat, and beats without it are discarded and set the status
 flag ``discarded``.
 

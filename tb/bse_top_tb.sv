@@ -886,6 +886,16 @@ module bse_top_tb;
     wait_cycles(3000);
     if (!first.delivered || !second.delivered)
       fail("a frame after idle was not delivered");
+
+    // Twice a short frame overlapped by a full one, then idle. Each engine
+    // holds two frames at once, and must keep its clock until the full
+    // frame's tail has drained.
+    for (int i = 0; i < 2; i++) begin
+      queue_frame(lattice_job($sformatf("short frame %0d before a full one", i), 20));
+      queue_frame(lattice_job($sformatf("full frame %0d before idle", i), 512));
+      drain();
+      wait_cycles(3000);
+    end
   endtask
 
   // ===========================================================================
@@ -1404,12 +1414,36 @@ module bse_top_tb;
     return job;
   endfunction
 
+  // Eight uneven spots near full scale, two in each band. Their column sums
+  // make the moment trees carry in their upper bits, and with few peaks an
+  // error in one X still moves the fit.
+  function automatic frame_job bright_job(string name);
+    frame_job job;
+    bse_frame f;
+    f = pattern::blank(48);
+    pattern::noise(f, 0, 47, 3);
+    for (int i = 0; i < 8; i++) begin
+      int row;
+      int col;
+      row = 6 + (i % 4) * 11;
+      col = 30 + i * 64 + $urandom_range(0, 20);
+      for (int dy = -3; dy <= 3; dy++)
+        for (int dx = -3; dx <= 3; dx++)
+          pattern::pixel(f, row + dy, col + dx, $urandom_range(1000, 30000) / (1 + dy * dy + dx * dx));
+      pattern::pixel(f, row, col, 60000);
+    end
+    job = new(f, name);
+    return job;
+  endfunction
+
   task automatic run_dr7_seams();
     gap_pct  = 5;
     res_mode = 1;
     res_pct  = 60;
     queue_frame(seam_job());
     queue_frame(plateau_job());
+    for (int i = 0; i < 16; i++)
+      queue_frame(bright_job($sformatf("bright spots %0d", i)));
     queue_frame(closing_job());
     drain();
   endtask
