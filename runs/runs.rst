@@ -24,14 +24,16 @@ E3     engine  34b2b4d  repaired   +0.584 reset, clk +0.343  0          n/a   n/
 T1     top     9f222f9  placement  -7.506                    -6,311.6   n/a   n/a       n/a   744,882 um2  51.2%
 T2     top     34b2b4d  repaired   -0.871 reset, clk -0.429  -39.6      n/a   n/a       n/a   893,534 um2  61.4%
 T3     top     8f07d35  repaired   -1.291 reset, clk -0.047  -46.1      n/a   n/a       n/a   896,903 um2  61.6%
+T4     top     142b91a  repaired   -0.373 reset, clk -0.149  -17.4      n/a   n/a       n/a   902,740 um2  62.0%
 =====  ======  =======  =========  ========================  =========  ====  ========  ====  ===========  =====
 
 Utilization is the engine's standard-cell area over the core outside the
 SRAMs and their keep-outs (specification section 7.2), and the top's over
-its whole core.
+its whole core. E3 and T4 were repeated from a clean clone by the CI
+steps (``make ci`` at 142b91a, four threads) with the same figures.
 
 2 Records
 =========
 
 * ``engine_place.rst``: runs E1 to E3.
-* ``top_place.rst``: runs T1 to T3.
+* ``top_place.rst``: runs T1 to T4.

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. top_place.rst : top placement runs T1 to T3
+.. top_place.rst : top placement runs T1 to T4
 .. ============================================================================
 
 =======================
-Top placement, T1 to T3
+Top placement, T1 to T4
 =======================
 
 1 T1: first placement with the engines as macros
@@ -37,8 +37,8 @@ engines' chain ends to reach the west edge.
 
 The release into the engines is a reset crossing retimed by each engine's
 synchronizer, so it is bounded by one period without a hold relation.
-Scan ports take 0.1 ns outside the block in func (0 in this run), where they carry
-nothing, and chain 20 is timed on ``ring_clk``.
+Scan ports take no time outside the block in func (0.1 ns from T4 on),
+where they carry nothing, and chain 20 is timed on ``ring_clk``.
 
 .. code-block:: text
 
@@ -52,6 +52,23 @@ behind an enable mux (``u_sink.read_data``, -0.047 ns). The reset misses
 come from one reset tree that spans the die from ``u_clk_rst`` to the sorter
 entries, ``pix_dist`` and the fit (-1.291 ns at ``u_sorter`` entry 61). They
 need a reset stage per region in the RTL or a reset tree built by the flow.
+
+4 T4: spare cells
+=================
+
+57 clusters of nine spare cells and a scan flop (1.01% of the cells) were
+added after global placement, each inside the unit region it landed in. The
+spares add no timing path, so the change in slack is the variation of a
+different placement, not a fix. The reset recovery is still outside 5% of
+the period (-0.32 ns), and its cause is unchanged.
+
+.. code-block:: text
+
+   path group       WNS (ns)     TNS (ns)    failing
+   clk                -0.149       -2.766         56
+   ring_clk           14.005        0.000          0
+   asynchronous       -0.373      -14.674         86
+
 The following table compares the runs.
 
 =====  =============  =============  ===========
@@ -60,6 +77,7 @@ Run    clk WNS (ns)   reset WNS      Core util.
 T1     -7.506         n/a            51.2%
 T2     -0.429         -0.871         61.4%
 T3     -0.047         -1.291         61.6%
+T4     -0.149         -0.373         62.0%
 =====  =============  =============  ===========
 
 Not checked: hold, routing, the fast corner, IR drop and power.

@@ -25,16 +25,16 @@ commit of its inputs.
 |---|---|---|---|---|
 | Frame period | at most 34,304 cycles | 34,304 cycles (`FIGURE frame_cycles`) | `bse_engine_tb +test=workload`, `bse_top_tb +test=workload`, cb88d55 | met in simulation |
 | Core clock, engine | 6.4 ns at the slow corner | placed, repaired: clk WNS +0.343 ns, reset +0.584 ns | E3, 34b2b4d | met at placement, no clock tree yet |
-| Core clock, top | 6.4 ns at the slow corner | placed, repaired: clk WNS -0.047 ns, reset recovery -1.291 ns | T3, 8f07d35 | open |
+| Core clock, top | 6.4 ns at the slow corner | placed, repaired: clk WNS -0.149 ns, reset recovery -0.373 ns | T4, 142b91a | open |
 | Hold at the fast corner | no violation | not measured | none | open |
-| Outline | about 2:1, at most 7 mm2 | 3,702.72 x 1,886.22 um, 6.984 mm2, 1.96:1 | T3, 8f07d35 | met |
+| Outline | about 2:1, at most 7 mm2 | 3,702.72 x 1,886.22 um, 6.984 mm2, 1.96:1 | T4, 142b91a | met |
 | Engine utilization | 62% | 59.0% (with scan) | E3, 34b2b4d | inside the check's 55 to 65% |
-| Channels between engines | at most 40 um | 39.84 um | T3 floorplan check, 8f07d35 | met |
+| Channels between engines | at most 40 um | 39.84 um | T4 floorplan check, 142b91a | met |
 | Cells | about 122,000 in all | 4 x 18,725 engine + 44,517 top = 119,417 after synthesis | synthesis, 8f07d35 | `LANES` = 2 |
 | Static IR drop | 1.5% engine, 1.5% top | not measured | none | open |
 | Idle power | at most 15% of full load | not measured | none | open |
 | Mutants, engine | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants`, cb88d55 | met |
-| Mutants, top | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | sign-off `mutants`, d64aa0c | met |
+| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | sign-off `mutants`, 35cd9a8 | met |
 | Late kit update, ECO | no banned cell, all targets | not started | none | open |
 
 ## Layout
@@ -80,7 +80,8 @@ sign-off of both placed levels. Single stages are `make engine-synth`,
 
 The clock tree, routing, GDS, hand-off views, whole sign-off, flat timing,
 idle power, IR drop, equivalence and the kit-update ECO have not been run.
-The top misses reset recovery by 1.291 ns at placement, because one reset
-tree spans the die. DR-6 is only partly fixed: the box-sum peak test gives
+The top misses reset recovery by 0.373 ns and a bank read by 0.149 ns at
+placement, because one reset tree spans the die and the bank's capture
+flops sit behind an enable mux. DR-6 is only partly fixed: the box-sum peak test gives
 about 8 candidates per low-dose disk, so the 64-record cap is still reached
 on low-dose frames. `signoff/pending` lists every open item with its figure.
