@@ -52,7 +52,15 @@ halves of the SRAM column, closed both groups:
    asynchronous        0.584        0.000          0
 
 The worst clock paths are the SRAM reads into their capture flops
-(+0.343 ns). The following table compares the runs.
+(+0.343 ns). The SRAM input paths have room, with ideal clocks:
+
+.. code-block:: text
+
+   SRAM read: clock to output, into the capture flops          +0.343
+   SRAM inputs: shared port A address and enables              +2.758
+   SRAM inputs: port B write data, address and enables         +5.134
+
+The following table compares the runs.
 
 ==========  =============  =============  ===========
 Run         clk WNS (ns)   reset WNS      Utilization
