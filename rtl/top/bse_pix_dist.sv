@@ -184,9 +184,11 @@ module bse_pix_dist
   // --------------------------------------------------------------------------
   // Input ready
   // --------------------------------------------------------------------------
-  // beat is the position of the next beat. A beat accepted in this
-  // cycle is not yet counted, so ready must leave room for it and for the
-  // beat after it. The pin only selects between the two precomputed cases.
+  // Ready is registered, so it leaves room for a beat taken in this cycle,
+  // which the credits do not hold yet, and for the beat after it. The room
+  // is what the next one or two beats can need from their position in the
+  // row. pix_valid only selects between the two cases, to keep the input
+  // pin path short.
   logic [3:0] room_single;
   logic [3:0] room_pair;
   logic       fit_single;

@@ -83,7 +83,8 @@ module bse_sorter
   // Key registers
   // --------------------------------------------------------------------------
   // Eight copies, each driving the comparators of eight entries, so the
-  // compare starts at a flop with a small load.
+  // compare starts at a flop with a small load. The copies are equal from
+  // reset on, so synthesis must be told to keep them.
   logic [GROUPS-1:0]              key_live;
   logic [GROUPS-1:0][RANK_W-1:0]  key_rank;
 
