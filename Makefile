@@ -17,6 +17,7 @@ all: test
 include tools/tools.mk
 include flow/engine/engine.mk
 include flow/top/top.mk
+include tools/equiv.mk
 
 # ----------------------------------------------------------------------------
 # Lint

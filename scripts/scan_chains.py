@@ -5,12 +5,16 @@
 """Trace every scan chain of a flat gate-level netlist.
 
 Usage: scan_chains.py --netlist NET.v --group clk=0-3 [--group ring_clk=20]
-                      [--plusargs OUT.f]
+                      [--macro MASTER=LENGTHS.f] [--plusargs OUT.f]
 
 Each chain runs from scan_in[i] through the scan inputs (SCD) of its flops,
-lockup latches and buffers to scan_out[i]. The chains of one group (a clock
-domain) must be within 10% of each other, and every scan flop must lie on
-exactly one chain. Exits 1 on any fault.
+lockup latches and buffers to scan_out[i]. The chains of one group must be
+within 10% of each other, every flop and lockup latch of a group must be
+clocked from the port that names the group, and every scan flop and lockup
+latch must lie on exactly one chain. A chain may pass through a hard macro,
+from its pin scan_in[k] to its pin scan_out[k], which counts the macro's own
+chain k (from the +length<k>=N lines of LENGTHS.f) as flops. Exits 1 on any
+fault.
 """
 
 import argparse
@@ -20,6 +24,7 @@ import sys
 BALANCE = 0.10
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\)\s*;", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
+BUS = re.compile(r"\.(\w+)\s*\(\s*\{(.*?)\}\s*\)", re.S)
 
 
 def read_netlist(path):
@@ -33,10 +38,15 @@ def read_netlist(path):
         for pin, net in PIN.findall(body):
             if net:
                 pins[pin] = net.strip()
+        # Bus pins of macros, most significant bit first
+        for pin, items in BUS.findall(body):
+            nets = [each.strip() for each in items.split(",")]
+            for position, net in enumerate(nets):
+                pins["%s[%d]" % (pin, len(nets) - 1 - position)] = net
         cells[name.strip()] = (master, pins)
     for name, (master, pins) in cells.items():
         for pin, net in pins.items():
-            if pin in ("Q", "X", "Y", "L_LO", "L_HI", "Q_N"):
+            if pin in ("Q", "X", "Y", "L_LO", "L_HI", "Q_N", "GCLK"):
                 drivers.setdefault(net, []).append((name, pin))
             else:
                 loads.setdefault(net, []).append((name, pin))
@@ -53,6 +63,10 @@ def is_flop(master):
 
 def is_lockup(master):
     return master.startswith("sg13g2_dll")
+
+
+def is_clock_gate(master):
+    return master.startswith("sg13g2_slgcp") or master.startswith("sg13g2_lgcp")
 
 
 def is_buffer(master):
@@ -85,10 +99,15 @@ def same_signal(net, cells, loads):
     return [each for each, parity in zip(nets, parities) if parity == 0]
 
 
-def trace(index, cells, loads):
-    """Return (flops, latches, last flop) of chain index, or raise."""
+def walk(index, cells, loads, macros=None):
+    """Return the steps of chain index as (kind, name, flops), or raise.
+
+    A step is a flop, a lockup latch or one chain of a macro, which counts
+    the flops of that chain.
+    """
+    macros = macros or {}
     net = "scan_in[%d]" % index
-    flops, latches, visited = [], 0, set()
+    path, visited, length = [], set(), 0
     while True:
         nets = same_signal(net, cells, loads)
         steps = []
@@ -96,28 +115,77 @@ def trace(index, cells, loads):
             for name, pin in loads.get(each, []):
                 master = cells[name][0]
                 if (is_scan_flop(master) and pin == "SCD") or (is_lockup(master) and pin == "D"):
-                    steps.append(name)
+                    steps.append((name, None))
+                elif master in macros and pin.startswith("scan_in["):
+                    steps.append((name, int(pin[len("scan_in["):-1])))
         ends = [each for each in nets if each.startswith("scan_out[")]
         if not steps:
             if ends != ["scan_out[%d]" % index]:
                 raise ValueError("chain %d stops after %d flops at %s, reaching %s"
-                                 % (index, len(flops), net, ends or "no scan output"))
-            return flops, latches
+                                 % (index, length, net, ends or "no scan output"))
+            return path
         if len(steps) > 1:
             raise ValueError("chain %d forks after %d flops at %s into %s"
-                             % (index, len(flops), net, sorted(steps)[:4]))
+                             % (index, length, net, sorted(name for name, _ in steps)[:4]))
         step = steps[0]
         if step in visited:
-            raise ValueError("chain %d loops at %s" % (index, step))
+            raise ValueError("chain %d loops at %s" % (index, step[0]))
         visited.add(step)
-        master, pins = cells[step]
-        if is_lockup(master):
-            latches += 1
+        name, bit = step
+        master, pins = cells[name]
+        if bit is not None:
+            if bit not in macros[master]:
+                raise ValueError("chain %d: no length for chain %d of %s" % (index, bit, master))
+            path.append(("macro", "%s chain %d" % (name, bit), macros[master][bit]))
+            length += macros[master][bit]
+            net = pins.get("scan_out[%d]" % bit)
+        elif is_lockup(master):
+            path.append(("lockup", name, 0))
+            net = pins.get("Q")
         else:
-            flops.append(step)
-        net = pins.get("Q")
+            path.append(("flop", name, 1))
+            length += 1
+            net = pins.get("Q")
         if net is None:
-            raise ValueError("chain %d: %s has no output" % (index, step))
+            raise ValueError("chain %d: %s has no output" % (index, name))
+
+
+def trace(index, cells, loads, macros=None):
+    """Return (flops, latches) of chain index, or raise."""
+    path = walk(index, cells, loads, macros)
+    flops = [name for kind, name, _ in path if kind == "flop"]
+    latches = sum(1 for kind, _, _ in path if kind == "lockup")
+    return flops, latches
+
+
+def clock_root(name, pin, cells, drivers):
+    """The port or cell output that clocks a pin through buffers, inverters
+    and clock gates."""
+    net = cells[name][1].get(pin)
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        sources = drivers.get(net)
+        if not sources:
+            return net
+        source, output = sources[0]
+        master, pins = cells[source]
+        if is_buffer(master) or is_inverter(master):
+            net = pins.get("A")
+        elif is_clock_gate(master):
+            net = pins.get("CLK")
+        else:
+            return "%s/%s" % (source, output)
+    return "%s/%s unconnected" % (name, pin)
+
+
+def read_lengths(path):
+    lengths = {}
+    for line in open(path):
+        match = re.match(r"\+length(\d+)=(\d+)\s*$", line)
+        if match:
+            lengths[int(match.group(1))] = int(match.group(2))
+    return lengths
 
 
 def parse_group(text):
@@ -133,32 +201,62 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--group", action="append", required=True, help="NAME=FIRST-LAST,...")
+    parser.add_argument("--macro", action="append", default=[], help="MASTER=LENGTHS.f")
     parser.add_argument("--plusargs", help="file of +length<i>=N for the testbench")
     args = parser.parse_args()
 
-    cells, loads, _ = read_netlist(args.netlist)
-    faults, lengths, on_chain = [], {}, {}
-    print("%-10s %5s %6s %7s" % ("group", "chain", "flops", "lockups"))
+    faults, macros = [], {}
+    for macro in args.macro:
+        master, _, path = macro.partition("=")
+        macros[master] = read_lengths(path)
+        if not macros[master]:
+            faults.append("no chain lengths for %s in %s" % (master, path))
+
+    cells, loads, drivers = read_netlist(args.netlist)
+    lengths, on_chain, by_name = {}, {}, {}
+    print(("%-10s %5s %6s %7s  %s" % ("group", "chain", "flops", "lockups", "through" if macros else "")).rstrip())
     for group in args.group:
         name, indices = parse_group(group)
-        sizes = []
+        sizes, wrong_clock = [], []
         for index in indices:
             try:
-                flops, latches = trace(index, cells, loads)
+                path = walk(index, cells, loads, macros)
             except ValueError as fault:
                 faults.append(str(fault))
                 continue
-            for flop in flops:
-                on_chain.setdefault(flop, []).append(index)
-            lengths[index] = len(flops)
-            sizes.append(len(flops))
-            print("%-10s %5d %6d %7d" % (name, index, len(flops), latches))
+            length = 0
+            for kind, step, count in path:
+                length += count
+                if kind == "macro":
+                    continue
+                on_chain.setdefault(step, []).append(index)
+                root = clock_root(step, "GATE_N" if kind == "lockup" else "CLK", cells, drivers)
+                if root != name:
+                    wrong_clock.append((step, root))
+            latches = sum(1 for kind, _, _ in path if kind == "lockup")
+            through = ", ".join(step for kind, step, _ in path if kind == "macro")
+            lengths[index] = length
+            sizes.append(length)
+            print(("%-10s %5d %6d %7d  %s" % (name, index, length, latches, through)).rstrip())
         if len(sizes) == len(indices) and sizes:
             spread = (max(sizes) - min(sizes)) / max(sizes)
             print("%s: %d to %d flops, %.1f%% apart (limit %.0f%%)"
                   % (name, min(sizes), max(sizes), 100 * spread, 100 * BALANCE))
             if spread > BALANCE:
                 faults.append("%s chains differ by %.1f%%" % (name, 100 * spread))
+        if wrong_clock:
+            step, root = wrong_clock[0]
+            faults.append("%d cells of the %s chains are not clocked from %s, such as %s from %s"
+                          % (len(wrong_clock), name, name, step, root))
+        by_name.setdefault(name, []).append(sizes)
+
+    # Groups of one clock taken together, for the record
+    for name, groups in by_name.items():
+        sizes = [size for group in groups for size in group]
+        if len(groups) > 1 and sizes:
+            print("note: all %d %s chains %d to %d flops, %.1f%% apart"
+                  % (len(sizes), name, min(sizes), max(sizes),
+                     100 * (max(sizes) - min(sizes)) / max(sizes)))
 
     # Spare flops are scan flops with tied inputs, kept off the chains
     scan_flops = [name for name, (master, _) in cells.items()
@@ -166,9 +264,14 @@ def main():
     off_chain = [name for name in scan_flops if name not in on_chain]
     twice = [name for name, chains in on_chain.items() if len(chains) > 1]
     plain = [name for name, (master, _) in cells.items() if is_flop(master) and not is_scan_flop(master)]
-    print("scan flops %d, on chains %d" % (len(scan_flops), len(on_chain)))
+    lockups = [name for name, (master, _) in cells.items() if is_lockup(master)]
+    loose = [name for name in lockups if name not in on_chain]
+    print("scan flops %d, on chains %d" % (len(scan_flops), len(scan_flops) - len(off_chain)))
+    print("lockup latches %d, on chains %d" % (len(lockups), len(lockups) - len(loose)))
     if off_chain and not faults:
         faults.append("%d scan flops on no chain, such as %s" % (len(off_chain), off_chain[:3]))
+    if loose and not faults:
+        faults.append("%d lockup latches on no chain, such as %s" % (len(loose), loose[:3]))
     if twice:
         faults.append("%d flops on two chains, such as %s" % (len(twice), twice[:3]))
     if plain:
