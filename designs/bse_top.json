@@ -4,6 +4,7 @@
     "rtl/bse_pkg.sv",
     "rtl/lib/bse_sync.sv",
     "rtl/lib/bse_reset_sync.sv",
+    "rtl/lib/bse_reset_stage.sv",
     "rtl/lib/bse_clock_gate.sv",
     "rtl/lib/bse_sram_1p.sv",
     "rtl/lib/bse_sram_2p.sv",

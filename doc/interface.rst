@@ -41,7 +41,8 @@ clk          in    1                               north, middle   Core clock, 1
                                                                    own root clock gate.
 rst_n        in    1      async                    north, middle   Core reset, active low. Asserted
                                                                    asynchronously, released through a
-                                                                   two-flop synchronizer on ``clk``.
+                                                                   two-flop synchronizer on ``clk`` and
+                                                                   then a reset stage in each unit.
 pix_data     in    128    ``clk``                  south           One beat of eight pixels (section 3.1).
                                                                    The pins of ``pix_data[32*b +: 32]`` are
                                                                    placed under engine ``b``.
@@ -66,7 +67,7 @@ ring_out     out   1      ``ring_clk``  ``R[0]``   east            ``R[0]``, or 
 scan_en      in    1      static                   west            Scan shift enable. Also the test enable
                                                                    of every root clock gate.
 test_mode    in    1      static                   west            Test mode. Bypasses the reset
-                                                                   synchronizers.
+                                                                   synchronizers and stages.
 scan_in      in    21     section 2.3              west            Scan chain inputs.
 scan_out     out   21     section 2.3              west            Scan chain outputs.
 ===========  ====  =====  ============  =========  ==============  ========================================
@@ -467,7 +468,10 @@ Reset             Minimum     While asserted                      After release
                               engines are reset. The ring, its    whose acknowledge it had seen is
                               shadow, the snapshot register and   lost, and the host repeats it.
                               a request already raised are        Status counters start from 0.
-                              kept.
+                              kept.                               ``pix_ready`` rises in cycle 4,
+                                                                  counted from the first rising
+                                                                  edge that samples ``rst_n`` high
+                                                                  (specification 6.2).
 ``ring_rst_n``    3 cycles    The ring does not shift. The        The core holds either its previous
                   (120 ns)    request, the acknowledge            pending set or the complete new
                               synchronizer and the shift control  one. An update cut short loses its
@@ -481,8 +485,8 @@ engine ``rst_n``  2 cycles    ``pix_ready`` and ``cand_valid``    Both stay 0 fo
                                                                   then is taken.
 ================  ==========  ==================================  ==================================
 
-In ``test_mode`` the reset synchronizers are bypassed, so that scan controls
-the resets.
+In ``test_mode`` the reset synchronizers and the units' reset stages are
+bypassed, so that scan controls the resets.
 
 8 Requests that meet
 ====================

@@ -309,8 +309,8 @@ that is held (3.8) keeps the threshold that was latched when it arrived.
 stream (section 2.2) with the halo from its neighbours, and keeps a FIFO of 8
 engine beats per band. ``pix_ready`` is registered and is 1 when every band
 FIFO can take the beat, the frame-context FIFO (4.8) has room at a row start,
-and the core is out of reset. A top row of 64 beats feeds 67 engine beats, so
-``pix_ready`` falls about 3 cycles in each row.
+and ``pix_dist`` is out of reset (6.2). A top row of 64 beats feeds 67 engine
+beats, so ``pix_ready`` falls about 3 cycles in each row.
 
 The top counts beats within a row (0 to 63). A row is always 64 beats.
 ``pix_eol`` on another beat, or missing on beat 63, sets the frame's framing
@@ -553,8 +553,10 @@ in that cycle, so an output that froze when its clock stopped is never read.
 
 The reset synchronizers, the gate enables, the ``clk`` side of the update
 handshake and the pending and active sets run on the ungated clock. Gates are
-open during a reset and for 4 cycles after its release. The top forces to 0
-the valid and ready of every port whose clock is stopped.
+open during a reset and for 4 cycles after the synchronizer releases it
+(cycles 2 to 5 in 6.2). Each unit's reset stage therefore releases on an open
+gate, and the unit runs for 3 cycles before its gate may close. The top forces
+to 0 the valid and ready of every port whose clock is stopped.
 
 5 Records and registers
 =======================
@@ -676,9 +678,21 @@ request and acknowledge (two-flop synchronizers), the shadow and the snapshot
 ----------
 
 Each domain has its own reset, asserted asynchronously and released through a
-two-flop synchronizer on its ungated clock. In ``test_mode`` the synchronizer
-is bypassed by the port, so that scan controls the reset. The following table
-gives what each reset alone does.
+two-flop synchronizer on its ungated clock. In the core domain every unit of
+the top (``pix_dist``, ``frame_ctx``, the ``clk`` side of ``cfg_ring``, each
+``cand_sink``, ``sorter``, the peak list, ``refine``, ``fit`` and
+``result_out``) takes the synchronized reset through a reset stage of its own.
+The stage is one flop on the unit's clock (the ungated one where a unit has
+two), cleared by the synchronized reset with its input tied to 1, and is placed
+in the unit's region. Assertion therefore stays asynchronous, and every unit
+leaves reset exactly one cycle after the synchronizer releases. The stages keep
+each unit's reset tree inside its region, because a single tree from the
+synchronizer to every unit spans the die and missed recovery at placement. The
+synchronizer itself drives only the stages, the gate enables and the state that
+they are computed from, the top's flags of discarded engine beats, and the
+engines, which synchronize the reset again (3.9). In ``test_mode`` the
+synchronizers and the stages are bypassed by the port, so that scan controls
+the reset. The following table gives what each reset alone does.
 
 ================  ============================================  ==============================
 Reset             Clears                                        Keeps
@@ -696,6 +710,22 @@ A core reset during an update clears the sets to their defaults. If the ring
 side has not yet seen the acknowledge, the request is still up and is served
 after release. If it has, the update is lost, and the host repeats updates
 made during a core reset.
+
+The following table gives the release of the core reset. Cycle 1 begins with
+the first rising edge of ``clk`` at which ``rst_n`` is high. A beat offered in
+the first cycle with ``pix_ready`` at 1 is taken at the end of it.
+
+=====  ====================================================  ===============
+Cycle  Out of reset                                          ``pix_ready``
+=====  ====================================================  ===============
+1      nothing                                               0
+2      synchronizer output, gate enables and their state     0
+3      every unit of the top, through its reset stage        0
+4      engines, through their own synchronizers              1
+=====  ====================================================  ===============
+
+With ``test_mode`` at 1 every synchronizer and stage is bypassed, so the whole
+core leaves reset with ``rst_n`` and ``pix_ready`` is 1 from cycle 1.
 
 The minimum assertion of ``rst_n`` is 8 cycles of ``clk``: the two-flop
 synchronizer, one edge for every gated branch (the gates are open in reset)
@@ -1158,7 +1188,8 @@ bands         Each band's engine with its ``band_reverse``    One candidate for 
 The following table gives the runs of the top's testbench. The gate
 assertions of ``bse_top`` (no beat to an engine whose gate has not been open
 for a cycle, no valid or ready from a stopped unit) are checked in every run
-in the simulator.
+in the simulator, and ``pix_ready`` against the release table of 6.2 at every
+core reset of every run.
 
 ==============  ==============================================  ==============================================
 Run             Stimulus                                        Checks
@@ -1173,11 +1204,11 @@ dr2_idle        Idle, frame, its result held into the idle      Both results aga
                 window, idle, frame
 dr3_resets      Both resets at minimum length from a random     The outcomes of 6.2, no transfer during a
                 start with a frame offered during reset, a      reset, a pending set either old or complete,
-                request held through a core reset, core-reset   both outcomes reached in each sweep
-                and ring-reset sweeps in 10 ns steps over
-                400 ns of the handshake with frames in flight,
+                request held through a core reset, core-reset   both outcomes reached in each sweep, the
+                and ring-reset sweeps in 10 ns steps over       frame after the reset in ``test_mode``
+                400 ns of the handshake with frames in flight,  against the model
                 both resets together, shifts during a ring
-                reset
+                reset, a core reset in ``test_mode``
 dr4_handover    Frames of 1 and 40 rows, ``res_ready`` at 0     Every record once and in order, back-pressure
                 for three frame times, then random lengths,     reaching ``pix_ready``, ``res_data`` held
                 gaps and result back-pressure

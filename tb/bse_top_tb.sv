@@ -404,6 +404,30 @@ module bse_top_tb;
     end
   end
 
+  // Release of the core reset, counted from the first rising edge that
+  // samples rst_n high. The synchronizer takes two edges and each unit's
+  // reset stage one more, so the registered pix_ready is 0 in cycles 1 to 3
+  // and 1 in cycle 4. In test_mode both are bypassed and it is 1 in cycle 1.
+  int release_cycle;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1)
+      release_cycle <= 0;
+    else if (release_cycle < 8)
+      release_cycle <= release_cycle + 1;
+  end
+
+  always @(negedge clk) begin
+    if (armed && !test_mode) begin
+      if (release_cycle >= 1 && release_cycle <= 3 && pix_ready !== 1'b0)
+        fail($sformatf("pix_ready is %b in cycle %0d after the core reset release", pix_ready, release_cycle));
+      if (release_cycle == 4 && pix_ready !== 1'b1)
+        fail($sformatf("pix_ready is %b in cycle 4 after the core reset release", pix_ready));
+    end
+    if (armed && test_mode && release_cycle == 1 && pix_ready !== 1'b1)
+      fail($sformatf("pix_ready is %b in cycle 1 after a core reset release in test_mode", pix_ready));
+  end
+
   // ===========================================================================
   // Sequence helpers on the core clock
   // ===========================================================================
@@ -1049,6 +1073,24 @@ module bse_top_tb;
     queue_frame(probe_job("frame after the last reset"));
     queue_frame(closing_job());
     drain();
+
+    // a core reset in test_mode acts from the port, and the core then runs
+    // normally with scan_en at 0
+    fork
+      core_reset();
+    join_none
+    wait_cycles(2);
+    test_mode = 1'b1;
+    wait (rst_n === 1'b1);
+    queue_frame(probe_job("frame after a core reset in test_mode"));
+    queue_frame(closing_job());
+    drain();
+    fork
+      core_reset();
+    join_none
+    wait_cycles(2);
+    test_mode = 1'b0;
+    wait (rst_n === 1'b1);
 
     // both outcomes of each sweep must have been reached
     for (int sweep = 0; sweep < 2; sweep++) begin

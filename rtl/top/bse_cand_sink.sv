@@ -8,6 +8,7 @@ module bse_cand_sink
   input  logic                         clk,
   input  logic                         bank_clk,
   input  logic                         rst_n,
+  input  logic                         test_mode,
   input  logic [1:0]                   band,
 
   // Engine link
@@ -42,6 +43,20 @@ module bse_cand_sink
   localparam int ENTRY_W  = KEY_W + POINTER_W;
 
   // --------------------------------------------------------------------------
+  // Reset stage
+  // --------------------------------------------------------------------------
+  // The stage runs on the bank's ungated clock, so that its release does not
+  // depend on the engine's gate.
+  logic unit_rst_n;
+
+  bse_reset_stage u_reset_stage (
+    .clk         (bank_clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .stage_rst_n (unit_rst_n)
+  );
+
+  // --------------------------------------------------------------------------
   // Link capture
   // --------------------------------------------------------------------------
   logic                    capture;
@@ -56,8 +71,8 @@ module bse_cand_sink
   assign capture_trailer = capture && cand_last;
   assign first_word      = !word_index[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n)
       word_index <= '0;
     else if (capture_trailer)
       word_index <= '0;
@@ -84,8 +99,8 @@ module bse_cand_sink
   assign shifted_live = pop ? (key_live >> 1) : key_live;
   assign write_here   = {KEY_FIFO{push}} & ~shifted_live & {shifted_live[KEY_FIFO-2:0], 1'b1};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n)
       key_live <= '0;
     else
       key_live <= shifted_live | write_here;
@@ -128,8 +143,8 @@ module bse_cand_sink
 
   assign trailer_done = trailer_pending && !key_live[0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
       trailer_pending <= 1'b0;
       frame_count     <= '0;
     end else begin
@@ -167,8 +182,8 @@ module bse_cand_sink
                    && key_room
                    && !grant_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n)
       cand_ready <= 1'b0;
     else
       cand_ready <= ready_next;
@@ -184,8 +199,8 @@ module bse_cand_sink
   assign read_accept = read_request && read_grant;
   assign grant_next  = read_request && !read_accept;
 
-  always_ff @(posedge bank_clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge bank_clk or negedge unit_rst_n) begin
+    if (!unit_rst_n)
       read_grant <= 1'b0;
     else
       read_grant <= grant_next;
@@ -206,8 +221,8 @@ module bse_cand_sink
   assign column_band = cand_data[46:45] + (first_word ? band : 2'd0);
   assign mapped      = {cand_data[63:47], column_band, cand_data[44:0]};
 
-  always_ff @(posedge bank_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge bank_clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
       bank_write <= 1'b0;
       bank_read  <= 1'b0;
     end else begin
@@ -246,8 +261,8 @@ module bse_cand_sink
   // access time leaves no room for logic or wire.
   logic read_taken;
 
-  always_ff @(posedge bank_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge bank_clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
       read_taken <= 1'b0;
       read_valid <= 1'b0;
     end else begin

@@ -16,6 +16,7 @@ module bse_cfg_ring
   // core side, ungated clock
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
   input  logic                      frame_start,
   input  logic [15:0]               result_count,
   input  logic                      event_framing_error,
@@ -90,6 +91,18 @@ module bse_cfg_ring
   assign ring_out = pending | ring[0];
 
   // --------------------------------------------------------------------------
+  // Core reset stage
+  // --------------------------------------------------------------------------
+  logic unit_rst_n;
+
+  bse_reset_stage u_reset_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .stage_rst_n (unit_rst_n)
+  );
+
+  // --------------------------------------------------------------------------
   // Core side of the handshake
   // --------------------------------------------------------------------------
 
@@ -98,15 +111,15 @@ module bse_cfg_ring
 
   bse_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (unit_rst_n),
     .d     (request),
     .q     (request_seen)
   );
 
   assign capture = request_seen & ~acknowledge;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n)
       acknowledge <= 1'b0;
     else
       acknowledge <= request_seen;
@@ -124,22 +137,22 @@ module bse_cfg_ring
   logic                     waiting;
 
   // The shadow is stable while the request is up.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n)
       pending_set <= SET_RESET;
     else if (capture)
       pending_set <= ring[RING_LEN-1:STATUS_W];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n)
       active_threshold <= SET_RESET[BANDS*SUM_W-1:0];
     else if (frame_start)
       active_threshold <= pending_set[BANDS*SUM_W-1:0];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n)
       waiting <= 1'b0;
     else if (capture)
       waiting <= 1'b1;
@@ -161,8 +174,8 @@ module bse_cfg_ring
   logic        discarded;
 
   // frames started, also the number of the frame starting now
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n)
       frames <= '0;
     else if (frame_start)
       frames <= frames + 16'd1;
@@ -171,8 +184,8 @@ module bse_cfg_ring
   assign frame_number = frames;
 
   // sticky flags, cleared by the snapshot
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
       framing_error <= 1'b0;
       dropped       <= 1'b0;
       no_fit        <= 1'b0;

@@ -7,6 +7,7 @@ module bse_fit
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
 
   // Peak list
   input  logic                  list_valid,
@@ -35,6 +36,18 @@ module bse_fit
   output logic [RESULT_W-1:0]   record_data,
   input  logic                  record_ready
 );
+
+  // --------------------------------------------------------------------------
+  // Reset stage
+  // --------------------------------------------------------------------------
+  logic unit_rst_n;
+
+  bse_reset_stage u_reset_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .stage_rst_n (unit_rst_n)
+  );
 
   // --------------------------------------------------------------------------
   // Operations of the multiply-accumulate unit
@@ -313,8 +326,8 @@ module bse_fit
   assign mac_shift = (mac_term == 2'd0) && !mac_first && !is_accumulation(mac_op);
   assign mac_end   = !mac_idle && (mac_group == 3'd0) && (mac_term == last_term(mac_op));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
       mac_op    <= OP_NONE;
       mac_group <= '0;
       mac_term  <= '0;
@@ -454,8 +467,8 @@ module bse_fit
   assign div_start    = is_division(divide_op) && !div_busy;
   assign div_rounding = (divide_op == OP_INDEX2_H) || (divide_op == OP_INDEX2_K);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
       complete_op <= OP_NONE;
       write_op    <= OP_NONE;
       divide_op   <= OP_NONE;
@@ -478,9 +491,9 @@ module bse_fit
   // is never made in the cycle that takes a magnitude, and a second division
   // never arrives while one waits for the divider.
   /* verilator lint_off SYNCASYNCNET */
-  adder_free : assert property (@(posedge clk) disable iff (!rst_n)
+  adder_free : assert property (@(posedge clk) disable iff (!unit_rst_n)
     !write_magnitude || (complete_op == OP_NONE));
-  divide_slot_free : assert property (@(posedge clk) disable iff (!rst_n)
+  divide_slot_free : assert property (@(posedge clk) disable iff (!unit_rst_n)
     !write_magnitude || (divide_op == OP_NONE) || div_start || (divide_op == OP_LATTICE_DET));
   /* verilator lint_on SYNCASYNCNET */
 
@@ -510,7 +523,7 @@ module bse_fit
 
   bse_div u_divider (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (unit_rst_n),
     .start    (div_start),
     .rounding (div_rounding),
     .dividend (total),
@@ -663,8 +676,8 @@ module bse_fit
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
       state           <= S_IDLE;
       second_pass     <= 1'b0;
       remaining       <= '0;

@@ -7,6 +7,7 @@ module bse_frame_ctx
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
 
   // Frame start at the top
   input  logic                 push,
@@ -25,6 +26,18 @@ module bse_frame_ctx
 );
 
   localparam int DEPTH = 4;
+
+  // --------------------------------------------------------------------------
+  // Reset stage
+  // --------------------------------------------------------------------------
+  logic unit_rst_n;
+
+  bse_reset_stage u_reset_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .stage_rst_n (unit_rst_n)
+  );
 
   logic [15:0]          frames  [DEPTH];
   logic [FIT_CFG_W-1:0] configs [DEPTH];
@@ -50,8 +63,8 @@ module bse_frame_ctx
   assign do_push = push && !full;
   assign do_pop  = pop && head_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
       write_index <= '0;
       read_index  <= '0;
       count       <= '0;
@@ -71,8 +84,8 @@ module bse_frame_ctx
   // --------------------------------------------------------------------------
   // An error seen in the open frame marks the entry pushed last. An error on
   // the beat that starts a frame comes with the push instead.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
       errors <= '0;
     end else begin
       if (error_set && head_valid) begin

@@ -8,6 +8,7 @@ module bse_peak_list
   input  logic                                   clk,
   input  logic                                   free_clk,
   input  logic                                   rst_n,
+  input  logic                                   test_mode,
 
   // Sorter copy
   input  logic                                   copy,
@@ -35,6 +36,18 @@ module bse_peak_list
 );
 
   // --------------------------------------------------------------------------
+  // Reset stage
+  // --------------------------------------------------------------------------
+  logic unit_rst_n;
+
+  bse_reset_stage u_reset_stage (
+    .clk         (free_clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .stage_rst_n (unit_rst_n)
+  );
+
+  // --------------------------------------------------------------------------
   // Storage
   // --------------------------------------------------------------------------
   // Written only by the copy, so it runs on the sorter's clock and holds
@@ -60,8 +73,8 @@ module bse_peak_list
   // --------------------------------------------------------------------------
   // The copy and the release come from two gated units, so the state that
   // both of them change runs on the ungated clock.
-  always_ff @(posedge free_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge free_clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
       list_held     <= 1'b0;
       release_count <= '0;
     end else begin

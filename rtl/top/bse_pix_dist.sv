@@ -7,6 +7,7 @@ module bse_pix_dist
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             test_mode,
 
   // Pixel input
   input  logic [BANDS*2*PIX_W-1:0]         pix_data,
@@ -42,6 +43,18 @@ module bse_pix_dist
   localparam int LAST    = TOP_BEATS - 1;
 
   // --------------------------------------------------------------------------
+  // Reset stage
+  // --------------------------------------------------------------------------
+  logic unit_rst_n;
+
+  bse_reset_stage u_reset_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .stage_rst_n (unit_rst_n)
+  );
+
+  // --------------------------------------------------------------------------
   // Framing
   // --------------------------------------------------------------------------
   // The beat is classified as it is accepted, so that the band FIFOs are
@@ -65,8 +78,8 @@ module bse_pix_dist
   assign row_end   = forward && (beat == 6'(LAST));
   assign frame_end = row_end && (row == 9'(ROWS - 1));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
       beat       <= '0;
       row        <= '0;
       frame_open <= 1'b0;
@@ -106,8 +119,8 @@ module bse_pix_dist
     in_data <= pix_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
       in_valid         <= 1'b0;
       push_first       <= 1'b0;
       push_second      <= 1'b0;
@@ -140,8 +153,8 @@ module bse_pix_dist
   // the new configuration set has reached the engine.
   logic [1:0] start_wait;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n)
       start_wait <= '0;
     else if (frame_start)
       start_wait <= 2'd2;
@@ -174,8 +187,8 @@ module bse_pix_dist
     assign credit_next[b] = credit[b] + credit_add - 4'(popped[b]);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n)
       credit <= '0;
     else
       credit <= credit_next;
@@ -227,8 +240,8 @@ module bse_pix_dist
   assign ready_idle   = fit_single && !((beat == 6'd0) && context_full);
   assign ready_accept = fit_pair && !(((beat == 6'(LAST)) || !frame_open) && context_full);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n)
       ready_q <= 1'b0;
     else if (accept)
       ready_q <= ready_accept;
@@ -326,8 +339,8 @@ module bse_pix_dist
 
     logic pop_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge unit_rst_n) begin
+      if (!unit_rst_n) begin
         write_ptr <= '0;
         read_ptr  <= '0;
         count     <= '0;
@@ -359,8 +372,8 @@ module bse_pix_dist
         out_data <= head[BEAT_W-1:0];
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge unit_rst_n) begin
+      if (!unit_rst_n) begin
         out_full  <= 1'b0;
         out_live  <= 1'b0;
         out_first <= 1'b0;

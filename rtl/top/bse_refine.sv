@@ -7,6 +7,7 @@ module bse_refine
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
 
   // Fit
   input  logic                    pass_start,
@@ -35,6 +36,18 @@ module bse_refine
 
   localparam int QUOTIENT_W = 15;
   localparam int DIVISOR_W  = SUM_W;
+
+  // --------------------------------------------------------------------------
+  // Reset stage
+  // --------------------------------------------------------------------------
+  logic unit_rst_n;
+
+  bse_reset_stage u_reset_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .stage_rst_n (unit_rst_n)
+  );
 
   typedef enum logic [2:0] {
     S_IDLE,
@@ -162,8 +175,8 @@ module bse_refine
   // --------------------------------------------------------------------------
   // Control
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
       state             <= S_IDLE;
       half              <= 1'b0;
       remaining         <= '0;

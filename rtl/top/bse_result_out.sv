@@ -7,6 +7,7 @@ module bse_result_out
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
 
   // Fit
   input  logic                record_valid,
@@ -25,6 +26,18 @@ module bse_result_out
 
   localparam int NO_FIT_BIT = 119;
 
+  // --------------------------------------------------------------------------
+  // Reset stage
+  // --------------------------------------------------------------------------
+  logic unit_rst_n;
+
+  bse_reset_stage u_reset_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .stage_rst_n (unit_rst_n)
+  );
+
   logic take;
   logic taken;
 
@@ -33,8 +46,8 @@ module bse_result_out
 
   // The count follows a registered pulse, because res_ready arrives late
   // from its pin and the 16-bit increment does not fit behind it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n) begin
       res_valid    <= 1'b0;
       taken        <= 1'b0;
       stat_results <= '0;

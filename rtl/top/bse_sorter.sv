@@ -8,6 +8,7 @@ module bse_sorter
   input  logic                                       clk,
   input  logic                                       clock_on,
   input  logic                                       rst_n,
+  input  logic                                       test_mode,
 
   // Key FIFOs
   input  logic [BANDS-1:0]                           key_valid,
@@ -37,6 +38,18 @@ module bse_sorter
   localparam int RANK_W  = KEY_W + POINTER_W;
   localparam int GROUPS  = 8;
   localparam int PER_KEY = MAX_RECORDS / GROUPS;
+
+  // --------------------------------------------------------------------------
+  // Reset stage
+  // --------------------------------------------------------------------------
+  logic unit_rst_n;
+
+  bse_reset_stage u_reset_stage (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .stage_rst_n (unit_rst_n)
+  );
 
   // --------------------------------------------------------------------------
   // Round robin over the key FIFOs
@@ -72,8 +85,8 @@ module bse_sorter
     key_pop[chosen] = take;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n)
       turn <= '0;
     else if (take)
       turn <= chosen + 2'd1;
@@ -88,8 +101,8 @@ module bse_sorter
   logic [GROUPS-1:0]              key_live;
   logic [GROUPS-1:0][RANK_W-1:0]  key_rank;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n)
       key_live <= '0;
     else
       key_live <= {GROUPS{take}};
@@ -136,8 +149,8 @@ module bse_sorter
         rank <= rank_above;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n)
+    always_ff @(posedge clk or negedge unit_rst_n) begin
+      if (!unit_rst_n)
         live <= 1'b0;
       else if (copy)
         live <= 1'b0;
@@ -162,8 +175,8 @@ module bse_sorter
   assign trailers_in = (sink_parity == {BANDS{!collect_parity}});
   assign copy        = trailers_in && (key_valid == '0) && !key_live[0] && !list_held && clock_on;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n)
       collect_parity <= 1'b0;
     else if (copy)
       collect_parity <= !collect_parity;

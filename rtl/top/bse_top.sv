@@ -120,6 +120,7 @@ module bse_top
     .ring_out            (ring_out),
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .test_mode           (test_mode),
     .frame_start         (frame_start),
     .result_count        (result_count),
     .event_framing_error (event_framing_error),
@@ -151,6 +152,7 @@ module bse_top
   bse_pix_dist u_pix_dist (
     .clk              (pix_dist_clk),
     .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
     .pix_data         (pix_data),
     .pix_valid        (pix_valid),
     .pix_sof          (pix_sof),
@@ -195,6 +197,7 @@ module bse_top
   bse_frame_ctx u_frame_ctx (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
     .push        (frame_start),
     .push_frame  (frame_number),
     .push_config (fit_cfg),
@@ -287,6 +290,7 @@ module bse_top
       .clk             (engine_clk[b]),
       .bank_clk        (clk),
       .rst_n           (core_rst_n),
+      .test_mode       (test_mode),
       .band            (2'(b)),
       .cand_data       (cand_data),
       .cand_valid      (sink_cand_valid),
@@ -332,6 +336,7 @@ module bse_top
     .clk             (sorter_clk),
     .clock_on        (sorter_on),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .key_valid       (key_valid),
     .key_data        (key_data),
     .key_pop         (sorter_pop),
@@ -369,6 +374,7 @@ module bse_top
     .clk           (sorter_clk),
     .free_clk      (clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .copy          (list_copy),
     .copy_pointers (copy_pointers),
     .copy_count    (copy_count),
@@ -408,6 +414,7 @@ module bse_top
   bse_refine u_refine (
     .clk               (refine_clk),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
     .pass_start        (pass_start),
     .pass_release      (pass_release),
     .peak_valid        (peak_valid),
@@ -429,6 +436,7 @@ module bse_top
   bse_fit u_fit (
     .clk                (refine_clk),
     .rst_n              (core_rst_n),
+    .test_mode          (test_mode),
     .list_valid         (list_held),
     .list_count         (list_count),
     .list_framing_error (list_error),
@@ -467,6 +475,7 @@ module bse_top
   bse_result_out u_result_out (
     .clk          (result_clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .record_valid (record_offered),
     .record_data  (record_data),
     .record_ready (record_ready),
