@@ -55,6 +55,11 @@ if {$engine_mode eq "shift"} {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# Long wires are buffered to edges of 0.75 ns at most, far inside the
+# library's 2.5 ns, because a slow edge on a long wire is what coupling to
+# its neighbours delays most.
+set_max_transition 0.75 [current_design]
+
 # Every port is registered on both sides of the boundary, and the top keeps at
 # least 60% of the period on its side. Each port therefore sees 0.6 x 6.4 =
 # 3.84 ns outside, counted from the mean clock arrival at the registers, and

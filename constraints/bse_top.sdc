@@ -61,6 +61,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.050 [get_ports {res_data[*] res_valid}]
 
+# Long wires are buffered to edges of 0.75 ns at most, far inside the
+# library's 2.5 ns, because a slow edge on a long wire is what coupling to
+# its neighbours delays most.
+set_max_transition 0.75 [current_design]
+
 # Budgets count from the mean clock arrival at the registers. In shift every
 # port has the tester's 10 ns. The scan data ports carry nothing at the core
 # rate, so in func they get 0.1 ns outside the block, which leaves the

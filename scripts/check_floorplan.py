@@ -8,18 +8,46 @@ Usage: check_floorplan.py --def PLACED.def --lef LEF... --config config.mk
 """
 
 import argparse
+import os
 import re
 import sys
 
+SRAM_COUNT = 6
 UTILIZATION_TARGET = 62.0
 UTILIZATION_RANGE = (55.0, 65.0)
-CHANNEL_MIN_UM = 40.0
+CHANNEL_MIN_UM = 50.0
 KEEPOUT_MIN_UM = 1.0
+FENCE_GAP_MAX_UM = 5.0
+PIN_EDGE_TOLERANCE_UM = 1.0
 CAPTURE_REACH_UM = 20.0
+CAPTURE_DEPTH = 4
+DATA_OUTPUT = re.compile(r"DOUT")
+CLOCK_PIN = "CLK"
+SCAN_INPUT_PIN = "SCD"
+STRIP_MARGIN_UM = 10.0
 TOP_SIGNAL_LAYER = "Metal5"
 TOP_SUPPLY_LAYER = "TopMetal1"
+CORE_SIDE = "east"
 SOUTH_PORTS = re.compile(r"pix_")
 NOT_COUNTED = ("SPACER", "WELLTAP", "ANTENNACELL", "ENDCAP")
+SUPPLY_USES = ("POWER", "GROUND")
+WIRE_KEYWORDS = ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD")
+
+# Placed point of a master point (x, y) in a master of width w and height h
+ORIENTATIONS = {
+    "N":  lambda x, y, w, h: (x, y),
+    "S":  lambda x, y, w, h: (w - x, h - y),
+    "W":  lambda x, y, w, h: (h - y, x),
+    "E":  lambda x, y, w, h: (y, w - x),
+    "FN": lambda x, y, w, h: (w - x, y),
+    "FS": lambda x, y, w, h: (x, h - y),
+    "FW": lambda x, y, w, h: (y, x),
+    "FE": lambda x, y, w, h: (h - y, w - x),
+}
+TURNED = ("W", "E", "FW", "FE")
+
+SIDES = ("east", "west", "north", "south")
+OPPOSITE = {"east": "west", "west": "east", "north": "south", "south": "north"}
 
 
 # ----------------------------------------------------------------------------
@@ -36,7 +64,8 @@ def read_lefs(paths):
             if words[0] == "LAYER" and len(words) == 2 and macro is None:
                 layers.append(words[1])
             elif words[0] == "MACRO":
-                macro = {"class": "", "size": (0.0, 0.0), "pins": {}, "layers": set()}
+                macro = {"class": "", "size": (0.0, 0.0), "pins": {}, "layers": set(),
+                         "directions": {}, "uses": {}}
                 macros[words[1]] = macro
             elif macro is None:
                 continue
@@ -48,6 +77,10 @@ def read_lefs(paths):
                 macro["size"] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN":
                 pin = words[1]
+            elif words[0] == "DIRECTION" and pin is not None:
+                macro["directions"][pin] = words[1]
+            elif words[0] == "USE" and pin is not None:
+                macro["uses"][pin] = words[1]
             elif words[0] == "RECT" and pin is not None and pin not in macro["pins"]:
                 x1, y1, x2, y2 = map(float, words[1:5])
                 macro["pins"][pin] = ((x1 + x2) / 2, (y1 + y2) / 2)
@@ -58,19 +91,72 @@ def read_lefs(paths):
     return layers, macros
 
 
-def read_config(path):
-    settings = {}
-    for line in open(path):
-        match = re.match(r"\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
-    return settings
+def read_layer_directions(paths):
+    directions, layer = {}, None
+    for path in paths:
+        for line in open(path):
+            words = line.replace(";", " ").split()
+            if len(words) == 2 and words[0] == "LAYER" and not line[0].isspace():
+                layer = words[1]
+            elif words[:1] == ["DIRECTION"] and layer is not None:
+                directions.setdefault(layer, words[1])
+            elif words[:1] == ["END"]:
+                layer = None
+    return directions
+
+
+def expand(text, variables):
+    for _ in range(10):
+        expanded = re.sub(r"\$[({](\w+)[)}]", lambda match: variables.get(match.group(1), match.group(0)), text)
+        if expanded == text:
+            break
+        text = expanded
+    return text
+
+
+def read_config(path, variables=None, files=None):
+    """Variables of a makefile and of the files it includes.
+
+    Values that call make functions are left to the variables given, so a
+    config's own folder stands in for ENGINE_FLOW.
+    """
+    if variables is None:
+        variables = {"ENGINE_FLOW": os.path.dirname(os.path.abspath(path))}
+    if files is not None:
+        files.append(path)
+    lines = open(path).read().replace("\\\n", " ").splitlines()
+    for line in lines:
+        line = line.split("#", 1)[0]
+        include = re.match(r"\s*(-?include|sinclude)\s+(.+?)\s*$", line)
+        if include:
+            for name in expand(include.group(2), variables).split():
+                if "$" in name:
+                    raise ValueError("%s: cannot resolve include %s" % (path, include.group(2)))
+                if not os.path.isfile(name):
+                    if include.group(1) == "include":
+                        raise ValueError("%s: included file %s is missing" % (path, name))
+                    continue
+                read_config(name, variables, files)
+            continue
+        match = re.match(r"\s*(?:export\s+|override\s+)*(\w+)\s*([:?+]?=)\s*(.*?)\s*$", line)
+        if match is None:
+            continue
+        name, operator, value = match.groups()
+        if re.search(r"\$[({]\w+\s", value):
+            continue
+        if operator == "?=" and name in variables:
+            continue
+        if operator == "+=" and name in variables:
+            value = variables[name] + " " + value
+        variables[name] = expand(value, variables)
+    return variables
 
 
 def read_def(path):
     text = open(path).read()
     design = {"components": {}, "pins": {}, "blockages": [], "regions": {},
-              "groups": {}, "nets": {}, "wire_layers": set()}
+              "groups": {}, "nets": {}, "wire_layers": set(), "special": [], "vias": {},
+              "special_read": False}
     design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
     design["die"] = tuple(int(value) for value in die.groups())
@@ -116,13 +202,101 @@ def read_def(path):
                 break
             members.append(word)
         design["groups"][words[1]] = {"members": members, "region": region.group(1) if region else None}
-    for entry in section("NETS") + section("SPECIALNETS"):
+    for entry in section("VIAS"):
+        design["vias"][entry.split()[1]] = read_def_via(entry)
+    for entry in section("NETS"):
         words = entry.split()
-        design["nets"][words[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
+        connections = re.split(r"\s\+\s", entry, 1)[0]
+        design["nets"][words[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
         for layer in re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\S+)", entry):
-            if not entry.startswith("- VDD") and not entry.startswith("- VSS"):
-                design["wire_layers"].add(layer)
+            design["wire_layers"].add(layer)
+    design["special_read"] = re.search(r"^SPECIALNETS \d+ ;", text, re.M) is not None
+    for entry in section("SPECIALNETS"):
+        words = entry.split()
+        use = re.search(r"\+ USE (\S+)", entry)
+        supply = use is not None and use.group(1) in SUPPLY_USES
+        design["nets"][words[1]] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", re.split(r"\s\+\s", entry, 1)[0])
+        for shape in read_special_wiring(entry):
+            if supply:
+                design["special"].append((words[1],) + shape)
+            else:
+                design["wire_layers"].add(shape[0])
     return design
+
+
+def read_def_via(entry):
+    """Shapes of a DEF via by layer, in database units about its origin."""
+    shapes = {}
+    for layer, x1, y1, x2, y2 in re.findall(r"\+ RECT\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry):
+        shapes.setdefault(layer, []).append((int(x1), int(y1), int(x2), int(y2)))
+    rule = re.search(r"\+ CUTSIZE\s+(\d+)\s+(\d+).*?\+ LAYERS\s+(\S+)\s+\S+\s+(\S+).*?\+ CUTSPACING\s+(\d+)\s+(\d+)"
+                     r".*?\+ ENCLOSURE\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)", entry)
+    if rule:
+        cut_x, cut_y, bottom, top, space_x, space_y = rule.group(1, 2, 3, 4, 5, 6)
+        enclosure = [int(value) for value in rule.group(7, 8, 9, 10)]
+        rowcol = re.search(r"\+ ROWCOL\s+(\d+)\s+(\d+)", entry)
+        rows, columns = (int(value) for value in rowcol.groups()) if rowcol else (1, 1)
+        origin = re.search(r"\+ ORIGIN\s+(-?\d+)\s+(-?\d+)", entry)
+        origin = tuple(int(value) for value in origin.groups()) if origin else (0, 0)
+        offset = re.search(r"\+ OFFSET\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)", entry)
+        offset = [int(value) for value in offset.groups()] if offset else [0, 0, 0, 0]
+        span_x = columns * int(cut_x) + (columns - 1) * int(space_x)
+        span_y = rows * int(cut_y) + (rows - 1) * int(space_y)
+        for index, layer in enumerate((bottom, top)):
+            half_x = span_x / 2 + enclosure[2 * index]
+            half_y = span_y / 2 + enclosure[2 * index + 1]
+            centre_x = origin[0] + offset[2 * index]
+            centre_y = origin[1] + offset[2 * index + 1]
+            shapes.setdefault(layer, []).append((centre_x - half_x, centre_y - half_y, centre_x + half_x, centre_y + half_y))
+    return shapes
+
+
+def read_special_wiring(entry):
+    """Wires, rectangles and vias of one special net as (layer, kind, data)."""
+    tokens = re.findall(r"\(|\)|[^\s()]+", entry)
+    shapes = []
+    index = 0
+    while index < len(tokens):
+        if tokens[index] == "RECT" and tokens[index - 1] == "+":
+            numbers = [int(value) for value in tokens[index + 2:index + 10] if value not in ("(", ")")]
+            shapes.append((tokens[index + 1], "rect", tuple(numbers)))
+            index += 10
+        elif tokens[index] in WIRE_KEYWORDS and index + 2 < len(tokens):
+            index = read_wire(tokens, index, shapes)
+        else:
+            index += 1
+    return shapes
+
+
+def read_wire(tokens, index, shapes):
+    layer, width = tokens[index + 1], tokens[index + 2]
+    half = int(width) // 2 if width.isdigit() else 0
+    index += 3
+    points = []
+    while index < len(tokens) and tokens[index] not in WIRE_KEYWORDS:
+        token = tokens[index]
+        if token == "(":
+            close = tokens.index(")", index)
+            values = tokens[index + 1:close]
+            last = points[-1] if points else (0, 0)
+            points.append((last[0] if values[0] == "*" else int(values[0]),
+                           last[1] if values[1] == "*" else int(values[1])))
+            index = close + 1
+        elif token == "+" and index + 1 < len(tokens) and tokens[index + 1] in ("SHAPE", "MASK", "STYLE"):
+            index += 3
+        elif token == "+":
+            break
+        else:
+            if tokens[index - 1] == ")" and points:
+                shapes.append((layer, "via", (token, points[-1])))
+            index += 1
+    for start, end in zip(points, points[1:]):
+        x1, x2 = sorted((start[0], end[0]))
+        y1, y2 = sorted((start[1], end[1]))
+        wide_x = half if x1 == x2 or y1 != y2 else 0
+        wide_y = half if y1 == y2 or x1 != x2 else 0
+        shapes.append((layer, "wire", (x1 - wide_x, y1 - wide_y, x2 + wide_x, y2 + wide_y)))
+    return index
 
 
 # ----------------------------------------------------------------------------
@@ -130,7 +304,7 @@ def read_def(path):
 # ----------------------------------------------------------------------------
 def placed_box(component, size, dbu):
     width, height = (round(value * dbu) for value in size)
-    if component["orient"] in ("E", "W", "FE", "FW"):
+    if component["orient"] in TURNED:
         width, height = height, width
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
@@ -138,12 +312,8 @@ def placed_box(component, size, dbu):
 def pin_point(component, macro, pin, dbu):
     px, py = macro["pins"][pin]
     width, height = macro["size"]
-    orient = component["orient"]
-    if orient in ("S", "FS"):
-        py = height - py
-    if orient in ("S", "FN"):
-        px = width - px
-    return (component["x"] + round(px * dbu), component["y"] + round(py * dbu))
+    x, y = ORIENTATIONS[component["orient"]](px, py, width, height)
+    return (component["x"] + round(x * dbu), component["y"] + round(y * dbu))
 
 
 def union_area(boxes, clip):
@@ -165,8 +335,60 @@ def union_area(boxes, clip):
     return area
 
 
+def union_length(spans):
+    covered, top = 0, None
+    for low, high in sorted(spans):
+        if top is None or low > top:
+            covered += high - low
+            top = high
+        elif high > top:
+            covered += high - top
+            top = high
+    return covered
+
+
 def inside(point, box):
     return box[0] <= point[0] < box[2] and box[1] <= point[1] < box[3]
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def contains(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+
+
+def reach_of(box, point):
+    return abs((box[0] + box[2]) / 2 - point[0]) + abs((box[1] + box[3]) / 2 - point[1])
+
+
+def edge_distances(point, box):
+    return {"west": abs(point[0] - box[0]), "south": abs(point[1] - box[1]),
+            "east": abs(point[0] - box[2]), "north": abs(point[1] - box[3])}
+
+
+def sweep(box, side, core):
+    """Area in front of one side of a box, out to the core boundary."""
+    return {"east": (box[2], box[1], core[2], box[3]), "west": (core[0], box[1], box[0], box[3]),
+            "north": (box[0], box[3], box[2], core[3]), "south": (box[0], core[1], box[2], box[1])}[side]
+
+
+def distance_out(box, side, other):
+    """How far beyond one side of box the near side of other lies."""
+    return {"east": other[0] - box[2], "west": box[0] - other[2],
+            "north": other[1] - box[3], "south": box[1] - other[3]}[side]
+
+
+def outside(core, side):
+    """Zero-width box on the core boundary beyond one side."""
+    return {"east": (core[2], core[1], core[2], core[3]), "west": (core[0], core[1], core[0], core[3]),
+            "north": (core[0], core[3], core[2], core[3]), "south": (core[0], core[1], core[2], core[1])}[side]
+
+
+def along(side):
+    """Index pair of the coordinates that run along a side."""
+    return (1, 3) if side in ("east", "west") else (0, 2)
 
 
 # ----------------------------------------------------------------------------
@@ -180,15 +402,25 @@ def main():
     args = parser.parse_args()
 
     layers, masters = read_lefs(args.lef)
-    settings = read_config(args.config)
-    design = read_def(args.def_file)
-    dbu = design["dbu"]
+    layer_directions = read_layer_directions(args.lef)
     failures = []
 
     def fail(text):
         failures.append(text)
         print("FAIL  " + text)
 
+    config_files = []
+    try:
+        settings = read_config(args.config, files=config_files)
+    except (OSError, ValueError) as error:
+        fail("settings: %s" % error)
+        return finish(failures)
+    print("settings from %s" % ", ".join(os.path.basename(path) for path in config_files))
+    design = read_def(args.def_file)
+    dbu = design["dbu"]
+    if "CORE_AREA" not in settings:
+        fail("CORE_AREA is not set in %s" % args.config)
+        return finish(failures)
     core = tuple(round(float(value) * dbu) for value in settings["CORE_AREA"].split())
     die = design["die"]
     components = design["components"]
@@ -199,6 +431,9 @@ def main():
     unplaced = [name for name, item in components.items() if not item["placed"]]
     if unplaced:
         fail("%d instances are not placed, such as %s" % (len(unplaced), unplaced[0]))
+    odd = sorted({item["orient"] for item in components.values() if item.get("orient", "N") not in ORIENTATIONS})
+    if odd:
+        fail("unknown orientations: %s" % " ".join(odd))
     if failures:
         return finish(failures)
 
@@ -208,103 +443,278 @@ def main():
              if masters[item["master"]]["class"].startswith("CORE")
              and not any(word in masters[item["master"]]["class"] for word in NOT_COUNTED)
              and not re.match(r"sg13g2_(decap|fill)", item["master"])}
-    if len(macros) != 6:
-        fail("expected 6 SRAMs, found %d" % len(macros))
+    if len(macros) != SRAM_COUNT:
+        fail("expected %d SRAMs, found %d" % (SRAM_COUNT, len(macros)))
+    if not macros:
+        return finish(failures)
     macro_boxes = {name: placed_box(item, masters[item["master"]]["size"], dbu) for name, item in macros.items()}
-    core_middle = (core[1] + core[3]) / 2
-    pin_faces = {}
+    cell_boxes = {name: placed_box(item, masters[item["master"]]["size"], dbu) for name, item in cells.items()}
+    order = sorted(macros, key=lambda name: (macro_boxes[name][1], macro_boxes[name][0]))
 
-    # Macro orientation, channels and keep-outs
-    for name, item in sorted(macros.items(), key=lambda entry: entry[1]["y"]):
-        box = macro_boxes[name]
+    # Pin edges
+    pin_sides, pin_spans = {}, {}
+    for name in order:
+        item, box = macros[name], macro_boxes[name]
         master = masters[item["master"]]
-        signal_pins = [pin for pin in master["pins"] if not re.match(r"VDD|VSS", pin)]
-        heights = [pin_point(item, master, pin, dbu)[1] for pin in signal_pins]
-        pin_edge_up = sum(heights) / len(heights) > (box[1] + box[3]) / 2
-        below_core = (box[1] + box[3]) / 2 < core_middle
-        if pin_edge_up != below_core:
-            fail("%s (%s) has its pins facing %s, away from the logic core"
-                 % (name, item["orient"], "up" if pin_edge_up else "down"))
-        if pin_edge_up:
-            edge, limits = box[3], [core[3]] + [other[1] for other in macro_boxes.values() if other[1] >= box[3]]
-            room = min(limits) - edge
-        else:
-            edge, limits = box[1], [core[1]] + [other[3] for other in macro_boxes.values() if other[3] <= box[1]]
-            room = edge - max(limits)
-        if room < CHANNEL_MIN_UM * dbu:
-            fail("%s: channel under its pin edge is %.1f um, less than %.0f" % (name, room / dbu, CHANNEL_MIN_UM))
-        grown = (max(box[0] - KEEPOUT_MIN_UM * dbu, core[0]), max(box[1] - KEEPOUT_MIN_UM * dbu, core[1]),
-                 min(box[2] + KEEPOUT_MIN_UM * dbu, core[2]), min(box[3] + KEEPOUT_MIN_UM * dbu, core[3]))
-        if not any(b[0] <= grown[0] and b[1] <= grown[1] and b[2] >= grown[2] and b[3] >= grown[3]
-                   for b in design["blockages"]):
-            fail("%s: no hard placement keep-out of %.0f um around it" % (name, KEEPOUT_MIN_UM))
-        pin_faces[name] = pin_edge_up
-        print("macro %-45s %-3s pins %-4s channel %6.1f um" % (name, item["orient"], "up" if pin_edge_up else "down", room / dbu))
+        signal_pins = [pin for pin in master["pins"] if master["uses"].get(pin, "SIGNAL") not in SUPPLY_USES]
+        points = [pin_point(item, master, pin, dbu) for pin in signal_pins]
+        if not points:
+            fail("%s has no signal pins in its LEF view" % name)
+            continue
+        totals = {side: sum(edge_distances(point, box)[side] for point in points) for side in SIDES}
+        side = min(totals, key=totals.get)
+        strays = [pin for pin, point in zip(signal_pins, points)
+                  if edge_distances(point, box)[side] > PIN_EDGE_TOLERANCE_UM * dbu]
+        if strays:
+            fail("%s: %d signal pins lie off its %s edge, such as %s" % (name, len(strays), side, strays[0]))
+        low, _ = along(side)
+        pin_sides[name] = side
+        pin_spans[name] = (min(point[low] for point in points), max(point[low] for point in points))
 
-    # No cell in a keep-out
-    for name, item in cells.items():
-        point = (item["x"], item["y"])
-        if any(inside(point, box) for box in design["blockages"]) or any(inside(point, box) for box in macro_boxes.values()):
-            fail("cell %s sits in a keep-out at (%.2f, %.2f)" % (name, point[0] / dbu, point[1] / dbu))
-            break
-
-    # Channel fences: only their own members inside
+    # Fences along the pin edges
     members = {}
-    for group_name, group in design["groups"].items():
+    for group in design["groups"].values():
         for member in group["members"]:
             members[member.replace("\\", "")] = group["region"]
     fences = {name: region for name, region in design["regions"].items() if region["type"] == "FENCE"}
     held = {group["region"] for group in design["groups"].values() if group["members"]}
-    for name, box in macro_boxes.items():
-        pins_up = pin_faces[name]
-        edge = box[3] if pins_up else box[1]
-        near = [region_name for region_name, region in fences.items() if region_name in held
-                and any(b[0] < box[2] and b[2] > box[0] and abs((b[1] if pins_up else b[3]) - edge) <= 5 * dbu
-                        for b in region["boxes"])]
-        if not near:
-            fail("%s: no fence of its pin flops along its pin edge" % name)
-    intruders = 0
-    for name, item in cells.items():
-        for region_name, region in fences.items():
-            if any(inside((item["x"], item["y"]), box) for box in region["boxes"]):
-                if members.get(name.replace("\\", "")) != region_name:
-                    intruders += 1
-                    if intruders == 1:
-                        fail("cell %s (%s) sits in channel %s without belonging to it" % (name, item["master"], region_name))
-    if intruders > 1:
-        print("      %d cells in all sit in channels they don't belong to" % intruders)
+    fence_of = {}
+    for name, side in pin_sides.items():
+        box = macro_boxes[name]
+        low, high = along(side)
+        span = pin_spans[name]
+        for region_name, region in sorted(fences.items()):
+            if region_name not in held:
+                continue
+            for fence_box in region["boxes"]:
+                gap = distance_out(box, side, fence_box)
+                if 0 <= gap <= FENCE_GAP_MAX_UM * dbu and fence_box[low] <= span[0] and fence_box[high] >= span[1]:
+                    fence_of[name] = region_name
+        if name not in fence_of:
+            fail("%s: no fence of its pin cells along its %s edge" % (name, side))
+    for region_name, region in sorted(fences.items()):
+        if any(overlaps(box, blockage) for box in region["boxes"] for blockage in design["blockages"]):
+            fail("fence %s lies partly under a hard blockage" % region_name)
 
-    # Capture reach: flops on an SRAM output within reach of the pin
-    reaches = []
+    # Pin edges face the logic core or a shared channel
+    for name in order:
+        if name not in pin_sides:
+            continue
+        item, box, side = macros[name], macro_boxes[name], pin_sides[name]
+        area = sweep(box, side, core)
+        low, high = along(side)
+        ahead = [(distance_out(box, side, other), other_name) for other_name, other in macro_boxes.items()
+                 if other_name != name and other[low] < box[high] and box[low] < other[high]
+                 and distance_out(box, side, other) >= 0]
+        facing = min(ahead)[1] if ahead else None
+        reach = min(ahead)[0] if ahead else distance_out(box, side, outside(core, side))
+        own = [macro_boxes[name]] + ([macro_boxes[facing]] if facing else [])
+        obstacles = [("hard blockage", blockage) for blockage in design["blockages"]
+                     if not any(contains(blockage, kept) for kept in own)]
+        obstacles += [("fence %s" % region_name, fence_box) for region_name, region in fences.items()
+                      if region_name not in (fence_of.get(name), fence_of.get(facing))
+                      for fence_box in region["boxes"]]
+        blocked = sorted((max(distance_out(box, side, shape), 0), label) for label, shape in obstacles
+                         if overlaps(shape, area) and distance_out(box, side, shape) < reach)
+        if blocked:
+            fail("%s: its %s pin edge faces a %s %.2f um away" % (name, side, blocked[0][1], blocked[0][0] / dbu))
+        if facing is None:
+            if side != CORE_SIDE:
+                fail("%s (%s) has its pins facing %s, away from the logic core" % (name, item["orient"], side))
+            print("macro %-42s %-2s pins %-5s faces the logic core, %.2f um to the core edge"
+                  % (name, item["orient"], side, reach / dbu))
+            continue
+        facing_side = pin_sides.get(facing)
+        if facing_side != OPPOSITE[side]:
+            fail("%s (%s) has its pins facing %s, away from the logic core, onto a side of %s without pins"
+                 % (name, item["orient"], side, facing))
+        elif not (box[low] <= pin_spans[facing][0] and pin_spans[facing][1] <= box[high]):
+            fail("%s: the pins of %s do not lie across the channel from it" % (name, facing))
+        if reach < CHANNEL_MIN_UM * dbu:
+            fail("%s: channel to %s is %.2f um, less than %.0f" % (name, facing, reach / dbu, CHANNEL_MIN_UM))
+        print("macro %-42s %-2s pins %-5s channel %.2f um shared with %s" % (name, item["orient"], side, reach / dbu, facing))
+
+    # Keep-outs
+    for name in order:
+        box = macro_boxes[name]
+        grown = (max(box[0] - KEEPOUT_MIN_UM * dbu, core[0]), max(box[1] - KEEPOUT_MIN_UM * dbu, core[1]),
+                 min(box[2] + KEEPOUT_MIN_UM * dbu, core[2]), min(box[3] + KEEPOUT_MIN_UM * dbu, core[3]))
+        if not any(contains(blockage, grown) for blockage in design["blockages"]):
+            fail("%s: no hard placement keep-out of %.0f um around it" % (name, KEEPOUT_MIN_UM))
+        crowded = [other for other in order if other != name and overlaps(box, macro_boxes[other])]
+        if crowded:
+            fail("%s overlaps %s" % (name, crowded[0]))
+    trespassers = [name for name, cell_box in cell_boxes.items()
+                   if any(overlaps(cell_box, box) for box in design["blockages"])
+                   or any(overlaps(cell_box, box) for box in macro_boxes.values())]
+    if trespassers:
+        first = cells[trespassers[0]]
+        fail("%d cells sit in keep-outs or macros, such as %s at (%.2f, %.2f)"
+             % (len(trespassers), trespassers[0], first["x"] / dbu, first["y"] / dbu))
+
+    # Fence contents
+    intruders, strays = [], []
+    for name, cell_box in cell_boxes.items():
+        belongs = members.get(name.replace("\\", ""))
+        for region_name, region in fences.items():
+            if region_name != belongs and any(overlaps(cell_box, box) for box in region["boxes"]):
+                intruders.append((name, region_name))
+        if belongs in fences and not any(contains(box, cell_box) for box in fences[belongs]["boxes"]):
+            strays.append((name, belongs))
+    if intruders:
+        name, region_name = intruders[0]
+        fail("%d cells sit in fences they don't belong to, such as %s (%s) in %s"
+             % (len(intruders), name, cells[name]["master"], region_name))
+    if strays:
+        name, region_name = strays[0]
+        fail("%d fence members lie outside their fence, such as %s outside %s" % (len(strays), name, region_name))
+
+    # Capture flops and the flops that drive each SRAM alone
+    loads_of, driver_of, nets_of = {}, {}, {}
     for net, ends in design["nets"].items():
-        drivers = [(inst, pin) for inst, pin in ends if inst in macros and "DOUT" in pin]
-        for inst, pin in drivers:
-            origin = pin_point(macros[inst], masters[macros[inst]["master"]], pin, dbu)
-            for load, load_pin in ends:
-                if load in cells and load != inst:
-                    item = cells[load]
-                    width, height = masters[item["master"]]["size"]
-                    centre = (item["x"] + width * dbu / 2, item["y"] + height * dbu / 2)
-                    reaches.append((abs(centre[0] - origin[0]) + abs(centre[1] - origin[1])) / dbu)
-    if reaches:
-        far = sum(1 for reach in reaches if reach > CAPTURE_REACH_UM)
-        print("capture flops: %d, mean %.1f um and worst %.1f um from their pin, %d beyond %.0f um"
-              % (len(reaches), sum(reaches) / len(reaches), max(reaches), far, CAPTURE_REACH_UM))
-    else:
+        for inst, pin in ends:
+            if inst not in components:
+                continue
+            nets_of.setdefault(inst, {})[pin] = net
+            if masters[components[inst]["master"]]["directions"].get(pin) == "OUTPUT":
+                driver_of[net] = inst
+            else:
+                loads_of.setdefault(net, []).append((inst, pin))
+
+    def is_flop(inst):
+        return inst in cells and masters[components[inst]["master"]]["directions"].get(CLOCK_PIN) == "INPUT"
+
+    def one_input(inst):
+        if inst not in cells:
+            return None
+        master = masters[components[inst]["master"]]
+        inputs = [pin for pin, kind in master["directions"].items()
+                  if kind == "INPUT" and master["uses"].get(pin, "SIGNAL") not in SUPPLY_USES]
+        outputs = [pin for pin, kind in master["directions"].items() if kind == "OUTPUT"]
+        if len(inputs) == 1 and len(outputs) == 1 and inputs[0] != CLOCK_PIN:
+            return inputs[0], outputs[0]
+        return None
+
+    def forward(net, depth=0):
+        ends = []
+        for inst, pin in loads_of.get(net, []):
+            stage = one_input(inst)
+            onward = nets_of[inst].get(stage[1]) if stage else None
+            if onward and depth < CAPTURE_DEPTH:
+                ends += forward(onward, depth + 1)
+            else:
+                ends.append((inst, pin, depth))
+        return ends
+
+    def backward(net, depth=0):
+        driver = driver_of.get(net)
+        if driver is None or driver not in cells:
+            return None
+        if is_flop(driver):
+            return driver
+        stage = one_input(driver)
+        onward = nets_of[driver].get(stage[0]) if stage else None
+        if onward and depth < CAPTURE_DEPTH:
+            return backward(onward, depth + 1)
+        return None
+
+    reaches, first_reaches, outputs, buffered, missing, not_held = [], [], 0, 0, 0, {}
+    for name in order:
+        start = len(reaches)
+        item = macros[name]
+        master = masters[item["master"]]
+        for pin, net in sorted(nets_of.get(name, {}).items()):
+            if master["uses"].get(pin, "SIGNAL") in SUPPLY_USES:
+                continue
+            if master["directions"].get(pin) == "OUTPUT" and DATA_OUTPUT.search(pin):
+                origin = pin_point(item, master, pin, dbu)
+                outputs += 1
+                for load, _ in loads_of.get(net, []):
+                    if load in cell_boxes:
+                        first_reaches.append(reach_of(cell_boxes[load], origin) / dbu)
+                flops = [(inst, depth) for inst, _, depth in forward(net) if is_flop(inst)]
+                missing += not flops
+                for flop, depth in flops:
+                    reaches.append(reach_of(cell_boxes[flop], origin) / dbu)
+                    buffered += depth > 0
+                    if name in fence_of and members.get(flop.replace("\\", "")) != fence_of[name]:
+                        not_held.setdefault(name, set()).add(flop)
+            elif master["directions"].get(pin) == "INPUT":
+                flop = backward(net)
+                if flop is None or name not in fence_of:
+                    continue
+                flop_master = masters[components[flop]["master"]]
+                ends = [end for flop_pin, onward in nets_of[flop].items()
+                        if flop_master["directions"].get(flop_pin) == "OUTPUT"
+                        for end, end_pin, _ in forward(onward) if end_pin != SCAN_INPUT_PIN]
+                if ends and all(end == name for end in ends) and members.get(flop.replace("\\", "")) != fence_of[name]:
+                    not_held.setdefault(name, set()).add(flop)
+        own = reaches[start:]
+        if own:
+            print("capture at %-42s %3d flops, mean %5.1f um and worst %5.1f um from their pin"
+                  % (name, len(own), sum(own) / len(own), max(own)))
+    for name in order:
+        if name in not_held:
+            flops = sorted(not_held[name])
+            fail("%s: %d of its pin flops are not held by its fence, such as %s" % (name, len(flops), flops[0]))
+    if not outputs:
         fail("no SRAM output net found to measure capture flops")
+    elif not reaches:
+        fail("no capture flop found on the %d SRAM output nets" % outputs)
+    else:
+        far = sum(1 for reach in reaches if reach > CAPTURE_REACH_UM)
+        print("capture flops: %d, %d behind buffers; mean %.1f um and worst %.1f um from their pin, %d beyond %.0f um"
+              % (len(reaches), buffered, sum(reaches) / len(reaches), max(reaches), far, CAPTURE_REACH_UM))
+        print("first cells on the SRAM outputs: %d, mean %.1f um and worst %.1f um from their pin"
+              % (len(first_reaches), sum(first_reaches) / len(first_reaches), max(first_reaches)))
+        if missing:
+            print("      %d SRAM outputs reach no flop through %d buffers or fewer" % (missing, CAPTURE_DEPTH))
+
+    # Supply straps over the SRAMs
+    if not design["special_read"]:
+        fail("no special nets in the DEF to check %s over the SRAMs" % TOP_SIGNAL_LAYER)
+    elif TOP_SIGNAL_LAYER not in layer_directions:
+        fail("no routing direction of %s in the LEF files" % TOP_SIGNAL_LAYER)
+    else:
+        for name in order:
+            box = macro_boxes[name]
+            straps = [(net, kind, data) for net, layer, kind, data in design["special"]
+                      if layer == TOP_SIGNAL_LAYER and kind in ("wire", "rect") and overlaps(data, box)]
+            if straps:
+                net, kind, data = straps[0]
+                fail("%s: %d %s supply shapes over it, such as %s %s (%.2f, %.2f) to (%.2f, %.2f)"
+                     % (name, len(straps), TOP_SIGNAL_LAYER, net, kind, *(value / dbu for value in data)))
+            pads, unsized = [], set()
+            for _, _, kind, data in design["special"]:
+                if kind != "via":
+                    continue
+                via, (x, y) = data
+                if via not in design["vias"]:
+                    unsized.add(via)
+                    continue
+                for shape in design["vias"][via].get(TOP_SIGNAL_LAYER, []):
+                    pad = (x + shape[0], y + shape[1], x + shape[2], y + shape[3])
+                    if overlaps(pad, box):
+                        pads.append(pad)
+            across = (1, 3) if layer_directions[TOP_SIGNAL_LAYER] == "HORIZONTAL" else (0, 2)
+            closed = union_length([(max(pad[across[0]], box[across[0]]), min(pad[across[1]], box[across[1]])) for pad in pads])
+            print("%s over %-42s %d straps, %d supply via pads meeting %.1f%% of its tracks"
+                  % (TOP_SIGNAL_LAYER, name, len(straps), len(pads), 100.0 * closed / (box[across[1]] - box[across[0]])))
+            if unsized:
+                print("      vias of unknown size not counted: %s" % " ".join(sorted(unsized)))
 
     # Pin sides and layers
-    strip_west = max(box[2] for box in macro_boxes.values())
-    order = {layer: index for index, layer in enumerate(layers)}
+    strip_west = core[0] + round((max(masters[item["master"]]["size"][0] for item in macros.values()) + STRIP_MARGIN_UM) * dbu)
+    layer_order = {layer: index for index, layer in enumerate(layers)}
     for name, pin in sorted(design["pins"].items()):
-        if pin["use"] in ("POWER", "GROUND"):
+        if pin["use"] in SUPPLY_USES:
             if pin["layer"] != TOP_SUPPLY_LAYER:
                 fail("supply pin %s on %s, not %s" % (name, pin["layer"], TOP_SUPPLY_LAYER))
             continue
-        if pin["at"] is None or pin["layer"] not in order:
+        if pin["at"] is None or pin["layer"] not in layer_order:
             fail("pin %s is not placed on a known layer" % name)
             continue
-        if order[pin["layer"]] > order[TOP_SIGNAL_LAYER]:
+        if layer_order[pin["layer"]] > layer_order[TOP_SIGNAL_LAYER]:
             fail("pin %s on %s, above %s" % (name, pin["layer"], TOP_SIGNAL_LAYER))
         want = "south" if SOUTH_PORTS.match(name) else "north"
         x, y = pin["at"]
@@ -313,13 +723,21 @@ def main():
             fail("pin %s on the %s edge, not the %s edge" % (name, nearest, want))
         elif x < strip_west:
             fail("pin %s at x = %.2f um lies west of the side strip (%.2f um)" % (name, x / dbu, strip_west / dbu))
+    print("signal pins: %d on the north and south edges from x = %.2f um"
+          % (sum(1 for pin in design["pins"].values() if pin["use"] not in SUPPLY_USES), strip_west / dbu))
 
     # Routing layers
     if settings.get("MAX_ROUTING_LAYER") != TOP_SIGNAL_LAYER:
         fail("MAX_ROUTING_LAYER is %s, not %s" % (settings.get("MAX_ROUTING_LAYER"), TOP_SIGNAL_LAYER))
-    high = sorted(layer for layer in design["wire_layers"] if layer in order and order[layer] > order[TOP_SIGNAL_LAYER])
+    unknown_layers = sorted(layer for layer in design["wire_layers"] if layer not in layer_order)
+    if unknown_layers:
+        fail("signal wires on unknown layers %s" % " ".join(unknown_layers))
+    high = sorted(layer for layer in design["wire_layers"] if layer in layer_order and layer_order[layer] > layer_order[TOP_SIGNAL_LAYER])
     if high:
         fail("signal wires on %s" % " ".join(high))
+    if not design["wire_layers"]:
+        print("signal wiring: none in this DEF, so only MAX_ROUTING_LAYER (%s) holds the top layer"
+              % settings.get("MAX_ROUTING_LAYER"))
 
     # Utilization
     cell_area = sum(masters[item["master"]]["size"][0] * masters[item["master"]]["size"][1] for item in cells.values())
@@ -330,9 +748,10 @@ def main():
     fence_cells = sum(masters[item["master"]]["size"][0] * masters[item["master"]]["size"][1]
                       for name, item in cells.items() if name.replace("\\", "") in members)
     print("cells %d, cell area %.0f um2, free core %.0f um2" % (len(cells), cell_area, free))
-    print("utilization %.1f%% (target %.0f%%, %.0f to %.0f%%); channels %.1f%%, outside the channels %.1f%%"
+    print("utilization %.1f%% (target %.0f%%, %.0f to %.0f%%); fences %.1f%%, outside the fences %.1f%%"
           % (utilization, UTILIZATION_TARGET, UTILIZATION_RANGE[0], UTILIZATION_RANGE[1],
-             100.0 * fence_cells / fence_area, 100.0 * (cell_area - fence_cells) / (free - fence_area)))
+             100.0 * fence_cells / fence_area if fence_area else 0.0,
+             100.0 * (cell_area - fence_cells) / (free - fence_area)))
     if not UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1]:
         fail("utilization %.1f%% outside %.0f to %.0f%%" % (utilization, *UTILIZATION_RANGE))
     return finish(failures)

@@ -57,14 +57,8 @@ export SCAN_CHAINS           = clk {0 1 2 3}
 export SCAN_LOCKUP           = none
 
 # ----------------------------------------------------------------------------
-# Clock tree
+# Clock tree and routing
 # ----------------------------------------------------------------------------
-export CTS_CLUSTER_SIZE      = 8
-export CTS_BUF_DISTANCE      = 100
-export HOLD_SLACK_MARGIN     = 0.1
-
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-export MIN_ROUTING_LAYER     = Metal2
-export MAX_ROUTING_LAYER     = Metal5
+# Their settings stand apart, so that a change to them reruns only the
+# stages from the clock tree on.
+include $(ENGINE_FLOW)/back.mk

@@ -112,7 +112,36 @@ $(ENGINE_BUILD)/place_timing.rpt: $(ENGINE_BUILD)/place_repaired.def $(ENGINE_FL
 	grep -v '^\[INFO ODB' $@.log > $@
 
 # ----------------------------------------------------------------------------
-# Clock tree and routing follow the same pattern: a stamp over
-# place_repaired.def and the stage's hooks, do-cts or do-route from the
-# repaired database, and the database written as DEF.
+# Clock tree, routing and GDS
 # ----------------------------------------------------------------------------
+# These stages run as a variant of the flow from the repaired placement, so
+# the placement's own results stay as the repair stage read them.
+ENGINE_BACK    := $(ENGINE_WORK)/results/ihp-sg13g2/bse_engine/route
+ENGINE_BACK_LOGS := $(ENGINE_WORK)/logs/ihp-sg13g2/bse_engine/route
+ENGINE_BACK_REPORTS := $(ENGINE_WORK)/reports/ihp-sg13g2/bse_engine/route
+ENGINE_FINAL   := $(ENGINE_BUILD)/final
+ENGINE_STAGE    = $(call layout,$(ENGINE_CONFIG),$(ENGINE_WORK),$(ENGINE_NETLIST),FLOW_VARIANT=route $(1))
+
+$(ENGINE_BUILD)/cts.sum: $(ENGINE_BUILD)/place_repaired.def engine-force
+	$(call content_stamp,$(ENGINE_BUILD)/place_repaired.def $(ENGINE_SDC) $(ENGINE_FLOW)/back.mk $(addprefix $(ENGINE_ROOT)/flow/common/,cts_macros.tcl post_cts.tcl),)
+
+$(ENGINE_BUILD)/route.sum: $(ENGINE_BUILD)/cts.def engine-force
+	$(call content_stamp,$(ENGINE_BUILD)/cts.def $(ENGINE_FLOW)/back.mk $(ENGINE_FLOW)/fastroute.tcl $(ENGINE_ROOT)/flow/common/route_repair.tcl,)
+
+$(ENGINE_BUILD)/cts.def: $(ENGINE_BUILD)/cts.sum | $(ENGINE_BUILD)/place_repaired.def
+	@mkdir -p $(ENGINE_BACK)
+	cp $(ENGINE_BUILD)/place_repaired.odb $(ENGINE_BACK)/3_place.odb
+	cp $(ENGINE_RESULTS)/3_place.sdc $(ENGINE_BACK)/3_place.sdc
+	$(call ENGINE_STAGE,do-cts) > $(ENGINE_BUILD)/cts.make.log 2>&1
+	$(call layout_def,$(ENGINE_BACK)/4_cts.odb,$@)
+
+$(ENGINE_BUILD)/route.def: $(ENGINE_BUILD)/route.sum | $(ENGINE_BUILD)/cts.def
+	$(call ENGINE_STAGE,do-route) > $(ENGINE_BUILD)/route.make.log 2>&1
+	$(call ENGINE_STAGE,do-finish do-gds) > $(ENGINE_BUILD)/finish.make.log 2>&1
+	@mkdir -p $(ENGINE_FINAL)
+	$(foreach kind,gds v spef sdc def,cp $(ENGINE_BACK)/6_final.$(kind) $(ENGINE_FINAL)/bse_engine.$(kind) &&) true
+	cp $(ENGINE_BACK)/6_final.def $@
+
+.PHONY: engine-cts engine-route
+engine-cts:   $(ENGINE_BUILD)/cts.def
+engine-route: $(ENGINE_BUILD)/route.def

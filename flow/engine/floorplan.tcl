@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl : SRAM column, keep-outs and capture channels
+# floorplan.tcl : SRAM block, keep-outs and capture fences
 # ============================================================================
 
 set block   [ord::get_db_block]
@@ -8,7 +8,7 @@ set core    [$block getCoreArea]
 set row     [lindex [$block getRows] 0]
 set pitch_y [[$row getSite] getHeight]
 
-set channel  40.0
+set channel  60.0
 set keepout  2.0
 set pin_band 20.0
 
@@ -29,49 +29,47 @@ if {[llength $srams] != 6} {
 }
 
 # ----------------------------------------------------------------------------
-# Column of six
+# Block of six
 # ----------------------------------------------------------------------------
-# Three SRAMs below the logic core are mirrored so that their pins face up,
-# three above it keep their pins facing down. Every pin edge looks into a
-# channel of at least 40 um, and lies one keep-out short of a row boundary,
-# so that the first row of the channel starts right at the keep-out.
+# The SRAMs stand turned by 90 degrees in two rows of three columns along the
+# west edge, so that their pin edges run north to south and the wires that
+# leave them cross the other SRAMs on Metal5, which no SRAM obstructs. The
+# east column faces the logic core. The two others face each other across a
+# shared channel, from which Metal5 crosses the east column.
 set master  [[lindex $srams 0] getMaster]
-set height  [$master getHeight]
+set across  [$master getHeight]
+set along   [$master getWidth]
 set gap     [expr {int($keepout * $dbu)}]
 set spacing [expr {int($channel * $dbu)}]
-set base    [$core yMin]
-set x       [$core xMin]
+set site_x  [[$row getSite] getWidth]
 
-set places {}
-set low $base
-for {set i 0} {$i < 3} {incr i} {
-  set rows [expr {($low + $height + $gap - $base + $pitch_y - 1) / $pitch_y}]
-  set y    [expr {$base + $rows * $pitch_y - $gap - $height}]
-  lappend places [list $y MX]
-  set low  [expr {$y + $height + $spacing}]
+proc on_sites {value origin site} {
+  expr {$origin + (($value - $origin + $site - 1) / $site) * $site}
 }
-set upper {}
-set high [expr {[$core yMax] - $height}]
-for {set i 0} {$i < 3} {incr i} {
-  set rows [expr {($high - $gap - $base) / $pitch_y}]
-  set y    [expr {$base + $rows * $pitch_y + $gap}]
-  set upper [linsert $upper 0 [list $y R0]]
-  set high [expr {$y - $spacing - $height}]
-}
-lappend places {*}$upper
 
-foreach inst $srams place $places {
-  lassign $place y orient
+set column_x [list [$core xMin]]
+lappend column_x [on_sites [expr {[lindex $column_x 0] + $across + $spacing}] [$core xMin] $site_x]
+lappend column_x [on_sites [expr {[lindex $column_x 1] + $across + 2 * $gap}] [$core xMin] $site_x]
+set column_orient {R90 R270 R90}
+
+set row_y [list [$core yMin]]
+lappend row_y [expr {[$core yMin] + (([$core yMax] - $along - [$core yMin]) / $pitch_y) * $pitch_y}]
+
+foreach inst $srams index {0 1 2 3 4 5} {
+  set column [expr {$index % 3}]
+  set x [lindex $column_x $column]
+  set y [lindex $row_y [expr {$index / 3}]]
   place_macro -macro_name [$inst getName] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -orientation $orient -exact
+    -orientation [lindex $column_orient $column] -exact
 }
 
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
 # A hard blockage covers each SRAM and a ring of 2 um around it, so that no
-# cell sits under a macro or against its obstruction.
+# cell sits under a macro or against its obstruction. The strip between the
+# two rows stays free of cells as a channel for wires.
 foreach inst $srams {
   set box [$inst getBBox]
   set x1 [expr {max([$box xMin] - $gap, [$core xMin])}]
@@ -80,16 +78,20 @@ foreach inst $srams {
   set y2 [expr {min([$box yMax] + $gap, [$core yMax])}]
   create_blockage -region [lmap value [list $x1 $y1 $x2 $y2] {expr {$value / double($dbu)}}]
 }
+set block_east   [[[lindex $srams 2] getBBox] xMax]
+set between_low  [[[lindex $srams 0] getBBox] yMax]
+set between_high [[[lindex $srams 3] getBBox] yMin]
+create_blockage -region [lmap value [list [$core xMin] $between_low [expr {$block_east + $gap}] $between_high] \
+  {expr {$value / double($dbu)}}]
 
 # ----------------------------------------------------------------------------
-# Capture channels
+# Capture fences
 # ----------------------------------------------------------------------------
-# The 40 um under each pin edge holds only the cells at that SRAM's pins: the
+# The 20 um beside each pin edge holds only the cells at that SRAM's pins: the
 # read capture flops that its data outputs drive, the address, control and
 # write-data flops that drive it and nothing else, and the tie cells of its
-# constant pins and of those flops. They are fenced into the 20 um next to
-# the pins, so that each stays near its pin. The rest of the channel is an
-# empty fence that keeps the wires to the side strip clear of other cells.
+# constant pins and of those flops. The middle 16 um of the shared channel
+# stays open for the hold buffers that the repair after the tree adds there.
 proc is_tie {inst} {
   foreach term [[$inst getMaster] getMTerms] {
     if {[$term getIoType] eq "INPUT"} {
@@ -163,19 +165,17 @@ proc channel_fence {block name x1 y1 x2 y2 members} {
 foreach inst $srams {
   set box  [$inst getBBox]
   set name [string map {. _ / _ [ _ ] _ \\ {}} [$inst getName]]
-  if {[$inst getOrient] eq "MX"} {
-    set edge [$box yMax]
+  if {[$inst getOrient] eq "R90"} {
+    set edge [$box xMax]
     set way  1
   } else {
-    set edge [$box yMin]
+    set edge [$box xMin]
     set way  -1
   }
-  set near [expr {$edge + $way * $gap}]
-  set mid  [expr {$edge + $way * int(($keepout + $pin_band) * $dbu)}]
-  set far  [expr {$edge + $way * $spacing}]
+  set near  [expr {$edge + $way * $gap}]
+  set far   [expr {$edge + $way * int(($keepout + $pin_band) * $dbu)}]
   set cells [pin_cells $inst]
-  channel_fence $block pins_$name [$box xMin] $near [$box xMax] $mid $cells
-  channel_fence $block wires_$name [$box xMin] $mid [$box xMax] $far {}
+  channel_fence $block pins_$name [expr {min($near, $far)}] [$box yMin] [expr {max($near, $far)}] [$box yMax] $cells
   puts "pins_$name: [llength $cells] cells"
 }
 
@@ -183,8 +183,8 @@ foreach inst $srams {
 # Reset synchronizer
 # ----------------------------------------------------------------------------
 # The synchronizer's two flops and its test bypass, which drives every reset
-# pin of the engine, stand in the middle of the logic core between the two
-# halves of the column, so that the reset tree fans out from the centre. They
+# pin of the engine, stand in the middle of the logic core, so that the
+# reset tree fans out from the centre. They
 # are the flops that rst_n clears and the one gate that takes both rst_n and
 # the second flop's output. FIRM keeps them there through placement and
 # legalization.
@@ -224,12 +224,11 @@ if {[llength $bypass] != 1} {
   error "reset synchronizer: [llength $bypass] gates take both rst_n and [$released getName]"
 }
 
-set lower [lindex $srams 2]
-set upper [lindex $srams 3]
 set site_width [[$row getSite] getWidth]
-set middle_y [expr {([[$lower getBBox] yMax] + [[$upper getBBox] yMin]) / 2}]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set middle_x [expr {($block_east + [$core xMax]) / 2}]
 set reset_y  [expr {[$core yMin] + (($middle_y - [$core yMin]) / $pitch_y) * $pitch_y}]
-set reset_x  [expr {[$core xMin] + (([$core dx] / 2) / $site_width) * $site_width}]
+set reset_x  [expr {[$core xMin] + (($middle_x - [$core xMin]) / $site_width) * $site_width}]
 set orient   NULL
 foreach core_row [$block getRows] {
   if {[lindex [$core_row getOrigin] 1] == $reset_y && $orient eq "NULL"} {

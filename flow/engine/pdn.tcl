@@ -29,9 +29,9 @@ add_pdn_connect -grid engine -layers {Metal1 TopMetal1}
 # ----------------------------------------------------------------------------
 # SRAM grid
 # ----------------------------------------------------------------------------
-# Horizontal Metal5 straps cross the upright Metal4 supply pins of each SRAM
-# (VDD!, VDDARRAY! and VSS!) and reach up to the TopMetal1 straps.
+# The SRAMs are turned, so their Metal4 supply pins (VDD!, VDDARRAY! and
+# VSS!) run east to west under the upright TopMetal1 straps of the core grid,
+# which join them by via stacks. Metal5 over the SRAMs stays free for the
+# signals that cross them.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_2P_256x32_c2_bm_bist} -voltage_domains CORE
-add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 16.0 -offset 4.0
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1}

@@ -10,8 +10,9 @@ set core  [$block getCoreArea]
 # ----------------------------------------------------------------------------
 # Side strip
 # ----------------------------------------------------------------------------
-# The SRAM column stands on the west edge of the core, so the strip runs from
-# its east side to the east edge of the die.
+# The pins keep to the east strip, one SRAM length from the west edge of the
+# core, where the top's sinks and pixel FIFOs meet them. The SRAM block is
+# narrower, so the strip lies over the logic core.
 set column_width 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -63,13 +63,13 @@ endif
 # ----------------------------------------------------------------------------
 # Engine views
 # ----------------------------------------------------------------------------
-# The latest of the engine's repaired, clock-tree and routed databases. Each
+# The furthest of the engine's routed, clock-tree and repaired databases. Each
 # corner's Liberty is written in a session of its own, from the engine's
 # constraints without the driving cell, which write_timing_model would
 # otherwise count into every arc.
 TOP_ENGINE_BUILD    ?= $(TOP_ROOT)/build/engine
 TOP_ENGINE_SDC      := $(TOP_ROOT)/constraints/bse_engine.sdc
-TOP_ENGINE_DATABASE := $(firstword $(shell ls -t $(wildcard $(addprefix $(TOP_ENGINE_BUILD)/,route.def cts.def place_repaired.def)) 2>/dev/null))
+TOP_ENGINE_DATABASE := $(firstword $(wildcard $(addprefix $(TOP_ENGINE_BUILD)/,route.def cts.def place_repaired.def)))
 TOP_ENGINE_STAGE    := $(basename $(notdir $(TOP_ENGINE_DATABASE)))
 TOP_VIEW_CORNERS    := slow fast typ
 TOP_VIEW_LEFS       := $(TOP_LEFS) $(TOP_SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
