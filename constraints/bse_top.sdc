@@ -48,10 +48,13 @@ if {$top_mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
-# Shift sign-off holds the scan controls active.
+# Shift sign-off holds the scan controls active, and both resets released,
+# as the tester keeps them while it shifts.
 if {$top_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports rst_n]
+  set_case_analysis 1 [get_ports ring_rst_n]
 }
 
 # ----------------------------------------------------------------------------
@@ -152,10 +155,13 @@ if {$top_mode eq "flow"} {
 
 # scan_en is held at 0 by case analysis in the functional mode and moves only
 # at the 40 ns shift clock, so the flow gives it six periods (38.4 ns) for
-# setup, as the engine's own constraints do, and keeps its hold check.
+# setup, as the engine's own constraints do, and keeps its hold check. Its
+# input delay counts from clk, so into ring_clk flops the nearest edges
+# would leave 1.6 ns; the flow drops that setup check and keeps hold.
 if {$top_mode eq "flow"} {
-  set_multicycle_path -setup 6 -from [get_ports scan_en]
-  set_multicycle_path -hold  5 -from [get_ports scan_en]
+  set_multicycle_path -setup 6 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -hold  5 -from [get_ports scan_en] -to [get_clocks clk]
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # ----------------------------------------------------------------------------

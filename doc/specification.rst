@@ -833,54 +833,55 @@ so ``LANES`` stays 2.
 7.2 Engine outline
 ------------------
 
-The six two-port SRAMs of an engine form one column, 702.83 um wide, at the
-west edge of the core. Three lie below a central logic core with their pins
-facing up (mirrored), and three above it with their pins facing down, so every
-pin edge faces logic. A channel of at least 40 um under each pin edge holds
-the flops that capture the read data and those that drive address and write
-data, each within 20 um of its pin. Because the macros block Metal1 to Metal4
-and only horizontal Metal5 passes over them, all vertical traffic runs in a
-side strip on the east side of the column. The pixel pins enter at the bottom
-of this strip and the candidate link leaves at its top.
+The six two-port SRAMs of an engine stand turned by 90 degrees in two rows of
+three columns at the west edge of the core, so that their pin edges run north
+to south. The east column faces the logic core. The two others face each other
+across a shared channel of 60.31 um. The SRAMs block Metal1 to Metal4, and
+Metal5, which runs east to west, passes over them free of supply straps, so
+the wires from the shared channel cross the east column to the logic core.
+Each SRAM has a fence of 20 um along its pin edge that holds the flops on its
+data pins (read capture on both ports and write data, each in the row of its
+pin) and the tie cells of its constant pins. A first floorplan with the SRAMs
+in one unturned column failed global routing, because every wire between the
+channels and the logic had to cross an SRAM upright, where only TopMetal1 is
+free.
 
-The following table gives the engine's height from south to north as placed.
-Each channel is 40.69 um, because the SRAMs are aligned so that the first row
-of cells starts at the keep-out.
+The following table gives the engine's width from west to east as placed.
 
 ==========================================================  ======================
-Item                                                        Height (um)
+Item                                                        Width (um)
 ==========================================================  ======================
-South edge to the first SRAM                                4.67
-Three SRAMs, pins up                                        3 x 136.97 = 410.91
-Two channels between them                                   2 x 40.69 = 81.38
-Central core, with the channels of the two SRAMs beside it  442.48
-Two channels                                                2 x 40.69 = 81.38
-Three SRAMs, pins down                                      3 x 136.97 = 410.91
-Last SRAM to the north edge                                 4.67
-Engine height                                               1,436.40
+West core margin                                            4.80
+SRAM column 1, pins east                                    136.97
+Shared channel                                              60.31
+SRAM column 2, pins west                                    136.97
+Gap between columns 2 and 3                                 4.15
+SRAM column 3, pins east                                    136.97
+Logic core, its keep-out included                           395.35
+East core margin                                            4.80
+Engine width                                                880.32
 ==========================================================  ======================
 
-The width is 880.32 um: a core margin of 4.80 um, the SRAM column (702.83 um),
-its keep-out (2 um) and the side strip (170.69 um, the east core margin of
-4.80 um included). The following table derives the utilization of this
-outline. The core for cells is the figure that the floorplan check gives for
-the placed engine.
+The height is 1,436.40 um: the two SRAM rows of 702.83 um each, a strip of
+22.93 um between them that is kept free of cells as a channel for wires, and
+the core margins of 3.78 um. The pins stay on the north and south edges east
+of x = 717.63 um, where the top's sinks and pixel FIFOs meet them. Placement
+rows end 2.5 um short of every SRAM, because the kit wants 1.8 um of PWell
+between the NWell of a fill cell and that of an SRAM (rule NW.b1). The following table
+derives the utilization of this outline from the floorplan check of the
+placed and repaired engine (run E4).
 
 ==========================================================  ======================
 Item                                                        Area (um2)
 ==========================================================  ======================
 Outline, 880.32 x 1,436.40 um                               1,264,492
-Core for cells, outside the SRAMs and their keep-outs       649,525
-Cells before scan, 51.0%                                    331,300
-Scan flops, 3,336 x 14.51 um2 more than a plain flop        48,400
-Cells with scan                                             379,700
-Utilization with scan                                       58.5%
-Room to 62% for the clock tree, repair and spare cells      23,000
+Core for cells, outside the SRAMs and their keep-outs       641,412
+Cells with scan, after placement and its repair             389,581
+Utilization                                                 60.7%
 ==========================================================  ======================
 
-The floorplan rounds the outline to the site grid. A cell of the first
-placement takes about 20.2 um2 with scan (379,700 um2 over 18,806 cells), so
-each 1,000 cells more in an engine add about 37 um to its height at 62%.
+The clock tree, hold buffers and the repair after routing add about 24,000 um2
+(run E4), which brings the routed engine to about 64%.
 
 7.3 Die
 -------
@@ -1006,10 +1007,11 @@ following table gives the pins of ``bse_top``.
 |                | ``scan_out[20:0]``                 |        |                                          |
 +----------------+------------------------------------+--------+------------------------------------------+
 
-An engine has its 36 pixel pins at the bottom of its side strip, about 4.9 um
-apart. Its 119 other pins (clock, reset, link, static inputs, threshold,
-status and scan) lie at the top of the strip, about 1.5 um apart on the
-vertical layers Metal2 and Metal4, with ``clk`` in the middle of the group.
+An engine has its 36 pixel pins on its south edge east of x = 717.63 um,
+about 4.9 um apart. Its 119 other pins (clock, reset, link, static inputs,
+threshold, status and scan) lie on the north edge over the same span, about
+1.5 um apart on the vertical layers Metal2 and Metal4, with ``clk`` in the
+middle of the group.
 The pixel controls are registered at the middle of the strip and reach the
 bands one cycle later. ``pix_ready`` is formed from all four FIFOs and is
 registered there too.
@@ -1030,10 +1032,10 @@ The following table gives the grid by level and layer.
 Level     Layer         Direction     Use
 ========  ============  ============  ==========================================================
 engine    Metal1        horizontal    Cell rails, one for each row of 3.78 um
-engine    Metal5        horizontal    Straps over the whole engine, the SRAMs included, joined
-                                      to the SRAMs' vertical Metal4 supply pins (``VDD``,
-                                      ``VDDARRAY``, ``VSS``) where they cross
-engine    TopMetal1     vertical      Straps that are the engine's supply pins
+engine    TopMetal1     vertical      Straps that are the engine's supply pins, joined by via
+                                      stacks to the SRAMs' Metal4 supply pins (``VDD``,
+                                      ``VDDARRAY``, ``VSS``), which run east to west in the turned
+                                      SRAMs
 top       Metal1        horizontal    Cell rails in the pixel strip and the north region
 top       Metal5        horizontal    Straps over the banks, joined to their Metal4 supply pins
 top       TopMetal1     vertical      Straps outside the engines, in the strip, the channels and

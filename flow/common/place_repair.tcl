@@ -42,17 +42,21 @@ slack_summary "Placed, before repair"
 # taking its unit regions off.
 level_hook REPAIR_OPEN_TCL
 
-repair_design -match_cell_footprint
+# A level may keep resizing to cells of the same footprint, which leaves
+# the placement as it was but cannot grow a weak buffer on a long wire.
+set footprint [expr {[info exists ::env(REPAIR_MATCH_FOOTPRINT)] && $::env(REPAIR_MATCH_FOOTPRINT) ? "-match_cell_footprint" : ""}]
+
+repair_design {*}$footprint
 slack_summary "After design repair"
 
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -match_cell_footprint
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) {*}$footprint
 slack_summary "After setup repair, before legalization"
 
 legalize
 slack_summary "Legalized"
 
 # A second setup repair takes up what legalization lost.
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -match_cell_footprint
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) {*}$footprint
 legalize
 slack_summary "Repaired again and legalized"
 

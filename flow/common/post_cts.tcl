@@ -68,6 +68,7 @@ puts "SRAM clock: [llength $macro_cells] buffers, trunk at [expr {$trunk_x / dou
 # reach a flop directly. Each input that meets anything but one buffer gets
 # one of its own.
 set port_buffers 0
+set kept_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -77,16 +78,68 @@ foreach bterm [$block getBTerms] {
   if {[llength $loads] == 1} {
     set master [[[lindex $loads 0] getInst] getMaster]
     if {[get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]} {
+      lappend kept_buffers [[[lindex $loads 0] getInst] getName]
       continue
     }
   }
   if {[llength $loads] == 0} {
     continue
   }
-  insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] -buffer_name port_buffer -net_name port_net
+  set buffer [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [$net getName] -buffer_name port_buffer -net_name port_net]
+  lappend kept_buffers [get_name $buffer]
   incr port_buffers
 }
-puts "Port buffers added: $port_buffers"
+
+# An output gets a buffer of its own unless a buffer drives the port alone.
+set buffer_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1} {
+    set master [[$driver getInst] getMaster]
+    if {[get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]} {
+      lappend kept_buffers [[$driver getInst] getName]
+      continue
+    }
+  }
+  # The port keeps its net, whose name the netlist and the parasitics
+  # share; the driver and the inner loads move to a new net.
+  set name   "port_buffer_out_$port_buffers"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set inner  [odb::dbNet_create $block "port_net_out_$port_buffers"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm X] connect $net
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  lappend kept_buffers $name
+  incr port_buffers
+}
+global_connect
+detailed_placement
+
+# Later repairs keep these buffers where they are, and none is weaker than
+# the port buffer.
+set port_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+foreach name $kept_buffers {
+  set inst [$block findInst $name]
+  set strength [regexp -inline {\d+$} [[$inst getMaster] getName]]
+  if {$strength ne "" && $strength < [regexp -inline {\d+$} $::env(PORT_BUFFER)]} {
+    $inst swapMaster $port_master
+  }
+  set_dont_touch [get_cells $name]
+}
+puts "Port buffers added: $port_buffers, kept: [llength $kept_buffers]"
 
 # ----------------------------------------------------------------------------
 # Constraints with the tree
@@ -109,6 +162,14 @@ report_checks -path_delay min -to [get_pins *u_macro/*DIN*] -format end -group_p
 # ----------------------------------------------------------------------------
 # Hold is repaired with buffers of drive 2 and more, never delay cells, so
 # that the fast corner does not pay for slow-corner padding.
+# Design repair leaves out the nets of ports under case analysis
+# (test_mode), so their loads see slow edges. Those nets are repaired with
+# the case lifted, before timing repair.
+set held [get_ports $::env(HELD_PORTS)]
+unset_case_analysis $held
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 $held
+
 set_dont_use $::env(HOLD_BARRED)
 repair_timing_helper
 detailed_placement

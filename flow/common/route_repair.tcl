@@ -9,13 +9,20 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The open extractor that sign-off uses reads far more resistance into long
+# wires than this tool's own extraction (3,042 against 708 ohms on one net of
+# 755 um), so the routed layout goes out as DEF and is extracted there.
 proc extract_routed {tag} {
-  extract_parasitics -ext_model_file $::env(ROUTE_REPAIR_RULES)
+  set def  $::env(RESULTS_DIR)/route_repair_$tag.def
   set spef $::env(RESULTS_DIR)/route_repair_$tag.spef
-  write_spef $spef
+  write_def $def
+  exec env EXTRACT_LEFS=$::env(ROUTE_REPAIR_LEFS) EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+    EXTRACT_RULES=$::env(ROUTE_REPAIR_RULES) \
+    $::env(ROUTE_EXTRACTOR) -no_init -exit $::env(ROUTE_EXTRACT_TCL) > $::env(RESULTS_DIR)/route_repair_$tag.log 2>@1
   foreach scene [sta::scenes] {
     read_spef -corner [$scene name] $spef
   }
+  file delete $def
 }
 
 proc slack_summary {title} {
@@ -27,69 +34,98 @@ proc slack_summary {title} {
 }
 
 extract_routed before
+
+# Sign-off scales capacitance up by about a tenth at the slow corner, so the
+# repair counts late wire and cell delays a little slower than the
+# constraints do.
+set_timing_derate -late $::env(ROUTE_NET_DERATE) -net_delay
+set_timing_derate -late $::env(ROUTE_CELL_DERATE) -cell_delay
+
+# For the same reason edges are held to a tighter transition limit here;
+# this session writes no constraints.
+set_max_transition $::env(ROUTE_MAX_TRANSITION) [current_design]
 slack_summary "Routed, before repair"
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# A round repairs, legalizes, routes the touched nets again and extracts.
+# Rerouting moves wires, so a second round takes up what the first left.
+proc clean {} {
+  expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+        && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}
 }
 
-global_route -start_incremental
-
-repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
-
-# Only new and resized cells move in legalization.
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend kept $inst
+proc repair_round {round} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
-}
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
 
-# The wires of every net at a new, resized or moved cell go, so that the
-# router draws them again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
+  global_route -start_incremental
+
+  # Nets of ports under case analysis (test_mode) are repaired with the case
+  # lifted, since design repair leaves them out.
+  set held [get_ports $::env(HELD_PORTS)]
+  unset_case_analysis $held
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+  set_case_analysis 0 $held
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+
+  # Only new and resized cells move in legalization.
+  set kept {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend kept $inst
     }
   }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst $kept {
+    $inst setPlacementStatus PLACED
   }
-}
-puts "Route repair: [expr {[llength [$block getInsts]] - [dict size $before]}] cells more, [dict size $touched] nets to route again"
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1
+  # The wires of every net at a new, resized or moved cell go, so that the
+  # router draws them again.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "Route repair: [expr {[llength [$block getInsts]] - [dict size $before]}] cells more, [dict size $touched] nets to route again"
 
-# New wires can break antenna rules again.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+  global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1
-}
-check_placement -verbose
 
-extract_routed after
-slack_summary "Repaired and routed again"
+  # New wires can break antenna rules again.
+  for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1
+  }
+  check_placement -verbose
+
+  extract_routed round_$round
+  slack_summary "Repair round $round, routed again"
+}
+
+for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS) && ![clean]} {incr round} {
+  repair_round $round
+}

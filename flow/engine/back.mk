@@ -13,6 +13,7 @@ export MACRO_CLOCK_BUFFER    = sg13g2_buf_16
 export MACRO_CLOCK_LEAF      = sg13g2_buf_8
 export MACRO_CLOCK_MASTERS   = ^RM_IHPSG13_
 export PORT_BUFFER           = sg13g2_buf_4
+export HELD_PORTS            = test_mode
 export LEVEL_SDC             = $(ENGINE_ROOT)/constraints/bse_engine.sdc
 
 # The flow's own repair after the tree would run before the port budgets
@@ -45,10 +46,17 @@ export SKIP_REPORT_METRICS   = 1
 # Repair on extracted wires after detailed routing, with the kit's rules.
 export POST_DETAIL_ROUTE_TCL = $(ENGINE_ROOT)/flow/common/route_repair.tcl
 export ROUTE_REPAIR_RULES    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export ROUTE_EXTRACTOR       = openroad
+export ROUTE_EXTRACT_TCL     = $(ENGINE_ROOT)/flow/common/extract.tcl
+export ROUTE_REPAIR_LEFS     = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # The routing stage clears the flow's own margins, so they come again under
 # names of their own.
-export ROUTE_SETUP_MARGIN    = $(SETUP_SLACK_MARGIN)
+export ROUTE_SETUP_MARGIN    = 0.1
 export ROUTE_HOLD_MARGIN     = 0.15
-export ROUTE_SLEW_MARGIN     = $(SLEW_MARGIN)
+export ROUTE_SLEW_MARGIN     = 30
 export ROUTE_CAP_MARGIN      = $(CAP_MARGIN)
+export ROUTE_NET_DERATE      = 1.15
+export ROUTE_CELL_DERATE     = 1.08
+export ROUTE_REPAIR_ROUNDS   = 3
+export ROUTE_MAX_TRANSITION  = 0.6

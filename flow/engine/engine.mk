@@ -54,7 +54,7 @@ $(ENGINE_BUILD)/synth.sum: engine-force
 	$(call content_stamp,$(ENGINE_SOURCES) $(ENGINE_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(ENGINE_LIBS) $(ENGINE_BARRED))
 
 $(ENGINE_BUILD)/floorplan.sum: $(ENGINE_NETLIST) engine-force
-	$(call content_stamp,$(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_CONFIG) $(addprefix $(ENGINE_FLOW)/,tracks.tcl fastroute.tcl pins.tcl floorplan.tcl pdn.tcl) $(ENGINE_ROOT)/flow/common/scan_swap.tcl $(TOOLS_DIR)/tools.mk,$(FLOW_HOME))
+	$(call content_stamp,$(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_CONFIG) $(addprefix $(ENGINE_FLOW)/,tracks.tcl fastroute.tcl pins.tcl floorplan.tcl pdn.tcl rows.tcl) $(ENGINE_ROOT)/flow/common/scan_swap.tcl $(TOOLS_DIR)/tools.mk,$(FLOW_HOME))
 
 $(ENGINE_BUILD)/place.sum: $(ENGINE_BUILD)/floorplan.def engine-force
 	$(call content_stamp,$(ENGINE_BUILD)/floorplan.def $(addprefix $(ENGINE_FLOW)/,global_place.tcl capture.tcl spares.tcl) $(ENGINE_ROOT)/flow/common/scan_stitch.tcl,)
@@ -93,7 +93,7 @@ ENGINE_SETUP_MARGIN := 0.05
 $(ENGINE_BUILD)/place_repaired.def: $(ENGINE_BUILD)/repair.sum | $(ENGINE_BUILD)/place.def
 	REPAIR_FROM=$(ENGINE_RESULTS)/3_place.odb REPAIR_LIBS='$(ENGINE_LIBS)' REPAIR_SDC=$(ENGINE_SDC) \
 	REPAIR_RC=$(ENGINE_KIT)/setRC.tcl REPAIR_DONT_USE='$(ENGINE_BARRED)' \
-	REPAIR_SETUP_MARGIN=$(ENGINE_SETUP_MARGIN) \
+	REPAIR_SETUP_MARGIN=$(ENGINE_SETUP_MARGIN) REPAIR_MATCH_FOOTPRINT=1 \
 	REPAIR_ODB=$(ENGINE_BUILD)/place_repaired.odb REPAIR_DEF=$@ \
 	$(call layout_script,$(ENGINE_ROOT)/flow/common/place_repair.tcl,$(ENGINE_BUILD)/place_repair.log)
 
@@ -126,7 +126,7 @@ $(ENGINE_BUILD)/cts.sum: $(ENGINE_BUILD)/place_repaired.def engine-force
 	$(call content_stamp,$(ENGINE_BUILD)/place_repaired.def $(ENGINE_SDC) $(ENGINE_FLOW)/back.mk $(addprefix $(ENGINE_ROOT)/flow/common/,cts_macros.tcl post_cts.tcl),)
 
 $(ENGINE_BUILD)/route.sum: $(ENGINE_BUILD)/cts.def engine-force
-	$(call content_stamp,$(ENGINE_BUILD)/cts.def $(ENGINE_FLOW)/back.mk $(ENGINE_FLOW)/fastroute.tcl $(ENGINE_ROOT)/flow/common/route_repair.tcl,)
+	$(call content_stamp,$(ENGINE_BUILD)/cts.def $(ENGINE_FLOW)/back.mk $(ENGINE_FLOW)/fastroute.tcl $(addprefix $(ENGINE_ROOT)/flow/common/,route_repair.tcl extract.tcl),)
 
 $(ENGINE_BUILD)/cts.def: $(ENGINE_BUILD)/cts.sum | $(ENGINE_BUILD)/place_repaired.def
 	@mkdir -p $(ENGINE_BACK)

@@ -5,6 +5,7 @@
 TOP_FLOW    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 TOP_ROOT    := $(abspath $(TOP_FLOW)/../..)
 TOP_VIEWS   ?= $(TOP_ROOT)/build/top/engine_views
+TOP_ENGINE_GDS ?= $(TOP_ROOT)/build/engine/final/bse_engine.gds
 BANK_NAME   := RM_IHPSG13_1P_256x64_c2_bm_bist
 SRAM_VIEWS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
@@ -32,7 +33,8 @@ export ADDITIONAL_LEFS     = $(SRAM_VIEWS)/lef/$(BANK_NAME).lef \
                              $(TOP_VIEWS)/bse_engine.lef
 export ADDITIONAL_LIBS     = $(SRAM_VIEWS)/lib/$(BANK_NAME)_typ_1p20V_25C.lib \
                              $(TOP_VIEWS)/bse_engine_typ.lib
-export ADDITIONAL_GDS      = $(SRAM_VIEWS)/gds/$(BANK_NAME).gds
+export ADDITIONAL_GDS      = $(SRAM_VIEWS)/gds/$(BANK_NAME).gds \
+                             $(TOP_ENGINE_GDS)
 
 # The pin script stands in the footprint hook, which would also load the pad
 # views of the platform.
@@ -76,14 +78,8 @@ export SCAN_CHAINS           = clk {16 17 18 19} ring_clk {20}
 export SCAN_LOCKUP           = branch
 
 # ----------------------------------------------------------------------------
-# Clock tree
+# Clock tree and routing
 # ----------------------------------------------------------------------------
-export CTS_CLUSTER_SIZE    = 8
-export CTS_BUF_DISTANCE    = 100
-export HOLD_SLACK_MARGIN   = 0.1
-
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-export MIN_ROUTING_LAYER   = Metal2
-export MAX_ROUTING_LAYER   = TopMetal2
+# Their settings stand apart, so that a change to them reruns only the
+# stages from the clock tree on.
+include $(TOP_FLOW)/back.mk

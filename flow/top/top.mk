@@ -69,6 +69,7 @@ endif
 # otherwise count into every arc.
 TOP_ENGINE_BUILD    ?= $(TOP_ROOT)/build/engine
 TOP_ENGINE_SDC      := $(TOP_ROOT)/constraints/bse_engine.sdc
+export TOP_ENGINE_GDS ?= $(TOP_ENGINE_BUILD)/final/bse_engine.gds
 TOP_ENGINE_DATABASE := $(firstword $(wildcard $(addprefix $(TOP_ENGINE_BUILD)/,route.def cts.def place_repaired.def)))
 TOP_ENGINE_STAGE    := $(basename $(notdir $(TOP_ENGINE_DATABASE)))
 TOP_VIEW_CORNERS    := slow fast typ
@@ -175,3 +176,37 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/place_repaired.def $(TOP_FLOW)/image.tcl
 	IMAGE_LEFS='$(TOP_LEFS) $(TOP_MACROS)' IMAGE_DEF=$< \
 	IMAGE_FILES='$@ 2000 $(TOP_ROOT)/doc/img/top_place.png 640' \
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/image.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# ----------------------------------------------------------------------------
+# These stages run as a variant of the flow from the repaired placement, so
+# the placement's own results stay as the repair stage read them.
+TOP_BACK       := $(TOP_WORK)/results/ihp-sg13g2/bse_top/route
+TOP_FINAL      := $(TOP_BUILD)/final
+TOP_ROUTE_THREADS ?= $(PNR_THREADS)
+TOP_STAGE       = $(call layout,$(TOP_CONFIG),$(TOP_WORK),$(TOP_NETLIST),FLOW_VARIANT=route $(1))
+
+$(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place_repaired.def top-force
+	$(call content_stamp,$(TOP_BUILD)/place_repaired.def $(TOP_SDC) $(TOP_FLOW)/back.mk $(addprefix $(TOP_FLOW)/,pre_cts.tcl post_cts.tcl) $(addprefix $(TOP_ROOT)/flow/common/,cts_macros.tcl post_cts.tcl),)
+
+$(TOP_BUILD)/route.sum: $(TOP_BUILD)/cts.def top-force
+	$(call content_stamp,$(TOP_BUILD)/cts.def $(TOP_FLOW)/back.mk $(addprefix $(TOP_FLOW)/,fastroute.tcl pre_route.tcl) $(addprefix $(TOP_ROOT)/flow/common/,route_repair.tcl extract.tcl) $(TOP_ENGINE_GDS),$(TOP_ROUTE_THREADS))
+
+$(TOP_BUILD)/cts.def: $(TOP_BUILD)/cts.sum | $(TOP_BUILD)/place_repaired.def
+	@mkdir -p $(TOP_BACK)
+	cp $(TOP_BUILD)/place_repaired.odb $(TOP_BACK)/3_place.odb
+	cp $(TOP_RESULTS)/3_place.sdc $(TOP_BACK)/3_place.sdc
+	$(call TOP_STAGE,do-cts) > $(TOP_BUILD)/cts.make.log 2>&1
+	$(call layout_def,$(TOP_BACK)/4_cts.odb,$@)
+
+$(TOP_BUILD)/route.def: $(TOP_BUILD)/route.sum | $(TOP_BUILD)/cts.def
+	$(call TOP_STAGE,do-route NUM_CORES=$(TOP_ROUTE_THREADS)) > $(TOP_BUILD)/route.make.log 2>&1
+	$(call TOP_STAGE,do-finish do-gds) > $(TOP_BUILD)/finish.make.log 2>&1
+	@mkdir -p $(TOP_FINAL)
+	$(foreach kind,gds v spef sdc def,cp $(TOP_BACK)/6_final.$(kind) $(TOP_FINAL)/bse_top.$(kind) &&) true
+	cp $(TOP_BACK)/6_final.def $@
+
+.PHONY: top-cts top-route
+top-cts:   $(TOP_BUILD)/cts.def
+top-route: $(TOP_BUILD)/route.def
