@@ -18,6 +18,8 @@ include tools/tools.mk
 include flow/engine/engine.mk
 include flow/top/top.mk
 include tools/equiv.mk
+include flow/flat_timing.mk
+include flow/idle_power.mk
 
 # ----------------------------------------------------------------------------
 # Lint

@@ -1,0 +1,63 @@
+# ============================================================================
+# flat_timing.mk : routed top and engines timed flat
+# ============================================================================
+
+FLAT_ROOT           := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(FLAT_ROOT)/tools/tools.mk
+include $(FLAT_ROOT)/tools/top.mk
+
+FLAT_BUILD          ?= $(FLAT_ROOT)/build/flat
+FLAT_SCRIPT         := $(FLAT_ROOT)/flow/flat_timing.tcl
+FLAT_SDC            ?= $(FLAT_ROOT)/constraints/bse_top.sdc
+FLAT_TOP_NETLIST    ?= $(FLAT_ROOT)/build/top/final/bse_top.v
+FLAT_TOP_SPEF       ?= $(FLAT_ROOT)/build/top/final/bse_top.spef
+FLAT_ENGINE_NETLIST ?= $(FLAT_ROOT)/build/engine/final/bse_engine.v
+FLAT_ENGINE_SPEF    ?= $(FLAT_ROOT)/build/engine/final/bse_engine.spef
+FLAT_ENGINES        := g_band[0].u_engine g_band[1].u_engine g_band[2].u_engine g_band[3].u_engine
+
+FLAT_MODES          ?= func shift
+FLAT_CORNERS        ?= slow typ fast
+FLAT_SESSIONS       := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+# ----------------------------------------------------------------------------
+# Libraries of each corner
+# ----------------------------------------------------------------------------
+FLAT_KIT            := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+FLAT_SRAM           := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# $(call flat_libs,CELL_CORNER,SRAM_CORNER)
+flat_libs = $(FLAT_KIT)/sg13g2_stdcell_$(1).lib \
+            $(FLAT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist_$(2).lib \
+            $(FLAT_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist_$(2).lib
+
+FLAT_LIBS_slow      := $(call flat_libs,slow_1p08V_125C,slow_1p08V_125C)
+FLAT_LIBS_typ       := $(call flat_libs,typ_1p20V_25C,typ_1p20V_25C)
+FLAT_LIBS_fast      := $(call flat_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+
+# ----------------------------------------------------------------------------
+# Sessions and summary
+# ----------------------------------------------------------------------------
+# Every session runs on each call. A session leaves its report and its exit
+# status, and the summary judges them all, so that one failed session does
+# not hide the others.
+.PHONY: flat-timing flat-force
+flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_BUILD)/$(session).status)
+	python3 $(FLAT_ROOT)/scripts/flat_timing_summary.py --build $(FLAT_BUILD) \
+	  --sessions '$(FLAT_SESSIONS)' --inputs $(FLAT_BUILD)/inputs.sha256
+
+flat-force:
+
+# The summary checks that no input changed while the sessions ran.
+$(FLAT_BUILD)/inputs.sha256: flat-force
+	@mkdir -p $(@D)
+	sha256sum $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_ENGINE_NETLIST) $(FLAT_ENGINE_SPEF) \
+	  $(FLAT_SDC) $(FLAT_SCRIPT) $(sort $(foreach corner,$(FLAT_CORNERS),$(FLAT_LIBS_$(corner)))) > $@
+
+$(FLAT_BUILD)/%.status: $(FLAT_BUILD)/inputs.sha256
+	rm -f $(FLAT_BUILD)/$*.rpt $@
+	FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
+	FLAT_LIBS='$(FLAT_LIBS_$(lastword $(subst _, ,$*)))' FLAT_SDC=$(FLAT_SDC) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) \
+	FLAT_ENGINES='$(FLAT_ENGINES)' \
+	$(call layout_script,$(FLAT_SCRIPT),$(FLAT_BUILD)/$*.rpt) && echo 0 > $@ || echo $$? > $@
