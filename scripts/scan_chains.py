@@ -70,7 +70,8 @@ def is_clock_gate(master):
 
 
 def is_buffer(master):
-    return master.startswith("sg13g2_buf_")
+    # hold repair may put delay cells into a chain
+    return master.startswith(("sg13g2_buf_", "sg13g2_dlygate"))
 
 
 def is_inverter(master):

@@ -8,13 +8,13 @@
 # each chain's length plus 10 bits through all of them. Given LENGTHS, the
 # simulation expects those chain lengths in place of the traced ones. Exits
 # non-zero if the trace or the shift fails. SCAN_SIM_BUILD names another
-# build folder.
+# build folder, and SCAN_ENGINE_DEF the engine layout.
 
 set -u
 cd "$(dirname "$0")/.."
 
 def=${1:-build/top/place_repaired.def}
-engine_def=build/engine/place_repaired.def
+engine_def=${SCAN_ENGINE_DEF:-build/engine/place_repaired.def}
 build=${SCAN_SIM_BUILD:-build/scan-top/sim}
 kit=$FLOW_HOME/platforms/ihp-sg13g2
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -26,8 +26,8 @@ failed=0
 # ----------------------------------------------------------------------------
 # Netlists
 # ----------------------------------------------------------------------------
-# The engines are simulated from their own placed netlist, which is the
-# layout that the top's engine views were written from.
+# The engines are simulated from their own netlist, placed or routed
+# (SCAN_ENGINE_DEF names the layout that the top's engine views come from).
 engine=$build/bse_engine_placed.v
 NETLIST_LEFS="$kit/lef/sg13g2_tech.lef $kit/lef/sg13g2_stdcell.lef \
   $sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef" \
