@@ -1,5 +1,5 @@
 # ============================================================================
-# cts_macros.tcl : SRAM clock pins taken off the register tree
+# cts_macros.tcl : fences off and SRAM clock pins off the tree
 # ============================================================================
 # The SRAMs are clocked from a point near the root, about 0.4 ns ahead of
 # the registers around them, for their input hold and their read path. Their
@@ -8,6 +8,17 @@
 # tree.
 
 set block [ord::get_db_block]
+
+# Unit and pin fences have served placement. Tree and hold buffers join no
+# fence, and legalization would push them out of every fence that they land
+# in, away from their pins, so the fences go before the tree is built.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 set ::macro_clock_pins {}
 
 foreach inst [$block getInsts] {

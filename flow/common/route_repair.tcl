@@ -33,6 +33,9 @@ proc slack_summary {title} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# Hold repair here, as after the tree, never uses delay cells.
+set_dont_use $::env(HOLD_BARRED)
+
 extract_routed before
 
 # Sign-off scales capacitance up by about a tenth at the slow corner, so the

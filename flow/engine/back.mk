@@ -38,7 +38,7 @@ export MAX_ROUTING_LAYER     = Metal5
 # Fill cells only: the kit's decap cells break rule M1.b.
 # The layers and their adjustments are set again before global routing,
 # since the floorplan stage stores those of its own time.
-export PRE_GLOBAL_ROUTE_TCL  = $(ENGINE_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(ENGINE_FLOW)/pre_route.tcl
 
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS   = 1

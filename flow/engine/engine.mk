@@ -126,7 +126,7 @@ $(ENGINE_BUILD)/cts.sum: $(ENGINE_BUILD)/place_repaired.def engine-force
 	$(call content_stamp,$(ENGINE_BUILD)/place_repaired.def $(ENGINE_SDC) $(ENGINE_FLOW)/back.mk $(addprefix $(ENGINE_ROOT)/flow/common/,cts_macros.tcl post_cts.tcl),)
 
 $(ENGINE_BUILD)/route.sum: $(ENGINE_BUILD)/cts.def engine-force
-	$(call content_stamp,$(ENGINE_BUILD)/cts.def $(ENGINE_FLOW)/back.mk $(ENGINE_FLOW)/fastroute.tcl $(addprefix $(ENGINE_ROOT)/flow/common/,route_repair.tcl extract.tcl),)
+	$(call content_stamp,$(ENGINE_BUILD)/cts.def $(ENGINE_FLOW)/back.mk $(ENGINE_FLOW)/fastroute.tcl $(ENGINE_FLOW)/pre_route.tcl $(addprefix $(ENGINE_ROOT)/flow/common/,route_repair.tcl extract.tcl),)
 
 $(ENGINE_BUILD)/cts.def: $(ENGINE_BUILD)/cts.sum | $(ENGINE_BUILD)/place_repaired.def
 	@mkdir -p $(ENGINE_BACK)
@@ -145,3 +145,32 @@ $(ENGINE_BUILD)/route.def: $(ENGINE_BUILD)/route.sum | $(ENGINE_BUILD)/cts.def
 .PHONY: engine-cts engine-route
 engine-cts:   $(ENGINE_BUILD)/cts.def
 engine-route: $(ENGINE_BUILD)/route.def
+
+# ----------------------------------------------------------------------------
+# Reports on the routed engine
+# ----------------------------------------------------------------------------
+# SRAM read and write paths (DR-8) and clock arrival by group of sinks, at
+# the slow and fast corners, each corner in a session of its own.
+ENGINE_CORNER_LIBS_slow := $(ENGINE_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                           $(ENGINE_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+ENGINE_CORNER_LIBS_fast := $(ENGINE_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                           $(ENGINE_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+ENGINE_REPORTS := $(foreach corner,slow fast,$(ENGINE_FINAL)/sram_timing_$(corner).rpt $(ENGINE_FINAL)/clock_$(corner).rpt)
+
+.PHONY: engine-reports
+engine-reports: $(ENGINE_REPORTS)
+
+$(ENGINE_FINAL)/sram_timing_%.rpt: $(ENGINE_BUILD)/route.def $(ENGINE_ROOT)/flow/common/sram_timing.tcl
+	TIMING_CORNER=$* TIMING_LEFS='$(ENGINE_LEFS) $(ENGINE_MACROS)' TIMING_LIBS='$(ENGINE_CORNER_LIBS_$*)' \
+	TIMING_DB=$(ENGINE_BACK)/6_final.odb TIMING_SDC=$(ENGINE_SDC) TIMING_RC=$(ENGINE_KIT)/setRC.tcl \
+	TIMING_SPEF=$(ENGINE_FINAL)/bse_engine.spef \
+	$(call layout_script,$(ENGINE_ROOT)/flow/common/sram_timing.tcl,$@.log)
+	grep -v '^\[INFO\|^read \|generated-by' $@.log > $@
+
+$(ENGINE_FINAL)/clock_%.rpt: $(ENGINE_BUILD)/route.def $(ENGINE_ROOT)/flow/common/clock_report.tcl
+	CLOCK_CORNER=$* CLOCK_LEFS='$(ENGINE_LEFS) $(ENGINE_MACROS)' CLOCK_LIBS='$(ENGINE_CORNER_LIBS_$*)' \
+	CLOCK_DB=$(ENGINE_BACK)/6_final.odb CLOCK_SDC=$(ENGINE_SDC) CLOCK_RC=$(ENGINE_KIT)/setRC.tcl \
+	CLOCK_SPEF=$(ENGINE_FINAL)/bse_engine.spef \
+	CLOCK_GROUPS='registers *$$_* srams *u_macro* line_buffer u_line_buffer* trees u_column_tree*' \
+	$(call layout_script,$(ENGINE_ROOT)/flow/common/clock_report.tcl,$@.log)
+	grep -v '^\[INFO\|^read \|generated-by' $@.log > $@

@@ -9,7 +9,7 @@
 # clock pins leave the tree and are driven from near the root, as in the
 # engine.
 export CTS_CLUSTER_SIZE      = 8
-export PRE_CTS_TCL           = $(TOP_FLOW)/pre_cts.tcl
+export PRE_CTS_TCL           = $(TOP_ROOT)/flow/common/cts_macros.tcl
 export POST_CTS_TCL          = $(TOP_FLOW)/post_cts.tcl
 export MACRO_CLOCK_BUFFER    = sg13g2_buf_16
 export MACRO_CLOCK_LEAF      = sg13g2_buf_8
@@ -17,11 +17,12 @@ export MACRO_CLOCK_MASTERS   = ^RM_IHPSG13_
 export PORT_BUFFER           = sg13g2_buf_4
 export HELD_PORTS            = test_mode
 export LEVEL_SDC             = $(TOP_ROOT)/constraints/bse_top.sdc
+export LAYOUT_SETTINGS_TCL   = $(TOP_ROOT)/tools/layout_settings.tcl
 
 # The flow's own repair after the tree would run before the port budgets
 # know the tree, so post_cts.tcl repairs instead.
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN    = 0.05
+export SETUP_SLACK_MARGIN    = 0.15
 export HOLD_SLACK_MARGIN     = 0.1
 export HOLD_BARRED           = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1
 

@@ -6,6 +6,10 @@ set hooks [file dirname [info script]]
 source $hooks/fastroute.tcl
 set ::env(MATCH_CELL_FOOTPRINT) 0
 
+# Hold repair in this stage uses buffers of drive 2 and more, as after the
+# tree, never delay cells.
+set_dont_use $::env(HOLD_BARRED)
+
 # ----------------------------------------------------------------------------
 # Antenna diodes
 # ----------------------------------------------------------------------------

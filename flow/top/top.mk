@@ -36,7 +36,7 @@ TOP_SYNTH_LIBS := $(TOP_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 
 .PHONY: top-views top-synth top-floorplan top-place top-check-floorplan top-force
 
-top-views:     $(TOP_ENGINE_LEF)
+top-views:     $(TOP_ENGINE_LEF) $(foreach corner,slow fast typ,$(call TOP_ENGINE_LIB,$(corner)))
 top-synth:     $(TOP_NETLIST) $(TOP_BUILD)/synth/cells.txt
 top-floorplan: $(TOP_BUILD)/floorplan.def
 top-place:     $(TOP_BUILD)/synth/cells.txt $(TOP_BUILD)/place_repaired.def $(TOP_BUILD)/place.png $(TOP_BUILD)/place_timing.rpt
@@ -63,40 +63,30 @@ endif
 # ----------------------------------------------------------------------------
 # Engine views
 # ----------------------------------------------------------------------------
-# The furthest of the engine's routed, clock-tree and repaired databases. Each
-# corner's Liberty is written in a session of its own, from the engine's
-# constraints without the driving cell, which write_timing_model would
-# otherwise count into every arc.
+# The top is laid out and signed off against the engine's hand-off views
+# (make views-engine): its abstract and one Liberty a corner, written from
+# the routed engine with parasitics from the same extractor that sign-off
+# runs. They are copied under the names that the flow reads, and only when
+# their content changes.
 TOP_ENGINE_BUILD    ?= $(TOP_ROOT)/build/engine
 TOP_ENGINE_SDC      := $(TOP_ROOT)/constraints/bse_engine.sdc
 export TOP_ENGINE_GDS ?= $(TOP_ENGINE_BUILD)/final/bse_engine.gds
-TOP_ENGINE_DATABASE := $(firstword $(wildcard $(addprefix $(TOP_ENGINE_BUILD)/,route.def cts.def place_repaired.def)))
-TOP_ENGINE_STAGE    := $(basename $(notdir $(TOP_ENGINE_DATABASE)))
 TOP_VIEW_CORNERS    := slow fast typ
-TOP_VIEW_LEFS       := $(TOP_LEFS) $(TOP_SRAM)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+TOP_HANDOFF         ?= $(TOP_ROOT)/build/views/engine
+TOP_HANDOFF_slow    := slow_1p08V_125C
+TOP_HANDOFF_fast    := fast_1p32V_m40C
+TOP_HANDOFF_typ     := typ_1p20V_25C
 
-TOP_CELLS_slow := $(TOP_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                  $(TOP_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-TOP_CELLS_fast := $(TOP_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                  $(TOP_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
-TOP_CELLS_typ  := $(TOP_KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                  $(TOP_SRAM)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+# $(call copy_changed,FROM,TO)
+copy_changed = @mkdir -p $(dir $(2)); cmp -s $(1) $(2) || cp $(1) $(2)
 
-$(TOP_VIEWS)/views.sum: top-force
-	@test -n "$(TOP_ENGINE_DATABASE)" || { echo "no engine database in $(TOP_ENGINE_BUILD): run engine-place first"; exit 1; }
-	$(call content_stamp,$(TOP_ENGINE_DATABASE) $(TOP_ENGINE_SDC) $(TOP_FLOW)/views.tcl $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/top.mk,$(TOP_ENGINE_STAGE) $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_CELLS_$(corner))))
+$(TOP_ENGINE_LEF): $(TOP_HANDOFF)/bse_engine.lef views-engine
+	$(call copy_changed,$<,$@)
 
-$(TOP_ENGINE_LEF) $(foreach corner,$(TOP_VIEW_CORNERS),$(call TOP_ENGINE_LIB,$(corner))) &: $(TOP_VIEWS)/views.sum
-	grep -v '^ *set_driving_cell' $(TOP_ENGINE_SDC) > $(TOP_VIEWS)/bse_engine.sdc
-	$(foreach corner,$(TOP_VIEW_CORNERS),\
-	  VIEW_LEFS='$(TOP_VIEW_LEFS)' VIEW_LIBS='$(TOP_CELLS_$(corner))' \
-	  VIEW_DEF=$(TOP_ENGINE_DATABASE) VIEW_STAGE=$(TOP_ENGINE_STAGE) \
-	  VIEW_SDC=$(TOP_VIEWS)/bse_engine.sdc VIEW_RC=$(TOP_KIT)/setRC.tcl \
-	  VIEW_EXTRACTION_RULES=$(TOP_KIT)/rcx_patterns.rules VIEW_CORNER=$(corner) \
-	  VIEW_LIBERTY=$(call TOP_ENGINE_LIB,$(corner)) \
-	  VIEW_LEF=$(if $(filter slow,$(corner)),$(TOP_ENGINE_LEF)) \
-	  $(call layout_script,$(TOP_FLOW)/views.tcl,$(TOP_VIEWS)/views_$(corner).log) &&) true
-	@echo "engine views from $(TOP_ENGINE_DATABASE)"
+
+.SECONDEXPANSION:
+$(TOP_VIEWS)/bse_engine_%.lib: $(TOP_HANDOFF)/bse_engine_$$(TOP_HANDOFF_$$*).lib views-engine
+	$(call copy_changed,$<,$@)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -140,7 +130,11 @@ $(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.def top-force
 $(TOP_BUILD)/repair.sum: $(TOP_BUILD)/place.def top-force
 	$(call content_stamp,$(TOP_BUILD)/place.def $(TOP_SDC) $(TOP_SYNTH_LIBS) $(addprefix $(TOP_FLOW)/,open_units.tcl close_units.tcl join_units.tcl) $(TOP_ROOT)/flow/common/place_repair.tcl $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/top.mk,$(TOP_DONT_USE) $(TOP_SETUP_MARGIN))
 
-# Placement alone may take more threads, as the machine allows.
+# The top's layout stages run on a pinned count of threads, so that they
+# repeat exactly; the engine keeps the count of the layout tool's make
+# include.
+TOP_THREADS ?= 8
+$(addprefix $(TOP_BUILD)/,floorplan.def place.def place_repaired.def place_timing.rpt cts.def route.def): PNR_THREADS = $(TOP_THREADS)
 TOP_PLACE_THREADS ?= $(PNR_THREADS)
 
 $(TOP_BUILD)/place.def: $(TOP_BUILD)/place.sum | $(TOP_BUILD)/floorplan.def
@@ -188,7 +182,7 @@ TOP_ROUTE_THREADS ?= $(PNR_THREADS)
 TOP_STAGE       = $(call layout,$(TOP_CONFIG),$(TOP_WORK),$(TOP_NETLIST),FLOW_VARIANT=route $(1))
 
 $(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place_repaired.def top-force
-	$(call content_stamp,$(TOP_BUILD)/place_repaired.def $(TOP_SDC) $(TOP_FLOW)/back.mk $(addprefix $(TOP_FLOW)/,pre_cts.tcl post_cts.tcl) $(addprefix $(TOP_ROOT)/flow/common/,cts_macros.tcl post_cts.tcl),)
+	$(call content_stamp,$(TOP_BUILD)/place_repaired.def $(TOP_SDC) $(TOP_FLOW)/back.mk $(TOP_FLOW)/post_cts.tcl $(TOP_ROOT)/tools/layout_settings.tcl $(addprefix $(TOP_ROOT)/flow/common/,cts_macros.tcl post_cts.tcl),)
 
 $(TOP_BUILD)/route.sum: $(TOP_BUILD)/cts.def top-force
 	$(call content_stamp,$(TOP_BUILD)/cts.def $(TOP_FLOW)/back.mk $(addprefix $(TOP_FLOW)/,fastroute.tcl pre_route.tcl) $(addprefix $(TOP_ROOT)/flow/common/,route_repair.tcl extract.tcl) $(TOP_ENGINE_GDS),$(TOP_ROUTE_THREADS))
@@ -210,3 +204,38 @@ $(TOP_BUILD)/route.def: $(TOP_BUILD)/route.sum | $(TOP_BUILD)/cts.def
 .PHONY: top-cts top-route
 top-cts:   $(TOP_BUILD)/cts.def
 top-route: $(TOP_BUILD)/route.def
+
+# ----------------------------------------------------------------------------
+# Reports on the routed top
+# ----------------------------------------------------------------------------
+# Bank read and write paths (DR-8) and clock arrival by group of sinks, at
+# the slow and fast corners, each corner in a session of its own. The
+# engines are seen through their views here; make flat-timing times their
+# registers flat.
+TOP_CORNER_LIBS_slow := $(TOP_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(TOP_SRAM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+                        $(call TOP_ENGINE_LIB,slow)
+TOP_CORNER_LIBS_fast := $(TOP_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(TOP_SRAM)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                        $(call TOP_ENGINE_LIB,fast)
+TOP_REPORTS := $(foreach corner,slow fast,$(TOP_FINAL)/sram_timing_$(corner).rpt $(TOP_FINAL)/clock_$(corner).rpt)
+TOP_CLOCK_GROUPS := engines *u_engine/clk banks *u_bank* clk_rst u_clk_rst* pix_dist u_pix_dist* \
+                    sinks g_band*u_sink* sorter u_sorter* peak_list u_peak_list* refine u_refine* \
+                    fit u_fit* frame_ctx u_frame_ctx* result_out u_result_out* cfg_ring u_cfg_ring*
+
+.PHONY: top-reports
+top-reports: $(TOP_REPORTS)
+
+$(TOP_FINAL)/sram_timing_%.rpt: $(TOP_BUILD)/route.def $(TOP_ROOT)/flow/common/sram_timing.tcl
+	TIMING_CORNER=$* TIMING_LEFS='$(TOP_LEFS) $(TOP_MACROS)' TIMING_LIBS='$(TOP_CORNER_LIBS_$*)' \
+	TIMING_DB=$(TOP_BACK)/6_final.odb TIMING_SDC=$(TOP_SDC) TIMING_RC=$(TOP_KIT)/setRC.tcl \
+	TIMING_SPEF=$(TOP_FINAL)/bse_top.spef \
+	$(call layout_script,$(TOP_ROOT)/flow/common/sram_timing.tcl,$@.log)
+	grep -v '^\[INFO\|^read \|generated-by' $@.log > $@
+
+$(TOP_FINAL)/clock_%.rpt: $(TOP_BUILD)/route.def $(TOP_ROOT)/flow/common/clock_report.tcl
+	CLOCK_CORNER=$* CLOCK_LEFS='$(TOP_LEFS) $(TOP_MACROS)' CLOCK_LIBS='$(TOP_CORNER_LIBS_$*)' \
+	CLOCK_DB=$(TOP_BACK)/6_final.odb CLOCK_SDC=$(TOP_SDC) CLOCK_RC=$(TOP_KIT)/setRC.tcl \
+	CLOCK_SPEF=$(TOP_FINAL)/bse_top.spef CLOCK_GROUPS='$(TOP_CLOCK_GROUPS)' \
+	$(call layout_script,$(TOP_ROOT)/flow/common/clock_report.tcl,$@.log)
+	grep -v '^\[INFO\|^read \|generated-by' $@.log > $@
