@@ -20,6 +20,8 @@ include flow/top/top.mk
 include tools/equiv.mk
 include flow/flat_timing.mk
 include flow/idle_power.mk
+include flow/views.mk
+include flow/layout_checks.mk
 
 # ----------------------------------------------------------------------------
 # Lint
