@@ -123,6 +123,19 @@ set ::SIGNOFF_MODE $::env(FLAT_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+
+# The top bounds the core reset's release into each engine by one period,
+# without hold, at the engine's rst_n pin, because the engine's own
+# synchronizer retimes it (see the top's constraints). Flat, that pin is no
+# endpoint, so the same bound goes to the synchronizer's clear pins.
+set engine_sync [get_pins {g_band*.u_engine/u_reset_sync.u_release.*/RESET_B}]
+if {[llength $engine_sync] != 8} {
+  error "flat timing: found [llength $engine_sync] engine synchronizer clear pins, not 8"
+}
+set core_sync_clock [get_pins {u_clk_rst.u_core_reset.u_release.q*/CLK}]
+set_max_delay [get_property [get_clocks clk] period] -ignore_clock_latency -from $core_sync_clock -to $engine_sync
+set_false_path -hold -from $core_sync_clock -to $engine_sync
+puts "engine reset release: [llength $engine_sync] synchronizer clear pins bounded by one core period"
 foreach clock [all_clocks] {
   puts [format "%-10s period %7.3f ns" [get_name $clock] [get_property $clock period]]
 }
