@@ -54,6 +54,12 @@ bench: bench-engine bench-top
 lock:
 	signoff lock
 
+# Both levels from the sources to GDS, the whole sign-off of each and the
+# project's own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
+
 # Sign-off groups that need only the sources
 signoff-function:
 	signoff run signoff/bse_engine.toml --only lock,design,bench

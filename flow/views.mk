@@ -160,3 +160,12 @@ endef
 
 $(eval $(call views_level,engine))
 $(eval $(call views_level,top))
+
+# Each level's views are written from its routed layout, which is made first
+# when the views are asked for alone
+ifdef ENGINE_BUILD
+$(addprefix $(VIEWS_RUN_engine)/,gds.sum layout.sum spef.sum): | $(ENGINE_BUILD)/route.def
+endif
+ifdef TOP_BUILD
+$(addprefix $(VIEWS_RUN_top)/,gds.sum layout.sum spef.sum): | $(TOP_BUILD)/route.def
+endif

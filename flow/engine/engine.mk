@@ -174,3 +174,12 @@ $(ENGINE_FINAL)/clock_%.rpt: $(ENGINE_BUILD)/route.def $(ENGINE_ROOT)/flow/commo
 	CLOCK_GROUPS='registers *$$_* srams *u_macro* line_buffer u_line_buffer* trees u_column_tree*' \
 	$(call layout_script,$(ENGINE_ROOT)/flow/common/clock_report.tcl,$@.log)
 	grep -v '^\[INFO\|^read \|generated-by' $@.log > $@
+
+# Picture of the routed engine, also kept in the documents
+$(ENGINE_FINAL)/route.png: $(ENGINE_BUILD)/route.def $(ENGINE_FLOW)/image.tcl
+	@mkdir -p $(ENGINE_ROOT)/doc/img
+	IMAGE_LEFS='$(ENGINE_LEFS) $(ENGINE_MACROS)' IMAGE_DEF=$(ENGINE_FINAL)/bse_engine.def \
+	IMAGE_FILES='$@ 1600 $(ENGINE_ROOT)/doc/img/engine_route.png 480' \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(ENGINE_FLOW)/image.tcl > $(ENGINE_FINAL)/image.log 2>&1
+
+engine-reports: $(ENGINE_FINAL)/route.png

@@ -239,3 +239,12 @@ $(TOP_FINAL)/clock_%.rpt: $(TOP_BUILD)/route.def $(TOP_ROOT)/flow/common/clock_r
 	CLOCK_SPEF=$(TOP_FINAL)/bse_top.spef CLOCK_GROUPS='$(TOP_CLOCK_GROUPS)' \
 	$(call layout_script,$(TOP_ROOT)/flow/common/clock_report.tcl,$@.log)
 	grep -v '^\[INFO\|^read \|generated-by' $@.log > $@
+
+# Picture of the routed top, also kept in the documents
+$(TOP_FINAL)/route.png: $(TOP_BUILD)/route.def $(TOP_FLOW)/image.tcl
+	@mkdir -p $(TOP_ROOT)/doc/img
+	IMAGE_LEFS='$(TOP_LEFS) $(TOP_MACROS)' IMAGE_DEF=$(TOP_FINAL)/bse_top.def \
+	IMAGE_FILES='$@ 2000 $(TOP_ROOT)/doc/img/top_route.png 640' \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(TOP_FLOW)/image.tcl > $(TOP_FINAL)/image.log 2>&1
+
+top-reports: $(TOP_FINAL)/route.png
