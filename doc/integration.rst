@@ -21,7 +21,9 @@ budgets in section 7 of the *Ipoh-BSE Bragg-disk strain engine specification*.
 =======
 
 ``make views`` builds the hand-off views under ``build/views/`` from the
-block's final database. The following table lists them. Liberty and SPEF
+block's final DEF. Each corner's SPEF comes from the open extractor that
+sign-off runs, with sign-off's capacitance scale for that corner, and each
+corner's Liberty is written in a session of its own. The following table lists them. Liberty and SPEF
 exist for each of the kit's three corners (``slow_1p08V_125C``,
 ``typ_1p20V_25C`` and ``fast_1p32V_m40C``).
 
@@ -32,6 +34,8 @@ GDS           ``bse_top.gds``                       Layout with the SRAM macros 
 LEF           ``bse_top.lef``                       Outline, pins, obstructions and supply pins
 Liberty       ``bse_top_CORNER.lib``                Timing model, one for each corner
 Netlist       ``bse_top.v``                         Final netlist, scan chains stitched
+Netlist       ``bse_top.pg.v``                      The same with supply pins and antenna diodes,
+                                                    for LVS
 SPEF          ``bse_top_CORNER.spef``               Extracted parasitics, one for each corner
 SDC           ``bse_top_func.sdc``,                 Constraints of the two modes
               ``bse_top_shift.sdc``

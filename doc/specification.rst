@@ -540,9 +540,12 @@ in that cycle, so an output that froze when its clock stopped is never read.
   ``pix_dist`` forwards a beat only after the gate has been open for one
   cycle. It closes when no beat is waiting and every frame forwarded to the
   engine has had its trailer taken by the sink.
-* Sink ``b`` with its bank and key FIFO: open while engine ``b`` is open or
-  refine and fit are open, because refine reads the banks after the engines
-  have stopped.
+* Sink ``b``: its link side and key FIFO run on engine ``b``'s gate. Its bank
+  side (the bank, its write port and the read registers that refine uses)
+  runs on the ungated clock, because refine reads the banks after the
+  engines have stopped. A bank's clock costs nothing while it is not
+  enabled, and the bank side's registers cost 1.80 mW of the 9.78 mW of idle
+  power (8.7).
 * Sorter and peak list: open while a key FIFO holds a key, the sorter holds
   keys, a copy is pending, or the peak list is held.
 * Refine, fit and frame-context reads: open while the peak list is held or a
@@ -743,7 +746,11 @@ and the ring does not shift.
 
 In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
 are 1 and both clocks run at 25 MHz. Every flop is a scan flop. Chains do not
-cross clock domains, and the chains of one domain are balanced within 10%.
+cross clock domains, and the chains that one level stitches in one domain are
+balanced within 10%: the engine's four (827 and 828 flops) and the top's own
+four ``clk`` chains (1,887 and 1,888 flops). The top's ports also carry the
+engines' chains, which are shorter, so the ``clk`` chains at the top ports
+are not balanced against each other.
 Each engine has four chains on its own ports. The top has 21 chain ports:
 engine ``b`` chain ``i`` on ``scan_in[4*b + i]``, four ``clk`` chains of the
 top's own flops on 16 to 19, and one ``ring_clk`` chain on 20.
@@ -869,7 +876,7 @@ of x = 717.63 um, where the top's sinks and pixel FIFOs meet them. Placement
 rows end 2.5 um short of every SRAM, because the kit wants 1.8 um of PWell
 between the NWell of a fill cell and that of an SRAM (rule NW.b1). The following table
 derives the utilization of this outline from the floorplan check of the
-placed and repaired engine (run E4).
+placed and repaired engine (run E5).
 
 ==========================================================  ======================
 Item                                                        Area (um2)
@@ -880,14 +887,15 @@ Cells with scan, after placement and its repair             389,581
 Utilization                                                 60.7%
 ==========================================================  ======================
 
-The clock tree, hold buffers and the repair after routing add about 24,000 um2
-(run E4), which brings the routed engine to about 64%.
+The clock tree, hold buffers and the repair after routing bring the routed
+engine to 427,240 um2 of cells, 66.6% of the free core (run E5).
 
 7.3 Die
 -------
 
 The die is 3,702.72 x 1,886.22 um, 6.984 mm2 and 1.96:1, which is 0.016 mm2
-or about 4 um of height inside the 7 mm2 limit. The four engines stand in a
+or about 4 um of height inside the 7 mm2 limit. This outline is fixed with
+the RTL freeze (7.7). The four engines stand in a
 row along the south edge, all in the same orientation, on a pitch of
 920.16 um. The channels between them are 39.84 um (83 sites) and hold only the
 grid, routing and repeaters. The row is centred on the site grid. The
@@ -1118,6 +1126,17 @@ The engine's own constraints give its ports 3.84 ns of input and output delay,
 so that the top keeps at least 60% of the period for the wires between the
 pixel strip, the engines and the north region.
 
+7.7 RTL freeze
+--------------
+
+The RTL was frozen with the reset stages of 6.2, after the first routed
+runs of both levels, and the outline of 7.3 was fixed with it. The routed
+figures behind it are the engine's cell area at 60.7% of its free core after
+placement and 66.6% after routing (7.2, run E5) and the top's regions at
+70.9% to 86.4% after placement (run T5), within the die of 7.3. After the
+freeze an RTL change needs a reason from a report, a review or a failing
+test, given with the change.
+
 8 Verification
 ==============
 
@@ -1253,7 +1272,10 @@ A script of the project shifts a pattern through every chain of each level's
 scan-inserted netlist with ``scan_en`` and ``test_mode`` at 1 and both clocks
 at 25 MHz. Each chain's output must show the pattern after as many cycles as
 the chain has flops. The script also reports the chain lengths against the
-balance of section 6.3.
+balance of section 6.3. At the top the engines are simulated from their own
+netlist, and the shift runs three times: with both clocks, with ``clk``
+alone and with ``ring_clk`` alone, where the chains of the stopped clock must
+hold. Only the single-clock runs find a flop on the wrong clock.
 
 8.5 Four-state reset simulation
 -------------------------------
@@ -1269,17 +1291,28 @@ full shift or an update.
 ---------------
 
 The top's netlist is timed with each engine's netlist and parasitics in place,
-at the slow and fast corners in both modes. This covers what the engines'
-timing views leave out: the boundary paths of section 7.6, the SRAM paths with
-the top's clock tree, and hold across the boundary.
+at the slow, typical and fast corners in both modes, one corner in a session.
+This covers what the engines' timing views leave out: the boundary paths of
+section 7.6, the SRAM paths with the top's clock tree, and hold across the
+boundary. It passes with no negative setup, hold, recovery, removal or
+pulse-width slack, no unconstrained endpoint but those of the spare cells,
+every loaded net annotated and every engine pin connected. Flat, the release
+of the core reset into an engine is timed as recovery and removal at the
+engine's own synchronizer, which is stricter than the top's exception.
 
 8.7 Idle power
 --------------
 
-The standard-cell power of the top is taken over the idle window of the
-workload run, with ``clk`` and ``ring_clk`` running and no pixel traffic, and
-over its window of frames at full rate. Idle power must be at most 15% of the
-power at full load.
+The standard-cell power of the whole block, top and four engines flat with
+their routed parasitics at the typical corner, is taken over the idle window
+of the workload run, with ``clk`` and ``ring_clk`` running and no pixel
+traffic, and over its window of frames at full rate. Standard-cell power is
+the sequential, combinational and clock power with leakage; the SRAMs are
+reported apart. Activity comes from the RTL simulation, matched to the
+netlist by register name and propagated elsewhere; at least 80% of the
+registers and every root gate output must take theirs from the simulation,
+and the idle conditions are checked in the dump. Idle power must be at most
+15% of the power at full load.
 
 8.8 Rules and their checks
 --------------------------

@@ -10,32 +10,35 @@ sorts the candidates, refines and fits.
 
 ![Placed top level: four engines over the pixel strip, banks along the north edge](doc/img/top_place.png)
 
-**Status: not signed off.** Both levels are placed at full size from the
-final-size RTL, and the benches, mutant checks and early sign-off pass. The
-clock tree, routing, GDS and the whole sign-off have not been run yet, so
-every layout, timing and power check of sign-off is still open (see
-`signoff/pending`).
+**Status: not signed off.** Both levels are routed to GDS. The engine passes
+the whole sign-off (`SIGNOFF PASS`, run E5). The top's whole sign-off is
+run on its routed layout (run T5); the project's own flat timing still
+misses one bound by 0.081 ns, and the late kit update and its ECO have not
+started (see `signoff/pending`). RTL freeze is declared in section 7.7 of
+the specification (commit 1e91104, reset stages), with the outline of 7.3.
 
 ## Targets and results
 
-Each figure names the run that made it (runs/ has the records) and the
-commit of its inputs.
+Each figure names the run that made it (runs/ has the records).
 
-| Target | Required | Measured | Run, commit | State |
+| Target | Required | Measured | Run | State |
 |---|---|---|---|---|
-| Frame period | at most 34,304 cycles | 34,304 cycles (`FIGURE frame_cycles`) | `bse_engine_tb +test=workload`, `bse_top_tb +test=workload`, cb88d55 | met in simulation |
-| Core clock, engine | 6.4 ns at the slow corner | placed, repaired: clk WNS +0.343 ns, reset +0.584 ns | E3, 34b2b4d | met at placement, no clock tree yet |
-| Core clock, top | 6.4 ns at the slow corner | placed, repaired: clk WNS -0.149 ns, reset recovery -0.373 ns | T4, 142b91a | open |
-| Hold at the fast corner | no violation | not measured | none | open |
-| Outline | about 2:1, at most 7 mm2 | 3,702.72 x 1,886.22 um, 6.984 mm2, 1.96:1 | T4, 142b91a | met |
-| Engine utilization | 62% | 59.0% (with scan) | E3, 34b2b4d | inside the check's 55 to 65% |
-| Channels between engines | at most 40 um | 39.84 um | T4 floorplan check, 142b91a | met |
-| Cells | about 122,000 in all | 4 x 18,725 engine + 44,517 top = 119,417 after synthesis | synthesis, 8f07d35 | `LANES` = 2 |
-| Static IR drop | 1.5% engine, 1.5% top | not measured | none | open |
-| Idle power | at most 15% of full load | not measured | none | open |
-| Mutants, engine | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants`, cb88d55 | met |
-| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | sign-off `mutants`, 35cd9a8 | met |
+| Frame period | at most 34,304 cycles | 34,304 cycles (`FIGURE frame_cycles`) | `bse_engine_tb`, `bse_top_tb` `+test=workload` | met in simulation |
+| Core clock, engine | 6.4 ns at the slow corner | setup +0.536 ns, hold +0.165 ns (sign-off) | E5 | met |
+| Core clock, top | 6.4 ns at the slow corner | setup +0.163 ns, hold +0.171 ns (sign-off, engines by their views) | T5 | met |
+| Flat timing | no negative slack, all modes and corners | func slow -0.081 ns (core reset release into engine 3), all else met | `make flat-timing`, T5 | open |
+| Outline | about 2:1, at most 7 mm2 | 3,702.72 x 1,886.22 um, 6.984 mm2, 1.96:1 | T5 | met |
+| Engine utilization | 62% | 60.7% placed, 66.6% routed | E5 | inside the check's 55 to 65% when placed |
+| Cells | about 122,000 in all | 4 x 18,719 engine + 44,404 top after synthesis | E5, T5 | `LANES` = 2 |
+| Static IR drop | 1.5% engine, 1.5% top | passes sign-off's `ir` at the feed points of `scripts/feed_points.py` | E5, T5 | met |
+| Idle power | at most 15% of full load | 9.76 mW against 192.8 mW, 5.06% | `make idle-power`, T5 | met |
+| Equivalence | routed netlists equal to the RTL | both proved | `make equiv-engine`, `equiv-top` | met |
+| Coverage | 90% of lines and branches | engine and top pass sign-off's `coverage` (top 99.2% lines, 98.7% branches) | E5, T5 | met |
+| Mutants, engine | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` | met |
+| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | sign-off `mutants` | met |
 | Late kit update, ECO | no banned cell, all targets | not started | none | open |
+
+![Routed top level](doc/img/top_route.png)
 
 ## Layout
 
@@ -69,19 +72,25 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs sign-off's lock, design, bench and mutant checks at both levels,
-the four-state reset check, the engine and top flows through placement and
-repair, the floorplan checks, the scan shift simulation and the early
-sign-off of both placed levels. Single stages are `make engine-synth`,
-`engine-place`, `top-views`, `top-synth`, `top-place`,
-`engine-check-floorplan` and `top-check-floorplan`.
+It runs sign-off's lock, design, bench, mutant and coverage checks at both
+levels, the four-state reset check, both flows at full size through
+detailed routing and GDS, seven layout checks of each routed level
+(unconstrained endpoints, constraints that match nothing, macros, supply
+pins, unrouted nets, router DRC, slack), the floorplan checks, the scan
+shift simulation of both routed levels, the equivalence proofs of both
+routed netlists, flat timing, idle power, the hand-off views and the early
+sign-off of both placed levels, each check with its bad-input test. Single
+stages are `make engine-route`, `top-route`, `views`, `flat-timing`,
+`idle-power`, `equiv-engine`, `equiv-top`, `engine-reports` and
+`top-reports`.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS and runs
+the whole sign-off of each level and the project's own checks.
 
 ## Open items
 
-The clock tree, routing, GDS, hand-off views, whole sign-off, flat timing,
-idle power, IR drop, equivalence and the kit-update ECO have not been run.
-The top misses reset recovery by 0.373 ns and a bank read by 0.149 ns at
-placement, because one reset tree spans the die and the bank's capture
-flops sit behind an enable mux. DR-6 is only partly fixed: the box-sum peak test gives
+`signoff/pending` lists every open item with its figure. Flat timing misses
+the one-period bound on the core reset's release into engine 3 by 0.081 ns
+at the slow corner. DR-6 is only partly fixed: the box-sum peak test gives
 about 8 candidates per low-dose disk, so the 64-record cap is still reached
-on low-dose frames. `signoff/pending` lists every open item with its figure.
+on low-dose frames. The late kit update and its ECO have not started.
