@@ -10,14 +10,24 @@ FLAT_BUILD          ?= $(FLAT_ROOT)/build/flat
 FLAT_SCRIPT         := $(FLAT_ROOT)/flow/flat_timing.tcl
 FLAT_SDC            ?= $(FLAT_ROOT)/constraints/bse_top.sdc
 FLAT_TOP_NETLIST    ?= $(FLAT_ROOT)/build/top/final/bse_top.v
-FLAT_TOP_SPEF       ?= $(FLAT_ROOT)/build/top/final/bse_top.spef
 FLAT_ENGINE_NETLIST ?= $(FLAT_ROOT)/build/engine/final/bse_engine.v
-FLAT_ENGINE_SPEF    ?= $(FLAT_ROOT)/build/engine/final/bse_engine.spef
 FLAT_ENGINES        := g_band[0].u_engine g_band[1].u_engine g_band[2].u_engine g_band[3].u_engine
 
 FLAT_MODES          ?= func shift
 FLAT_CORNERS        ?= slow typ fast
 FLAT_SESSIONS       := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+# Parasitics of each corner from the hand-off views (make views), which are
+# extracted by the same open extractor as sign-off's, with its capacitance
+# scale of the corner. The layout tool's own SPEF reads far less resistance
+# into long wires.
+FLAT_VIEWS          ?= $(FLAT_ROOT)/build/views
+FLAT_CORNER_slow    := slow_1p08V_125C
+FLAT_CORNER_typ     := typ_1p20V_25C
+FLAT_CORNER_fast    := fast_1p32V_m40C
+flat_top_spef        = $(FLAT_VIEWS)/top/bse_top_$(FLAT_CORNER_$(1)).spef
+flat_engine_spef     = $(FLAT_VIEWS)/engine/bse_engine_$(FLAT_CORNER_$(1)).spef
+FLAT_SPEFS          := $(foreach corner,$(FLAT_CORNERS),$(call flat_top_spef,$(corner)) $(call flat_engine_spef,$(corner)))
 
 # ----------------------------------------------------------------------------
 # Libraries of each corner
@@ -48,16 +58,16 @@ flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_BUILD)/$(session).status)
 flat-force:
 
 # The summary checks that no input changed while the sessions ran.
-$(FLAT_BUILD)/inputs.sha256: flat-force
+$(FLAT_BUILD)/inputs.sha256: flat-force | $(FLAT_SPEFS)
 	@mkdir -p $(@D)
-	sha256sum $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_ENGINE_NETLIST) $(FLAT_ENGINE_SPEF) \
+	sha256sum $(FLAT_TOP_NETLIST) $(FLAT_ENGINE_NETLIST) $(FLAT_SPEFS) \
 	  $(FLAT_SDC) $(FLAT_SCRIPT) $(sort $(foreach corner,$(FLAT_CORNERS),$(FLAT_LIBS_$(corner)))) > $@
 
 $(FLAT_BUILD)/%.status: $(FLAT_BUILD)/inputs.sha256
 	rm -f $(FLAT_BUILD)/$*.rpt $@
 	FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) \
 	FLAT_LIBS='$(FLAT_LIBS_$(lastword $(subst _, ,$*)))' FLAT_SDC=$(FLAT_SDC) \
-	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(FLAT_ENGINE_SPEF) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(call flat_top_spef,$(lastword $(subst _, ,$*))) \
+	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) FLAT_ENGINE_SPEF=$(call flat_engine_spef,$(lastword $(subst _, ,$*))) \
 	FLAT_ENGINES='$(FLAT_ENGINES)' \
 	$(call layout_script,$(FLAT_SCRIPT),$(FLAT_BUILD)/$*.rpt) && echo 0 > $@ || echo $$? > $@

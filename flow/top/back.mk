@@ -55,9 +55,15 @@ export ROUTE_REPAIR_RULES    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrc
 export ROUTE_EXTRACTOR       = openroad
 export ROUTE_EXTRACT_TCL     = $(TOP_ROOT)/flow/common/extract.tcl
 export ROUTE_REPAIR_LEFS     = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
-export ROUTE_SETUP_MARGIN    = 0.1
-export ROUTE_HOLD_MARGIN     = 0.15
-export ROUTE_SLEW_MARGIN     = 30
+# The routed top meets setup with the derates below but leaves edges a
+# little over the limit; a repair aimed a third inside the limit, with a hold
+# margin of 0.15 ns, changed 1,574 cells and 4,876 nets in its first round
+# (1,010 of them hold buffers), and the rerouted layout then missed setup by
+# 0.23 to 0.34 ns. The repair aims at the limits themselves, with small
+# margins, so that it touches few nets.
+export ROUTE_SETUP_MARGIN    = 0.05
+export ROUTE_HOLD_MARGIN     = 0.05
+export ROUTE_SLEW_MARGIN     = 0
 export ROUTE_CAP_MARGIN      = $(CAP_MARGIN)
 export ROUTE_NET_DERATE      = 1.15
 export ROUTE_CELL_DERATE     = 1.08

@@ -93,7 +93,7 @@ $(TOP_VIEWS)/bse_engine_%.lib: $(TOP_HANDOFF)/bse_engine_$$(TOP_HANDOFF_$$*).lib
 # ----------------------------------------------------------------------------
 # The engine is a macro here: its RTL is left out, and its slow Liberty
 # stands last among the libraries.
-$(TOP_BUILD)/synth.sum: $(TOP_ENGINE_LEF) top-force
+$(TOP_BUILD)/synth.sum: $(TOP_ENGINE_LEF) $(foreach corner,$(TOP_VIEW_CORNERS),$(call TOP_ENGINE_LIB,$(corner))) top-force
 	$(call content_stamp,$(TOP_SOURCES) $(TOP_SDC) $(call TOP_ENGINE_LIB,slow) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(TOP_SYNTH_LIBS) $(TOP_DONT_USE))
 
 $(TOP_NETLIST): $(TOP_BUILD)/synth.sum
