@@ -121,16 +121,16 @@ DR-7   With ties broken in stream order, equal   medium    Static inputs ``band_
        the sensor edge.                                    (2.3, 3.5).                                     none in the outermost three columns)
 DR-8   The SRAM's input hold is about 0.40 ns    medium    The macro clock pins are taken from a point     ``make engine-reports`` and ``make
        plus 0.05 ns of uncertainty at the fast             higher in the tree, about 0.4 ns early at the   top-reports`` (``sram_timing``,
-       corner, against 0.12 to 0.15 ns of flop             slow corner, which helps both the read path     ``clock``) on the routed runs E5 and T5:
+       corner, against 0.12 to 0.15 ns of flop             slow corner, which helps both the read path     ``clock``) on the routed runs E5 and T6:
        clock-to-output, so every write and                 and input hold. The rest is repaired with       at the slow corner the engine's SRAM
        address bit misses by about 0.3 ns with             buffers of drive 2 or more, never delay cells   clock pins arrive at 0.52 to 0.57 ns
        balanced clocks. Skew buffers at the                (7.6). Not adopted: a macro clock later than    against 0.91 to 1.02 ns at its
-       macro clock pin would delay it and make             its launch flops, which makes input hold        registers, and the banks at 0.46 ns
-       the read path worse.                                worse.                                          against 2.2 to 2.6 ns at the top's
+       macro clock pin would delay it and make             its launch flops, which makes input hold        registers, and the banks at 0.48 to 0.51
+       the read path worse.                                worse.                                          ns against 2.30 to 2.61 ns at the top's
                                                                                                            registers. Worst SRAM input hold +0.18
                                                                                                            ns (engine) and +0.41 ns (banks) at the
                                                                                                            fast corner, worst read setup +0.60 ns
-                                                                                                           and +1.56 ns at the slow corner. No
+                                                                                                           and +1.45 ns at the slow corner. No
                                                                                                            repair uses delay cells.
 DR-9   The sorter is 1,920 scan flops of 63.5    medium    Regions are sized from scan-flop area and from  Top placement report (utilization by
        um2 with muxes and comparators, about               the cells of the first placements. The die is   region: sorter 66.1%, east block 66.3%,
@@ -139,14 +139,14 @@ DR-9   The sorter is 1,920 scan flops of 63.5    medium    Regions are sized fro
        registers, about 1,150 flops, fill 80%              region has 0.403 mm2 (7.1, 7.3).                check
        of a 50 um strip before routing.
 DR-10  The clock enters at the middle of the     medium    The engine's ``clk`` pin is on its north edge   ``make top-reports``
-       north edge, while each engine took its              beside the link. Port budgets are measured      (``clock_slow.rpt``, run T5) and the
+       north edge, while each engine took its              beside the link. Port budgets are measured      (``clock_slow.rpt``, run T6) and the
        clock on its south edge. The branch to              from the mean clock arrival at the registers,   sign-off ``clocks`` check of both levels
        an outer engine runs about 1.8 mm down a            and the result registers stay within 300 ps of  (port skew, clock slew): the engines'
-       channel and 1.4 mm along the strip,                 it (7.4, 7.6). Not adopted: clocking the        ``clk`` pins arrive at 1.31 to 1.45 ns
+       channel and 1.4 mm along the strip,                 it (7.4, 7.6). Not adopted: clocking the        ``clk`` pins arrive at 1.37 to 1.41 ns
        about 5 mm from the root to the far                 result registers from an early tap, which       and their registers about 0.96 ns later,
-       sinks, and 2 to 3 ns of insertion delay             sign-off fails for port registers away from     against 2.2 to 2.5 ns at the top's
+       sinks, and 2 to 3 ns of insertion delay             sign-off fails for port registers away from     against 2.30 to 2.46 ns at the top's
        make skew at the engine boundary and at             the mean arrival.                               registers; the result registers arrive
-       the result registers hard to hold.                                                                  at 2.28 to 2.38 ns.
+       the result registers hard to hold.                                                                  at 2.37 to 2.43 ns.
 SR-1   With ``res_ready`` held low, keys of      high      The sorter is a handed-over buffer, held from   ``bse_top_tb +test=dr4_handover``
        frame n+1 enter the sorter while it                 the first key of its frame until the copy, and  (results held over eight 40-row frames,
        still holds frame n, so the copied list             a sink takes the words of frame n only while    two of which give different results if

@@ -257,7 +257,7 @@ def main():
     notes = [
         "Slack in ns (bnd: paths through the engine pins, SRAM: through the macro outputs or into their inputs).",
     "Late clk arrival in ns: spread over every sink, and between the means of the sink groups, registers alone last.",
-        "Each level's SPEF holds one extraction, which serves every library corner.",
+        "Each corner reads each level's SPEF from the hand-off views, with sign-off's capacitance scale of that corner.",
     ]
     lines = table(slack_columns, True) + [""] + table(other_columns, False) + [""] + notes
     lines += [""] + [f"note {text} ({', '.join(sessions)})" for text, sessions in warnings_noted.items()]
