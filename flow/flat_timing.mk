@@ -25,8 +25,12 @@ FLAT_VIEWS          ?= $(FLAT_ROOT)/build/views
 FLAT_CORNER_slow    := slow_1p08V_125C
 FLAT_CORNER_typ     := typ_1p20V_25C
 FLAT_CORNER_fast    := fast_1p32V_m40C
-flat_top_spef        = $(FLAT_VIEWS)/top/bse_top_$(FLAT_CORNER_$(1)).spef
-flat_engine_spef     = $(FLAT_VIEWS)/engine/bse_engine_$(FLAT_CORNER_$(1)).spef
+# FLAT_TOP_SPEF or FLAT_ENGINE_SPEF, when set, serves every corner.
+view_top_spef        = $(FLAT_VIEWS)/top/bse_top_$(FLAT_CORNER_$(1)).spef
+view_engine_spef     = $(FLAT_VIEWS)/engine/bse_engine_$(FLAT_CORNER_$(1)).spef
+flat_top_spef        = $(or $(FLAT_TOP_SPEF),$(call view_top_spef,$(1)))
+flat_engine_spef     = $(or $(FLAT_ENGINE_SPEF),$(call view_engine_spef,$(1)))
+FLAT_VIEW_SPEFS     := $(foreach corner,$(FLAT_CORNERS),$(call view_top_spef,$(corner)) $(call view_engine_spef,$(corner)))
 FLAT_SPEFS          := $(foreach corner,$(FLAT_CORNERS),$(call flat_top_spef,$(corner)) $(call flat_engine_spef,$(corner)))
 
 # ----------------------------------------------------------------------------
@@ -58,7 +62,7 @@ flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_BUILD)/$(session).status)
 flat-force:
 
 # The summary checks that no input changed while the sessions ran.
-$(FLAT_BUILD)/inputs.sha256: flat-force | $(FLAT_SPEFS)
+$(FLAT_BUILD)/inputs.sha256: flat-force | $(FLAT_VIEW_SPEFS)
 	@mkdir -p $(@D)
 	sha256sum $(FLAT_TOP_NETLIST) $(FLAT_ENGINE_NETLIST) $(FLAT_SPEFS) \
 	  $(FLAT_SDC) $(FLAT_SCRIPT) $(sort $(foreach corner,$(FLAT_CORNERS),$(FLAT_LIBS_$(corner)))) > $@

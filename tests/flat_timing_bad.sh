@@ -17,11 +17,11 @@ passed=0
 failed=0
 
 top_netlist=$root/build/top/final/bse_top.v
-engine_spef=$root/build/engine/final/bse_engine.spef
+engine_spef=$root/build/views/engine/bse_engine_slow_1p08V_125C.spef
 sdc=$root/constraints/bse_top.sdc
 for file in "$top_netlist" "$engine_spef" "$sdc"; do
   if [[ ! -f $file ]]; then
-    echo "0 passed, 1 failed: missing $file (route both levels first)"
+    echo "0 passed, 1 failed: missing $file (route both levels and write their views first)"
     exit 1
   fi
 done
