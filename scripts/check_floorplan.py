@@ -118,10 +118,14 @@ def read_config(path, variables=None, files=None):
     """Variables of a makefile and of the files it includes.
 
     Values that call make functions are left to the variables given, so a
-    config's own folder stands in for ENGINE_FLOW.
+    config's own folder stands in for ENGINE_FLOW and TOP_FLOW, and the
+    project's root two folders up for ENGINE_ROOT and TOP_ROOT.
     """
     if variables is None:
-        variables = {"ENGINE_FLOW": os.path.dirname(os.path.abspath(path))}
+        folder = os.path.dirname(os.path.abspath(path))
+        root = os.path.dirname(os.path.dirname(folder))
+        variables = {"ENGINE_FLOW": folder, "TOP_FLOW": folder,
+                     "ENGINE_ROOT": root, "TOP_ROOT": root}
     if files is not None:
         files.append(path)
     lines = open(path).read().replace("\\\n", " ").splitlines()
