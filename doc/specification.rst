@@ -1292,6 +1292,9 @@ full shift or an update.
 
 The top's netlist is timed with each engine's netlist and parasitics in place,
 at the slow, typical and fast corners in both modes, one corner in a session.
+The parasitics of each level and corner are those of its hand-off views,
+extracted with the kit's rules and scaled in capacitance as sign-off scales
+them (1.12 at the slow corner, 0.88 at the fast one).
 This covers what the engines' timing views leave out: the boundary paths of
 section 7.6, the SRAM paths with the top's clock tree, and hold across the
 boundary. It passes with no negative setup, hold, recovery, removal or

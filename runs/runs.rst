@@ -13,19 +13,27 @@ Every layout run that decided something is listed below with the commit of
 its inputs. Slack is at the slow corner (1.08 V, 125 C) with 5% OCV and
 0.19 ns setup uncertainty, from placement parasitics with ideal clocks.
 Hold, overflow and DRC count are not measured before the clock tree and
-routing, so those columns read n/a until the first routed run.
+routing, so those columns read n/a until the first routed run. The slack of
+a routed run (stage sign-off) is sign-off's, on its extracted parasitics with
+the tree built; its overflow is the share of the die above the global
+router's capacity, and its DRC count the detailed router's markers. The top
+is timed with the engines' hand-off views.
 
-=====  ======  =======  =========  ========================  =========  ====  ========  ====  ===========  =====
-Run    Level   Commit   Stage      WNS (ns)                  TNS (ns)   Hold  Overflow  DRC   Cell area    Util.
-=====  ======  =======  =========  ========================  =========  ====  ========  ====  ===========  =====
-E1     engine  057c6b1  placement  -1.019 reset, clk +0.14   -3.538     n/a   n/a       n/a   331,442 um2  51.0%
-E2     engine  3364829  placement  -1.208 reset, clk -0.13   -7.228     n/a   n/a       n/a   387,824 um2  59.7%
-E3     engine  34b2b4d  repaired   +0.584 reset, clk +0.343  0          n/a   n/a       n/a   383,307 um2  59.0%
-T1     top     9f222f9  placement  -7.506                    -6,311.6   n/a   n/a       n/a   744,882 um2  51.2%
-T2     top     34b2b4d  repaired   -0.871 reset, clk -0.429  -39.6      n/a   n/a       n/a   893,534 um2  61.4%
-T3     top     8f07d35  repaired   -1.291 reset, clk -0.047  -46.1      n/a   n/a       n/a   896,903 um2  61.6%
-T4     top     142b91a  repaired   -0.373 reset, clk -0.149  -17.4      n/a   n/a       n/a   902,740 um2  62.0%
-=====  ======  =======  =========  ========================  =========  ====  ========  ====  ===========  =====
+===  ======  =======  ===========  ========================  ========  =========  ===========  ===  ===========  =====
+Run  Level   Commit   Stage        WNS (ns)                  TNS (ns)  Hold (ns)  Overflow     DRC  Cell area    Util.
+===  ======  =======  ===========  ========================  ========  =========  ===========  ===  ===========  =====
+E1   engine  057c6b1  placement    -1.019 reset, clk +0.14   -3.538    n/a        n/a          n/a  331,442 um2  51.0%
+E2   engine  3364829  placement    -1.208 reset, clk -0.13   -7.228    n/a        n/a          n/a  387,824 um2  59.7%
+E3   engine  34b2b4d  repaired     +0.584 reset, clk +0.343  0         n/a        n/a          n/a  383,307 um2  59.0%
+E4   engine  34b2b4d  glob. route  n/a                       n/a       n/a        23% of die   n/a  n/a          n/a
+E5   engine  c88e80e  sign-off     +0.536                    0         +0.165     0.0%         0    427,240 um2  66.6%
+T1   top     9f222f9  placement    -7.506                    -6,311.6  n/a        n/a          n/a  744,882 um2  51.2%
+T2   top     34b2b4d  repaired     -0.871 reset, clk -0.429  -39.6     n/a        n/a          n/a  893,534 um2  61.4%
+T3   top     8f07d35  repaired     -1.291 reset, clk -0.047  -46.1     n/a        n/a          n/a  896,903 um2  61.6%
+T4   top     142b91a  repaired     -0.373 reset, clk -0.149  -17.4     n/a        n/a          n/a  902,740 um2  62.0%
+T5   top     53d6657  sign-off     +0.163                    0         +0.171     n/a          0    n/a          n/a
+T6   top     903dcd0  sign-off     +0.024                    0         +0.130     4.3% of die  0    967,120 um2  66.4%
+===  ======  =======  ===========  ========================  ========  =========  ===========  ===  ===========  =====
 
 Utilization is the engine's standard-cell area over the core outside the
 SRAMs and their keep-outs (specification section 7.2), and the top's over
@@ -37,3 +45,5 @@ steps (``make ci`` at 142b91a, four threads) with the same figures.
 
 * ``engine_place.rst``: runs E1 to E3.
 * ``top_place.rst``: runs T1 to T4.
+* ``engine_route.rst``: runs E4 and E5.
+* ``top_route.rst``: runs T5 and T6.

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. top_route.rst : top run T5, clock tree to GDS
+.. top_route.rst : top runs T5 and T6, clock tree to GDS
 .. ============================================================================
 
-==========================
-Top to GDS and sign-off, T5
-==========================
+===============================
+Top to GDS and sign-off, T5, T6
+===============================
 
 1 Reset stages
 ==============
@@ -83,3 +83,54 @@ cover a late engine.
 
 Not checked here: the density of the metal layers, which sign-off notes
 as not checked at the block level.
+
+5 T6: T5 rebuilt from an empty build folder
+===========================================
+
+T5 did not repeat. Rebuilt from an empty build folder at the inputs of T5,
+the top gave the same placement and tree, and its routed layout met setup
+at +0.139 ns before the repair after routing (derated as in section 3).
+The repair, aimed a third inside the 0.6 ns edge limit with a hold margin
+of 0.15 ns, then added 1,574 cells in its first round (1,010 hold buffers
+for 113 endpoints under the margin, the worst before and after being the
+output ports scan_out[17] and res_data[41], and 564 slew buffers), resized
+811 and sent 4,876 nets back to the router. Incremental global routing
+of those nets overflowed near (2160, 1757) um, the rerouted nets detoured,
+and the three rounds ended at -0.228, -0.199 and -0.337 ns. Sign-off read
+-0.391 ns (a bank read into refine's divider, 77 endpoints) and five edges
+over the 0.75 ns limit.
+
+The repair after routing now aims at the limits themselves: no slew margin
+inside the 0.6 ns limit, 0.05 ns of setup and hold margin. Its first round
+added 85 cells and sent 260 nets back to the router, and the second added 3
+cells. That layout is T6.
+
+==================================  ===================================
+Figure                              T6
+==================================  ===================================
+Setup slack, slow corner            +0.024 ns (engines by their views)
+Hold slack                          +0.130 ns
+Router markers                      0
+Global route overflow               5,362 tracks, 4.3% of the die above
+                                    capacity; detailed routing clean
+Flat timing                         setup +0.022 ns (func slow), hold
+                                    +0.121 ns (func fast), all sessions
+                                    met
+Core reset release into engines     3.36 ns at the slow corner, against
+                                    the one-period bound of 6.40 ns
+Idle power                          9.99 mW against 194.2 mW, 5.14%
+Equivalence, routed netlist         proved
+Scan shift, routed netlists         21 chains, 0 wrong bits
+Whole sign-off                      SIGNOFF_T6
+==================================  ===================================
+
+Flat timing reads the parasitics of the hand-off views, which the same
+open extractor as sign-off's writes with sign-off's capacitance scale for
+each corner. The miss of T5 at engine 3's reset synchronizer (-0.081 ns,
+read with the layout tool's own parasitics) is gone: the release now takes
+3.36 ns.
+
+Slack is thin at both levels of timing (+0.024 ns at sign-off). The setup
+repair during placement and after the tree holds 0.15 ns of margin, and
+the repair after routing 0.05 ns, so a change upstream of routing can move
+the result by more than that.
