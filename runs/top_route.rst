@@ -121,7 +121,8 @@ Core reset release into engines     3.36 ns at the slow corner, against
 Idle power                          9.99 mW against 194.2 mW, 5.14%
 Equivalence, routed netlist         proved
 Scan shift, routed netlists         21 chains, 0 wrong bits
-Whole sign-off                      SIGNOFF_T6
+Whole sign-off                      29 checks pass, drc fails: 134
+                                    markers of TM2.bR (section 6)
 ==================================  ===================================
 
 Flat timing reads the parasitics of the hand-off views, which the same

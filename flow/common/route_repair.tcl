@@ -20,9 +20,26 @@ proc extract_routed {tag} {
     EXTRACT_RULES=$::env(ROUTE_REPAIR_RULES) \
     $::env(ROUTE_EXTRACTOR) -no_init -exit $::env(ROUTE_EXTRACT_TCL) > $::env(RESULTS_DIR)/route_repair_$tag.log 2>@1
   foreach scene [sta::scenes] {
-    read_spef -corner [$scene name] $spef
+    read_spef -corner [$scene name] [scaled_spef $spef [$scene name]]
   }
   file delete $def
+}
+
+# Sign-off scales the extracted capacitance by corner (1.12 at the slow
+# corner, 0.88 at the fast one). Where ROUTE_CAP_SCALES names a corner, its
+# copy of the SPEF carries that scale in its C_UNIT, as the hand-off views
+# do; other corners read the nominal SPEF.
+proc scaled_spef {spef corner} {
+  if {![info exists ::env(ROUTE_CAP_SCALES)] || ![dict exists $::env(ROUTE_CAP_SCALES) $corner]} {
+    return $spef
+  }
+  set scale [dict get $::env(ROUTE_CAP_SCALES) $corner]
+  set scaled [file rootname $spef]_$corner.spef
+  exec sed "1,30s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $scaled
+  if {[catch {exec grep -qx "\\*C_UNIT $scale PF" $scaled}]} {
+    error "route repair: no C_UNIT of 1 PF in the first lines of $spef"
+  }
+  return $scaled
 }
 
 proc slack_summary {title} {
@@ -38,11 +55,14 @@ set_dont_use $::env(HOLD_BARRED)
 
 extract_routed before
 
-# Sign-off scales capacitance up by about a tenth at the slow corner, so the
-# repair counts late wire and cell delays a little slower than the
-# constraints do.
-set_timing_derate -late $::env(ROUTE_NET_DERATE) -net_delay
-set_timing_derate -late $::env(ROUTE_CELL_DERATE) -cell_delay
+# Where the capacitance is not scaled as sign-off scales it, the repair
+# counts late wire and cell delays a little slower than the constraints do;
+# these derates replace the constraints' late derates. Where it is scaled,
+# the constraints' own derates stand.
+if {![info exists ::env(ROUTE_CAP_SCALES)]} {
+  set_timing_derate -late $::env(ROUTE_NET_DERATE) -net_delay
+  set_timing_derate -late $::env(ROUTE_CELL_DERATE) -cell_delay
+}
 
 # For the same reason edges are held to a tighter transition limit here;
 # this session writes no constraints.

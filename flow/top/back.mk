@@ -50,7 +50,8 @@ export SKIP_REPORT_METRICS   = 1
 # Repair on extracted wires after detailed routing, with the kit's rules.
 # The routing stage clears the flow's own margins, so they come again under
 # names of their own.
-export POST_DETAIL_ROUTE_TCL = $(TOP_ROOT)/flow/common/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/post_route.tcl
+export ROUTE_REPAIR_TCL      = $(TOP_ROOT)/flow/common/route_repair.tcl
 export ROUTE_REPAIR_RULES    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export ROUTE_EXTRACTOR       = openroad
 export ROUTE_EXTRACT_TCL     = $(TOP_ROOT)/flow/common/extract.tcl
@@ -65,7 +66,22 @@ export ROUTE_SETUP_MARGIN    = 0.05
 export ROUTE_HOLD_MARGIN     = 0.05
 export ROUTE_SLEW_MARGIN     = 0
 export ROUTE_CAP_MARGIN      = $(CAP_MARGIN)
-export ROUTE_NET_DERATE      = 1.15
-export ROUTE_CELL_DERATE     = 1.08
+# The repair reads each corner's parasitics with sign-off's capacitance
+# scale, under the constraints' own derates. With nominal capacitance and
+# late derates of 1.15 on wires and 1.08 on cells in place of the
+# constraints' 1.05, it read +0.019 ns where sign-off read -0.043 ns on the
+# same layout, since the derates leave the slower edges of the heavier wires
+# out.
+export ROUTE_CAP_SCALES      = slow 1.12 fast 0.88
 export ROUTE_REPAIR_ROUNDS   = 3
 export ROUTE_MAX_TRANSITION  = 0.6
+
+# Signal wires at least 5.0 um from TopMetal2 straps wider than 2.5 um where
+# they run side by side for more than 50 um (the kit's rule TM2.bR, which
+# the technology LEF leaves out).
+export WIDE_SPACING_TCL      = $(TOP_FLOW)/wide_spacing.tcl
+export WIDE_SPACING_PY       = $(TOP_FLOW)/wide_spacing.py
+export WIDE_LAYER            = TopMetal2
+export WIDE_WIDTH            = 2.5
+export WIDE_SPACE            = 5.0
+export WIDE_RUN              = 50

@@ -185,7 +185,7 @@ $(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place_repaired.def top-force
 	$(call content_stamp,$(TOP_BUILD)/place_repaired.def $(TOP_SDC) $(TOP_FLOW)/back.mk $(TOP_FLOW)/post_cts.tcl $(TOP_ROOT)/tools/layout_settings.tcl $(addprefix $(TOP_ROOT)/flow/common/,cts_macros.tcl post_cts.tcl),)
 
 $(TOP_BUILD)/route.sum: $(TOP_BUILD)/cts.def top-force
-	$(call content_stamp,$(TOP_BUILD)/cts.def $(TOP_FLOW)/back.mk $(addprefix $(TOP_FLOW)/,fastroute.tcl pre_route.tcl) $(addprefix $(TOP_ROOT)/flow/common/,route_repair.tcl extract.tcl) $(TOP_ENGINE_GDS),$(TOP_ROUTE_THREADS))
+	$(call content_stamp,$(TOP_BUILD)/cts.def $(TOP_FLOW)/back.mk $(addprefix $(TOP_FLOW)/,fastroute.tcl pre_route.tcl post_route.tcl wide_spacing.tcl wide_spacing.py) $(addprefix $(TOP_ROOT)/flow/common/,route_repair.tcl extract.tcl) $(TOP_ENGINE_GDS),$(TOP_ROUTE_THREADS))
 
 $(TOP_BUILD)/cts.def: $(TOP_BUILD)/cts.sum | $(TOP_BUILD)/place_repaired.def
 	@mkdir -p $(TOP_BACK)
