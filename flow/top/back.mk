@@ -66,13 +66,14 @@ export ROUTE_SETUP_MARGIN    = 0.05
 export ROUTE_HOLD_MARGIN     = 0.05
 export ROUTE_SLEW_MARGIN     = 0
 export ROUTE_CAP_MARGIN      = $(CAP_MARGIN)
-# The repair reads each corner's parasitics with sign-off's capacitance
-# scale, under the constraints' own derates. With nominal capacitance and
-# late derates of 1.15 on wires and 1.08 on cells in place of the
-# constraints' 1.05, it read +0.019 ns where sign-off read -0.043 ns on the
-# same layout, since the derates leave the slower edges of the heavier wires
-# out.
-export ROUTE_CAP_SCALES      = slow 1.12 fast 0.88
+# Late derates of the repair, in place of the constraints' 1.05. They are
+# not sign-off's view: on run T7 the repair read +0.019 ns where sign-off
+# read -0.043 ns. Reading sign-off's capacitance scale under the constraints'
+# derates (ROUTE_CAP_SCALES = slow 1.12 fast 0.88) matched sign-off's slack on
+# a routed database, but its rounds ended at -0.622 ns after the wide-spacing
+# stage (run T9), so the derates stay until that stage's repair is mended.
+export ROUTE_NET_DERATE      = 1.15
+export ROUTE_CELL_DERATE     = 1.08
 export ROUTE_REPAIR_ROUNDS   = 3
 export ROUTE_MAX_TRANSITION  = 0.6
 
