@@ -135,3 +135,39 @@ Slack is thin at both levels of timing (+0.024 ns at sign-off). The setup
 repair during placement and after the tree holds 0.15 ns of margin, and
 the repair after routing 0.05 ns, so a change upstream of routing can move
 the result by more than that.
+
+6 T7 to T9: wide-line spacing and the repair's view of timing
+=============================================================
+
+The whole sign-off of T6 (``runs/signoff/bse_top_T6.txt``) passed every
+check but drc, which found 134 markers of the kit's rule TM2.bR: a signal
+wire on TopMetal2 one 4 um track from a 10 um supply strap, where the rule
+asks for 5.0 um beside a line wider than 2.5 um over more than 50 um. The
+technology LEF gives TopMetal2 a single spacing of 2.0 um, so the router
+cannot see the rule. ``flow/top/wide_spacing.py`` finds such pairs in a
+routed DEF; on T6 it finds exactly the 134 pairs of sign-off's markers (105
+nets). The stage ``flow/top/wide_spacing.tcl``, after the repair, puts a
+3 um routing blockage along both sides of each strap, routes those nets
+again and fails if any pair is left.
+
+* T7: T6 with the wide-spacing stage. The stage left 0 pairs; the repair
+  read +0.019 ns, sign-off's slack check -0.043 ns (a sink's ``key_live``
+  into the sorter's ``key_rank``, through an a21o_2 driving 129 fF).
+* The gap is the repair's own derates: its late derates of 1.15 on wires
+  and 1.08 on cells replace the constraints' 1.05, on nominal capacitance.
+  A standalone timing of the routed database of T7 with the capacitance
+  scaled as sign-off scales it (1.12 at the slow corner) and the
+  constraints' derates read -0.042 ns, and the extracted net capacitances
+  equal sign-off's.
+* T8: repair with the scaled capacitance but no derates at all, which also
+  dropped the constraints' OCV: the repair read +0.252 ns, sign-off
+  -0.087 ns.
+* T9: scaled capacitance under the constraints' derates. The rounds read
+  +0.014, +0.076, +0.020 and +0.072 ns, the wide-spacing reroute -0.051 ns
+  and its repair round -0.622 ns. Its flat timing and the layout check's
+  slack failed.
+* The hand-off layout is T7 again, rebuilt by the committed flow.
+
+The whole sign-off did not run on T7: its drc alone takes about two hours
+on the top, and the session ended first. Its figures are those of sign-off's
+slack and electrical checks and of the project's own checks below.

@@ -10,12 +10,15 @@ sorts the candidates, refines and fits.
 
 ![Placed top level: four engines over the pixel strip, banks along the north edge](doc/img/top_place.png)
 
-**Status: not signed off.** Both levels are routed to GDS. The engine passes
-the whole sign-off (`SIGNOFF PASS`, run E5). The top's whole sign-off is
-run on its routed layout (run T5); the project's own flat timing still
-misses one bound by 0.081 ns, and the late kit update and its ECO have not
-started (see `signoff/pending`). RTL freeze is declared in section 7.7 of
-the specification (commit 1e91104, reset stages), with the outline of 7.3.
+**Status: not signed off.** Both levels are routed to GDS. The engine
+passes the whole sign-off (`SIGNOFF PASS`, run E5). The top's last whole
+sign-off (run T6) passed every check but drc, which found signal wires too
+close to the wide TopMetal2 supply straps. The hand-off layout, T7, adds a
+stage that routes those wires away from the straps; on it sign-off's slack
+check misses setup by 0.043 ns, and its whole sign-off has not run (see
+`signoff/pending` and `runs/top_route.rst`, section 6). The late kit update
+and its ECO have not started. RTL freeze is declared in section 7.7 of the
+specification (commit 1e91104, reset stages), with the outline of 7.3.
 
 ## Targets and results
 
@@ -25,15 +28,15 @@ Each figure names the run that made it (runs/ has the records).
 |---|---|---|---|---|
 | Frame period | at most 34,304 cycles | 34,304 cycles (`FIGURE frame_cycles`) | `bse_engine_tb`, `bse_top_tb` `+test=workload` | met in simulation |
 | Core clock, engine | 6.4 ns at the slow corner | setup +0.536 ns, hold +0.165 ns (sign-off) | E5 | met |
-| Core clock, top | 6.4 ns at the slow corner | setup +0.163 ns, hold +0.171 ns (sign-off, engines by their views) | T5 | met |
-| Flat timing | no negative slack, all modes and corners | func slow -0.081 ns (core reset release into engine 3), all else met | `make flat-timing`, T5 | open |
-| Outline | about 2:1, at most 7 mm2 | 3,702.72 x 1,886.22 um, 6.984 mm2, 1.96:1 | T5 | met |
+| Core clock, top | 6.4 ns at the slow corner | T6: setup +0.024 ns, hold +0.130 ns; T7: setup -0.043 ns, hold +0.128 ns (sign-off's slack check, engines by their views) | T6, T7 | missed on T7 |
+| Flat timing | no negative slack, all modes and corners | T6: worst setup +0.022 ns (func, slow), worst hold +0.121 ns (fast); T7: not yet timed flat | `make flat-timing`, E5 with T6 and T7 | met on T6 |
+| Outline | about 2:1, at most 7 mm2 | 3,702.72 x 1,886.22 um, 6.984 mm2, 1.96:1 | T5, T6 | met |
 | Engine utilization | 62% | 60.7% placed, 66.6% routed | E5 | inside the check's 55 to 65% when placed |
-| Cells | about 122,000 in all | 4 x 18,719 engine + 44,404 top after synthesis | E5, T5 | `LANES` = 2 |
-| Static IR drop | 1.5% engine, 1.5% top | passes sign-off's `ir` at the feed points of `scripts/feed_points.py` | E5, T5 | met |
-| Idle power | at most 15% of full load | 9.76 mW against 192.8 mW, 5.06% | `make idle-power`, T5 | met |
+| Cells | about 122,000 in all | 4 x 18,719 engine + 44,528 top standard cells after synthesis (119,404) | E5, T6 | `LANES` = 2 |
+| Static IR drop | 1.5% engine, 1.5% top | passes sign-off's `ir` at the feed points of `scripts/feed_points.py` | E5, T6 | met |
+| Idle power | at most 15% of full load | 9.99 mW against 194.2 mW, 5.14% | `make idle-power`, T6 | met |
 | Equivalence | routed netlists equal to the RTL | both proved | `make equiv-engine`, `equiv-top` | met |
-| Coverage | 90% of lines and branches | engine and top pass sign-off's `coverage` (top 99.2% lines, 98.7% branches) | E5, T5 | met |
+| Coverage | 90% of lines and branches | engine and top pass sign-off's `coverage` (top 99.2% lines, 98.7% branches) | E5, T6 | met |
 | Mutants, engine | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` | met |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | sign-off `mutants` | met |
 | Late kit update, ECO | no banned cell, all targets | not started | none | open |
@@ -89,8 +92,11 @@ the whole sign-off of each level and the project's own checks.
 
 ## Open items
 
-`signoff/pending` lists every open item with its figure. Flat timing misses
-the one-period bound on the core reset's release into engine 3 by 0.081 ns
-at the slow corner. DR-6 is only partly fixed: the box-sum peak test gives
-about 8 candidates per low-dose disk, so the 64-record cap is still reached
-on low-dose frames. The late kit update and its ECO have not started.
+`signoff/pending` lists every open item with its figure. The top's setup
+misses by 0.043 ns on T7, and its whole sign-off, drc included, has not run
+on T7; the repair after routing times with derates of its own that read
+about 0.06 ns better than sign-off, and the repair with sign-off's
+capacitance scale diverged after the wide-spacing stage (runs/top_route.rst,
+section 6). DR-6 is only partly fixed: the box-sum peak test gives about 8
+candidates per low-dose disk, so the 64-record cap is still reached on
+low-dose frames. The late kit update and its ECO have not started.
