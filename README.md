@@ -29,7 +29,7 @@ Each figure names the run that made it (runs/ has the records).
 | Frame period | at most 34,304 cycles | 34,304 cycles (`FIGURE frame_cycles`) | `bse_engine_tb`, `bse_top_tb` `+test=workload` | met in simulation |
 | Core clock, engine | 6.4 ns at the slow corner | setup +0.536 ns, hold +0.165 ns (sign-off) | E5 | met |
 | Core clock, top | 6.4 ns at the slow corner | T6: setup +0.024 ns, hold +0.130 ns; T7: setup -0.043 ns, hold +0.128 ns (sign-off's slack check, engines by their views) | T6, T7 | missed on T7 |
-| Flat timing | no negative slack, all modes and corners | T6: worst setup +0.022 ns (func, slow), worst hold +0.121 ns (fast); T7: not yet timed flat | `make flat-timing`, E5 with T6 and T7 | met on T6 |
+| Flat timing | no negative slack, all modes and corners | T6: worst setup +0.022 ns (func, slow), worst hold +0.121 ns (fast); T7: func slow -0.042 ns at one endpoint, all else met | `make flat-timing`, E5 with T6 and T7 | missed on T7 |
 | Outline | about 2:1, at most 7 mm2 | 3,702.72 x 1,886.22 um, 6.984 mm2, 1.96:1 | T5, T6 | met |
 | Engine utilization | 62% | 60.7% placed, 66.6% routed | E5 | inside the check's 55 to 65% when placed |
 | Cells | about 122,000 in all | 4 x 18,719 engine + 44,528 top standard cells after synthesis (119,404) | E5, T6 | `LANES` = 2 |
