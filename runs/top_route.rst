@@ -171,3 +171,9 @@ again and fails if any pair is left.
 The whole sign-off did not run on T7: its drc alone takes about two hours
 on the top, and the session ended first. Its figures are those of sign-off's
 slack and electrical checks and of the project's own checks below.
+
+Rebuilt by the committed flow, T7 repeats: sign-off's slack check reads
+setup -0.043 ns and hold +0.128 ns and its electrical check passes; flat
+timing misses at func slow by -0.042 ns on the same path and meets every
+other mode and corner; the layout checks, the equivalence proof of the
+routed netlist, the scan shift of all 21 chains and the views check pass.
