@@ -27,3 +27,8 @@ uncertainty_ns = [0.05, 0.19]
 [[goal]]
 figure = "bench_frame_cycles"
 max = 34304
+
+# Outline fixed at RTL freeze: 880.32 x 1,436.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 1264492

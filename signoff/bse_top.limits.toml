@@ -66,3 +66,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_frame_cycles"
 max = 34304
+
+# Outline fixed at RTL freeze: 3,702.72 x 1,886.22 um, inside the 7 mm2 limit
+[[goal]]
+figure = "die_area_um2"
+max = 6984145
