@@ -93,11 +93,35 @@ module bse_sorter
   end
 
   // --------------------------------------------------------------------------
+  // Pick stage
+  // --------------------------------------------------------------------------
+  // The chosen key is registered once beside the round robin, so the wire from
+  // the sinks' key FIFOs ends at one register a bit, and the broadcast to the
+  // 64 entries starts at a register in the next cycle. One key still enters
+  // in every cycle.
+  logic              pick_live;
+  logic [RANK_W-1:0] pick_rank;
+
+  always_ff @(posedge clk or negedge unit_rst_n) begin
+    if (!unit_rst_n)
+      pick_live <= 1'b0;
+    else
+      pick_live <= take;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take)
+      pick_rank <= chosen_rank;
+  end
+
+  // --------------------------------------------------------------------------
   // Key registers
   // --------------------------------------------------------------------------
   // Eight copies, each driving the comparators of eight entries, so the
-  // compare starts at a flop with a small load. The copies are equal from
-  // reset on, so synthesis must be told to keep them.
+  // compare starts at a register with a small load. Each copy loads the pick
+  // stage in every cycle, without an enable, so that no signal drives all of
+  // them through their enables. The copies are equal in function from reset
+  // on, so synthesis is told to keep every register.
   logic [GROUPS-1:0]              key_live;
   logic [GROUPS-1:0][RANK_W-1:0]  key_rank;
 
@@ -105,12 +129,11 @@ module bse_sorter
     if (!unit_rst_n)
       key_live <= '0;
     else
-      key_live <= {GROUPS{take}};
+      key_live <= {GROUPS{pick_live}};
   end
 
   always_ff @(posedge clk) begin
-    if (take)
-      key_rank <= {GROUPS{chosen_rank}};
+    key_rank <= {GROUPS{pick_rank}};
   end
 
   // --------------------------------------------------------------------------
@@ -173,7 +196,7 @@ module bse_sorter
   logic [8:0]  total;
 
   assign trailers_in = (sink_parity == {BANDS{!collect_parity}});
-  assign copy        = trailers_in && (key_valid == '0) && !key_live[0] && !list_held && clock_on;
+  assign copy        = trailers_in && (key_valid == '0) && !pick_live && !key_live[0] && !list_held && clock_on;
 
   always_ff @(posedge clk or negedge unit_rst_n) begin
     if (!unit_rst_n)
@@ -196,6 +219,6 @@ module bse_sorter
   // --------------------------------------------------------------------------
   // Clock gating
   // --------------------------------------------------------------------------
-  assign busy = any_key || key_live[0] || entry_live[0] || trailers_in;
+  assign busy = any_key || pick_live || key_live[0] || entry_live[0] || trailers_in;
 
 endmodule
