@@ -356,15 +356,18 @@ are ranked by S, and equal S by the lower pointer, so the comparison key is
 ``{S, ~pointer}`` (30 bits) and the larger ranks higher. This order is total,
 so the kept set and its order do not depend on arrival order.
 
-One key a cycle is taken from the four key FIFOs by round robin. The key is
-broadcast from eight replicated registers, each serving eight entries. Every
-entry compares, and the list shifts down below the insertion point in the same
-cycle. A key below the 64th is dropped.
+One key a cycle is taken from the four key FIFOs by round robin and held in
+a pick register beside the round robin, so that the wire from the sinks ends
+there. In the next cycle the key is broadcast from eight replicated
+registers, each loaded from the pick register and serving eight entries.
+Every entry compares, and the list shifts down below the insertion point in
+the same cycle. A key below the 64th is dropped. The sorter still takes one
+key in every cycle, and a key enters the list two cycles after it is taken.
 
 The sorter collects one frame at a time. When all four trailers of that frame
-are in, every key FIFO is empty and the peak list is free, the sorter copies
-its pointers and count into the peak list, clears itself, and starts
-collecting the next frame.
+are in, every key FIFO, the pick register and the broadcast registers are
+empty and the peak list is free, the sorter copies its pointers and count
+into the peak list, clears itself, and starts collecting the next frame.
 
 4.4 Refine
 ----------
