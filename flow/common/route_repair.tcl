@@ -26,12 +26,12 @@ proc extract_routed {tag} {
 }
 
 # Sign-off scales the extracted capacitance by corner (1.12 at the slow
-# corner, 0.88 at the fast one). Where ROUTE_CAP_SCALES names a corner, its
-# copy of the SPEF carries that scale in its C_UNIT, as the hand-off views
-# do; other corners read the nominal SPEF.
+# corner, 0.88 at the fast one). Each corner named in ROUTE_CAP_SCALES reads
+# a copy of the SPEF that carries its scale in the C_UNIT, as the hand-off
+# views do.
 proc scaled_spef {spef corner} {
-  if {![info exists ::env(ROUTE_CAP_SCALES)] || ![dict exists $::env(ROUTE_CAP_SCALES) $corner]} {
-    return $spef
+  if {![dict exists $::env(ROUTE_CAP_SCALES) $corner]} {
+    error "route repair: ROUTE_CAP_SCALES has no scale for the corner $corner"
   }
   set scale [dict get $::env(ROUTE_CAP_SCALES) $corner]
   set scaled [file rootname $spef]_$corner.spef
@@ -55,16 +55,8 @@ set_dont_use $::env(HOLD_BARRED)
 
 extract_routed before
 
-# Where the capacitance is not scaled as sign-off scales it, the repair
-# counts late wire and cell delays a little slower than the constraints do;
-# these derates replace the constraints' late derates. Where it is scaled,
-# the constraints' own derates stand.
-if {![info exists ::env(ROUTE_CAP_SCALES)]} {
-  set_timing_derate -late $::env(ROUTE_NET_DERATE) -net_delay
-  set_timing_derate -late $::env(ROUTE_CELL_DERATE) -cell_delay
-}
-
-# For the same reason edges are held to a tighter transition limit here;
+# Edges are held inside the constraints' 0.75 ns here, because a wire that
+# the router draws again after this repair may come out a little longer;
 # this session writes no constraints.
 set_max_transition $::env(ROUTE_MAX_TRANSITION) [current_design]
 slack_summary "Routed, before repair"
@@ -149,6 +141,43 @@ proc repair_round {round} {
   slack_summary "Repair round $round, routed again"
 }
 
+# A round that leaves setup or hold slack below its margin worse (in ns), more
+# negative slack in all, or more slew and load misses than it found, is
+# undone: the stage stops there and the database before that round is the
+# stage's result. The make rule puts it in place of the flow's.
+proc figures {} {
+  set ns 1e9
+  list [expr {min([sta::worst_slack_cmd max] * $ns, $::env(ROUTE_SETUP_MARGIN))}] \
+       [expr {[sta::total_negative_slack_cmd max] * $ns}] \
+       [expr {min([sta::worst_slack_cmd min] * $ns, $::env(ROUTE_HOLD_MARGIN))}] \
+       [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+proc worse {now kept} {
+  lassign $now setup tns hold misses
+  lassign $kept kept_setup kept_tns kept_hold kept_misses
+  expr {$setup < $kept_setup || $tns < $kept_tns || $hold < $kept_hold || $misses > $kept_misses}
+}
+
+set kept_tag     before
+set kept_figures [figures]
+set kept_db      $::env(RESULTS_DIR)/route_repair_before.odb
+write_db $kept_db
+set undone 0
 for {set round 1} {$round <= $::env(ROUTE_REPAIR_ROUNDS) && ![clean]} {incr round} {
   repair_round $round
+  set now [figures]
+  if {[worse $now $kept_figures]} {
+    puts "Route repair: round $round left $now against $kept_figures of $kept_tag, so it is undone"
+    set undone 1
+    break
+  }
+  set kept_tag     round_$round
+  set kept_figures $now
+  set kept_db      $::env(RESULTS_DIR)/route_repair_round_$round.odb
+  write_db $kept_db
 }
+set kept_file [open $::env(RESULTS_DIR)/route_repair_kept.txt w]
+puts $kept_file [expr {$undone ? $kept_db : "current"}]
+close $kept_file
+puts "Route repair: result of $kept_tag kept, $kept_figures"

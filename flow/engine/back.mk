@@ -56,7 +56,8 @@ export ROUTE_SETUP_MARGIN    = 0.1
 export ROUTE_HOLD_MARGIN     = 0.15
 export ROUTE_SLEW_MARGIN     = 30
 export ROUTE_CAP_MARGIN      = $(CAP_MARGIN)
-export ROUTE_NET_DERATE      = 1.15
-export ROUTE_CELL_DERATE     = 1.08
+# The repair reads the capacitance as sign-off scales it at each corner,
+# under the constraints' own derates, so that its slack is sign-off's.
+export ROUTE_CAP_SCALES      = slow 1.12 fast 0.88
 export ROUTE_REPAIR_ROUNDS   = 3
 export ROUTE_MAX_TRANSITION  = 0.6

@@ -136,7 +136,10 @@ $(ENGINE_BUILD)/cts.def: $(ENGINE_BUILD)/cts.sum | $(ENGINE_BUILD)/place_repaire
 	$(call layout_def,$(ENGINE_BACK)/4_cts.odb,$@)
 
 $(ENGINE_BUILD)/route.def: $(ENGINE_BUILD)/route.sum | $(ENGINE_BUILD)/cts.def
-	$(call ENGINE_STAGE,do-route) > $(ENGINE_BUILD)/route.make.log 2>&1
+	rm -f $(ENGINE_BACK)/route_repair_kept.txt
+	$(call ENGINE_STAGE,do-5_1_grt do-5_2_route) > $(ENGINE_BUILD)/route.make.log 2>&1
+	kept=$$(cat $(ENGINE_BACK)/route_repair_kept.txt); if [ "$$kept" != current ]; then cp "$$kept" $(ENGINE_BACK)/5_2_route.odb; fi
+	$(call ENGINE_STAGE,do-5_3_fillcell do-5_route do-5_route.sdc) >> $(ENGINE_BUILD)/route.make.log 2>&1
 	$(call ENGINE_STAGE,do-finish do-gds) > $(ENGINE_BUILD)/finish.make.log 2>&1
 	@mkdir -p $(ENGINE_FINAL)
 	$(foreach kind,gds v spef sdc def,cp $(ENGINE_BACK)/6_final.$(kind) $(ENGINE_FINAL)/bse_engine.$(kind) &&) true

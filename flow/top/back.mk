@@ -66,22 +66,16 @@ export ROUTE_SETUP_MARGIN    = 0.05
 export ROUTE_HOLD_MARGIN     = 0.05
 export ROUTE_SLEW_MARGIN     = 0
 export ROUTE_CAP_MARGIN      = $(CAP_MARGIN)
-# Late derates of the repair, in place of the constraints' 1.05. They are
-# not sign-off's view: on run T7 the repair read +0.019 ns where sign-off
-# read -0.043 ns. Reading sign-off's capacitance scale under the constraints'
-# derates (ROUTE_CAP_SCALES = slow 1.12 fast 0.88) matched sign-off's slack on
-# a routed database, but its rounds ended at -0.622 ns after the wide-spacing
-# stage (run T9), so the derates stay until that stage's repair is mended.
-export ROUTE_NET_DERATE      = 1.15
-export ROUTE_CELL_DERATE     = 1.08
+# The repair reads the capacitance as sign-off scales it at each corner,
+# under the constraints' own derates, so that its slack is sign-off's.
+export ROUTE_CAP_SCALES      = slow 1.12 fast 0.88
 export ROUTE_REPAIR_ROUNDS   = 3
 export ROUTE_MAX_TRANSITION  = 0.6
 
 # Signal wires at least 5.0 um from TopMetal2 straps wider than 2.5 um where
 # they run side by side for more than 50 um (the kit's rule TM2.bR, which
-# the technology LEF leaves out).
-export WIDE_SPACING_TCL      = $(TOP_FLOW)/wide_spacing.tcl
-export WIDE_SPACING_PY       = $(TOP_FLOW)/wide_spacing.py
+# the technology LEF leaves out). The grid stage blocks the sides of each
+# strap (wide_straps.tcl).
 export WIDE_LAYER            = TopMetal2
 export WIDE_WIDTH            = 2.5
 export WIDE_SPACE            = 5.0

@@ -54,6 +54,7 @@ export FASTROUTE_TCL       = $(TOP_FLOW)/fastroute.tcl
 export FOOTPRINT_TCL       = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(TOP_FLOW)/wide_straps.tcl
 
 # Scan flops go in before the power grid, since swapping cells on a built
 # grid has crashed on this kit.

@@ -114,7 +114,7 @@ $(TOP_BUILD)/synth/cells.txt: $(TOP_NETLIST)
 # Floorplan: engines, banks, regions, pins and grid
 # ----------------------------------------------------------------------------
 $(TOP_BUILD)/floorplan.sum: $(TOP_NETLIST) top-force
-	$(call content_stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_ENGINE_LEF) $(foreach corner,$(TOP_VIEW_CORNERS),$(call TOP_ENGINE_LIB,$(corner))) $(addprefix $(TOP_FLOW)/,fastroute.tcl geometry.tcl pins.tcl floorplan.tcl pdn.tcl) $(TOP_ROOT)/flow/engine/tracks.tcl $(TOP_ROOT)/flow/common/scan_swap.tcl $(TOOLS_DIR)/tools.mk,$(FLOW_HOME))
+	$(call content_stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_ENGINE_LEF) $(foreach corner,$(TOP_VIEW_CORNERS),$(call TOP_ENGINE_LIB,$(corner))) $(addprefix $(TOP_FLOW)/,fastroute.tcl geometry.tcl pins.tcl floorplan.tcl pdn.tcl wide_straps.tcl) $(TOP_ROOT)/flow/engine/tracks.tcl $(TOP_ROOT)/flow/common/scan_swap.tcl $(TOOLS_DIR)/tools.mk,$(FLOW_HOME))
 
 $(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/floorplan.sum | $(TOP_NETLIST)
 	rm -rf $(TOP_WORK)
@@ -175,7 +175,8 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/place_repaired.def $(TOP_FLOW)/image.tcl
 # Clock tree, routing and GDS
 # ----------------------------------------------------------------------------
 # These stages run as a variant of the flow from the repaired placement, so
-# the placement's own results stay as the repair stage read them.
+# the placement's own results stay as the repair stage read them. Detailed
+# routing starts only from a global route without overflow.
 TOP_BACK       := $(TOP_WORK)/results/ihp-sg13g2/bse_top/route
 TOP_FINAL      := $(TOP_BUILD)/final
 TOP_ROUTE_THREADS ?= $(PNR_THREADS)
@@ -185,7 +186,7 @@ $(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place_repaired.def top-force
 	$(call content_stamp,$(TOP_BUILD)/place_repaired.def $(TOP_SDC) $(TOP_FLOW)/back.mk $(TOP_FLOW)/post_cts.tcl $(TOP_ROOT)/tools/layout_settings.tcl $(addprefix $(TOP_ROOT)/flow/common/,cts_macros.tcl post_cts.tcl),)
 
 $(TOP_BUILD)/route.sum: $(TOP_BUILD)/cts.def top-force
-	$(call content_stamp,$(TOP_BUILD)/cts.def $(TOP_FLOW)/back.mk $(addprefix $(TOP_FLOW)/,fastroute.tcl pre_route.tcl post_route.tcl wide_spacing.tcl wide_spacing.py) $(addprefix $(TOP_ROOT)/flow/common/,route_repair.tcl extract.tcl) $(TOP_ENGINE_GDS),$(TOP_ROUTE_THREADS))
+	$(call content_stamp,$(TOP_BUILD)/cts.def $(TOP_FLOW)/back.mk $(addprefix $(TOP_FLOW)/,fastroute.tcl pre_route.tcl post_route.tcl) $(addprefix $(TOP_ROOT)/flow/common/,route_repair.tcl extract.tcl) $(TOP_ENGINE_GDS),$(TOP_ROUTE_THREADS))
 
 $(TOP_BUILD)/cts.def: $(TOP_BUILD)/cts.sum | $(TOP_BUILD)/place_repaired.def
 	@mkdir -p $(TOP_BACK)
@@ -195,7 +196,13 @@ $(TOP_BUILD)/cts.def: $(TOP_BUILD)/cts.sum | $(TOP_BUILD)/place_repaired.def
 	$(call layout_def,$(TOP_BACK)/4_cts.odb,$@)
 
 $(TOP_BUILD)/route.def: $(TOP_BUILD)/route.sum | $(TOP_BUILD)/cts.def
-	$(call TOP_STAGE,do-route NUM_CORES=$(TOP_ROUTE_THREADS)) > $(TOP_BUILD)/route.make.log 2>&1
+	rm -f $(TOP_BACK)/route_repair_kept.txt
+	$(call TOP_STAGE,do-5_1_grt NUM_CORES=$(TOP_ROUTE_THREADS)) > $(TOP_BUILD)/route.make.log 2>&1
+	awk '/Final congestion report/ { found = 1 } found && $$1 == "Total" { print "global route overflow: " $$NF; total = $$NF } \
+	     END { exit !(found && total == 0) }' $(TOP_WORK)/logs/ihp-sg13g2/bse_top/route/5_1_grt.log
+	$(call TOP_STAGE,do-5_2_route NUM_CORES=$(TOP_ROUTE_THREADS)) >> $(TOP_BUILD)/route.make.log 2>&1
+	kept=$$(cat $(TOP_BACK)/route_repair_kept.txt); if [ "$$kept" != current ]; then cp "$$kept" $(TOP_BACK)/5_2_route.odb; fi
+	$(call TOP_STAGE,do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(TOP_ROUTE_THREADS)) >> $(TOP_BUILD)/route.make.log 2>&1
 	$(call TOP_STAGE,do-finish do-gds) > $(TOP_BUILD)/finish.make.log 2>&1
 	@mkdir -p $(TOP_FINAL)
 	$(foreach kind,gds v spef sdc def,cp $(TOP_BACK)/6_final.$(kind) $(TOP_FINAL)/bse_top.$(kind) &&) true
