@@ -22,6 +22,7 @@ include flow/flat_timing.mk
 include flow/idle_power.mk
 include flow/views.mk
 include flow/layout_checks.mk
+include flow/kit.mk
 
 # ----------------------------------------------------------------------------
 # Lint

@@ -1,0 +1,5 @@
+module banned_empty (clk, d, q);
+ input clk;
+ input d;
+ output q;
+endmodule
