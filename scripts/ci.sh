@@ -86,6 +86,9 @@ step engine_coverage signoff_only signoff/bse_engine.toml build/signoff/ci-engin
 step top_coverage  signoff_only signoff/bse_top.toml build/signoff/ci-top-coverage --only coverage
 step four_state    bash tools/four_state.sh
 step four_state_bad bash tests/four_state_bad.sh
+step kit_update    bash -c "make --no-print-directory kit-update && bash tests/kit_update_check.sh"
+step kit_update_bad bash tests/kit_update_bad.sh
+step banned_cells_bad bash tests/banned_cells_bad.sh
 
 # ----------------------------------------------------------------------------
 # Engine layout
