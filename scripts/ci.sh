@@ -119,6 +119,8 @@ step top_route     flow top-route
 layout_checks top
 step scan_shift_top env SCAN_ENGINE_DEF=build/engine/final/bse_engine.def bash tests/scan_shift_top.sh build/top/final/bse_top.def
 step scan_shift_top_bad bash tests/scan_shift_top_bad.sh
+step key_copies    python3 scripts/check_key_copies.py build/top/final/bse_top.v
+step key_copies_bad bash tests/key_copies_bad.sh
 step equiv_top     flow equiv-top EQUIV_TOP_NETLIST="$PWD/build/top/final/bse_top.v"
 
 # ----------------------------------------------------------------------------
