@@ -33,12 +33,30 @@ T3   top     8f07d35  repaired     -1.291 reset, clk -0.047  -46.1     n/a      
 T4   top     142b91a  repaired     -0.373 reset, clk -0.149  -17.4     n/a        n/a          n/a  902,740 um2  62.0%
 T5   top     53d6657  sign-off     +0.163                    0         +0.171     n/a          0    n/a          n/a
 T6   top     903dcd0  sign-off     +0.024                    0         +0.130     4.3% of die  0    967,120 um2  66.4%
+T7   top     47de483  sign-off     -0.043                    -0.043    +0.128     4.3% of die  0    967,440 um2  66.5%
+T8   top     none     sign-off     -0.087                    --        --         --           --   --           --
+T9   top     4b068a7  route rep.   -0.622 repair             --        --         --           --   --           --
 ===  ======  =======  ===========  ========================  ========  =========  ===========  ===  ===========  =====
 
 Utilization is the engine's standard-cell area over the core outside the
 SRAMs and their keep-outs (specification section 7.2), and the top's over
-its whole core. E3 and T4 were repeated from a clean clone by the CI
-steps (``make ci`` at 142b91a, four threads) with the same figures.
+the core outside the engines, the banks and their keep-outs. E3 and T4 were
+repeated from a clean clone by the CI steps (``make ci`` at 142b91a, four
+threads) with the same figures.
+
+T7 is the hand-off layout, rebuilt by the committed flow at 47de483 with
+the figures of its first run. Its slack is that of sign-off's slack check,
+which misses at one endpoint, and its whole sign-off has not run. Its
+overflow is the global router's and equals that of T6. The router counted
+0 markers and left out 124 that lie among cells, fill and supply shapes
+(the first a short on TopMetal2), which only sign-off's drc can judge. Its
+cell area is the floorplan check's count on the routed DEF with the 837
+antenna diodes added, as sign-off counts them. T8 and T9 tried the repair
+after routing with sign-off's capacitance scale, and their layouts were
+not kept, so a dash marks a figure that was not recorded. T8 ran from a
+change that was never committed, and its slack is sign-off's. T9 has no
+sign-off figure, and its slack is the repair's own reading after the
+wide-spacing stage (``runs/top_route.rst``, section 6).
 
 2 Records
 =========
@@ -46,4 +64,4 @@ steps (``make ci`` at 142b91a, four threads) with the same figures.
 * ``engine_place.rst``: runs E1 to E3.
 * ``top_place.rst``: runs T1 to T4.
 * ``engine_route.rst``: runs E4 and E5.
-* ``top_route.rst``: runs T5 and T6.
+* ``top_route.rst``: runs T5 to T9.
