@@ -80,3 +80,62 @@ fast        +5.14 ns         +0.18 ns        +4.16 ns        +1.58 ns
 Not judged by sign-off here: the density of the metal layers (sign-off notes
 that it was not checked), and the engine timed inside the top, which ``make
 flat-timing`` covers.
+
+3 Hold buffers of E5
+====================
+
+The routed engine of E5 holds 2,628 hold buffers for its 3,309 registers
+(and 29 spare flops). They are the cells that the hold repair names
+``hold<N>``, 2,462 of them ``sg13g2_buf_2`` and 166 ``sg13g2_buf_4``, with
+no delay cells. The repair after the tree added 1,528 and the global route
+and the repair after routing the other 1,100. ``scripts/hold_buffers.py``
+finds them by name in the routed DEF (the DEF that sign-off checked for E5)
+and follows each one's fanout through buffers and logic to the register,
+SRAM or port pins that it reaches. A buffer whose fanout reaches pins of
+two classes is counted apart. The following table gives the split.
+
+========================================  =======  ===========  ===========
+Endpoint class                            Buffers  After tree   Later
+========================================  =======  ===========  ===========
+SRAM inputs, most of them port B          2,114    1,498        616
+Scan shift paths (SCD, SCE)               277      4            273
+Functional paths (D of flops)             193      26           167
+Output ports                              27       0            27
+Two classes at once                       17       0            17
+All                                       2,628    1,528        1,100
+========================================  =======  ===========  ===========
+
+The split between the tree stage and the later stages was read against a
+tree stage rebuilt from the placement of E5. Its 1,528 buffers are all
+found in E5 by name, as many as section 2 gives for the tree. The output
+ports reached are ``cand_data``, ``stat_discards`` and one ``scan_out``.
+
+The SRAM inputs are the cause. The kit's SRAM asks for a long hold time at
+its port B pins, 0.38 ns for data and 0.33 ns for address at the fast
+corner, and the flops that drive these pins stand in the SRAM's fence
+within a few microns of their pin. Clocking the SRAMs early gives back only
+about 0.1 ns, so every one of the 192 data and 48 address pins of port B
+would miss hold by 0.01 to 0.21 ns without its buffers. The budget of the
+specification (section 7.6) counted on 0.2 ns back from the early clock and
+about 0.1 ns to repair. The repair also aims 0.1 to 0.15 ns above zero, so
+each data pin carries about nine buffers in a chain. One path at the fast
+corner reads:
+
+.. code-block:: text
+
+   port_data[13]/CLK 0.37, Q 0.50, 10 hold buffers   arrival    0.92
+   B_CLK 0.27 + uncertainty 0.05 + library hold 0.38  required   0.70
+   slack +0.22 (about -0.20 without the buffers)
+
+The buffers on scan shift and functional paths correct no miss. Removing
+the buffers' delay from each path leaves the worst scan shift endpoint at
++0.030 ns and the worst functional endpoint at +0.079 ns (medians +0.17
+and +0.16 ns). They come from the repair's hold margins, 0.1 ns after the
+tree and 0.15 ns after routing, and 440 of these 470 buffers came after the
+tree stage.
+
+These slacks were read at the fast corner on the routed DEF of E5 and its
+extracted parasitics, with the flow's constraints (scan controls
+free) and the hold buffers' delay taken off the worst path of each
+endpoint, which ignores the change of load. The output ports were not part
+of this reading.
