@@ -30,15 +30,21 @@ Each figure names the run that made it (runs/ has the records).
 | Core clock, engine | 6.4 ns at the slow corner | setup +0.536 ns, hold +0.165 ns (sign-off) | E5 | met |
 | Core clock, top | 6.4 ns at the slow corner | T6: setup +0.024 ns, hold +0.130 ns; T7: setup -0.043 ns, hold +0.128 ns (sign-off's slack check, engines by their views) | T6, T7 | missed on T7 |
 | Flat timing | no negative slack, all modes and corners | T6: worst setup +0.022 ns (func, slow), worst hold +0.121 ns (fast); T7: func slow -0.042 ns at one endpoint, all else met | `make flat-timing`, E5 with T6 and T7 | missed on T7 |
+| Clock insertion and skew, engine | none set; SRAM clock pins about 0.4 ns early (specification, section 7.6) | registers 0.911 to 1.023 ns, skew (spread) 0.112 ns at the slow corner, 0.402 to 0.455 ns and 0.052 ns at the fast; SRAM clock pins 0.520 to 0.568 ns (slow) | E5, `make engine-reports` | reported |
+| Clock insertion and skew, top | none set; bank clock pins early as in the engine | `clk` at the registers of the top's units 2.302 to 2.612 ns, skew (spread) 0.310 ns at the slow corner, 0.996 to 1.106 ns and 0.110 ns at the fast; engine clock pins 1.365 to 1.404 ns (slow) | T7, clock report of `make top-reports` | reported |
 | Outline | about 2:1, at most 7 mm2 | 3,702.72 x 1,886.22 um, 6.984 mm2, 1.96:1 | T5, T6 | met |
-| Engine utilization | 62% | 60.7% placed, 66.6% routed | E5 | inside the check's 55 to 65% when placed |
+| Engine utilization | 62% placed, within 6.0 points (specification, section 7.2) | 60.7% placed, 66.6% routed | E5 | met when placed |
 | Cells | about 122,000 in all | 4 x 18,719 engine + 44,528 top standard cells after synthesis (119,404) | E5, T6 | `LANES` = 2 |
-| Static IR drop | 1.5% engine, 1.5% top | passes sign-off's `ir` at the feed points of `scripts/feed_points.py` | E5, T6 | met |
+| Static IR drop, engine VDD | at most 1.5% | 0.045% (0.54 mV), sign-off's `ir` with ideal supplies at the 528 feed points of `scripts/feed_points.py` | E5 | met |
+| Static IR drop, engine VSS | at most 1.5% | 0.108% (1.29 mV), same | E5 | met |
+| Static IR drop, top VDD | at most 1.5% | 0.708% (8.49 mV), sign-off's `ir` at its 62 feed points | T6 | met |
+| Static IR drop, top VSS | at most 1.5% | 0.481% (5.77 mV), same | T6 | met |
 | Idle power | at most 15% of full load | 9.99 mW against 194.2 mW, 5.14% | `make idle-power`, T6 | met |
 | Equivalence | routed netlists equal to the RTL | both proved | `make equiv-engine`, `equiv-top` | met |
 | Coverage | 90% of lines and branches | engine and top pass sign-off's `coverage` (top 99.2% lines, 98.7% branches) | E5, T6 | met |
 | Mutants, engine | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` | met |
 | Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | sign-off `mutants` | met |
+| CI time | none set | 3,696 s for `make ci` from a clean clone | last recorded run | reported |
 | Late kit update, ECO | no banned cell, all targets | not started | none | open |
 
 ![Routed top level](doc/img/top_route.png)
