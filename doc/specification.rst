@@ -893,6 +893,30 @@ Utilization                                                 60.7%
 The clock tree, hold buffers and the repair after routing bring the routed
 engine to 427,240 um2 of cells, 66.6% of the free core (run E5).
 
+The floorplan check holds the placed and repaired engine to 62% within 6.0
+points, 56.0 to 68.0%. The tolerance covers the cells that are added after
+the check, which sign-off sees and the check cannot, and the step in which
+the outline can be set. The height of the core is fixed by the two SRAM
+rows, so the outline moves only in whole sites of 0.48 um of width, and half
+a site column over the core height of 1,428.84 um is 343 um2. The following
+table derives the tolerance from run E5, over the free core of 641,412 um2.
+
+==========================================================  ==========  ======
+Item                                                        Area (um2)  Points
+==========================================================  ==========  ======
+Clock tree, 514 cells                                       8,718       1.36
+Hold buffers, 2,628 cells                                   24,745      3.86
+Repair after the tree and after routing                     4,199       0.65
+Cells added after placement                                 37,662      5.87
+Half a site column of the outline                           343         0.05
+Tolerance, rounded up                                                   6.0
+==========================================================  ==========  ======
+
+An engine placed at the lower limit reaches about 62% once routed. An
+engine further from 62% than the tolerance, on either side, has moved
+further than the whole layout flow moves it, so its netlist or its outline
+has changed. E5 is placed at 60.7% and routed at 66.6%.
+
 7.3 Die
 -------
 

@@ -13,8 +13,9 @@ import re
 import sys
 
 SRAM_COUNT = 6
+# Placed utilization and its tolerance in points, specification, section 7.2
 UTILIZATION_TARGET = 62.0
-UTILIZATION_RANGE = (55.0, 65.0)
+UTILIZATION_TOLERANCE = 6.0
 CHANNEL_MIN_UM = 50.0
 KEEPOUT_MIN_UM = 1.0
 FENCE_GAP_MAX_UM = 5.0
@@ -752,12 +753,13 @@ def main():
     fence_cells = sum(masters[item["master"]]["size"][0] * masters[item["master"]]["size"][1]
                       for name, item in cells.items() if name.replace("\\", "") in members)
     print("cells %d, cell area %.0f um2, free core %.0f um2" % (len(cells), cell_area, free))
-    print("utilization %.1f%% (target %.0f%%, %.0f to %.0f%%); fences %.1f%%, outside the fences %.1f%%"
-          % (utilization, UTILIZATION_TARGET, UTILIZATION_RANGE[0], UTILIZATION_RANGE[1],
+    print("utilization %.1f%% (target %.1f%% +- %.1f points); fences %.1f%%, outside the fences %.1f%%"
+          % (utilization, UTILIZATION_TARGET, UTILIZATION_TOLERANCE,
              100.0 * fence_cells / fence_area if fence_area else 0.0,
              100.0 * (cell_area - fence_cells) / (free - fence_area)))
-    if not UTILIZATION_RANGE[0] <= utilization <= UTILIZATION_RANGE[1]:
-        fail("utilization %.1f%% outside %.0f to %.0f%%" % (utilization, *UTILIZATION_RANGE))
+    if abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
+        fail("utilization %.1f%% is %.1f points from %.1f%%, more than %.1f"
+             % (utilization, abs(utilization - UTILIZATION_TARGET), UTILIZATION_TARGET, UTILIZATION_TOLERANCE))
     return finish(failures)
 
 

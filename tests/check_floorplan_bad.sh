@@ -303,7 +303,20 @@ awk '
   components && $3 ~ /^sg13g2_/ && $3 !~ /^sg13g2_(fill|decap)/ && ++count % 3 == 0 { next }
   { print }
 ' "$placed" > "$work/sparse.def"
-expect_rejected sparse "outside 55 to 65%"
+expect_rejected sparse "points from 62.0%, more than 6.0"
+
+# ----------------------------------------------------------------------------
+# A copy of every sixth cell added
+# ----------------------------------------------------------------------------
+awk '
+  /^COMPONENTS/ { components = 1 }
+  /^END COMPONENTS/ { components = 0 }
+  { print }
+  components && $3 ~ /^sg13g2_/ && $3 !~ /^sg13g2_(fill|decap)/ && ++count % 6 == 0 {
+    $2 = $2 "_copy"; print "    " $0
+  }
+' "$placed" > "$work/dense.def"
+expect_rejected dense "points from 62.0%, more than 6.0"
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
