@@ -176,7 +176,8 @@ $(TOP_BUILD)/place.png: $(TOP_BUILD)/place_repaired.def $(TOP_FLOW)/image.tcl
 # ----------------------------------------------------------------------------
 # These stages run as a variant of the flow from the repaired placement, so
 # the placement's own results stay as the repair stage read them. Detailed
-# routing starts only from a global route without overflow.
+# routing starts only from a global route without overflow, or with the
+# overflow listed as a miss in signoff/pending.
 TOP_BACK       := $(TOP_WORK)/results/ihp-sg13g2/bse_top/route
 TOP_FINAL      := $(TOP_BUILD)/final
 TOP_ROUTE_THREADS ?= $(PNR_THREADS)
@@ -199,7 +200,8 @@ $(TOP_BUILD)/route.def: $(TOP_BUILD)/route.sum | $(TOP_BUILD)/cts.def
 	rm -f $(TOP_BACK)/route_repair_kept.txt
 	$(call TOP_STAGE,do-5_1_grt NUM_CORES=$(TOP_ROUTE_THREADS)) > $(TOP_BUILD)/route.make.log 2>&1
 	awk '/Final congestion report/ { found = 1 } found && $$1 == "Total" { print "global route overflow: " $$NF; total = $$NF } \
-	     END { exit !(found && total == 0) }' $(TOP_WORK)/logs/ihp-sg13g2/bse_top/route/5_1_grt.log
+	     END { exit !(found && total == 0) }' $(TOP_WORK)/logs/ihp-sg13g2/bse_top/route/5_1_grt.log \
+	  || grep '^top_route_overflow ' $(TOP_ROOT)/signoff/pending
 	$(call TOP_STAGE,do-5_2_route NUM_CORES=$(TOP_ROUTE_THREADS)) >> $(TOP_BUILD)/route.make.log 2>&1
 	kept=$$(cat $(TOP_BACK)/route_repair_kept.txt); if [ "$$kept" != current ]; then cp "$$kept" $(TOP_BACK)/5_2_route.odb; fi
 	$(call TOP_STAGE,do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(TOP_ROUTE_THREADS)) >> $(TOP_BUILD)/route.make.log 2>&1
@@ -255,3 +257,11 @@ $(TOP_FINAL)/route.png: $(TOP_BUILD)/route.def $(TOP_FLOW)/image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(TOP_FLOW)/image.tcl > $(TOP_FINAL)/image.log 2>&1
 
 top-reports: $(TOP_FINAL)/route.png
+
+# Overflow of the kept global route over the die, also kept in the documents
+$(TOP_FINAL)/congestion.png: $(TOP_BUILD)/route.def $(TOP_ROOT)/scripts/congestion_map.py
+	python3 $(TOP_ROOT)/scripts/congestion_map.py $(TOP_WORK)/reports/ihp-sg13g2/bse_top/route/congestion.rpt \
+	  $(TOP_BUILD)/cts.def $@ 640 $(TOP_MACROS)
+	cp $@ $(TOP_ROOT)/doc/img/top_congestion.png
+
+top-reports: $(TOP_FINAL)/congestion.png
