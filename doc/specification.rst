@@ -564,6 +564,11 @@ open during a reset and for 4 cycles after the synchronizer releases it
 gate, and the unit runs for 3 cycles before its gate may close. The top forces
 to 0 the valid and ready of every port whose clock is stopped.
 
+When every frame started at the top has had its record taken, and
+``pix_valid`` has stayed 0 long enough for the band FIFOs to drain into the
+engines (64 cycles are ample), every gate is closed and ``pix_ready`` reads 0.
+The idle window of 8.7 is taken in that state.
+
 5 Records and registers
 =======================
 
@@ -1282,6 +1287,16 @@ random          Thirty frames of random lengths and patterns,   Every result aga
                 random gaps, ``res_ready`` and updates, a core
                 reset halfway
 ==============  ==============================================  ==============================================
+
+Every run of the top also checks that ``pix_ready`` is 0 in the quiet state
+of 4.9. Four rules show at no port, so the run scripts of both testbenches
+build them with checks that read registers and macro pins inside the design.
+At the engine, port A of an SRAM never reads the word that port B writes in
+the same cycle, and row ``r`` is written into SRAM ``r mod 6`` (3.3). At the
+top, an engine's threshold has stood for four cycles when the engine takes a
+frame start (3.8), and every root gate is closed in the quiet state (4.9).
+Sign-off builds the testbenches without these checks, because its mutant runs
+simulate a flattened netlist that has none of the names they read.
 
 8.3 Workload figure
 -------------------

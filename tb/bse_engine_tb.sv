@@ -562,6 +562,80 @@ module bse_engine_tb;
     cfg_threshold <= 22'(cfg_value);
   end
 
+`ifdef DUT_CHECKS
+  // ==========================================================================
+  // Line buffer schedule at the SRAM pins
+  // ==========================================================================
+  // These read the macro pins, which no port shows. The sign-off bench runs
+  // without them, because its mutant runs simulate a flattened netlist in
+  // which these names do not exist. Pins are read on the falling edge and act
+  // on the next rising one.
+  logic [5:0]      line_read;
+  logic [5:0][7:0] read_address;
+  logic [5:0]      port_write;
+  logic [5:0][7:0] write_address;
+
+  for (genvar i = 0; i < 6; i++) begin : g_sram_pins
+    assign line_read[i]     = dut.u_line_buffer.g_sram[i].u_sram.u_macro.A_MEN &
+                              dut.u_line_buffer.g_sram[i].u_sram.u_macro.A_REN;
+    assign read_address[i]  = dut.u_line_buffer.g_sram[i].u_sram.u_macro.A_ADDR;
+    assign port_write[i]    = dut.u_line_buffer.g_sram[i].u_sram.u_macro.B_MEN &
+                              dut.u_line_buffer.g_sram[i].u_sram.u_macro.B_WEN;
+    assign write_address[i] = dut.u_line_buffer.g_sram[i].u_sram.u_macro.B_ADDR;
+  end
+
+  // Each beat of a frame, as SRAM and address of its line write
+  int line_q[$];
+  bit line_open;
+  int line_row;
+  int line_beat;
+
+  always @(negedge clk) begin : line_check
+    int want;
+    if (rst_n !== 1'b1) begin
+      line_q.delete();
+      line_open = 1'b0;
+    end else begin
+      // port A never reads the word that port B writes in the same cycle
+      for (int i = 0; i < 6; i++)
+        if (line_read[i] === 1'b1 && port_write[i] === 1'b1 && read_address[i] == write_address[i])
+          fail($sformatf("SRAM %0d: port A reads address %0d while port B writes it", i,
+                         read_address[i]));
+
+      // row r of a frame goes to SRAM r mod 6, beat k to address k
+      for (int i = 0; i < 6; i++)
+        if (port_write[i] === 1'b1 && write_address[i] < 8'd128) begin
+          if (line_q.size() == 0)
+            fail($sformatf("SRAM %0d: line write to address %0d with no beat taken", i,
+                           write_address[i]));
+          else begin
+            want = line_q.pop_front();
+            if (i != want / 128 || int'(write_address[i]) != want % 128)
+              fail($sformatf("beat %0d of a row of SRAM %0d written to SRAM %0d address %0d",
+                             want % 128, want / 128, i, write_address[i]));
+          end
+        end
+
+      if (pix_valid === 1'b1 && pix_ready === 1'b1) begin
+        if (pix_sof === 1'b1) begin
+          line_open = 1'b1;
+          line_row  = 0;
+          line_beat = 0;
+        end
+        if (line_open) begin
+          line_q.push_back((line_row % 6) * 128 + line_beat);
+          if (pix_eol === 1'b1 || line_beat == ROW_BEATS - 1) begin
+            line_row++;
+            line_beat = 0;
+            line_open = line_row < 512;
+          end else
+            line_beat++;
+        end
+      end
+    end
+  end
+`endif
+
   // ==========================================================================
   // Stimulus helpers
   // ==========================================================================

@@ -12,10 +12,10 @@ module bse_top_tb;
   // ===========================================================================
   // Clocks and ports
   // ===========================================================================
-  localparam real RING_PERIOD_NS = 40.0;
-  localparam int  FRAME_CYCLES   = 34304;
-  localparam int  RST_CYCLES     = 8;
-  localparam real RING_RST_NS    = 120.0;
+  localparam real    RING_PERIOD_NS = 40.0;
+  localparam longint FRAME_CYCLES   = 34304;
+  localparam int     RST_CYCLES     = 8;
+  localparam real    RING_RST_NS    = 120.0;
 
   real    clk_period_ns;
   real    ring_phase_ns;
@@ -87,6 +87,7 @@ module bse_top_tb;
   bit       junk_when_idle;
   bit       armed;
   bit       reset_flushed;
+  int       quiet_cycles;
 
   // frames at the top as the bench sees them
   frame_job exp_q[$];
@@ -371,6 +372,26 @@ module bse_top_tb;
     res_ready = 1'($urandom);
   endfunction
 
+  // With no beat offered, every frame delivered and no record waiting, the
+  // pixel distribution has stopped its clock, which holds pix_ready at 0.
+  // Its FIFOs drain into the engines within a few cycles of the last beat.
+  localparam int QUIET_CYCLES = 64;
+
+  function automatic void check_quiet();
+    if (rst_n !== 1'b1 || pix_valid !== 1'b0 || res_valid !== 1'b0 || exp_q.size() > 0 ||
+        row_q.size() > 0 || cur_row != null) begin
+      quiet_cycles = 0;
+      return;
+    end
+    if (quiet_cycles < QUIET_CYCLES) begin
+      quiet_cycles++;
+      return;
+    end
+    if (pix_ready !== 1'b0)
+      fail($sformatf("pix_ready is %b with no beat offered for %0d cycles and no frame in flight",
+                     pix_ready, QUIET_CYCLES));
+  endfunction
+
   always @(negedge clk) begin
     if (!armed) begin
       drive_junk();
@@ -399,6 +420,7 @@ module bse_top_tb;
         reset_flushed = 0;
       end
 
+      check_quiet();
       drive_results();
       drive_pixels();
     end
@@ -427,6 +449,45 @@ module bse_top_tb;
     if (armed && test_mode && release_cycle == 1 && pix_ready !== 1'b1)
       fail($sformatf("pix_ready is %b in cycle 1 after a core reset release in test_mode", pix_ready));
   end
+
+`ifdef DUT_CHECKS
+  // ===========================================================================
+  // Rules inside the design
+  // ===========================================================================
+  // These read registers that the specification defines but no port shows.
+  // The sign-off bench runs without them, because its mutant runs simulate a
+  // flattened netlist in which these names do not exist.
+
+  // Every root gate is closed once the block is quiet (specification 4.9)
+  always @(negedge clk) begin
+    if (armed && quiet_cycles >= QUIET_CYCLES &&
+        (dut.u_clk_rst.engine_on !== 4'b0000 || dut.u_clk_rst.pix_dist_on !== 1'b0 ||
+         dut.u_clk_rst.sorter_on !== 1'b0 || dut.u_clk_rst.refine_on !== 1'b0 ||
+         dut.u_clk_rst.result_on !== 1'b0))
+      fail($sformatf("gates open in a quiet block: engines %b, pix_dist %b, sorter %b, refine %b, result %b",
+                     dut.u_clk_rst.engine_on, dut.u_clk_rst.pix_dist_on, dut.u_clk_rst.sorter_on,
+                     dut.u_clk_rst.refine_on, dut.u_clk_rst.result_on));
+  end
+
+  // An engine's threshold stands for at least four cycles before the engine
+  // takes the first beat of a frame (specification 3.8)
+  for (genvar b = 0; b < 4; b++) begin : g_threshold_check
+    logic [21:0] threshold;
+    longint      threshold_cycle;
+
+    always @(negedge clk) begin
+      if (dut.g_band[b].u_engine.cfg_threshold !== threshold) begin
+        threshold       = dut.g_band[b].u_engine.cfg_threshold;
+        threshold_cycle = cycle;
+      end
+      if (armed && rst_n === 1'b1 && dut.g_band[b].u_engine.pix_valid === 1'b1 &&
+          dut.g_band[b].u_engine.pix_ready === 1'b1 && dut.g_band[b].u_engine.pix_sof === 1'b1 &&
+          cycle - threshold_cycle + 1 < 4)
+        fail($sformatf("engine %0d takes a frame start %0d cycles after its threshold changed to %0d",
+                       b, cycle - threshold_cycle + 1, threshold));
+    end
+  end
+`endif
 
   // ===========================================================================
   // Sequence helpers on the core clock
@@ -478,7 +539,7 @@ module bse_top_tb;
     t0 = cycle;
     while (!job.delivered) begin
       @(negedge clk);
-      if (cycle - t0 > limit) begin
+      if (cycle - t0 > longint'(limit)) begin
         fail($sformatf("%s: no result after %0d cycles", job.name, limit));
         return;
       end
@@ -493,7 +554,7 @@ module bse_top_tb;
     t0 = cycle;
     while (exp_q.size() > 0 && exp_q[0].closed) begin
       @(negedge clk);
-      if (cycle - t0 > limit) begin
+      if (cycle - t0 > longint'(limit)) begin
         missing = 0;
         foreach (exp_q[i])
           missing += exp_q[i].closed;
@@ -1499,7 +1560,7 @@ module bse_top_tb;
   function automatic frame_job tie_job(int favour);
     frame_job job;
     bse_frame f;
-    int       used[4][52];
+    bit       used[4][52];
     int       placed;
     int       value;
     f = pattern::blank(48);
@@ -1734,7 +1795,7 @@ module bse_top_tb;
       gap_pct  = $urandom_range(0, 30);
       res_mode = 1;
       res_pct  = $urandom_range(10, 100);
-      if ($urandom_range(0, 1))
+      if ($urandom_range(0, 1) != 0)
         job = lattice_job($sformatf("random frame %0d", i), lengths[$urandom_range(0, 7)],
                           34.0 + real'($urandom_range(0, 8)));
       else
@@ -1768,6 +1829,7 @@ module bse_top_tb;
   task automatic init_bench();
     errors          = 0;
     armed           = 0;
+    quiet_cycles    = 0;
     presenting      = 0;
     accept_pending  = 0;
     take_pending    = 0;

@@ -44,6 +44,7 @@ fi
 files=$build/files.f
 {
   echo "+define+FUNCTIONAL"
+  echo "+define+DUT_CHECKS"
   echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   echo "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
   echo "rtl/bse_pkg.sv"
@@ -53,10 +54,18 @@ files=$build/files.f
   echo "tb/bse_engine_tb.sv"
 } > "$files"
 
+# Lint waivers for files of the kit
+waivers=$build/waivers.vlt
+{
+  echo '`verilator_config'
+  echo '// the SRAM model sets a 32-bit parameter from a 40-bit constant'
+  echo 'lint_off -rule WIDTHTRUNC -file "*/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"'
+} > "$waivers"
+
 # Build
 if [ "$simulator" = verilator ]; then
-  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module bse_engine_tb \
-    -f "$files" --Mdir "$build/obj" -o bse_engine_tb > "$build/build.log" 2>&1 || {
+  verilator --binary --timing --assert --timescale 1ns/1ps -j 4 --top-module bse_engine_tb \
+    "$waivers" -f "$files" --Mdir "$build/obj" -o bse_engine_tb > "$build/build.log" 2>&1 || {
     tail -20 "$build/build.log"
     echo "build failed"
     exit 1

@@ -43,6 +43,7 @@ fi
 files=$build/files.f
 {
   echo "+define+FUNCTIONAL"
+  echo "+define+DUT_CHECKS"
   echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   echo "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
   echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
@@ -57,10 +58,19 @@ files=$build/files.f
   echo "tb/bse_top_tb.sv"
 } > "$files"
 
-# Build
+# Lint waivers for files of the kit
+waivers=$build/waivers.vlt
+{
+  echo '`verilator_config'
+  echo '// the SRAM model sets a 32-bit parameter from a 40-bit constant'
+  echo 'lint_off -rule WIDTHTRUNC -file "*/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"'
+} > "$waivers"
+
+# Build. Every delay of the testbench is above zero, which the simulator
+# cannot see in the delays set from plusargs.
 if [ "$simulator" = verilator ]; then
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module bse_top_tb \
-    -f "$files" --Mdir "$build/obj" -o bse_top_tb > "$build/build.log" 2>&1 || {
+  verilator --binary --timing --assert --timescale 1ns/1ps --no-sched-zero-delay -j 4 --top-module bse_top_tb \
+    "$waivers" -f "$files" --Mdir "$build/obj" -o bse_top_tb > "$build/build.log" 2>&1 || {
     tail -20 "$build/build.log"
     echo "build failed"
     exit 1
