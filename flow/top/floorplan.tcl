@@ -68,6 +68,35 @@ foreach {west east} $edges {
     $core $dbu -soft
 }
 
+# Each engine's 119 north pins stand on Metal2 within 113 um of its east
+# end, under the dense logic band. On T10 the router detoured nets there by
+# up to 2.4 mm, which broke the slew limit. The rows just above each pin
+# group hold no cells, so that its wires can spread out before they enter
+# the band.
+set pin_margin [expr {20 * $dbu}]
+set pin_depth  [expr {5 * $row_height}]
+foreach inst $engine_insts {
+  set top  [[$inst getBBox] yMax]
+  set west {}
+  set east {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$box yMax] < $top} {
+      continue
+    }
+    set west [expr {$west eq "" ? [$box xMin] : min($west, [$box xMin])}]
+    set east [expr {$east eq "" ? [$box xMax] : max($east, [$box xMax])}]
+  }
+  if {$west eq ""} {
+    error "engine [$inst getName]: no signal pin on its north edge"
+  }
+  block_box [expr {$west - $pin_margin}] [expr {$top + $keepout}] \
+    [expr {$east + $pin_margin}] [expr {$top + $keepout + $pin_depth}] $core $dbu
+}
+
 # ----------------------------------------------------------------------------
 # Unit regions
 # ----------------------------------------------------------------------------
