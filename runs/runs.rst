@@ -36,6 +36,9 @@ T6   top     903dcd0  sign-off     +0.024                    0         +0.130   
 T7   top     47de483  sign-off     -0.043                    -0.043    +0.128     4.3% of die  0    967,440 um2  66.5%
 T8   top     none     sign-off     -0.087                    --        --         --           --   --           --
 T9   top     4b068a7  route rep.   -0.622 repair             --        --         --           --   --           --
+E6   engine  5ff6e33  sign-off     +0.478                    0         +0.167     0.1% of die  0    426,740 um2  --
+T10  top     5ff6e33  sign-off     +0.130 (23 slew misses)   0         +0.116     118 tracks   0    --           --
+T11  top     1a78a7d  sign-off     +0.097                    0         +0.067     131 tracks   0    --           --
 ===  ======  =======  ===========  ========================  ========  =========  ===========  ===  ===========  =====
 
 Utilization is the engine's standard-cell area over the core outside the
@@ -64,4 +67,4 @@ wide-spacing stage (``runs/top_route.rst``, section 6).
 * ``engine_place.rst``: runs E1 to E3.
 * ``top_place.rst``: runs T1 to T4.
 * ``engine_route.rst``: runs E4 and E5.
-* ``top_route.rst``: runs T5 to T9.
+* ``top_route.rst``: runs T5 to T11.

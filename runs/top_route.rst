@@ -177,3 +177,97 @@ setup -0.043 ns and hold +0.128 ns and its electrical check passes; flat
 timing misses at func slow by -0.042 ns on the same path and meets every
 other mode and corner; the layout checks, the equivalence proof of the
 routed netlist, the scan shift of all 21 chains and the views check pass.
+
+7 T10: pick stage, one view of timing, strap blockages at the grid
+===================================================================
+
+T10 is the first top built with four changes:
+
+* The sorter registers the chosen key in a pick stage beside the round
+  robin and broadcasts it from eight copies in the next cycle (the slack
+  report of T7 ended at ``g_band[2].u_sink.key_live[0]`` into
+  ``u_sorter.key_rank[229]`` through an a21o_2 driving 129 fF). Synthesis
+  keeps 240 copies with loads of their own (``scripts/check_key_copies.py``).
+* The repair after routing reads the capacitance scaled as sign-off scales
+  it (1.12 slow, 0.88 fast) under the constraints' 5% derates, and undoes a
+  round that leaves setup or hold below its margin, TNS or the slew and load
+  misses worse.
+* The grid stage blocks 3.0 um of TopMetal2 beside every strap wider than
+  2.5 um (124 blockages beside 62 straps), so no router can break TM2.bR.
+  The post-route finder and its reroute are gone.
+* Global routing keeps no capacity back on Metal4 and above and 0.15 on
+  Metal3.
+
+The T9 fall to -0.622 ns after the wide-spacing reroute can't be read from
+its paths: that layout and its logs were overwritten by the rebuild of T7
+before they were kept. What is known is that the reroute of 105 nets beside
+the straps moved wires in the crowded east end of the logic band, and that
+the repair round after it ran on that layout without a way back; the stage
+no longer exists, and a round that leaves timing worse is now undone.
+
+The following table gives the repair rounds of T10 and sign-off's slack
+check on the same layout.
+
+========================  ==========  ==========  ==========  =============
+State                     Setup (ns)  TNS (ns)    Hold (ns)   Slew/load
+                                                              misses (0.6 ns)
+========================  ==========  ==========  ==========  =============
+Routed, before repair     -0.148      -0.778      +0.049      over 17
+Round 1 (236 cells)       +0.130      0           +0.116      104
+Round 2 (41 cells)        -0.444      -0.444      +0.080      34
+Kept: round 1
+Sign-off slack check      +0.130      0           +0.116
+========================  ==========  ==========  ==========  =============
+
+The flow's last slack and sign-off's agree to the picosecond at both
+setup and hold. Round 2 was undone by the stage itself.
+
+Global routing ends with 118 tracks over the adjusted capacity (Metal3 97,
+Metal2 21), against 5,307 on T7's tree database with the old adjustments
+(``doc/img/top_congestion_T7.png`` and ``doc/img/top_congestion.png``).
+Every such gcell edge still has free tracks. The route stage lets detailed
+routing start only because ``top_route_overflow`` lists it.
+
+Sign-off's electrical check fails on T10: 23 pins over the 0.75 ns slew
+limit at the slow corner, the worst at ``load_slew125676/A`` (1.45 ns). The
+nets are two-pin nets whose pins lie 144 um apart, routed with up to
+2,466 um of wire, all at the bottom of the logic band above engine 1's east
+end. That is where the engine's 119 north pins stand on Metal2, within
+113 um, under the sorter region at 81% utilization. The detours were
+already there before the repair (0.9 to 1.0 ns at the same spot).
+
+8 T11: the rows above the engines' north pins kept free
+=======================================================
+
+T11 keeps five rows (18.9 um) above each engine's north pin group, 20 um
+wider than the group on each side, free of cells (``flow/top/floorplan.tcl``),
+so that the wires of those pins spread out before they enter the logic band.
+
+========================  ==========  ==========  ==========  =============
+State                     Setup (ns)  TNS (ns)    Hold (ns)   Slew/load
+                                                              misses (0.6 ns)
+========================  ==========  ==========  ==========  =============
+Routed, before repair     +0.052      0           +0.090
+Round 1 (182 cells)       +0.051      0           +0.132
+Round 2 (39 cells)        +0.066      0           +0.133
+Round 3 (10 cells)        +0.096      0           +0.067      10
+Kept: round 3
+Sign-off slack check      +0.097      0           +0.067
+========================  ==========  ==========  ==========  =============
+
+Sign-off's slack and electrical checks pass on T11: setup +0.097 ns and
+hold +0.067 ns, 1 ps from the repair's own figures, and no pin over the
+slew, load or fanout limits. The detours of T10 are gone.
+
+Global routing ends with 131 tracks over the adjusted capacity (Metal3 105,
+Metal2 26), every such gcell edge with free tracks. The router's other
+figure, the share of the die above what detailed routing can fill, is 6.3%
+(T7: 4.3%): the smaller adjustments let global routing pack more wire into
+the band before it reports overflow, so the lower count is partly a change
+of measure. The rest lies in the column at the west edges of engine 2 and
+bank 2, where the two middle sink channels, the sorter's east end (its
+round robin and pick stage take keys from all four sinks) and the clock and
+reset region meet. It stands in ``signoff/pending`` as
+``top_route_overflow``. Detailed routing ended with 0 violations; it sets
+aside 124 markers between the TopMetal2 blockages and the straps that they
+abut, which are not shapes of the layout.
