@@ -23,6 +23,7 @@ include flow/idle_power.mk
 include flow/views.mk
 include flow/layout_checks.mk
 include flow/kit.mk
+include flow/eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Lint

@@ -12,6 +12,19 @@ bse_engine,setup_slack_ns,0.478247
 bse_engine,synth_cells,18719
 bse_engine,timed_endpoints,14460
 bse_engine,wire_length_um,1.35006e+06
+bse_engine_eco,bench_frame_cycles,34304
+bse_engine_eco,cell_area_um2,434180
+bse_engine_eco,core_area_um2,1.24412e+06
+bse_engine_eco,die_area_um2,1.26449e+06
+bse_engine_eco,excepted_endpoints,0
+bse_engine_eco,exceptions,4
+bse_engine_eco,hold_slack_ns,0.166172
+bse_engine_eco,period_ns,6.4
+bse_engine_eco,power_mw,64.8886
+bse_engine_eco,setup_slack_ns,0.390743
+bse_engine_eco,synth_cells,18719
+bse_engine_eco,timed_endpoints,14460
+bse_engine_eco,wire_length_um,1.35982e+06
 bse_top,bench_frame_cycles,34304
 bse_top,bench_idle_end_ns,950214
 bse_top,bench_idle_start_ns,924614
