@@ -2,9 +2,9 @@
 # ============================================================================
 # signoff.sh : both levels to GDS, whole sign-off and own checks
 # ============================================================================
-# Every step runs even after a failure, because each failure is work of its
-# own. The last line counts the steps; the exit status is 0 only when every
-# step passed.
+# The whole sign-off runs before and after the ECO. Every step runs even
+# after a failure, because each failure is work of its own. The last line
+# counts the steps; the exit status is 0 only when every step passed.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -53,6 +53,20 @@ step scan_top      env SCAN_ENGINE_DEF=build/engine/final/bse_engine.def bash te
 step equiv_engine  make --no-print-directory equiv-engine EQUIV_ENGINE_NETLIST="$PWD/build/engine/final/bse_engine.v"
 step equiv_top     make --no-print-directory equiv-top EQUIV_TOP_NETLIST="$PWD/build/top/final/bse_top.v"
 step reports       make --no-print-directory engine-reports top-reports
+
+# ----------------------------------------------------------------------------
+# Late kit release and the ECO of both levels
+# ----------------------------------------------------------------------------
+# The ECO starts from the databases above, so it follows their sign-off.
+step kit_update    make --no-print-directory kit-update
+step kit_check     bash tests/kit_update_check.sh build/kit
+step eco_engine    make --no-print-directory eco-engine
+step eco_top       make --no-print-directory eco-top
+step handoff       make --no-print-directory handoff
+step banned_engine make --no-print-directory banned-engine BANNED_ENGINE_NETLIST="$PWD/build/eco/engine/final/bse_engine.v"
+step banned_top    make --no-print-directory banned-top BANNED_TOP_NETLIST="$PWD/build/eco/top/final/bse_top.v"
+step signoff_engine_eco signoff run signoff/bse_engine_eco.toml --record --out build/signoff/bse_engine_eco
+step signoff_top_eco signoff run signoff/bse_top_eco.toml --record --out build/signoff/bse_top_eco
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
