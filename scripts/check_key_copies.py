@@ -35,7 +35,11 @@ def main(path):
             if pin not in ("Q", "Q_N", "X", "Y"):
                 loads[net] += 1
         if master.startswith("sg13g2_buf_"):
-            driver[pins.get("X", "")] = pins.get("A", "")
+            driver[pins.get("X", "")] = (pins.get("A", ""), 0)
+        if master.startswith("sg13g2_inv_"):
+            driver[pins.get("Y", "")] = (pins.get("A", ""), 1)
+        if "Q" not in pins:
+            continue
         plain = name.replace("\\", "")
         match = re.match(r"u_sorter\.key_rank\[(\d+)\]", plain)
         if match:
@@ -54,9 +58,14 @@ def main(path):
         failures += 1
     for index, (data, output) in sorted(copies.items()):
         bit = index % width
-        # Buffers that a repair put on the way count as the same wire.
+        # Buffers and inverter pairs that a repair put on the way count as
+        # the same wire.
+        inversions = 0
         while data in driver:
-            data = driver[data]
+            data, inverted = driver[data]
+            inversions += inverted
+        if inversions % 2:
+            data = "an odd number of inverters"
         if data.replace("\\", "").replace(" ", "") != f"u_sorter.pick_rank[{bit}]":
             print(f"FAIL key_rank[{index}] is loaded from {data}, not pick_rank[{bit}]")
             failures += 1
