@@ -112,21 +112,109 @@ no row for the new configuration.
 4 Top
 =====
 
-The top is developed on T7, while its closure runs again. On T7 the swap
-changes 9,893 instances (1,358 ``buf_1``, 8,524 ``inv_1`` and 11 delay
-cells), 10 of the buffers in the clock tree. With every unchanged cell
-locked, legalization carried 323 cells over twelve rows, one of them
-228 um, and the second detailed route (the first repair round) had 179
-markers left after 42 minutes, so that run was stopped. The swap alone
-left setup at -0.294 ns (slow, TNS -6.05 ns) and 45 slew misses, against
--0.320 ns before it on the updated kit. The top's stage therefore lets
-unchanged cells within 5 um of a widened cell give way, which brings the
-largest move to 46 um (average 0.7 um) at the cost of 25,728 nets to route
-again instead of 17,042.
+The start is the routed top T11 that ``make top-route`` builds (a copy is
+kept in ``/var/cache/bse-build/frozen/T11``). On the original kit T11 passes
+sign-off's slack and electrical checks (setup +0.097 ns, hold +0.067 ns).
+The following table gives its barred instances by cell. Fourteen of the
+``buf_1`` instances are clock-tree buffers.
+
+======================  ======  =====
+Cell                    Before  After
+======================  ======  =====
+sg13g2_buf_1            1,190   0
+sg13g2_inv_1            8,842   0
+sg13g2_dlygate4sd1_1    3       0
+sg13g2_dlygate4sd2_1    4       0
+sg13g2_dlygate4sd3_1    0       0
+======================  ======  =====
+
+The swap changed all 10,039 instances. Unchanged cells within 5 um of a
+widened cell could give way, so legalization moved 10,270 cells by 0.7 um
+on average and 39.4 um at most, and 25,913 nets were routed again. Detailed
+routing ended clean after 22 minutes, 16 of them in the router's own
+passes on nets close to their limits. The swap left setup at -0.052 ns at
+the slow corner (TNS -0.108 ns) and 23 slew misses. Round 1 inserted 15
+buffers for slew and load and 34 hold buffers and resized 31 cells, which
+left setup met and 4 slew misses. Round 2 mended those with 2 buffers and 3
+resized cells. Both rounds were kept. The following table gives the
+stage's own timing at each step (the updated rules through the open
+extractor, sign-off's capacitance scale and the constraints' derates).
+
+=============  ==========  ==========  ==========  ==========
+Figure         T11         Swap        Round 1     Round 2
+=============  ==========  ==========  ==========  ==========
+Setup, slow    -0.185 ns   -0.052 ns   +0.052 ns   +0.052 ns
+Setup, fast    +1.913 ns   +1.895 ns   +1.931 ns   +1.793 ns
+Hold, slow     +0.375 ns   +0.396 ns   +0.339 ns   +0.235 ns
+Hold, fast     +0.055 ns   +0.019 ns   +0.064 ns   +0.022 ns
+Setup TNS      -1.832 ns   -0.108 ns   0           0
+Slew misses    0           23          4           0
+Cells added    \-          0           49          2
+Nets rerouted  \-          25,913      180         13
+=============  ==========  ==========  ==========  ==========
+
+Sign-off of the result (``signoff run signoff/bse_top_eco.toml -j 4 --only
+slack,electrical,frozen``) passes slack, with 42 items, electrical, with
+19 items and no slew, load or fanout miss, and frozen, with 5 items. The following table gives its
+timing of the functional mode. TNS is 0 at every corner of both modes, and
+the shift mode has at least +15.63 ns of setup and +0.022 ns of hold. The
+before column is T11 on the original kit, as given by its own sign-off. T11
+was not timed by sign-off on the updated kit, so the stage's own figure in
+the table above stands for it.
+
+==================  ============  ============
+Figure              T11           After
+==================  ============  ============
+Setup, slow         +0.097 ns     +0.053 ns
+Setup, typical      \-            +1.336 ns
+Setup, fast         \-            +1.793 ns
+Hold, slow          \-            +0.235 ns
+Hold, typical       \-            +0.091 ns
+Hold, fast          +0.067 ns     +0.022 ns
+==================  ============  ============
+
+The following table gives sign-off's frozen figures against T11.
+
+=================  ======
+Figure             Top
+=================  ======
+cells_resized      10,071
+cells_moved        10,196
+cells_added        51
+cells_removed      0
+nets_rerouted      28,483
+=================  ======
+
+Logic, pins and outline are unchanged. The clock tree differs in 80
+buffers: the 14 swapped ones and 66 that gave way to a widened neighbour,
+by 2.7 um on average and 22.7 um at most. Each of them keeps every
+connection of its nets, and the configuration lists them under except.
+
+On T7 the first repair round did not close. Its 557 nets met the overflow
+that the swap had left in the global route, the incremental route spent its
+default 50 passes on it and took up the wires of 275 untouched nets, and
+detailed routing still had 179 markers after 42 minutes. The top's repair
+rounds now limit those passes to three (round 1 of T11 tore up 140 nets'
+wires and routed clean in 8 minutes). The repair margins were also lowered
+to 0.03 ns for setup and 0.01 ns for hold, because hold at the fast corner
+was only +0.019 ns after the swap and a 0.05 ns margin would have padded
+every end in between.
+
+The rounds were run one by one with the settings that ``flow/eco/eco.mk``
+now holds, after the swap of ``make eco-top``. A third round, which would
+only find the layout clean, was not run. The stage's content stamps of
+both levels were brought up to date after these edits of the ECO's scripts
+and make file, without running the engine again. A run of the engine's
+stage in a scratch folder, with the scripts of the engine's own ECO, gave
+its DEF and netlist byte for byte, and the later edits leave the engine's
+steps as they were.
 
 5 Not run
 =========
 
-The top ECO has not finished on any layout, and its sign-off has not run.
-Idle power, flat timing and the hand-off views of the top after the ECO
-are not measured yet.
+The whole sign-off of the top after the ECO has not run (``signoff run
+signoff/bse_top_eco.toml -j 8 --record --out build/signoff/bse_top_eco``),
+so DRC, LVS, antenna, equivalence, IR drop, power and the goals on the
+frozen figures are not checked after the ECO. Idle power
+(``make eco-idle-power``), flat timing (``make eco-flat-timing``) and the
+hand-off views of the top (``make handoff``) have not run either.

@@ -207,12 +207,13 @@ ECO_TOP_BARRED      := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_
 ECO_TOP_ROUTE_TCL   := $(ECO_ROOT)/flow/top/fastroute.tcl
 ECO_TOP_TOP_LAYER   := TopMetal2
 
-# Margins as in the top's repair after routing, which aims at the limits
-# themselves so that it touches few nets. Unchanged cells within 5 um of a
-# widened cell, in its row and the rows beside it, may give way in
-# legalization, because the top's fuller rows otherwise send widened cells
-# up to 228 um away (T7).
-ECO_TOP_SETTINGS    := ECO_SETUP_MARGIN=0.05 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=20 \
+# The top's repair aims close to the limits so that it touches few nets in
+# the crowded columns. After the swap, hold at the fast corner is +0.019 ns
+# (T11), and a hold margin of 0.05 ns would pad every end in between.
+# Unchanged cells within 5 um of a widened cell, in its row and the rows
+# beside it, may give way in legalization, because the top's fuller rows
+# otherwise send widened cells up to 228 um away (T7).
+ECO_TOP_SETTINGS    := ECO_SETUP_MARGIN=0.03 ECO_HOLD_MARGIN=0.01 ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=20 \
                        ECO_LEGALIZE_WINDOW=5 \
                        ECO_ENGINE_LEF=$(call ECO_ENGINE_VIEW,.lef)
 
@@ -239,3 +240,29 @@ handoff: eco-engine eco-top
 	$(foreach level,engine top,rm -rf $(ECO_HANDOFF)/$(level) && mkdir -p $(ECO_HANDOFF)/$(level) && \
 	  cp $(ECO_VIEWS)/$(level)/* $(ECO_HANDOFF)/$(level)/ &&) true
 	@ls $(ECO_HANDOFF)/engine $(ECO_HANDOFF)/top
+
+# ----------------------------------------------------------------------------
+# Flat timing and idle power after the ECO
+# ----------------------------------------------------------------------------
+# Both rules read the ECO's netlists, and flat timing reads the parasitics
+# of its views. Idle power reads a netlist and a SPEF under one name, so
+# the typical SPEF of each level is linked in beside its netlist.
+ECO_FLAT       := $(ECO_BUILD)/flat
+ECO_POWER      := $(ECO_BUILD)/power
+ECO_POWER_IN   := $(ECO_POWER)/layout
+
+.PHONY: eco-flat-timing eco-idle-power
+
+eco-flat-timing:
+	$(MAKE) --no-print-directory -f $(ECO_ROOT)/flow/flat_timing.mk FLAT_BUILD=$(ECO_FLAT) \
+	  FLAT_VIEWS=$(ECO_VIEWS) FLAT_TOP_NETLIST=$(ECO_TOP_FINAL)/bse_top.v \
+	  FLAT_ENGINE_NETLIST=$(ECO_ENGINE_FINAL)/bse_engine.v PNR_THREADS=$(ECO_THREADS) flat-timing
+
+eco-idle-power:
+	mkdir -p $(ECO_POWER_IN)
+	ln -sf $(ECO_ENGINE_FINAL)/bse_engine.v $(ECO_POWER_IN)/bse_engine.v
+	ln -sf $(ECO_ENGINE_FINAL)/bse_engine_$(ECO_CORNER_typ).spef $(ECO_POWER_IN)/bse_engine.spef
+	ln -sf $(ECO_TOP_FINAL)/bse_top.v $(ECO_POWER_IN)/bse_top.v
+	ln -sf $(ECO_TOP_FINAL)/bse_top_$(ECO_CORNER_typ).spef $(ECO_POWER_IN)/bse_top.spef
+	$(MAKE) --no-print-directory -f $(ECO_ROOT)/flow/idle_power.mk POWER_BUILD=$(ECO_POWER) \
+	  POWER_TOP=$(ECO_POWER_IN)/bse_top POWER_ENGINE=$(ECO_POWER_IN)/bse_engine idle-power

@@ -340,6 +340,9 @@ proc legalize {before} {
   check_placement -verbose
 }
 
+# Options of a level for the end of the incremental route
+set eco_route_args {}
+
 # The wires of every net at an added, resized or moved cell go, and the
 # router draws them again. global_route -start_incremental must come before
 # the edit.
@@ -361,7 +364,7 @@ proc reroute {changes} {
   }
   puts "eco: [dict size $touched] nets to route again"
 
-  global_route -end_incremental
+  global_route -end_incremental {*}$::eco_route_args
   set drc [eco_file drc.rpt]
   detailed_route -output_drc $drc -verbose 1
 

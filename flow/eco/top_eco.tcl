@@ -30,4 +30,16 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $engines engines on the abstract of $::env(ECO_ENGINE_LEF)"
 
+# ----------------------------------------------------------------------------
+# Routing of a repair round
+# ----------------------------------------------------------------------------
+# The swap leaves the global route over its adjusted capacity in the
+# crowded columns. In a repair round the incremental route then spent its
+# default 50 passes on that overflow, took up the wires of 275 untouched
+# nets around it (T7), and detailed routing did not close. The passes are
+# limited so that the round routes little beyond its own nets.
+if {$::env(ECO_STEP) eq "repair"} {
+  set eco_route_args {-congestion_iterations 3}
+}
+
 run_step $::env(ECO_STEP)
