@@ -266,3 +266,13 @@ eco-idle-power:
 	ln -sf $(ECO_TOP_FINAL)/bse_top_$(ECO_CORNER_typ).spef $(ECO_POWER_IN)/bse_top.spef
 	$(MAKE) --no-print-directory -f $(ECO_ROOT)/flow/idle_power.mk POWER_BUILD=$(ECO_POWER) \
 	  POWER_TOP=$(ECO_POWER_IN)/bse_top POWER_ENGINE=$(ECO_POWER_IN)/bse_engine idle-power
+
+# Picture of the post-ECO top, also kept in the documents
+.PHONY: eco-top-image
+eco-top-image: $(ECO_TOP_FINAL)/route.png
+
+$(ECO_TOP_FINAL)/route.png: $(ECO_TOP_FINAL)/bse_top.gds $(ECO_ROOT)/flow/top/image.tcl
+	@mkdir -p $(ECO_ROOT)/doc/img
+	IMAGE_LEFS='$(ECO_TOP_LEFS)' IMAGE_DEF=$(ECO_TOP_FINAL)/bse_top.def \
+	IMAGE_FILES='$@ 2000 $(ECO_ROOT)/doc/img/top_eco.png 480' \
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(ECO_ROOT)/flow/top/image.tcl > $(ECO_TOP_FINAL)/image.log 2>&1

@@ -266,8 +266,13 @@ proc take_fill {} {
 proc put_fill {taken changes} {
   set site [expr {round(0.48 * $::dbu)}]
   array set used {}
-  foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]] {
-    set box [[$::block findInst $name] getBBox]
+  # Every placed cell counts, since antenna diodes that the router's repair
+  # adds are in no list of changes.
+  foreach inst [$::block getInsts] {
+    if {[is_fill $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
     for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site} {
       set used([$box yMin],[expr {$x / $site}]) 1
     }
