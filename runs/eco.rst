@@ -209,12 +209,44 @@ stage in a scratch folder, with the scripts of the engine's own ECO, gave
 its DEF and netlist byte for byte, and the later edits leave the engine's
 steps as they were.
 
-5 Not run
+5 After the ECO
+===============
+
+``make handoff``, ``make eco-flat-timing`` and ``make eco-idle-power`` ran
+on the post-ECO layouts. The following table gives their results beside
+those of the closure (E6 with T11, original kit).
+
+======================  ======================  ======================
+Figure                  Before (T11)            After the ECO
+======================  ======================  ======================
+Flat setup, func slow   +0.096 ns               +0.052 ns
+Flat hold, func fast    +0.065 ns               +0.022 ns
+Engine pins, hold fast  +0.065 ns               +0.065 ns
+Idle power              9.840 mW, 5.09%         9.847 mW, 5.02%
+Full-load power         193.5 mW                196.2 mW
+======================  ======================  ======================
+
+Flat timing passes every mode and corner, but after the ECO its view counts
+16 pins over the slew limit at the slow corner and 24 over the fanout limit
+at every corner, where T11 had none and where sign-off's electrical check
+passes at both levels. The cause was not found.
+
+The first whole sign-off of the top after the ECO failed placement: 20 fill
+cells that the stage had put back overlapped antenna diodes (for example
+``ECO_FILL_416_4292`` over ``ANTENNA_64``). The stage counted only the
+cells in its own list of changes as taken, and the router's antenna repair
+adds diodes that are in no such list. ``put_fill`` in
+``flow/eco/eco_steps.tcl`` now counts every placed cell. That run had passed
+25 checks (slack, electrical, frozen, equivalence, antenna and grid among
+them) when it was stopped by lack of memory, with the closure's whole
+sign-off and CI running beside it. The stage was run again with the fix.
+
+6 Not run
 =========
 
-The whole sign-off of the top after the ECO has not run (``signoff run
-signoff/bse_top_eco.toml -j 8 --record --out build/signoff/bse_top_eco``),
-so DRC, LVS, antenna, equivalence, IR drop, power and the goals on the
-frozen figures are not checked after the ECO. Idle power
-(``make eco-idle-power``), flat timing (``make eco-flat-timing``) and the
-hand-off views of the top (``make handoff``) have not run either.
+The whole sign-off of the top after the fix (``signoff run
+signoff/bse_top_eco.toml -j 8 --record --out build/signoff/bse_top_eco``)
+has not finished, so DRC, LVS, IR drop, power and the goals on the frozen
+figures are not yet checked on the post-ECO top, and neither is
+``signoff run --release`` on its configuration. The engine's release run
+passes (``runs/signoff/bse_engine_eco_release.txt``).
