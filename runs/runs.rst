@@ -38,7 +38,7 @@ T8   top     none     sign-off     -0.087                    --        --       
 T9   top     4b068a7  route rep.   -0.622 repair             --        --         --           --   --           --
 E6   engine  5ff6e33  sign-off     +0.478                    0         +0.167     0.1% of die  0    426,740 um2  --
 T10  top     5ff6e33  sign-off     +0.130 (23 slew misses)   0         +0.116     118 tracks   0    --           --
-T11  top     1a78a7d  sign-off     +0.097                    0         +0.067     131 tracks   0    --           --
+T11  top     1a78a7d  sign-off     +0.097                    0         +0.067     131 tracks   0    964,709 um2  --
 ===  ======  =======  ===========  ========================  ========  =========  ===========  ===  ===========  =====
 
 Utilization is the engine's standard-cell area over the core outside the

@@ -271,3 +271,10 @@ reset region meet. It stands in ``signoff/pending`` as
 ``top_route_overflow``. Detailed routing ended with 0 violations; it sets
 aside 124 markers between the TopMetal2 blockages and the straps that they
 abut, which are not shapes of the layout.
+
+The whole sign-off of T11 (``signoff run signoff/bse_top.toml -j 8
+--record``, ``runs/signoff/bse_top_T11.txt``) gives SIGNOFF PASS with 30
+checks, drc included (TM2.bR clean, 7,897 s). Setup +0.097 ns, hold
++0.067 ns, static drop VDD 0.691% and VSS 0.477%, with the engines judged
+by their own passing run (E6). The figures are recorded in
+``runs/signoff.csv``.
