@@ -20,17 +20,20 @@ budgets in section 7 of the *Ipoh-BSE Bragg-disk strain engine specification*.
 2 Views
 =======
 
-``make views`` builds the hand-off views under ``build/views/`` from the
-block's final DEF. Each corner's SPEF comes from the open extractor that
-sign-off runs, with sign-off's capacitance scale for that corner, and each
-corner's Liberty is written in a session of its own. The following table lists them. Liberty and SPEF
-exist for each of the kit's three corners (``slow_1p08V_125C``,
-``typ_1p20V_25C`` and ``fast_1p32V_m40C``).
+``make handoff`` builds the hand-off views of both levels from the post-ECO
+databases (section 8) and copies them to ``build/handoff/bse_top`` and
+``build/handoff/bse_engine``. Each corner's SPEF comes from the open
+extractor that sign-off runs, with the updated extraction rules and
+sign-off's capacitance scale for that corner (1.12 at the slow corner, 0.88
+at the fast one), and each corner's Liberty is written in a session of its
+own. The following table lists the views of the top. Liberty and SPEF exist
+for each of the kit's three corners (``slow_1p08V_125C``, ``typ_1p20V_25C``
+and ``fast_1p32V_m40C``).
 
 ============  ====================================  ==================================================
 View          File                                  Contents
 ============  ====================================  ==================================================
-GDS           ``bse_top.gds``                       Layout with the SRAM macros merged
+GDS           ``bse_top.gds``                       Layout with the engines and SRAM macros merged
 LEF           ``bse_top.lef``                       Outline, pins, obstructions and supply pins
 Liberty       ``bse_top_CORNER.lib``                Timing model, one for each corner
 Netlist       ``bse_top.v``                         Final netlist, scan chains stitched
@@ -41,7 +44,8 @@ SDC           ``bse_top_func.sdc``,                 Constraints of the two modes
               ``bse_top_shift.sdc``
 ============  ====================================  ==================================================
 
-The engines' own views are built on the way and stay inside the block.
+The engine's views, in the same form, are only needed to time the block
+flat. The chip sees the top alone.
 
 3 Power
 =======
@@ -56,7 +60,18 @@ TopMetal1, and each engine carries its own grid on Metal5 and TopMetal1.
 The static drop limit is 3% on each rail, shared as 1.5% inside an engine and
 1.5% from the feed points to the engine pins. The budget is measured from the
 feed points, so the chip grid's own drop up to the west and east edges is not
-part of it.
+part of it. The following table gives sign-off's static drop with ideal
+supplies at the feed points (528 points at each engine's TopMetal1 straps,
+62 at the ends of the top's TopMetal2 straps), for the engine after the ECO
+and for the top before it (run T11), since the top's sign-off after the ECO
+has not finished.
+
+=========  ==================  ==================  ===========
+Rail       Engine              Top                 Limit
+=========  ==================  ==================  ===========
+``VDD``    0.052%              0.691%              1.5% each
+``VSS``    0.077%              0.477%              1.5% each
+=========  ==================  ==================  ===========
 
 4 Clocks and resets
 ===================
@@ -158,17 +173,44 @@ not taken keeps the output unit's clock running.
 8 Late kit update
 =================
 
-After the first full sign-off a late release of the kit takes effect. A
-build-time script makes an updated copy of the kit in which every delay cell
-(``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``)
-and the weakest buffer and inverter (``sg13g2_buf_1``, ``sg13g2_inv_1``) are
-don't-use, and in which the wire capacitance of Metal1 to Metal5 is 10%
-higher in the technology LEF and in the extraction rules.
+After the first full sign-off a late release of the kit takes effect.
+``make kit-update`` writes an updated copy of the kit's views into
+``build/kit``, in which every delay cell (``sg13g2_dlygate4sd1_1``,
+``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``) and the weakest buffer
+and inverter (``sg13g2_buf_1``, ``sg13g2_inv_1``) are don't-use, and in
+which the wire capacitance of Metal1 to Metal5 is 10% higher in the
+technology LEF, the extraction rules and the layout tool's wire estimates.
+The chip's own flow must use the same don't-use list and rules.
 
-The update is closed as an ECO on the frozen databases of both levels. It
-replaces every banned instance and repairs timing with the new capacitance,
-and it keeps the outline, the pins, the macros and the clock tree. The LEF of
-the block therefore does not change. The timing views, the netlist, the
-parasitics and the GDS do, and the chip must take the views built from the
-ECO database. Both levels meet the same limits after the ECO, with no banned
-instance left.
+The update is closed as an ECO on the frozen routed databases of both
+levels (``make eco-engine``, ``make eco-top``). Every barred instance is
+replaced by the allowed cell of the same function, and timing is repaired
+with the new capacitance. The outline, the pins, the logic and the macros
+are kept, so the LEF of the block does not change; the timing views, the
+netlist, the parasitics and the GDS do, and the chip must take the views
+that ``make handoff`` builds. The following table gives the result.
+
+====================  ======================  ======================
+Figure                Engine                  Top
+====================  ======================  ======================
+Barred instances      4,100 before, 0 after   10,039 before, 0 after
+Setup, slow corner    +0.391 ns               +0.053 ns
+Hold, fast corner     +0.166 ns               +0.022 ns
+Sign-off              SIGNOFF PASS            not finished
+====================  ======================  ======================
+
+9 Not checked
+=============
+
+The following were not checked by this block's sign-off and are left to the
+chip:
+
+* The chip grid's drop up to the block's feed points, and electromigration
+  of the straps.
+* Timing against the chip's own clock tree and its skew at the block's
+  ``clk`` and ``ring_clk`` pins.
+* Crosstalk delay and noise, which the project did not analyze.
+* Scan patterns: the chains are shifted in simulation through every chain,
+  but no ATPG was run.
+* Density fill of the metal layers beyond the cells' own fill, which the
+  chip's fill step must add.
