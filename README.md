@@ -8,46 +8,50 @@ It is built in IHP SG13G2 at 156.25 MHz. Four identical band engines
 the south edge of the top level (`bse_top`), which distributes the pixels,
 sorts the candidates, refines and fits.
 
-![Placed top level: four engines over the pixel strip, banks along the north edge](doc/img/top_place.png)
+![Routed top level after the ECO: four engines over the pixel strip, banks along the north edge](doc/img/top_eco.png)
 
-**Status: not signed off.** Both levels are routed to GDS. The engine
-passes the whole sign-off (`SIGNOFF PASS`, run E5). The top's last whole
-sign-off (run T6) passed every check but drc, which found signal wires too
-close to the wide TopMetal2 supply straps. The hand-off layout, T7, adds a
-stage that routes those wires away from the straps; on it sign-off's slack
-check misses setup by 0.043 ns, and its whole sign-off has not run (see
-`signoff/pending` and `runs/top_route.rst`, section 6). The late kit update
-and its ECO have not started. RTL freeze is declared in section 7.7 of the
-specification (commit 1e91104, reset stages), with the outline of 7.3.
+**Status: the closure is signed off; the hand-off after the ECO is not
+yet.** Before the kit's late release both levels pass the whole sign-off:
+the engine (`SIGNOFF PASS`, run E6) and the top (`SIGNOFF PASS`, run T11,
+drc included). After the ECO the engine passes the whole sign-off and the
+release run, and the top has no barred cell and passes sign-off's slack,
+electrical and frozen checks, but its whole sign-off has not finished.
+`make signoff` from a clean checkout has not been run end to end; the
+whole runs above were made on layouts that `make` rebuilt, and CI from a
+clean clone reproduced the routed layouts of both levels. Open items stand
+in `signoff/pending`, and the records are in `runs/`.
 
 ## Targets and results
 
-Each figure names the run that made it (runs/ has the records).
+Each figure names its run; the run records are in `runs/` (`runs.rst`
+has the table of runs, `eco.rst` the ECO). Before the ECO the layouts are
+E6 (engine, commit 5ff6e33) and T11 (top, commit 1a78a7d); after it they
+are the ECO's results on the updated kit (commit 3d89209 and later).
 
-| Target | Required | Measured | Run | State |
+| Target | Required | Before the ECO | After the ECO | State |
 |---|---|---|---|---|
-| Frame period | at most 34,304 cycles | 34,304 cycles (`FIGURE frame_cycles`) | `bse_engine_tb`, `bse_top_tb` `+test=workload` | met in simulation |
-| Core clock, engine | 6.4 ns at the slow corner | setup +0.536 ns, hold +0.165 ns (sign-off) | E5 | met |
-| Core clock, top | 6.4 ns at the slow corner | T6: setup +0.024 ns, hold +0.130 ns; T7: setup -0.043 ns, hold +0.128 ns (sign-off's slack check, engines by their views) | T6, T7 | missed on T7 |
-| Flat timing | no negative slack, all modes and corners | T6: worst setup +0.022 ns (func, slow), worst hold +0.121 ns (fast); T7: func slow -0.042 ns at one endpoint, all else met | `make flat-timing`, E5 with T6 and T7 | missed on T7 |
-| Clock insertion and skew, engine | none set; SRAM clock pins about 0.4 ns early (specification, section 7.6) | registers 0.911 to 1.023 ns, skew (spread) 0.112 ns at the slow corner, 0.402 to 0.455 ns and 0.052 ns at the fast; SRAM clock pins 0.520 to 0.568 ns (slow) | E5, `make engine-reports` | reported |
-| Clock insertion and skew, top | none set; bank clock pins early as in the engine | `clk` at the registers of the top's units 2.302 to 2.612 ns, skew (spread) 0.310 ns at the slow corner, 0.996 to 1.106 ns and 0.110 ns at the fast; engine clock pins 1.365 to 1.404 ns (slow) | T7, clock report of `make top-reports` | reported |
-| Outline | about 2:1, at most 7 mm2 | 3,702.72 x 1,886.22 um, 6.984 mm2, 1.96:1 | T5, T6 | met |
-| Engine utilization | 62% placed, within 6.0 points (specification, section 7.2) | 60.7% placed, 66.6% routed | E5 | met when placed |
-| Cells | about 122,000 in all | 4 x 18,719 engine + 44,528 top standard cells after synthesis (119,404) | E5, T6 | `LANES` = 2 |
-| Static IR drop, engine VDD | at most 1.5% | 0.045% (0.54 mV), sign-off's `ir` with ideal supplies at the 528 feed points of `scripts/feed_points.py` | E5 | met |
-| Static IR drop, engine VSS | at most 1.5% | 0.108% (1.29 mV), same | E5 | met |
-| Static IR drop, top VDD | at most 1.5% | 0.708% (8.49 mV), sign-off's `ir` at its 62 feed points | T6 | met |
-| Static IR drop, top VSS | at most 1.5% | 0.481% (5.77 mV), same | T6 | met |
-| Idle power | at most 15% of full load | 9.99 mW against 194.2 mW, 5.14% | `make idle-power`, T6 | met |
-| Equivalence | routed netlists equal to the RTL | both proved | `make equiv-engine`, `equiv-top` | met |
-| Coverage | 90% of lines and branches | engine and top pass sign-off's `coverage` (top 99.2% lines, 98.7% branches) | E5, T6 | met |
-| Mutants, engine | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` | met |
-| Mutants, top | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | sign-off `mutants` | met |
-| CI time | none set | 3,696 s for `make ci` from a clean clone | last recorded run | reported |
-| Late kit update, ECO | no banned cell, all targets | not started | none | open |
+| Frame period | at most 34,304 cycles | 34,304 cycles (`+test=workload`) | same RTL | met in simulation |
+| Core clock, engine | 6.4 ns at the slow corner | setup +0.478 ns, hold +0.167 ns (sign-off, E6) | setup +0.391 ns, hold +0.166 ns (sign-off) | met |
+| Core clock, top | 6.4 ns at the slow corner | setup +0.097 ns, hold +0.067 ns (sign-off, T11) | setup +0.053 ns, hold +0.022 ns (sign-off's slack check) | met |
+| Flat timing | no negative slack, all modes and corners | setup +0.096 ns, hold +0.065 ns (`make flat-timing`, E6 with T11) | setup +0.052 ns, hold +0.022 ns (`make eco-flat-timing`) | met |
+| Engine-in-top hold | none set | +0.065 ns at the engines' pins (fast, flat) against +0.167 ns in the engine alone | +0.065 ns at the engines' pins against +0.166 ns | reported |
+| Clock insertion and skew, engine | none set | registers 0.908 to 1.020 ns, spread 0.112 ns (slow); 0.401 to 0.454 ns, 0.053 ns (fast); SRAM clock pins 0.517 to 0.566 ns (slow) | clock tree unchanged by the ECO | reported (`make engine-reports`, E6) |
+| Clock insertion and skew, top | none set | registers of the top's units 2.122 to 2.574 ns (slow), 0.883 to 1.147 ns (fast); engine clock pins 1.428 to 1.528 ns (slow) | clock tree unchanged but 80 buffers | reported (`make top-reports`, T11) |
+| Outline | about 2:1, at most 7 mm2 | 3,702.72 x 1,886.22 um, 6.984 mm2 | unchanged (frozen) | met |
+| Engine utilization | 62% placed, within 6.0 points | 60.7% placed (E5's floorplan, which E6 keeps) | unchanged placement but for widened cells | met |
+| Static IR drop, engine | at most 1.5% per rail | VDD 0.045%, VSS 0.076% (E6) | VDD 0.052%, VSS 0.077% | met |
+| Static IR drop, top | at most 1.5% per rail | VDD 0.691%, VSS 0.477% (T11) | not measured: the whole sign-off of the post-ECO top has not finished | met before the ECO |
+| Idle power | at most 15% of full load | 9.840 mW of 193.5 mW, 5.09% (`make idle-power`, T11) | 9.847 mW of 196.2 mW, 5.02% (`make eco-idle-power`) | met |
+| Barred cells (kit update) | 0 at both levels | engine 4,100, top 10,039 | 0 and 0 (`scripts/banned_cells.py`) | met |
+| Equivalence | routed netlists equal to the RTL | both proved (`make equiv-engine`, `equiv-top`) | both proved by sign-off's `equiv` | met |
+| Coverage | 90% of lines and branches | engine 100%, top passes sign-off's `coverage` | same benches | met |
+| Mutants | 26 of 30, 14 of 20 at each level | engine 29 of 30, 19 of 20; top passes sign-off's `mutants` | same benches | met |
+| Global-route overflow, top | none before detailed routing | 131 tracks over the adjusted capacity (T11), listed | unchanged | open |
+| Whole sign-off, engine | SIGNOFF PASS | PASS (E6, `runs/signoff/bse_engine_E6.txt`) | PASS, and `--release` PASS (`runs/signoff/bse_engine_eco_release.txt`) | met |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (T11, `runs/signoff/bse_top_T11.txt`) | slack, electrical and frozen pass; a first whole run failed placement (20 fill cells over antenna diodes, mended) and the rerun has not finished | open after the ECO |
+| CI time | none set | 3,696 s for `make ci` from a clean clone (last recorded run) | 4,082 s for a clean clone of commit 19d1f66, beside two whole sign-off runs (one step failed, the key copy check, mended in 0a5ff30) | reported |
 
-![Routed top level](doc/img/top_route.png)
+![Routed top level before the ECO (T11)](doc/img/top_route.png)
 
 ## Layout
 
@@ -88,21 +92,43 @@ detailed routing and GDS, seven layout checks of each routed level
 pins, unrouted nets, router DRC, slack), the floorplan checks, the scan
 shift simulation of both routed levels, the equivalence proofs of both
 routed netlists, flat timing, idle power, the hand-off views and the early
-sign-off of both placed levels, each check with its bad-input test. Single
+sign-off of both placed levels, the kit release's check, the banned-cell
+count's and the key copy check's bad-input tests, each check with its
+bad-input test. Single
 stages are `make engine-route`, `top-route`, `views`, `flat-timing`,
 `idle-power`, `equiv-engine`, `equiv-top`, `engine-reports` and
 `top-reports`.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and runs
-the whole sign-off of each level and the project's own checks.
+`make signoff` rebuilds both levels from a clean checkout to GDS, writes
+the kit's late release (`make kit-update`), runs the ECO of both levels
+(`make eco-engine`, `eco-top`) and the hand-off views (`make handoff`,
+into `build/handoff/`), and runs the whole sign-off of each level before
+and after the ECO, the banned-cell counts and the project's own checks.
+`make eco-flat-timing` and `make eco-idle-power` time and power the
+post-ECO layouts.
 
 ## Open items
 
-`signoff/pending` lists every open item with its figure. The top's setup
-misses by 0.043 ns on T7, and its whole sign-off, drc included, has not run
-on T7; the repair after routing times with derates of its own that read
-about 0.06 ns better than sign-off, and the repair with sign-off's
-capacitance scale diverged after the wide-spacing stage (runs/top_route.rst,
-section 6). DR-6 is only partly fixed: the box-sum peak test gives about 8
-candidates per low-dose disk, so the 64-record cap is still reached on
-low-dose frames. The late kit update and its ECO have not started.
+`signoff/pending` lists every open item with its figure. Global routing of
+the top ends with 131 tracks over the adjusted capacity in the column where
+the middle sink channels, the sorter's east end and the clock and reset
+region meet; the logic band's regions stand at 79 to 85% utilization,
+because the top's logic is about 70% above the plan's estimate. DR-6 is
+only partly fixed: the box-sum peak test gives about 8 candidates per
+low-dose disk, so the 64-record cap is still reached on low-dose frames.
+Four top mutants and two engine mutants survive sign-off's mutant check;
+the project's own bench builds kill them with checks inside the design,
+which sign-off's mutant build can't compile (`runs/mutants.rst`). Flat
+timing after the ECO reports 16 slew and 24 fanout pins over their limits
+at the slow corner inside the flat view, where sign-off's electrical check
+of each level finds none; the cause is not yet known.
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section, tagged `release-1.0`. It
+holds the RTL, the testbenches, the flow and hook scripts, the kit-update
+script, the ECO scripts, the sign-off configurations of both levels before
+and after the ECO, and the records of both. `signoff run --release` passes
+on the post-ECO engine (`runs/signoff/bse_engine_eco_release.txt`). On the
+post-ECO top it has not been run, because the top's whole sign-off after
+the ECO has not finished, so release 1.0 is not signed off at the top.
