@@ -62,15 +62,13 @@ The static drop limit is 3% on each rail, shared as 1.5% inside an engine and
 feed points, so the chip grid's own drop up to the west and east edges is not
 part of it. The following table gives sign-off's static drop with ideal
 supplies at the feed points (528 points at each engine's TopMetal1 straps,
-62 at the ends of the top's TopMetal2 straps), for the engine after the ECO
-and for the top before it (run T11), since the top's sign-off after the ECO
-has not finished.
+62 at the ends of the top's TopMetal2 straps), after the ECO.
 
 =========  ==================  ==================  ===========
 Rail       Engine              Top                 Limit
 =========  ==================  ==================  ===========
-``VDD``    0.052%              0.691%              1.5% each
-``VSS``    0.077%              0.477%              1.5% each
+``VDD``    0.052%              0.684%              1.5% each
+``VSS``    0.077%              0.313%              1.5% each
 =========  ==================  ==================  ===========
 
 4 Clocks and resets

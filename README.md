@@ -15,7 +15,9 @@ yet.** Before the kit's late release both levels pass the whole sign-off:
 the engine (`SIGNOFF PASS`, run E6) and the top (`SIGNOFF PASS`, run T11,
 drc included). After the ECO the engine passes the whole sign-off and the
 release run, and the top has no barred cell and passes sign-off's slack,
-electrical and frozen checks, but its whole sign-off has not finished.
+electrical, frozen, power, routing and ir checks, but its lvs and levels
+checks fail on a stale engine report and its whole sign-off, drc included,
+has not finished.
 `make signoff` from a clean checkout has not been run end to end; the
 whole runs above were made on layouts that `make` rebuilt, and CI from a
 clean clone reproduced the routed layouts of both levels. Open items stand
@@ -40,7 +42,7 @@ are the ECO's results on the updated kit (commit 3d89209 and later).
 | Outline | about 2:1, at most 7 mm2 | 3,702.72 x 1,886.22 um, 6.984 mm2 | unchanged (frozen) | met |
 | Engine utilization | 62% placed, within 6.0 points | 60.7% placed (E5's floorplan, which E6 keeps) | unchanged placement but for widened cells | met |
 | Static IR drop, engine | at most 1.5% per rail | VDD 0.045%, VSS 0.076% (E6) | VDD 0.052%, VSS 0.077% | met |
-| Static IR drop, top | at most 1.5% per rail | VDD 0.691%, VSS 0.477% (T11) | not measured: the whole sign-off of the post-ECO top has not finished | met before the ECO |
+| Static IR drop, top | at most 1.5% per rail | VDD 0.691%, VSS 0.477% (T11) | VDD 0.684%, VSS 0.313% (sign-off's `ir`, `runs/signoff/bse_top_eco_partial.txt`) | met |
 | Idle power | at most 15% of full load | 9.840 mW of 193.5 mW, 5.09% (`make idle-power`, T11) | 9.847 mW of 196.2 mW, 5.02% (`make eco-idle-power`) | met |
 | Barred cells (kit update) | 0 at both levels | engine 4,100, top 10,039 | 0 and 0 (`scripts/banned_cells.py`) | met |
 | Equivalence | routed netlists equal to the RTL | both proved (`make equiv-engine`, `equiv-top`) | both proved by sign-off's `equiv` | met |
@@ -48,7 +50,7 @@ are the ECO's results on the updated kit (commit 3d89209 and later).
 | Mutants | 26 of 30, 14 of 20 at each level | engine 29 of 30, 19 of 20; top passes sign-off's `mutants` | same benches | met |
 | Global-route overflow, top | none before detailed routing | 131 tracks over the adjusted capacity (T11), listed | unchanged | open |
 | Whole sign-off, engine | SIGNOFF PASS | PASS (E6, `runs/signoff/bse_engine_E6.txt`) | PASS, and `--release` PASS (`runs/signoff/bse_engine_eco_release.txt`) | met |
-| Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (T11, `runs/signoff/bse_top_T11.txt`) | slack, electrical and frozen pass; a first whole run failed placement (20 fill cells over antenna diodes, mended) and the rerun has not finished | open after the ECO |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (T11, `runs/signoff/bse_top_T11.txt`) | placement, grid, antenna, macros, electrical, slack, frozen, power, routing and ir pass; lvs and levels fail because the engine's ECO GDS was streamed again after the engine's own sign-off; drc not finished | open after the ECO |
 | CI time | none set | 3,696 s for `make ci` from a clean clone (last recorded run) | 4,082 s for a clean clone of commit 19d1f66, beside two whole sign-off runs (one step failed, the key copy check, mended in 0a5ff30) | reported |
 
 ![Routed top level before the ECO (T11)](doc/img/top_route.png)
