@@ -89,6 +89,7 @@ step four_state_bad bash tests/four_state_bad.sh
 step kit_update    bash -c "make --no-print-directory kit-update && bash tests/kit_update_check.sh"
 step kit_update_bad bash tests/kit_update_bad.sh
 step banned_cells_bad bash tests/banned_cells_bad.sh
+step gds_stamps    bash tests/gds_stamps_check.sh
 
 # ----------------------------------------------------------------------------
 # Engine layout

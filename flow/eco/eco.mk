@@ -113,7 +113,8 @@ endef
 
 # $(call eco_gds,LEVEL) streams the final DEF with the cells' and macros'
 # GDS, as the flow's merge does. The LEF paths of the layer file count from
-# the DEF's folder.
+# the DEF's folder. The stream's dates are cleared, so that streaming the
+# same layout again gives the same file that sign-off judged.
 define eco_gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ECO_PLATFORM)/sg13g2.lyt \
 	  --output $(ECO_$(1)_FINAL)/klayout.lyt --lef-files $(ECO_$(1)_LEFS) \
@@ -124,6 +125,7 @@ define eco_gds
 	  -rd tech_file=$(ECO_$(1)_FINAL)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_$(1)_FINAL)/gds.log 2>&1 || \
 	  { tail -n 20 $(ECO_$(1)_FINAL)/gds.log; exit 1; }
+	python3 $(ECO_ROOT)/scripts/gds_zero_stamps.py $(basename $@).new.gds
 	mv -f $(basename $@).new.gds $@
 endef
 
