@@ -9,8 +9,6 @@ include $(FLAT_ROOT)/tools/top.mk
 FLAT_BUILD          ?= $(FLAT_ROOT)/build/flat
 FLAT_SCRIPT         := $(FLAT_ROOT)/flow/flat_timing.tcl
 FLAT_SDC            ?= $(FLAT_ROOT)/constraints/bse_top.sdc
-FLAT_TOP_NETLIST    ?= $(FLAT_ROOT)/build/top/final/bse_top.v
-FLAT_ENGINE_NETLIST ?= $(FLAT_ROOT)/build/engine/final/bse_engine.v
 FLAT_ENGINES        := g_band[0].u_engine g_band[1].u_engine g_band[2].u_engine g_band[3].u_engine
 
 FLAT_MODES          ?= func shift
@@ -22,6 +20,11 @@ FLAT_SESSIONS       := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORN
 # scale of the corner. The layout tool's own SPEF reads far less resistance
 # into long wires.
 FLAT_VIEWS          ?= $(FLAT_ROOT)/build/views
+
+# Netlists from the same views. The flow's final netlists leave out the
+# antenna diodes, which load the nets between the levels.
+FLAT_TOP_NETLIST    ?= $(FLAT_VIEWS)/top/bse_top.v
+FLAT_ENGINE_NETLIST ?= $(FLAT_VIEWS)/engine/bse_engine.v
 FLAT_CORNER_slow    := slow_1p08V_125C
 FLAT_CORNER_typ     := typ_1p20V_25C
 FLAT_CORNER_fast    := fast_1p32V_m40C
@@ -62,7 +65,7 @@ flat-timing: $(foreach session,$(FLAT_SESSIONS),$(FLAT_BUILD)/$(session).status)
 flat-force:
 
 # The summary checks that no input changed while the sessions ran.
-$(FLAT_BUILD)/inputs.sha256: flat-force | $(FLAT_VIEW_SPEFS)
+$(FLAT_BUILD)/inputs.sha256: flat-force | $(FLAT_VIEW_SPEFS) $(FLAT_TOP_NETLIST) $(FLAT_ENGINE_NETLIST)
 	@mkdir -p $(@D)
 	sha256sum $(FLAT_TOP_NETLIST) $(FLAT_ENGINE_NETLIST) $(FLAT_SPEFS) \
 	  $(FLAT_SDC) $(FLAT_SCRIPT) $(sort $(foreach corner,$(FLAT_CORNERS),$(FLAT_LIBS_$(corner)))) > $@

@@ -39,6 +39,10 @@ ZERO_COUNTS = {
     "partially_annotated": "drivers with part of their parasitics",
     "check_setup_other": "check_setup items outside the spare cells",
     "min_pulse_width_violations": "minimum pulse width violations",
+    "max_slew_violations": "pins over the slew limit",
+    "max_capacitance_violations": "pins over the capacitance limit",
+    "max_fanout_violations": "pins over the fanout limit",
+    "missing_diodes": "antenna diode pins that the netlist lacks",
 }
 
 WARNING = re.compile(r"\[WARNING ([A-Z]+-\d+)\] (.*)$")

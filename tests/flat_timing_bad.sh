@@ -16,10 +16,11 @@ mkdir -p "$work"
 passed=0
 failed=0
 
-top_netlist=$root/build/top/final/bse_top.v
+top_netlist=$root/build/views/top/bse_top.v
+bare_netlist=$root/build/top/final/bse_top.v
 engine_spef=$root/build/views/engine/bse_engine_slow_1p08V_125C.spef
 sdc=$root/constraints/bse_top.sdc
-for file in "$top_netlist" "$engine_spef" "$sdc"; do
+for file in "$top_netlist" "$bare_netlist" "$engine_spef" "$sdc"; do
   if [[ ! -f $file ]]; then
     echo "0 passed, 1 failed: missing $file (route both levels and write their views first)"
     exit 1
@@ -89,6 +90,12 @@ open(target, "w").write(text[:pin] + ".cand_valid()" + text[end + 1:])
 EOF
 expect_failure open_port "func slow: 1 engine pins without a net" \
   FLAT_TOP_NETLIST="$work/open_port/bse_top.v"
+
+# ----------------------------------------------------------------------------
+# The flow's final netlist, which leaves out the antenna diodes
+# ----------------------------------------------------------------------------
+expect_failure no_diodes "antenna diode pins that the netlist lacks" \
+  FLAT_TOP_NETLIST="$bare_netlist"
 
 # ----------------------------------------------------------------------------
 # Shift period cut from 40 ns to 10 ns
