@@ -212,3 +212,13 @@ chip:
   but no ATPG was run.
 * Density fill of the metal layers beyond the cells' own fill, which the
   chip's fill step must add.
+
+The block's flat timing of both levels (``make flat-timing``, and
+``make eco-flat-timing`` after the ECO) finds one miss that neither level's
+sign-off sees, since each level reads the other as a view. Twenty-four
+engine output buffers drive 10 to 12 pins at the top, over the Liberty
+fanout limit of 8, because an antenna diode stands beside each top gate that
+an engine drives. After the kit update, 16 of those nets also reach 0.757 to
+0.781 ns of slew at the slow corner, over the 0.75 ns limit. Setup and hold
+pass on those paths in every mode and corner. The miss is open in the
+block's pending list as ``flat_timing``.

@@ -43,3 +43,21 @@ bse_top,setup_slack_ns,0.097254
 bse_top,synth_cells,44248
 bse_top,timed_endpoints,33501
 bse_top,wire_length_um,4.27082e+06
+bse_top_eco,bench_frame_cycles,34304
+bse_top_eco,bench_idle_end_ns,950214
+bse_top_eco,bench_idle_start_ns,924614
+bse_top_eco,bench_load_end_ns,878618
+bse_top_eco,bench_load_start_ns,219994
+bse_top_eco,cell_area_um2,983414
+bse_top_eco,core_area_um2,6.93812e+06
+bse_top_eco,die_area_um2,6.98414e+06
+bse_top_eco,excepted_endpoints,972
+bse_top_eco,exceptions,20
+bse_top_eco,hold_slack_ns,0.021577
+bse_top_eco,max_delays_ns,46.4
+bse_top_eco,period_ns,6.4
+bse_top_eco,power_mw,320.178
+bse_top_eco,setup_slack_ns,0.053215
+bse_top_eco,synth_cells,44248
+bse_top_eco,timed_endpoints,33501
+bse_top_eco,wire_length_um,4.3238e+06
