@@ -226,10 +226,18 @@ Idle power              9.840 mW, 5.09%         9.847 mW, 5.02%
 Full-load power         193.5 mW                196.2 mW
 ======================  ======================  ======================
 
-Flat timing passes every mode and corner, but after the ECO its view counts
-16 pins over the slew limit at the slow corner and 24 over the fanout limit
-at every corner, where T11 had none and where sign-off's electrical check
-passes at both levels. The cause was not found.
+Setup and hold pass flat in every mode and corner. The flat view after the
+ECO counts 16 pins over the slew limit at the slow corner and 24 over the
+fanout limit at every corner, where the closure's flat runs counted none.
+The cause is in the closure's runs: they read the flow's final netlist of
+the top, which leaves out the 844 antenna diodes, while the ECO writes its
+netlist with them. Each top gate that an engine drives has a diode beside
+it (``flow/top/pre_route.tcl``), so 24 engine output buffers drive 10 to 12
+pins, over the Liberty limit of 8, at T11 as well; after the kit update 16
+of those nets also reach 0.757 to 0.781 ns of slew against 0.75 ns. Neither
+level's sign-off sees these pins, since each level reads the other as a
+view. Flat timing now reads the views' netlists, fails on these counts, and
+the miss is open as ``flat_timing`` in ``signoff/pending``.
 
 The first whole sign-off of the top after the ECO failed placement: 20 fill
 cells that the stage had put back overlapped antenna diodes (for example
@@ -241,12 +249,31 @@ adds diodes that are in no such list. ``put_fill`` in
 them) when it was stopped by lack of memory, with the closure's whole
 sign-off and CI running beside it. The stage was run again with the fix.
 
-6 Not run
-=========
+6 Rebuilt and signed off
+========================
 
-The whole sign-off of the top after the fix (``signoff run
-signoff/bse_top_eco.toml -j 8 --record --out build/signoff/bse_top_eco``)
-has not finished, so DRC, LVS, IR drop, power and the goals on the frozen
-figures are not yet checked on the post-ECO top, and neither is
-``signoff run --release`` on its configuration. The engine's release run
-passes (``runs/signoff/bse_engine_eco_release.txt``).
+Both levels were rebuilt from an empty build folder at commit 2292dfd
+(``make top-route``, then the ECO and the views), and gave the layouts of
+E6 and T11 again: the same repair rounds (182, 39 and 10 cells at the top),
+the same global-route overflow (131) and the same slack. The engine's GDS
+now has its stream dates cleared (``scripts/gds_zero_stamps.py``), so a
+second stream of the same layout is the file that the engine's run judged,
+and the top's lvs and levels read that run. The following table gives the
+whole sign-off of each configuration on these layouts.
+
+=========================  ==============  ==========  ==========  ===================  =========================================
+Configuration              Verdict         Setup (ns)  Hold (ns)   Static drop VDD/VSS  Excerpt
+=========================  ==============  ==========  ==========  ===================  =========================================
+bse_engine (E6)            PASS, 29        +0.478      +0.167      0.045% / 0.076%      ``runs/signoff/bse_engine_E6_rebuilt.txt``
+bse_engine_eco             PASS, 30        +0.391      +0.166      0.052% / 0.077%      ``runs/signoff/bse_engine_eco.txt``
+bse_engine_eco, release    PASS, 31        +0.391      +0.166      0.052% / 0.077%      ``runs/signoff/bse_engine_eco_release.txt``
+bse_top_eco                PASS, 31        +0.053      +0.022      0.721% / 0.489%      ``runs/signoff/bse_top_eco.txt``
+=========================  ==============  ==========  ==========  ===================  =========================================
+
+The top's frozen check finds 0 changes to logic, pins, outline and clock
+tree, and counts 51 cells added, 10,071 resized, 10,196 moved and 28,483
+nets routed again. Its drc, with the kit's extra rules, took 3,608 s. The
+static drop of the top after the ECO (0.721% and 0.489%) is higher than
+the figure of the earlier partial run (0.684% and 0.313%), which was not
+kept and whose inputs cannot now be compared.
+
