@@ -241,6 +241,115 @@ foreach inst [$clock_reset getInsts] {
   }
 }
 
+# The peak list's read (the 64-way pointer mux and the decoder of refine's
+# rank) joins the sorter, beside the pointer registers, which stand along
+# the sorter's entries. The walk would give it to refine, whose registers
+# take the pointer, and the 512 pointer wires then met in one column at the
+# sorter's east end (T11: 131 tracks of global-route overflow there). The
+# gates in front of refine's registers stay with refine, and so does any
+# decoder gate that also drives refine's own logic.
+proc fanout_cells {inst} {
+  set cells {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend cells [$load getInst]
+      }
+    }
+  }
+  return $cells
+}
+
+proc fanin_cells {inst} {
+  set cells {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend cells [$driver getInst]
+    }
+  }
+  return $cells
+}
+
+proc is_gate {inst} {
+  expr {![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]}
+}
+
+set sorter [$block findGroup sorter]
+set list_regs {}
+foreach inst [$sorter getInsts] {
+  if {[[$inst getMaster] isSequential] && [string match {u_peak_list.pointers*} [string map {\\ {}} [$inst getName]]]} {
+    lappend list_regs $inst
+  }
+}
+
+# Gates that the pointers reach, and the registers of other units at the end
+set forward [dict create]
+set readers [dict create]
+set pending $list_regs
+for {set i 0} {$i < [llength $pending]} {incr i} {
+  foreach cell [fanout_cells [lindex $pending $i]] {
+    if {[is_gate $cell]} {
+      if {![dict exists $forward [$cell getName]]} {
+        dict set forward [$cell getName] $cell
+        lappend pending $cell
+      }
+    } elseif {[[$cell getMaster] isSequential] && [$cell getGroup] ne $sorter} {
+      dict set readers [$cell getName] $cell
+    }
+  }
+}
+
+# Mux: back from the readers through those gates, less the gates in front
+# of the readers. Decoder: back from the mux to the registers.
+set front [dict create]
+set read  [dict create]
+dict for {name reader} $readers {
+  foreach cell [fanin_cells $reader] {
+    if {[dict exists $forward [$cell getName]]} {
+      dict set front [$cell getName] $cell
+    }
+  }
+}
+set pending [dict values $front]
+for {set i 0} {$i < [llength $pending]} {incr i} {
+  foreach cell [fanin_cells [lindex $pending $i]] {
+    set name [$cell getName]
+    if {[is_gate $cell] && ![dict exists $front $name] && ![dict exists $read $name] && ![dict exists $unit_of $name]} {
+      dict set read $name $cell
+      lappend pending $cell
+    }
+  }
+}
+
+# Gates with a load outside the read leave it, until none is left.
+for {set dropped 1} {$dropped > 0} {} {
+  set dropped 0
+  dict for {name cell} $read {
+    foreach load [fanout_cells $cell] {
+      if {![dict exists $read [$load getName]] && ![dict exists $front [$load getName]]} {
+        dict unset read $name
+        incr dropped
+        break
+      }
+    }
+  }
+}
+dict for {name cell} $read {
+  dict set unit_of $name $sorter
+  $sorter addInst $cell
+  lappend queue $cell
+}
+puts "peak list read: [dict size $read] gates to the sorter, [dict size $readers] registers read it"
+
 # Gates in front of an engine's pins join the pixel band below it or the
 # sink above it, before any other unit can claim them.
 set band 0
