@@ -25,13 +25,15 @@ set bank_height   [$bank_master getHeight]
 # ----------------------------------------------------------------------------
 # The channel between engines is rounded down to whole sites (39.84 um),
 # because the channels may be 40 um at most. The keep-out around every macro
-# is a whole number of sites too. The pixel strip is 18 rows (68.04 um) below the
-# engines, sized for the pixel distribution at about 60% of its core.
+# is a whole number of sites too. The pixel strip is 20 rows (75.60 um) below
+# the engines. At 18 rows its horizontal wires filled the strip's whole
+# width to within a track of global routing's capacity, with the band regions
+# at 71 to 81%, while the logic band used about 60% of its own.
 set engines    4
 set keepout    [expr {2 * $dbu}]
 set channel    [expr {int(floor(40.0 * $dbu / $site_width)) * $site_width}]
 set bank_gap   [expr {40 * $dbu}]
-set strip_rows 18
+set strip_rows 20
 
 # ----------------------------------------------------------------------------
 # Engines
