@@ -45,8 +45,8 @@ export LOAD_ADDITIONAL_FILES = 0
 # ----------------------------------------------------------------------------
 # 7,694 sites by 497 rows of core inside a die of 3,702.72 x 1,886.22 um.
 # The engines stand on a pitch of 920.16 um (880.32 um and a 39.84 um
-# channel) from x = 30.72 um, above a pixel strip of 19 rows. The banks take
-# the top rows, and the logic band between them and the engines is 205.5 um.
+# channel) from x = 30.72 um, above a pixel strip of 20 rows. The banks take
+# the top rows, and the logic band between them and the engines is 201.7 um.
 export DIE_AREA            = 0 0 3702.72 1886.22
 export CORE_AREA           = 4.80 3.78 3697.92 1882.44
 export MAKE_TRACKS         = $(TOP_ROOT)/flow/engine/tracks.tcl

@@ -25,7 +25,7 @@ set bank_height   [$bank_master getHeight]
 # ----------------------------------------------------------------------------
 # The channel between engines is rounded down to whole sites (39.84 um),
 # because the channels may be 40 um at most. The keep-out around every macro
-# is a whole number of sites too. The pixel strip is 19 rows (71.82 um) below
+# is a whole number of sites too. The pixel strip is 20 rows (75.60 um) below
 # the engines. At 18 rows its horizontal wires filled the strip's whole
 # width to within a track of global routing's capacity, with the band regions
 # at 71 to 81%, while the logic band used about 60% of its own.
@@ -33,7 +33,7 @@ set engines    4
 set keepout    [expr {2 * $dbu}]
 set channel    [expr {int(floor(40.0 * $dbu / $site_width)) * $site_width}]
 set bank_gap   [expr {40 * $dbu}]
-set strip_rows 19
+set strip_rows 20
 
 # ----------------------------------------------------------------------------
 # Engines
