@@ -176,10 +176,12 @@ foreach x $engine_xs {
 
 # Logic band: the east block flush with the east edge, where the result and
 # the ring leave, and the sorter with its peak list west of it. Their widths
-# share the band, less 100 um of reserve at the west end, in proportion to
+# share the band, less 20 um of reserve at the west end, in proportion to
 # their cells in the trial netlist: about 271,000 um2 of sorter and peak list
-# and 234,000 um2 of east block, each at about 67%.
-set reserve      [expr {100 * $dbu}]
+# and 234,000 um2 of east block, each at about 67%. A reserve of 100 um held
+# 12 cells, since the cells of no unit stand in the gaps between the banks,
+# while the two regions beside it stood at 83%.
+set reserve      [expr {20 * $dbu}]
 set sorter_share [expr {271.0 / (271.0 + 234.0)}]
 set shared       [expr {[$core dx] - $reserve}]
 set east_west    [expr {(int([$core xMax] - (1.0 - $sorter_share) * $shared) / $site_width) * $site_width}]
