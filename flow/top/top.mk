@@ -258,10 +258,15 @@ $(TOP_FINAL)/route.png: $(TOP_BUILD)/route.def $(TOP_FLOW)/image.tcl
 
 top-reports: $(TOP_FINAL)/route.png
 
-# Overflow of the kept global route over the die, also kept in the documents
+# Overflow of the kept global route over the die, also kept in the documents.
+# The router writes no congestion report for a route without overflow, so
+# an empty one is drawn then, once the log shows a total of 0.
+TOP_CONGESTION := $(TOP_WORK)/reports/ihp-sg13g2/bse_top/route/congestion.rpt
 $(TOP_FINAL)/congestion.png: $(TOP_BUILD)/route.def $(TOP_ROOT)/scripts/congestion_map.py
-	python3 $(TOP_ROOT)/scripts/congestion_map.py $(TOP_WORK)/reports/ihp-sg13g2/bse_top/route/congestion.rpt \
-	  $(TOP_BUILD)/cts.def $@ 640 $(TOP_MACROS)
+	report=$(TOP_CONGESTION); if [ ! -f $$report ]; then report=/dev/null; \
+	  awk '/Final congestion report/ { found = 1 } found && $$1 == "Total" { total = $$NF } \
+	       END { exit !(found && total == 0) }' $(TOP_WORK)/logs/ihp-sg13g2/bse_top/route/5_1_grt.log; fi; \
+	python3 $(TOP_ROOT)/scripts/congestion_map.py $$report $(TOP_BUILD)/cts.def $@ 640 $(TOP_MACROS)
 	cp $@ $(TOP_ROOT)/doc/img/top_congestion.png
 
 top-reports: $(TOP_FINAL)/congestion.png
