@@ -831,9 +831,9 @@ and no longer hold.
 | Engine pitch and channels      | 920 um, 40 um channels       | 920.64 um from x = 30.24 um, 40.32 um    |
 |                                |                              | channels                                 |
 +--------------------------------+------------------------------+------------------------------------------+
-| Pixel strip                    | 80 um                        | 68.04 um                                 |
+| Pixel strip                    | 80 um                        | 75.60 um                                 |
 +--------------------------------+------------------------------+------------------------------------------+
-| North logic band               | about 180 um                 | 209.26 um                                |
+| North logic band               | about 180 um                 | 201.70 um                                |
 +--------------------------------+------------------------------+------------------------------------------+
 | Cells of the block             | 122,000                      | about 120,000 (4 x 18,806 + 44,881)      |
 +--------------------------------+------------------------------+------------------------------------------+
@@ -950,9 +950,9 @@ keep-outs lie inside the pixel strip and the north region.
 Item                            Height (um)
 ==============================  ======================
 Core margin                     3.78
-Pixel strip, 18 rows            68.04
+Pixel strip, 20 rows            75.60
 Engines                         1,436.40
-North region                    378.00
+North region                    370.44
 Die height                      1,886.22
 ==============================  ======================
 
@@ -976,16 +976,19 @@ The pixel strip holds ``pix_dist``: its input registers, four FIFOs of 8
 engine beats and the halo registers, about 1,150 flops, with the FIFO read
 muxes and the halo selection. Each band's registers and FIFO lie under that
 engine, and the framing and ready logic lies in the middle of the strip below
-the pixel control pins. The strip is 18 rows (68.04 um) high, sized for the
-pixel distribution at about 60%. In the first placement the four band regions
-are 58.4% to 64.6% full.
+the pixel control pins. The strip is 20 rows (75.60 um) high. At 18 rows,
+sized for the pixel distribution at about 60%, its horizontal wires filled
+the whole width of the strip to within a track of the global router's
+capacity, and the bands stood at 71% to 81% (the top's route record, section
+9). In the placement of run T12 the four band regions are 64.3% to 74.1%
+full.
 
-The north region is 378 um high. The four banks lie along the north edge,
+The north region is 370.44 um high. The four banks lie along the north edge,
 each above its engine with its pins facing down, and a channel of 40 um under
 each bank holds its sink with the bank's capture and write flops. Between the
-engines' and the banks' keep-outs that leaves a logic band of 209.26 um. The
-following table gives the regions, with the utilization that the report of
-the first placement gives for each. The sizes of the bank channels and the
+engines' and the banks' keep-outs that leaves a logic band of 201.70 um. The
+following table gives the regions, with the utilization that the placement
+report of run T12 gives for each. The sizes of the bank channels and the
 clock and reset region follow the channels of 39.84 um.
 
 +----------------+--------------------------+--------------------------------+----------------------+
@@ -993,30 +996,33 @@ clock and reset region follow the channels of 39.84 um.
 +================+==========================+================================+======================+
 | Banks          | 4 x 784.48 x 118.78 um   | Bank ``b`` above engine ``b``  | macros, 0.373 mm2    |
 +----------------+--------------------------+--------------------------------+----------------------+
-| Bank channels  | 4 x 920.16 x 40 um       | ``cand_sink`` and key FIFO of  | 62.3% to 65.5%       |
+| Bank channels  | 4 x 920.16 x 40 um       | ``cand_sink`` and key FIFO of  | 80.6% to 87.8%       |
 |                |                          | engine ``b``, capture and      |                      |
 |                |                          | write flops of its bank        |                      |
 +----------------+--------------------------+--------------------------------+----------------------+
-| Sorter         | 1,928.00 x 209.26 um,    | ``sorter`` (64 entries, 8      | 66.1%                |
-|                | 0.403 mm2, from 100 um   | broadcast registers,           |                      |
+| Sorter         | 1,971.04 x 201.70 um,    | ``sorter`` (64 entries, 8      | 82.2%                |
+|                | 0.398 mm2, from 20 um    | broadcast registers,           |                      |
 |                | east of the core's west  | comparators) and the peak list |                      |
-|                | edge                     |                                |                      |
+|                | edge                     | with its read                  |                      |
 +----------------+--------------------------+--------------------------------+----------------------+
-| East block     | 1,665.12 x 209.26 um,    | ``refine``, ``fit``,           | 66.3%                |
-|                | 0.348 mm2, to the east   | ``result_out``, ``cfg_ring``,  |                      |
+| East block     | 1,702.08 x 201.70 um,    | ``refine``, ``fit``,           | 81.1%                |
+|                | 0.343 mm2, to the east   | ``result_out``, ``cfg_ring``,  |                      |
 |                | edge                     | ``frame_ctx``                  |                      |
 +----------------+--------------------------+--------------------------------+----------------------+
-| Clock and      | 131.68 x 120.96 um,      | ``clk_rst``, root clock gates  | 18.0%                |
+| Clock and      | 131.68 x 120.96 um,      | ``clk_rst``, root clock gates  | 21.1%                |
 | reset          | between banks 1 and 2    |                                |                      |
 +----------------+--------------------------+--------------------------------+----------------------+
-| Reserve        | west 100 um of the logic | cells of no unit               | none                 |
+| Reserve        | west 20 um of the logic  | cells of no unit               | none                 |
 |                | band                     |                                |                      |
 +----------------+--------------------------+--------------------------------+----------------------+
 
 The sorter's 64 entries of 30 bits (S and pointer) alone are 1,920 scan
 flops, or 121,900 um2. The sorter and east block regions share the logic band
 in proportion to their cells in the synthesized netlist, so both stand at
-about 66%. The result registers stay next to the east edge.
+about the same utilization. The peak list's read (the pointer mux and the
+decoder of refine's rank) lies in the sorter region beside the pointer
+registers, so that only the selected pointer and the rank cross into the
+east block. The result registers stay next to the east edge.
 
 7.4 Pins and clock entry
 ------------------------
@@ -1058,7 +1064,7 @@ registered there too.
 
 The clock enters at the middle of the north edge. Every root clock gate sits
 at the same depth near the root. The branch to the farthest engine clock pin
-(engine 0) is about 1.43 mm long (1,053 um west and 378 um south), and inside
+(engine 0) is about 1.42 mm long (1,053 um west and 370 um south), and inside
 an engine the farthest sink is about 2.1 mm from its pin, so no sink is more
 than about 3.5 mm from the root. The macros' clock pins are taken from a
 point higher in the tree (section 7.6).

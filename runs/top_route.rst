@@ -1,5 +1,5 @@
 .. ============================================================================
-.. top_route.rst : top runs T5 and T6, clock tree to GDS
+.. top_route.rst : top runs T5 to T12, clock tree to GDS
 .. ============================================================================
 
 ===============================
@@ -224,7 +224,7 @@ setup and hold. Round 2 was undone by the stage itself.
 
 Global routing ends with 118 tracks over the adjusted capacity (Metal3 97,
 Metal2 21), against 5,307 on T7's tree database with the old adjustments
-(``doc/img/top_congestion_T7.png`` and ``doc/img/top_congestion.png``).
+(``doc/img/top_congestion_T7.png`` and ``doc/img/top_congestion_T11.png``).
 Every such gcell edge still has free tracks. The route stage lets detailed
 routing start only because ``top_route_overflow`` lists it.
 
@@ -278,3 +278,145 @@ checks, drc included (TM2.bR clean, 7,897 s). Setup +0.097 ns, hold
 +0.067 ns, static drop VDD 0.691% and VSS 0.477%, with the engines judged
 by their own passing run (E6). The figures are recorded in
 ``runs/signoff.csv``.
+
+9 T12 attempts: the overflow column
+===================================
+
+The attempts start from T11 rebuilt on four threads, whose floorplan,
+placement and global route equal those of T11: 131 tracks over the adjusted
+capacity (Metal3 105, Metal2 26), with the adjustments of
+``flow/top/fastroute.tcl`` (Metal2 0.40, Metal3 0.15, none above). Each
+attempt was judged at global routing, with ``top_route_overflow`` taken out
+of ``signoff/pending`` so that the route stage stops there while overflow is
+left. Before each run the congestion report, the route guides and the nets
+of every overflowing gcell edge were read. The engines are the same in
+every attempt: their views, netlist, DEF and SPEF equal those of T11.
+
+9.1 Cause
+---------
+
+The 107 overflowing gcell edges of T11 list 829 nets around x = 1,850 to
+2,050 um in the logic band and the sink channels. Most of them carry one
+interface: the peak list's 512 pointer registers, which stand beside the
+sorter's 64 entries along 1,900 um of the band, and the 64-way mux that
+reads them for refine. The floorplan's walk gives every gate the unit of the
+nearest register that it feeds, so the mux and the decoder of refine's rank
+went to the east block, whose region began at x = 2,032.80 um, and every
+pointer wire ran east to that edge. Traced back through their buffers, the
+1,041 nets that cross x = 1,950 um inside the band include 260 pointer
+wires and 150 slew buffers between the sorter and the east block. Read data
+of banks 0 and 1 on their way to refine (58 nets) and the configuration
+thresholds (16) cross there too, as the design requires.
+
+The route guides give the horizontal demand across a vertical cut of the
+band, about 29 gcell rows of 25 to 30 tracks each. In T11 it peaks at 825
+tracks at x = 1,944 um.
+
+9.2 Attempts
+------------
+
+* A1 (``6f6528e``): the peak list's read (450 gates: the mux and the part of
+  the rank decoder that drives nothing else) joins the sorter beside the
+  pointer registers, so that only the 8 pointer bits and the 6 rank bits
+  cross to refine. The band's peak demand falls to 481 tracks and the wire
+  of the top from 5.65 m to 4.67 m. 7 tracks are left, all on Metal3 and all
+  in the pixel strip, one track each at x = 1,346 to 1,375, 2,167, 2,570 and
+  3,146 um. The busiest cuts of pixel bands 1 to 3 carry 244 to 263 tracks
+  over the strip's 10 gcell rows of 25 to 29 tracks, so the 18 rows of the
+  strip are full along most of their length, while the band now uses about
+  60% of its capacity.
+* A2 (``7d486db``): the strip is 20 rows high, 7.56 um taken from the logic
+  band. Global routing ends with 0 tracks of overflow, but the sorter and
+  east block rise to 83.8% and 82.7%, and setup at global routing is 86 ps
+  below T11.
+* A3 (``43e719c``, taken back in ``af10ba1``): a strip of 19 rows leaves 1
+  track of Metal2 over capacity in pixel band 1 at (1,354, 29) um.
+* A4 (``a2a6f56``), kept as T12: the strip of 20 rows, and the reserve at
+  the band's west end cut from 100 to 20 um. In A2 the reserve held 12 cells,
+  since the cells of no unit stand in the gaps between the banks. The sorter
+  and east block share the 80 um and stand at 82.2% and 81.1%.
+
+The following table gives global routing of each attempt. Setup and hold
+are those of the repair at global routing, as the flow prints them before
+and after that repair, and the independent timing of the global-routed
+database with global-route parasitics (slow corner for setup, fast for
+hold).
+
+==========================  =========  =========  =========  =========  =========
+Figure                      T11        A1         A2         A3         T12 (A4)
+==========================  =========  =========  =========  =========  =========
+Overflow, Metal2 (tracks)   26         0          0          1          0
+Overflow, Metal3 (tracks)   105        7          0          0          0
+Die over 100% fill          6.3%       3.2%       2.6%       2.7%       2.6%
+Wire (m)                    5.65       4.67       4.65       4.63       4.67
+Setup, before repair (ns)   +0.195     +0.266     -0.028     +0.003     -0.081
+Setup, after repair (ns)    +0.523     +0.266     +0.437     +0.460     +0.519
+Setup, database (ns)        +0.493     +0.264     +0.432     +0.428     +0.505
+Hold, before repair (ns)    +0.057     -0.015     +0.061     +0.043     -0.011
+Hold, after repair (ns)     +0.110     +0.104     +0.101     +0.106     +0.100
+Hold, database (ns)         +0.111     +0.105     +0.101     +0.107     +0.095
+Cells resized at repair     2,747      0          1,084      2,683      1,075
+==========================  =========  =========  =========  =========  =========
+
+The setup figures before the repair count from the margin that the repair
+keeps (0.15 ns) and price wires a little worse, so they read lower than the
+others. Every worst setup path at global routing is an accumulator of the fit
+unit's MAC (``u_fit.u_mac.acc_sum``), about 40 gates with little wire, so
+its slack after the repair follows mostly the number of cells that the
+repair resizes. A1 met the margin and was not repaired.
+
+The following table gives the placement's utilization of the regions that
+the attempts touched.
+
+==========================  =========  =========  =========  =========  =========
+Region                      T11        A1         A2         A3         T12 (A4)
+==========================  =========  =========  =========  =========  =========
+Pixel bands 0 to 3          71.2-81.1  71.3-81.1  64.3-73.7  67.8-77.3  64.3-74.1
+Pixel control               72.2%      72.1%      63.9%      68.5%      63.8%
+Bank channels               79.3-83.9  78.6-84.4  80.3-86.0  78.8-85.2  80.6-87.8
+Sorter                      81.6%      80.9%      83.8%      82.5%      82.2%
+East block                  80.9%      79.8%      82.7%      80.9%      81.1%
+==========================  =========  =========  =========  =========  =========
+
+9.3 T12 routed
+--------------
+
+T12 went on through detailed routing and the repair after routing with
+``make top-route``. The row ``top_route_overflow`` was not put back, since
+a route without overflow does not read it. A2 was routed in the same way.
+The following table compares them with T11 and gives sign-off's slack,
+electrical and placement checks (``signoff run signoff/bse_top.toml
+--only slack,electrical,placement``).
+
+==========================  ================  ================  ================
+Figure                      T11               A2                T12
+==========================  ================  ================  ================
+Routed, before repair       +0.052 / +0.090   -0.209 / +0.059   +0.155 / +0.118
+Kept repair round           3                 1                 1
+After the repair            +0.096 / +0.067   +0.068 / +0.084   +0.082 / +0.126
+Sign-off setup (ns)         +0.097            +0.068            +0.085
+Sign-off hold (ns)          +0.067            +0.110            +0.119
+Electrical check            pass              pass              pass
+Placement check             pass              pass              pass
+Router violations           0                 0                 0
+==========================  ================  ================  ================
+
+Slack pairs read setup / hold in ns. Sign-off's worst setup path on T12 runs
+from the pixel framing register ``push_second`` in the middle of the strip
+to band 3's FIFO (``entries[2][16]``). The repair after routing stops once both margins (0.05 ns) are met,
+and its round on T12 took setup from +0.155 to +0.082 ns while it mended
+the slew misses. The detailed router again sets aside 124 markers between
+the TopMetal2 blockages and their straps.
+
+``doc/img/top_congestion.png`` (``make top-reports``) shows T12 without any
+overflowing gcell edge, and ``doc/img/top_congestion_T11.png`` keeps the
+picture of T11. ``top_route_overflow`` is closed and leaves
+``signoff/pending``.
+
+9.4 Not checked
+---------------
+
+The whole sign-off, flat timing, the equivalence proof, the scan shift and
+the layout checks have not run on T12. The kit-update ECO, whose result is
+the hand-off top, was built on T11 and has not been run on T12. The design
+review record keeps the floorplan of its time.
