@@ -38,10 +38,11 @@ export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = TopMetal2
 
 # The layers and their adjustments are set again before global routing,
-# since the floorplan stage stores those of its own time. Antenna diodes go
-# beside the engines' pins there too.
+# since the floorplan stage stores those of its own time. Buffers at the
+# engines' outputs and antenna diodes at their pins go in there too.
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/pre_route.tcl
 export ANTENNA_CELL          = sg13g2_antennanp
+export ENGINE_OUTPUT_BUFFER  = sg13g2_buf_4
 
 # Fill cells only: the kit's decap cells break rule M1.b.
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2
