@@ -278,3 +278,108 @@ checks, drc included (TM2.bR clean, 7,897 s). Setup +0.097 ns, hold
 +0.067 ns, static drop VDD 0.691% and VSS 0.477%, with the engines judged
 by their own passing run (E6). The figures are recorded in
 ``runs/signoff.csv``.
+
+10 Engine outputs buffered at the top
+=====================================
+
+Flat timing of T11 (at ``35021d7``), which reads the views' netlists with
+their antenna diodes, failed every mode and corner on fanout. Twenty-four
+of the engines' output buffers (sg13g2_buf_4, such as
+``g_band[1].u_engine/output4981`` on ``cand_data[22]``) drove 10 or 12 pins
+against the Liberty limit of 8. The pre-route step puts a diode beside each
+gate that an engine drives, because the engine's abstract has no antenna
+figures, so an output net that fed five or six gates of the top also
+carried five or six diodes. After the kit-update ECO, 16 pins on
+those nets reached 0.754 to 0.781 ns of slew at the slow corner, over the
+0.75 ns limit. Neither level could see this, because the top reads the
+engine's output as a Liberty pin without a fanout limit, and the engine's
+own sign-off loads each output with 10 fF.
+
+The pre-route step (``flow/top/pre_route.tcl``) now gives each engine
+output that feeds more than one gate of the top a buffer of its own
+(``ENGINE_OUTPUT_BUFFER``, sg13g2_buf_4), set on the pin and legalized,
+before the diodes go in. The buffer takes over the gates, and the diode
+loop puts a single diode beside the buffer. Every one of the 288 engine
+output nets with a load thus holds exactly one gate and one diode. The
+nets behind the 138 buffers belong to the top alone. Its design repair sees
+the buffer's limits there, and the router's antenna check sees the
+buffer's diffusion, so their gates need no diode each. That check found no
+violation after global or detailed routing, and no diode went onto those
+nets. The engines and the floorplan are unchanged.
+
+Legalization places the buffers 25 to 83 um from their pins (median 49 um),
+in the first free rows above the rows kept clear over each pin group. The
+repair after routing kept 133 of them as sg13g2_buf_4 and resized 5. Their
+loads lie 211 to 826 um from the pins, as before.
+
+The following table compares T11, rebuilt at ``35021d7`` on four threads
+(its global-route and routed databases equal those of the build on eight
+threads), with the run B1 at ``3746368``. Slack is in ns, and the flat
+figures of T11 are those of ``make flat-timing`` on T11 at ``35021d7``.
+
+==========================================  ====================  ====================
+Figure                                      T11 (``35021d7``)     B1 (``3746368``)
+==========================================  ====================  ====================
+Buffers at the engines' outputs             0                     138
+Diodes at the engines (pre-route)           790                   556
+Antenna cells after routing, all            844                   601
+Standard cells, fill left out               57,756                57,640
+Standard-cell area                          964,709 um2           965,566 um2
+Global route overflow, first / final        131 / 131 tracks      142 / 135 tracks
+Global route, setup before its repair       +0.195                +0.209
+Global route, hold before its repair        +0.057                +0.070
+Routed, before repair (setup / hold)        +0.052 / +0.090       -0.083 / +0.118
+Repair after routing, kept round            +0.096 / +0.067       +0.180 / +0.127
+Cells added by the repair after routing     231                   222
+Pins over 0.6 ns after the repair           10                    1
+Sign-off slack check (setup / hold)         +0.097 / +0.067       +0.180 / +0.127
+Sign-off electrical and antenna checks      pass                  pass
+Flat setup, worst (func slow)               +0.096                +0.180
+Flat hold, worst (func fast)                +0.066                +0.103
+Flat through engine pins (setup / hold)     +0.736 / +0.066       +0.849 / +0.231
+Flat worst slew, func slow                  0.674 ns              0.609 ns
+Flat misses: fanout / slew / load           24 / 0 / 0            0 / 0 / 0
+Flat timing verdict                         fail (6 sessions)     pass (6 sessions)
+==========================================  ====================  ====================
+
+The routed layout of B1 missed setup by 0.083 ns (TNS -0.365 ns) before the
+repair after routing, and its first round brought it to +0.180 ns; the
+second and third rounds added 32 and 4 cells. The overflow that the route
+stage prints (the first final congestion report) went from 131 to 142
+tracks on 113 gcell edges, and the incremental routes of the global-route
+repair ended at 135 (T11: 131). It lies where T11's does, between x = 1,600
+and 2,000 um above the engines, and 40 of those edges carry a buffered
+net. Every such edge still has free tracks, and ``top_route_overflow``
+still lets detailed routing start.
+
+The kit-update ECO (``make kit-update eco-engine eco-top eco-flat-timing``)
+was run on both layouts. The following table gives its figures, those of
+the top's ECO from its own last kept step and the rest from flat timing.
+
+==========================================  ====================  ====================
+Figure after the ECO                        T11 (``35021d7``)     B1 (``3746368``)
+==========================================  ====================  ====================
+Top ECO repair rounds, last kept            2 of 3, clean         3 of 3, 1 slew pin
+Top ECO setup (slow) / hold (fast)          +0.052 / +0.022       +0.037 / +0.108
+Flat setup, worst (func slow)               +0.052                +0.037
+Flat hold, worst (func fast)                +0.022                +0.119
+Flat through engine pins (setup / hold)     +0.417 / +0.065       +0.686 / +0.241
+Flat misses: fanout / slew / load           24 / 16 / 0           0 / 1 / 0
+Flat timing verdict                         fail (6 sessions)     fail (2 sessions)
+==========================================  ====================  ====================
+
+No engine output net misses a limit after the ECO. The one slew miss of B1
+(``rebuffer100603/A``, 0.754 ns at the slow corner in func and shift mode)
+lies on a two-pin net of the logic band above engine 1 with 693 um of wire,
+driven by a sg13g2_buf_2 that the repair after routing left at that size
+(T11 has a sg13g2_buf_4 on the same net and wire). Before the ECO its edge
+was inside the 0.6 ns limit of that repair. The top's ECO still counted it
+after its third and last round, so the ECO of B1 is not clean.
+
+Sign-off's placement, antenna, electrical and slack checks pass on B1
+(``signoff run signoff/bse_top.toml --only slack,electrical,antenna,placement``,
+partial run). The whole sign-off did not run on B1, so drc, lvs, the grid,
+power and the other checks are not judged. The routed netlist of B1 is
+proved equivalent to the RTL (``make equiv-top`` on ``build/top/final``,
+1,555 compare points). The scan shift of the routed netlists, idle power
+and sign-off of the post-ECO layout did not run.
