@@ -374,7 +374,11 @@ lies on a two-pin net of the logic band above engine 1 with 693 um of wire,
 driven by a sg13g2_buf_2 that the repair after routing left at that size
 (T11 has a sg13g2_buf_4 on the same net and wire). Before the ECO its edge
 was inside the 0.6 ns limit of that repair. The top's ECO still counted it
-after its third and last round, so the ECO of B1 is not clean.
+after its third and last round, so the ECO of B1 is not clean. Run again
+with a fourth round (``ECO_ROUNDS=4`` on the command line, not committed),
+the top's ECO changed one more cell and ended clean, and flat timing after
+it passes all six sessions with setup +0.037 ns, hold +0.094 ns, a worst
+slew of 0.738 ns and no miss.
 
 Sign-off's placement, antenna, electrical and slack checks pass on B1
 (``signoff run signoff/bse_top.toml --only slack,electrical,antenna,placement``,
