@@ -133,10 +133,10 @@ DR-8   The SRAM's input hold is about 0.40 ns    medium    The macro clock pins 
                                                                                                            and +1.45 ns at the slow corner. No
                                                                                                            repair uses delay cells.
 DR-9   The sorter is 1,920 scan flops of 63.5    medium    Regions are sized from scan-flop area and from  Top placement report (utilization by
-       um2 with muxes and comparators, about               the cells of the first placements. The die is   region: sorter 66.1%, east block 66.3%,
-       0.20 mm2 of cells against a region of               6.984 mm2 with a pixel strip of 68.04 um and a  pixel bands 58.4% to 64.6%), engine
-       0.15 mm2. The pixel strip's FIFOs and               logic band of 209.26 um, in which the sorter    placement report with its floorplan
-       registers, about 1,150 flops, fill 80%              region has 0.403 mm2 (7.1, 7.3).                check
+       um2 with muxes and comparators, about               the cells of the first placements. The die is   region: sorter 82.2%, east block 81.1%,
+       0.20 mm2 of cells against a region of               6.984 mm2 with a pixel strip of 75.60 um and a  pixel bands 64.3% to 74.1%, run T12), engine
+       0.15 mm2. The pixel strip's FIFOs and               logic band of 201.70 um, in which the sorter    placement report with its floorplan
+       registers, about 1,150 flops, fill 80%              region has 0.398 mm2 (7.1, 7.3).                check
        of a 50 um strip before routing.
 DR-10  The clock enters at the middle of the     medium    The engine's ``clk`` pin is on its north edge   ``make top-reports``
        north edge, while each engine took its              beside the link. Port budgets are measured      (``clock_slow.rpt``, run T6) and the
