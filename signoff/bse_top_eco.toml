@@ -2,7 +2,7 @@
 # bse_top_eco.toml : sign-off of the top level after the kit update
 # ============================================================================
 
-include = "signoff/bse_top.limits.toml"
+include = ["signoff/bse_top.limits.toml", "signoff/bse_top_eco_frozen.toml"]
 design  = "designs/bse_top.json"
 
 # The routed top that the ECO starts from, and the ECO's layout
@@ -60,60 +60,9 @@ rcx  = "build/kit/IHP_rcx_patterns.rules"
 # ----------------------------------------------------------------------------
 # Frozen layout
 # ----------------------------------------------------------------------------
-# The kit bars sg13g2_buf_1, so the 14 clock-tree buffers of that cell
-# become sg13g2_buf_2 (swapped). In legalization 66 other clock-tree
-# buffers give way to a widened neighbour (moved). The 80 buffers move by
-# 2.7 um on average and 22.7 um at most, and every one keeps its input net
-# and its sinks. Placement is left out of the kinds because the swap moves
-# 10,196 cells, and the goals bound the change.
-[frozen]
-start  = "$top_build/final/bse_top.def"
-keep   = ["logic", "pins", "outline", "clock_tree"]
-except = [
-            # swapped
-            "clkbuf_1_0_0__00670_", "clkbuf_1_0_0__00672_",
-            "clkbuf_2_0_0__00672_", "clkbuf_3_0_0__00671_",
-            "clkbuf_3_0_0__00673_", "clkbuf_4_2__f__00670_",
-            "clkbuf_5_0__f__00673_", "clkbuf_leaf_14_clk",
-            "clkbuf_leaf_18__00671_", "clkbuf_leaf_200_clk",
-            "clkbuf_leaf_205__00669_", "clkbuf_leaf_26__00672_",
-            "clkbuf_leaf_31__00668_", "clkbuf_leaf_7__00667_",
-            # moved
-            "clkbuf_2_1_0__00669_", "clkbuf_2_1_0__00674_",
-            "clkbuf_4_2_0__00672_", "clkbuf_5_17__f__00674_",
-            "clkbuf_6_10__f__00669_", "clkbuf_6_32__f__00669_",
-            "clkbuf_6_43__f__00669_", "clkbuf_8_4__f_clk",
-            "clkbuf_leaf_101__00668_", "clkbuf_leaf_101_clk",
-            "clkbuf_leaf_104__00668_", "clkbuf_leaf_10__00673_",
-            "clkbuf_leaf_112__00674_", "clkbuf_leaf_116__00669_",
-            "clkbuf_leaf_121__00669_", "clkbuf_leaf_122__00668_",
-            "clkbuf_leaf_126_clk", "clkbuf_leaf_127__00669_",
-            "clkbuf_leaf_133__00668_", "clkbuf_leaf_136__00674_",
-            "clkbuf_leaf_137__00674_", "clkbuf_leaf_142__00674_",
-            "clkbuf_leaf_14__00667_", "clkbuf_leaf_14__00671_",
-            "clkbuf_leaf_154__00674_", "clkbuf_leaf_163__00674_",
-            "clkbuf_leaf_164__00674_", "clkbuf_leaf_176__00674_",
-            "clkbuf_leaf_179__00669_", "clkbuf_leaf_180_clk",
-            "clkbuf_leaf_184__00674_", "clkbuf_leaf_186_clk",
-            "clkbuf_leaf_21__00672_", "clkbuf_leaf_22__00672_",
-            "clkbuf_leaf_249__00669_", "clkbuf_leaf_251__00669_",
-            "clkbuf_leaf_269__00669_", "clkbuf_leaf_277__00669_",
-            "clkbuf_leaf_289__00669_", "clkbuf_leaf_301__00669_",
-            "clkbuf_leaf_324__00669_", "clkbuf_leaf_329__00669_",
-            "clkbuf_leaf_33__00674_", "clkbuf_leaf_341__00669_",
-            "clkbuf_leaf_343__00669_", "clkbuf_leaf_348__00669_",
-            "clkbuf_leaf_42__00674_", "clkbuf_leaf_4__00673_",
-            "clkbuf_leaf_50_clk", "clkbuf_leaf_5_ring_clk",
-            "clkbuf_leaf_60__00669_", "clkbuf_leaf_60__00674_",
-            "clkbuf_leaf_60_clk", "clkbuf_leaf_65__00674_",
-            "clkbuf_leaf_6__00667_", "clkbuf_leaf_6__00673_",
-            "clkbuf_leaf_70__00674_", "clkbuf_leaf_76__00674_",
-            "clkbuf_leaf_83__00674_", "clkbuf_leaf_88__00668_",
-            "clkbuf_leaf_89__00668_", "clkbuf_leaf_8_clk",
-            "clkbuf_leaf_93__00674_", "clkbuf_leaf_94__00674_",
-            "clkbuf_leaf_96_clk", "clkbuf_leaf_99__00668_"
-]
-reason = "the 14 sg13g2_buf_1 clock-tree buffers are barred by the kit update and become sg13g2_buf_2; these and 66 others move by up to 22.7 um in legalization, on the same nets and sinks"
+# The [frozen] table lists the clock-tree buffers that the ECO changed, and
+# is generated from the layouts (make eco-frozen) into
+# signoff/bse_top_eco_frozen.toml.
 
 [[goal]]
 figure = "cells_moved"

@@ -243,6 +243,15 @@ handoff: eco-engine eco-top
 	  cp $(ECO_VIEWS)/$(level)/* $(ECO_HANDOFF)/$(level)/ &&) true
 	@ls $(ECO_HANDOFF)/engine $(ECO_HANDOFF)/top
 
+# The frozen table of the top's sign-off names each clock-tree buffer that
+# the ECO changed, so it follows the layouts. The file is committed, and a
+# stale one fails sign-off's frozen check.
+.PHONY: eco-frozen
+eco-frozen: $(ECO_TOP_FINAL)/bse_top.def
+	python3 $(ECO_ROOT)/scripts/frozen_clock_except.py --start $(ECO_TOP_BUILD)/final/bse_top.def \
+	  --result $(ECO_TOP_FINAL)/bse_top.def --start-var '$$top_build/final/bse_top.def' \
+	  --out $(ECO_ROOT)/signoff/bse_top_eco_frozen.toml
+
 # ----------------------------------------------------------------------------
 # Flat timing and idle power after the ECO
 # ----------------------------------------------------------------------------
