@@ -40,6 +40,7 @@ E6   engine  5ff6e33  sign-off     +0.478                    0         +0.167   
 T10  top     5ff6e33  sign-off     +0.130 (23 slew misses)   0         +0.116     118 tracks   0    --           --
 T11  top     1a78a7d  sign-off     +0.097                    0         +0.067     131 tracks   0    964,709 um2  --
 T12  top     a2a6f56  sign-off     +0.085                    0         +0.119     0 tracks     0    947,410 um2  --
+T13  top     d8c84a1  sign-off     +0.138                    0         +0.117     0 tracks     0    949,456 um2  --
 ===  ======  =======  ===========  ========================  ========  =========  ===========  ===  ===========  =====
 
 Utilization is the engine's standard-cell area over the core outside the
@@ -62,7 +63,9 @@ change that was never committed, and its slack is sign-off's. T9 has no
 sign-off figure, and its slack is the repair's own reading after the
 wide-spacing stage (``runs/top_route.rst``, section 6). The figures of T12
 are those of sign-off's slack, electrical and placement checks alone, and
-its cell area is sign-off's count; its whole sign-off has not run.
+its cell area is sign-off's count; its whole sign-off has not run. T13 is
+T12's floorplan with the engine outputs buffered, and passes the whole
+sign-off (``runs/signoff/bse_top_T13.txt``); it is the closure layout.
 
 2 Records
 =========
@@ -70,4 +73,4 @@ its cell area is sign-off's count; its whole sign-off has not run.
 * ``engine_place.rst``: runs E1 to E3.
 * ``top_place.rst``: runs T1 to T4.
 * ``engine_route.rst``: runs E4 and E5.
-* ``top_route.rst``: runs T5 to T12.
+* ``top_route.rst``: runs T5 to T13.

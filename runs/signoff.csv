@@ -30,19 +30,19 @@ bse_top,bench_idle_end_ns,950214
 bse_top,bench_idle_start_ns,924614
 bse_top,bench_load_end_ns,878618
 bse_top,bench_load_start_ns,219994
-bse_top,cell_area_um2,964709
+bse_top,cell_area_um2,949456
 bse_top,core_area_um2,6.93812e+06
 bse_top,die_area_um2,6.98414e+06
 bse_top,excepted_endpoints,972
 bse_top,exceptions,20
-bse_top,hold_slack_ns,0.066924
+bse_top,hold_slack_ns,0.116632
 bse_top,max_delays_ns,46.4
 bse_top,period_ns,6.4
-bse_top,power_mw,316.81
-bse_top,setup_slack_ns,0.097254
+bse_top,power_mw,314.84
+bse_top,setup_slack_ns,0.137802
 bse_top,synth_cells,44248
 bse_top,timed_endpoints,33501
-bse_top,wire_length_um,4.27082e+06
+bse_top,wire_length_um,3.57867e+06
 bse_top_eco,bench_frame_cycles,34304
 bse_top_eco,bench_idle_end_ns,950214
 bse_top_eco,bench_idle_start_ns,924614

@@ -529,3 +529,45 @@ power and the other checks are not judged. The routed netlist of B1 is
 proved equivalent to the RTL (``make equiv-top`` on ``build/top/final``,
 1,555 compare points). The scan shift of the routed netlists, idle power
 and sign-off of the post-ECO layout did not run.
+
+11 T13: T12's floorplan with the engine outputs buffered
+========================================================
+
+T13 joins the two fixes above: the floorplan of T12 (the peak list's read
+beside its pointers, a pixel strip of 20 rows, 20 um of reserve) and a
+buffer at each engine output that feeds more than one gate (141 buffers,
+556 diodes at the engines). It was built from an empty build folder at
+commit d8c84a1; the engines are E6, unchanged. The following table gives
+it beside T11.
+
+==================================  ==================  ==================
+Figure                              T11                 T13
+==================================  ==================  ==================
+Global-route overflow (tracks)      131                 0
+Wire (sign-off, m)                  4.27                3.58
+Cell area (sign-off)                964,709 um2         949,456 um2
+Routed, before repair (ns)          +0.052 / +0.090     -0.045 / +0.115
+Repair rounds kept                  3 (182, 39, 10)     2 (47, 6)
+Sign-off setup / hold (ns)          +0.097 / +0.067     +0.138 / +0.117
+Flat setup / hold (ns)              +0.096 / +0.065     +0.139 / +0.117
+Flat slew / fanout misses           0 / 24              0 / 0
+Static drop VDD / VSS               0.691% / 0.477%     0.668% / 0.476%
+Whole sign-off                      PASS, 30 checks     PASS, 30 checks
+==================================  ==================  ==================
+
+The whole sign-off of T13 (``signoff run signoff/bse_top.toml -j 8
+--record``, ``runs/signoff/bse_top_T13.txt``) gives SIGNOFF PASS with 30
+checks, drc included (3,205 s), with the engines judged by their own run
+on the same build (E6, SIGNOFF PASS, 29 checks, setup +0.478 ns and hold
++0.167 ns again). Flat timing (``make flat-timing``) passes every mode and
+corner with no slew, load, fanout or diode-pin miss. The project's own
+checks pass on T13: idle power 9.607 mW of 191.2 mW (5.02%), the views'
+check, scan shift of both levels, the key copy check, equivalence of both
+routed netlists, the floorplan check and the bad-input tests of flat
+timing and the floorplan.
+
+A first whole run of T13 was stopped by lack of memory while another top
+run shared the machine (the kernel ended its main process), and a second
+run of the top's post-ECO configuration on T13 failed only its frozen
+check, whose list of clock-tree buffers was written for T11
+(``runs/eco.rst``, section 7).
