@@ -277,3 +277,57 @@ static drop of the top after the ECO (0.721% and 0.489%) is higher than
 the figure of the earlier partial run (0.684% and 0.313%), which was not
 kept and whose inputs cannot now be compared.
 
+
+7 The ECO on T13
+================
+
+The closure layout became T13 (``runs/top_route.rst``, section 11), so the
+ECO ran again on T13 with the same scripts and the unchanged engine. The
+following table gives the barred instances of the top by cell. Eighteen of
+them are clock-tree buffers. The engine's ECO is that of section 3 (4,100
+barred instances before, none after).
+
+======================  ======  =====
+Cell                    Before  After
+======================  ======  =====
+sg13g2_buf_1            1,554   0
+sg13g2_inv_1            8,743   0
+sg13g2_dlygate4sd1_1    7       0
+sg13g2_dlygate4sd2_1    10      0
+sg13g2_dlygate4sd3_1    6       0
+======================  ======  =====
+
+The swap alone left the top clean, so no repair round ran. The following
+table gives the figures before and after the ECO from sign-off's runs and
+from the project's own checks.
+
+===============================  ==================  ==================
+Figure                           T13                 T13 after the ECO
+===============================  ==================  ==================
+Setup, sign-off (ns)             +0.138              +0.034
+Hold, sign-off (ns)              +0.117              +0.051
+Flat setup / hold (ns)           +0.139 / +0.117     +0.034 / +0.051
+Flat slew / load / fanout        0 / 0 / 0           0 / 0 / 0
+Static drop VDD / VSS            0.668% / 0.476%     0.697% / 0.491%
+Idle power                       9.607 mW, 5.02%     9.637 mW, 4.97%
+Workload power (sign-off)        314.8 mW            318.2 mW
+Whole sign-off                   PASS, 30 checks     PASS, 31 checks
+===============================  ==================  ==================
+
+Sign-off's frozen check finds no change to logic, pins, outline or clock
+tree beyond the 68 listed clock-tree buffers (18 swapped, 50 moved by up to
+18.6 um), and counts 10,320 cells resized, 9,764 moved, none added and
+24,837 nets routed again. The first whole run on T13 failed only that
+check (``runs/signoff/bse_top_eco_T13_frozen_fail.txt``): its list of
+exceptions had been written by hand for T11, and T13's ECO changes other
+buffers. The list is now generated from the two layouts
+(``scripts/frozen_clock_except.py``, ``make eco-frozen``) into
+``signoff/bse_top_eco_frozen.toml``; on T11 it gives the hand-written list
+exactly. The whole run with it (``runs/signoff/bse_top_eco.txt``) gives
+SIGNOFF PASS with 31 checks, drc included (3,273 s).
+
+Setup after the ECO (+0.034 ns) is 19 ps below T11's after its ECO. The
+worst path is the fit unit's multiply-accumulate (``u_fit.mac_op[4]`` to
+``u_fit.u_mac.acc_sum[35]``), the same path that bounds setup at global
+routing (section 9 of the route record). The ECO repairs only below its
+setup margin of 0.03 ns, so it left that path as the swap made it.

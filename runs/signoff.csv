@@ -48,16 +48,16 @@ bse_top_eco,bench_idle_end_ns,950214
 bse_top_eco,bench_idle_start_ns,924614
 bse_top_eco,bench_load_end_ns,878618
 bse_top_eco,bench_load_start_ns,219994
-bse_top_eco,cell_area_um2,983414
+bse_top_eco,cell_area_um2,968008
 bse_top_eco,core_area_um2,6.93812e+06
 bse_top_eco,die_area_um2,6.98414e+06
 bse_top_eco,excepted_endpoints,972
 bse_top_eco,exceptions,20
-bse_top_eco,hold_slack_ns,0.021577
+bse_top_eco,hold_slack_ns,0.050964
 bse_top_eco,max_delays_ns,46.4
 bse_top_eco,period_ns,6.4
-bse_top_eco,power_mw,320.178
-bse_top_eco,setup_slack_ns,0.053215
+bse_top_eco,power_mw,318.157
+bse_top_eco,setup_slack_ns,0.033768
 bse_top_eco,synth_cells,44248
 bse_top_eco,timed_endpoints,33501
-bse_top_eco,wire_length_um,4.3238e+06
+bse_top_eco,wire_length_um,3.63783e+06
