@@ -67,8 +67,8 @@ supplies at the feed points (528 points at each engine's TopMetal1 straps,
 =========  ==================  ==================  ===========
 Rail       Engine              Top                 Limit
 =========  ==================  ==================  ===========
-``VDD``    0.052%              0.684%              1.5% each
-``VSS``    0.077%              0.313%              1.5% each
+``VDD``    0.052%              0.697%              1.5% each
+``VSS``    0.077%              0.491%              1.5% each
 =========  ==================  ==================  ===========
 
 4 Clocks and resets
@@ -191,10 +191,10 @@ that ``make handoff`` builds. The following table gives the result.
 ====================  ======================  ======================
 Figure                Engine                  Top
 ====================  ======================  ======================
-Barred instances      4,100 before, 0 after   10,039 before, 0 after
-Setup, slow corner    +0.391 ns               +0.053 ns
-Hold, fast corner     +0.166 ns               +0.022 ns
-Sign-off              SIGNOFF PASS            not finished
+Barred instances      4,100 before, 0 after   10,320 before, 0 after
+Setup, slow corner    +0.391 ns               +0.034 ns
+Hold, fast corner     +0.166 ns               +0.051 ns
+Sign-off              SIGNOFF PASS            SIGNOFF PASS
 ====================  ======================  ======================
 
 9 Not checked
@@ -214,11 +214,8 @@ chip:
   chip's fill step must add.
 
 The block's flat timing of both levels (``make flat-timing``, and
-``make eco-flat-timing`` after the ECO) finds one miss that neither level's
-sign-off sees, since each level reads the other as a view. Twenty-four
-engine output buffers drive 10 to 12 pins at the top, over the Liberty
-fanout limit of 8, because an antenna diode stands beside each top gate that
-an engine drives. After the kit update, 16 of those nets also reach 0.757 to
-0.781 ns of slew at the slow corner, over the 0.75 ns limit. Setup and hold
-pass on those paths in every mode and corner. The miss is open in the
-block's pending list as ``flat_timing``.
+``make eco-flat-timing`` after the ECO) checks what neither level's
+sign-off sees, since each level reads the other as a view. It passes with
+no slew, load or fanout miss across the engines' edge, because each engine
+output that feeds more than one gate drives a buffer of the top beside its
+pin, so that the engine's output net holds one gate and one antenna diode.

@@ -10,50 +10,49 @@ sorts the candidates, refines and fits.
 
 ![Routed top level after the ECO: four engines over the pixel strip, banks along the north edge](doc/img/top_eco.png)
 
-**Status: the closure is signed off; the hand-off after the ECO is not
-yet.** Before the kit's late release both levels pass the whole sign-off:
-the engine (`SIGNOFF PASS`, run E6) and the top (`SIGNOFF PASS`, run T11,
-drc included). After the ECO the engine passes the whole sign-off and the
-release run, and the top has no barred cell and passes sign-off's slack,
-electrical, frozen, power, routing and ir checks, but its lvs and levels
-checks fail on a stale engine report and its whole sign-off, drc included,
-has not finished.
-`make signoff` from a clean checkout has not been run end to end; the
-whole runs above were made on layouts that `make` rebuilt, and CI from a
-clean clone reproduced the routed layouts of both levels. Open items stand
-in `signoff/pending`, and the records are in `runs/`.
+**Status: both levels pass the whole sign-off before and after the ECO.**
+The closure layouts are E6 (engine) and T13 (top), and the hand-off is
+both after the kit update's ECO. Each configuration gives `SIGNOFF PASS`
+with drc included (`bse_engine`, `bse_top`, `bse_engine_eco`,
+`bse_top_eco`), and `signoff run --release` passes on both post-ECO
+configurations. All runs were made on layouts built from an empty build
+folder by the steps of `make signoff`, run by hand in the lanes of
+`scripts/signoff.sh` (section Use); `make signoff` itself has not run end
+to end in one call. Open items stand in `signoff/pending`, and the records
+are in `runs/`.
 
 ## Targets and results
 
 Each figure names its run; the run records are in `runs/` (`runs.rst`
 has the table of runs, `eco.rst` the ECO). Before the ECO the layouts are
-E6 (engine, commit 5ff6e33) and T11 (top, commit 1a78a7d); after it they
-are the ECO's results on the updated kit (commit 3d89209 and later).
+E6 (engine, commit 5ff6e33) and T13 (top, commit d8c84a1); after it they
+are the ECO's results on the updated kit (commit 4bd9010). Sign-off's
+excerpts are in `runs/signoff/`.
 
 | Target | Required | Before the ECO | After the ECO | State |
 |---|---|---|---|---|
 | Frame period | at most 34,304 cycles | 34,304 cycles (`+test=workload`) | same RTL | met in simulation |
 | Core clock, engine | 6.4 ns at the slow corner | setup +0.478 ns, hold +0.167 ns (sign-off, E6) | setup +0.391 ns, hold +0.166 ns (sign-off) | met |
-| Core clock, top | 6.4 ns at the slow corner | setup +0.097 ns, hold +0.067 ns (sign-off, T11) | setup +0.053 ns, hold +0.022 ns (sign-off's slack check) | met |
-| Flat timing | no negative slack, all modes and corners | setup +0.096 ns, hold +0.065 ns (`make flat-timing`, E6 with T11) | setup +0.052 ns, hold +0.022 ns (`make eco-flat-timing`) | met |
-| Engine-in-top hold | none set | +0.065 ns at the engines' pins (fast, flat) against +0.167 ns in the engine alone | +0.065 ns at the engines' pins against +0.166 ns | reported |
+| Core clock, top | 6.4 ns at the slow corner | setup +0.138 ns, hold +0.117 ns (sign-off, T13) | setup +0.034 ns, hold +0.051 ns (sign-off) | met |
+| Flat timing | no negative slack and no slew, load or fanout miss, all modes and corners | setup +0.139 ns, hold +0.117 ns, no miss (`make flat-timing`, E6 with T13) | setup +0.034 ns, hold +0.051 ns, no miss (`make eco-flat-timing`) | met |
+| Engine-in-top hold | none set | +0.265 ns at the engines' pins (fast, flat) against +0.167 ns in the engine alone | +0.267 ns at the engines' pins against +0.166 ns | reported |
 | Clock insertion and skew, engine | none set | registers 0.908 to 1.020 ns, spread 0.112 ns (slow); 0.401 to 0.454 ns, 0.053 ns (fast); SRAM clock pins 0.517 to 0.566 ns (slow) | clock tree unchanged by the ECO | reported (`make engine-reports`, E6) |
-| Clock insertion and skew, top | none set | registers of the top's units 2.122 to 2.574 ns (slow), 0.883 to 1.147 ns (fast); engine clock pins 1.428 to 1.528 ns (slow) | clock tree unchanged but 80 buffers | reported (`make top-reports`, T11) |
+| Clock insertion and skew, top | none set | registers of the top's units 1.778 to 2.093 ns (slow), 0.776 to 0.903 ns (fast); engine clock pins 1.024 to 1.110 ns (slow) | clock tree unchanged but 68 buffers | reported (`make top-reports`, T13) |
 | Outline | about 2:1, at most 7 mm2 | 3,702.72 x 1,886.22 um, 6.984 mm2 | unchanged (frozen) | met |
 | Engine utilization | 62% placed, within 6.0 points | 60.7% placed (E5's floorplan, which E6 keeps) | unchanged placement but for widened cells | met |
 | Static IR drop, engine | at most 1.5% per rail | VDD 0.045%, VSS 0.076% (E6) | VDD 0.052%, VSS 0.077% | met |
-| Static IR drop, top | at most 1.5% per rail | VDD 0.691%, VSS 0.477% (T11) | VDD 0.684%, VSS 0.313% (sign-off's `ir`, `runs/signoff/bse_top_eco_partial.txt`) | met |
-| Idle power | at most 15% of full load | 9.840 mW of 193.5 mW, 5.09% (`make idle-power`, T11) | 9.847 mW of 196.2 mW, 5.02% (`make eco-idle-power`) | met |
-| Barred cells (kit update) | 0 at both levels | engine 4,100, top 10,039 | 0 and 0 (`scripts/banned_cells.py`) | met |
+| Static IR drop, top | at most 1.5% per rail | VDD 0.668%, VSS 0.476% (T13) | VDD 0.697%, VSS 0.491% (sign-off's `ir`) | met |
+| Idle power | at most 15% of full load | 9.607 mW of 191.2 mW, 5.02% (`make idle-power`, T13) | 9.637 mW of 193.8 mW, 4.97% (`make eco-idle-power`) | met |
+| Barred cells (kit update) | 0 at both levels | engine 4,100, top 10,320 | 0 and 0 (`scripts/banned_cells.py`) | met |
 | Equivalence | routed netlists equal to the RTL | both proved (`make equiv-engine`, `equiv-top`) | both proved by sign-off's `equiv` | met |
 | Coverage | 90% of lines and branches | engine 100%, top passes sign-off's `coverage` | same benches | met |
 | Mutants | 26 of 30, 14 of 20 at each level | engine 29 of 30, 19 of 20; top passes sign-off's `mutants` | same benches | met |
-| Global-route overflow, top | none before detailed routing | 131 tracks over the adjusted capacity (T11), listed | unchanged | open |
-| Whole sign-off, engine | SIGNOFF PASS | PASS (E6, `runs/signoff/bse_engine_E6.txt`) | PASS, and `--release` PASS (`runs/signoff/bse_engine_eco_release.txt`) | met |
-| Whole sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks (T11, `runs/signoff/bse_top_T11.txt`) | placement, grid, antenna, macros, electrical, slack, frozen, power, routing and ir pass; lvs and levels fail because the engine's ECO GDS was streamed again after the engine's own sign-off; drc not finished | open after the ECO |
+| Global-route overflow, top | none before detailed routing | 0 (T13; T11 had 131) | unchanged | met |
+| Whole sign-off, engine | SIGNOFF PASS | PASS, 29 checks (E6, `runs/signoff/bse_engine_E6_rebuilt.txt`) | PASS, 30 checks, and `--release` PASS, 31 (`runs/signoff/bse_engine_eco.txt`, `bse_engine_eco_release.txt`) | met |
+| Whole sign-off, top | SIGNOFF PASS | PASS, 30 checks (T13, `runs/signoff/bse_top_T13.txt`) | PASS, 31 checks, and `--release` PASS (`runs/signoff/bse_top_eco.txt`, `bse_top_eco_release.txt`) | met |
 | CI time | none set | 3,696 s for `make ci` from a clean clone (last recorded run) | 4,082 s for a clean clone of commit 19d1f66, beside two whole sign-off runs (one step failed, the key copy check, mended in 0a5ff30) | reported |
 
-![Routed top level before the ECO (T11)](doc/img/top_route.png)
+![Routed top level before the ECO (T13)](doc/img/top_route.png)
 
 ## Layout
 
@@ -105,32 +104,39 @@ stages are `make engine-route`, `top-route`, `views`, `flat-timing`,
 the kit's late release (`make kit-update`), runs the ECO of both levels
 (`make eco-engine`, `eco-top`) and the hand-off views (`make handoff`,
 into `build/handoff/`), and runs the whole sign-off of each level before
-and after the ECO, the banned-cell counts and the project's own checks.
-`make eco-flat-timing` and `make eco-idle-power` time and power the
-post-ECO layouts.
+and after the ECO, the banned-cell counts, the check that the committed
+frozen table of the top's ECO is the one the layouts give (`make
+eco-frozen`), and the project's own checks before and after the ECO. After
+the layouts it runs three lanes side by side (`scripts/signoff.sh`): the
+top's two whole runs one after the other, since each holds up to about
+28 GB in its drc, the engine's runs beside them, and the ECO with the own
+checks. On this machine the layouts take about 15 minutes and each whole
+run of the top about an hour.
 
 ## Open items
 
-`signoff/pending` lists every open item with its figure. Global routing of
-the top ends with 131 tracks over the adjusted capacity in the column where
-the middle sink channels, the sorter's east end and the clock and reset
-region meet; the logic band's regions stand at 79 to 85% utilization,
-because the top's logic is about 70% above the plan's estimate. DR-6 is
-only partly fixed: the box-sum peak test gives about 8 candidates per
-low-dose disk, so the 64-record cap is still reached on low-dose frames.
-Four top mutants and two engine mutants survive sign-off's mutant check;
-the project's own bench builds kill them with checks inside the design,
-which sign-off's mutant build can't compile (`runs/mutants.rst`). Flat
-timing after the ECO reports 16 slew and 24 fanout pins over their limits
-at the slow corner inside the flat view, where sign-off's electrical check
-of each level finds none; the cause is not yet known.
+`signoff/pending` lists every open item with its figure. DR-6 is only
+partly fixed: the box-sum peak test gives about 8 candidates per low-dose
+disk, so the 64-record cap is still reached on low-dose frames. Five top
+mutants and two engine mutants survive sign-off's mutant check, which still
+passes. The project's own bench builds kill top 22 and 99 and engine 5 and
+98 with checks inside the design, which sign-off's mutant build can't
+compile; top 91 and 106 are argued equivalent at the top's ports (the
+engine's bench kills 106); top 10 has no killing test yet (`runs/mutants.rst`).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit that adds this section, tagged `release-1.0`. It
-holds the RTL, the testbenches, the flow and hook scripts, the kit-update
-script, the ECO scripts, the sign-off configurations of both levels before
-and after the ECO, and the records of both. `signoff run --release` passes
-on the post-ECO engine (`runs/signoff/bse_engine_eco_release.txt`). On the
-post-ECO top it has not been run, because the top's whole sign-off after
-the ECO has not finished, so release 1.0 is not signed off at the top.
+Release 1.1 is the commit that adds this section, tagged `release-1.1`.
+It is the hand-off: engine E6 and top T13 after the kit update's ECO, with
+the RTL, the testbenches, the flow and hook scripts, the kit-update and
+ECO scripts, the sign-off configurations of both levels before and after
+the ECO, and the records. Both post-ECO configurations pass the whole
+sign-off and `signoff run --release` (`runs/signoff/bse_engine_eco.txt`,
+`bse_engine_eco_release.txt`, `bse_top_eco.txt`, `bse_top_eco_release.txt`).
+
+Release 1.0 (tag `release-1.0`, commit 520345d) was declared on T11 before
+the post-ECO top had passed its sign-off. T11 with the ECO later passed the
+whole sign-off and `--release` at commit 2292dfd
+(`runs/signoff/bse_top_eco_T11.txt`, `bse_top_eco_release_T11.txt`).
+Release 1.1 replaces it because T13 removes T11's global-route overflow and
+the fanout misses at the engines' outputs that flat timing found.
