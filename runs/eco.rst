@@ -265,6 +265,7 @@ whole sign-off of each configuration on these layouts.
 Configuration              Verdict         Setup (ns)  Hold (ns)   Static drop VDD/VSS  Excerpt
 =========================  ==============  ==========  ==========  ===================  =========================================
 bse_engine (E6)            PASS, 29        +0.478      +0.167      0.045% / 0.076%      ``runs/signoff/bse_engine_E6_rebuilt.txt``
+bse_top (T11)              PASS, 30        +0.097      +0.067      0.691% / 0.477%      ``runs/signoff/bse_top_T11_rebuilt.txt``
 bse_engine_eco             PASS, 30        +0.391      +0.166      0.052% / 0.077%      ``runs/signoff/bse_engine_eco.txt``
 bse_engine_eco, release    PASS, 31        +0.391      +0.166      0.052% / 0.077%      ``runs/signoff/bse_engine_eco_release.txt``
 bse_top_eco                PASS, 31        +0.053      +0.022      0.721% / 0.489%      ``runs/signoff/bse_top_eco_T11.txt``
