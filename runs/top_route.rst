@@ -547,7 +547,8 @@ Global-route overflow (tracks)      131                 0
 Wire (sign-off, m)                  4.27                3.58
 Cell area (sign-off)                964,709 um2         949,456 um2
 Routed, before repair (ns)          +0.052 / +0.090     -0.045 / +0.115
-Repair rounds kept                  3 (182, 39, 10)     2 (47, 6)
+Repair rounds kept (cells)          3 (182, 39, 10)     2 (47, 6)
+Flow's last setup / hold (ns)       +0.096 / +0.067     +0.139 / +0.117
 Sign-off setup / hold (ns)          +0.097 / +0.067     +0.138 / +0.117
 Flat setup / hold (ns)              +0.096 / +0.065     +0.139 / +0.117
 Flat slew / fanout misses           0 / 24              0 / 0
