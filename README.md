@@ -50,7 +50,7 @@ excerpts are in `runs/signoff/`.
 | Global-route overflow, top | none before detailed routing | 0 (T13; T11 had 131) | unchanged | met |
 | Whole sign-off, engine | SIGNOFF PASS | PASS, 29 checks (E6, `runs/signoff/bse_engine_E6_rebuilt.txt`) | PASS, 30 checks, and `--release` PASS, 31 (`runs/signoff/bse_engine_eco.txt`, `bse_engine_eco_release.txt`) | met |
 | Whole sign-off, top | SIGNOFF PASS | PASS, 30 checks (T13, `runs/signoff/bse_top_T13.txt`) | PASS, 31 checks, and `--release` PASS (`runs/signoff/bse_top_eco.txt`, `bse_top_eco_release.txt`) | met |
-| CI time | none set | 3,696 s for `make ci` from a clean clone (last recorded run) | 4,082 s for a clean clone of commit 19d1f66, beside two whole sign-off runs (one step failed, the key copy check, mended in 0a5ff30) | reported |
+| CI time | none set | 4,082 s for a clean clone of commit 19d1f66 (last run before the ECO's records) | 1,702 s for `make ci` from a clean clone of commit 6776c50 with an empty HOME, all 53 steps passing, beside a `make signoff` run | reported |
 
 ![Routed top level before the ECO (T13)](doc/img/top_route.png)
 
