@@ -316,6 +316,19 @@ Workload power (sign-off)        314.8 mW            318.2 mW
 Whole sign-off                   PASS, 30 checks     PASS, 31 checks
 ===============================  ==================  ==================
 
+The following table gives sign-off's setup and hold slack of the
+functional mode at each corner on T13, before and after the ECO. No
+endpoint misses at any corner, so TNS is 0 throughout, as the ECO's own
+report also gives.
+
+===============  =================  =================
+Corner           T13 setup / hold   After the ECO
+===============  =================  =================
+slow_1p08V_125C  +0.138 / +0.339    +0.034 / +0.265
+typ_1p20V_25C    +1.841 / +0.199    +1.842 / +0.133
+fast_1p32V_m40C  +2.415 / +0.117    +2.414 / +0.051
+===============  =================  =================
+
 Sign-off's frozen check finds no change to logic, pins, outline or clock
 tree beyond the 68 listed clock-tree buffers (18 swapped, 50 moved by up to
 18.6 um), and counts 10,320 cells resized, 9,764 moved, none added and
