@@ -74,3 +74,18 @@ sign-off (``runs/signoff/bse_top_T13.txt``); it is the closure layout.
 * ``top_place.rst``: runs T1 to T4.
 * ``engine_route.rst``: runs E4 and E5.
 * ``top_route.rst``: runs T5 to T13.
+
+3 make signoff from a clean clone
+=================================
+
+``make signoff`` ran once in a clean clone of commit 6776c50 with an empty
+build folder, away from the lock's folder, and passed all 26 steps in
+8,642 s (``runs/signoff/make_signoff.txt``). It rebuilt E6 and T13, the
+kit update and both ECOs, and all four whole sign-off runs gave SIGNOFF
+PASS, drc included: ``bse_engine`` (28 checks), ``bse_top`` (29),
+``bse_engine_eco`` (29) and ``bse_top_eco`` (30). Sign-off's lock check is
+not applicable in such a clone, which has no lock to compare with, so each
+run counts one check less than the runs in the project's folder. Every
+figure that the runs recorded equals those of the runs by hand
+(``runs/signoff.csv`` is unchanged), and the committed frozen table of the
+top's ECO was the one that the rebuilt layouts give.

@@ -15,10 +15,10 @@ The closure layouts are E6 (engine) and T13 (top), and the hand-off is
 both after the kit update's ECO. Each configuration gives `SIGNOFF PASS`
 with drc included (`bse_engine`, `bse_top`, `bse_engine_eco`,
 `bse_top_eco`), and `signoff run --release` passes on both post-ECO
-configurations. All runs were made on layouts built from an empty build
-folder by the steps of `make signoff`, run by hand in the lanes of
-`scripts/signoff.sh` (section Use); `make signoff` itself has not run end
-to end in one call. Open items stand in `signoff/pending`, and the records
+configurations. `make signoff` from a clean clone of commit 6776c50
+rebuilt both levels, ran the ECO and passed all 26 of its steps, the four
+whole sign-off runs among them, in 8,642 s (`runs/runs.rst`, section 3).
+Open items stand in `signoff/pending`, and the records
 are in `runs/`.
 
 ## Targets and results
@@ -110,8 +110,8 @@ eco-frozen`), and the project's own checks before and after the ECO. After
 the layouts it runs three lanes side by side (`scripts/signoff.sh`): the
 top's two whole runs one after the other, since each holds up to about
 28 GB in its drc, the engine's runs beside them, and the ECO with the own
-checks. On this machine the layouts take about 15 minutes and each whole
-run of the top about an hour.
+checks. On this machine the layouts take about 15 minutes, each whole run of the
+top about an hour, and the whole target about 2.4 hours.
 
 ## Open items
 
@@ -126,7 +126,7 @@ engine's bench kills 106); top 10 has no killing test yet (`runs/mutants.rst`).
 
 ## Releases
 
-Release 1.1 is the commit that adds this section, tagged `release-1.1`.
+Release 1.1 is tagged `release-1.1`.
 It is the hand-off: engine E6 and top T13 after the kit update's ECO, with
 the RTL, the testbenches, the flow and hook scripts, the kit-update and
 ECO scripts, the sign-off configurations of both levels before and after
