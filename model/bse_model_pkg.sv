@@ -35,6 +35,11 @@ package bse_model_pkg;
   localparam int STREAM_WIDTH = 134;
   localparam int STORE_SLOTS  = 64;
 
+  // Candidate suppression (specification 3.6): radius in pixels (Chebyshev
+  // distance) and entries of the table of held candidates
+  localparam int SUPPRESS_RADIUS = 9;
+  localparam int SUPPRESS_SLOTS  = 8;
+
   // ==========================================================================
   // Frame
   // ==========================================================================
@@ -352,9 +357,11 @@ package bse_model_pkg;
       return word;
     endfunction
 
-    // Link words of one band from its candidate list, and the count and drop fields
+    // Link words of one band from its candidate list, and the count and drop
+    // fields. lost counts the candidates that the suppression table had no
+    // room for; they are drops as well.
     static function void candidate_records(ref cand_t found[$], ref logic [63:0] words[$],
-                                           output logic [63:0] trailer_fields);
+                                           output logic [63:0] trailer_fields, input int lost = 0);
       int kept;
       words.delete();
       kept = (found.size() > STORE_SLOTS) ? STORE_SLOTS : found.size();
@@ -362,15 +369,106 @@ package bse_model_pkg;
         words.push_back(record_word0(found[k]));
         words.push_back(record_word1(found[k]));
       end
-      trailer_fields = trailer_word(kept, found.size() - kept, 0, 1'b0);
+      trailer_fields = trailer_word(kept, found.size() - kept + lost, 0, 1'b0);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Suppression (specification 3.6)
+    // ------------------------------------------------------------------------
+    // Radius and table size are variables here so that a study can sweep
+    // them; the design's values are SUPPRESS_RADIUS and SUPPRESS_SLOTS.
+    static int suppress_radius = SUPPRESS_RADIUS;
+    static int suppress_slots  = SUPPRESS_SLOTS;
+    // Slots of a store half; a study may lift it
+    static int suppress_cap    = STORE_SLOTS;
+    // Most entries that the table held at once in the last call
+    static int suppress_peak;
+
+    // Entry e is beaten by the later candidate c: larger S, or equal S and c
+    // first in sensor raster order (same row, lower sensor column)
+    static function bit suppress_beats(cand_t c, cand_t e);
+      return (c.s > e.s) || (c.s == e.s && c.row == e.row && c.col < e.col);
+    endfunction
+
+    // Candidates in stream order in, the store's records in slot order out.
+    // Each held entry is a record of the store that a later candidate may
+    // still replace: its row, column, S and slot. A candidate is compared with
+    // the held entries within the radius (Chebyshev distance, rows and
+    // band-local columns). If one of them beats it, it is discarded. If it
+    // beats every one of them, it replaces the record and the entry of the
+    // one with the lowest slot, and the others stay. With none within the
+    // radius it takes the next slot and a new entry, or only the slot when
+    // the table is full, or is dropped and counted when the 64 slots are
+    // taken. An entry leaves the table once the scan has passed its row plus
+    // the radius, and at the frame's close.
+    static int suppress_replaced_more;   // candidates within the radius of two or more entries
+
+    static function void suppress(ref cand_t found[$], ref cand_t kept[$], output int lost);
+      cand_t held[$];
+      int    slot_of[$];
+      int    r;
+      int    first;
+      bit    beaten;
+      int    in_range;
+      cand_t c;
+      cand_t e;
+      r = suppress_radius;
+      lost = 0;
+      suppress_peak = 0;
+      suppress_replaced_more = 0;
+      kept.delete();
+      foreach (found[n]) begin
+        c = found[n];
+        for (int k = held.size() - 1; k >= 0; k--)
+          if (c.row > held[k].row + r) begin
+            held.delete(k);
+            slot_of.delete(k);
+          end
+        beaten   = 1'b0;
+        in_range = 0;
+        first    = -1;
+        foreach (held[k]) begin
+          e = held[k];
+          if (c.row - e.row <= r && c.col - e.col <= r && e.col - c.col <= r) begin
+            in_range++;
+            if (!suppress_beats(c, e))
+              beaten = 1'b1;
+            if (first < 0 || slot_of[k] < slot_of[first])
+              first = k;
+          end
+        end
+        if (beaten)
+          continue;
+        if (first >= 0) begin
+          if (in_range > 1)
+            suppress_replaced_more++;
+          kept[slot_of[first]] = c;
+          held[first] = c;
+          continue;
+        end
+        if (kept.size() >= suppress_cap) begin
+          lost++;
+          continue;
+        end
+        kept.push_back(c);
+        if (held.size() < suppress_slots) begin
+          held.push_back(c);
+          slot_of.push_back(kept.size() - 1);
+          if (held.size() > suppress_peak)
+            suppress_peak = held.size();
+        end
+      end
     endfunction
 
     static function void engine_records(bse_frame f, int band, int threshold,
                                         ref logic [63:0] words[$],
                                         output logic [63:0] trailer_fields);
       cand_t found[$];
+      cand_t kept[$];
+      int    lost;
       band_candidates(f, band, threshold, 1'b0, found);
-      candidate_records(found, words, trailer_fields);
+      suppress(found, kept, lost);
+      candidate_records(kept, words, trailer_fields, lost);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -904,8 +1002,13 @@ package bse_model_pkg;
   endfunction
 
   function automatic void candidate_records(ref cand_t found[$], ref logic [63:0] words[$],
-                                            output logic [63:0] trailer_fields);
-    bse_model::candidate_records(found, words, trailer_fields);
+                                            output logic [63:0] trailer_fields,
+                                            input int lost = 0);
+    bse_model::candidate_records(found, words, trailer_fields, lost);
+  endfunction
+
+  function automatic void suppress(ref cand_t found[$], ref cand_t kept[$], output int lost);
+    bse_model::suppress(found, kept, lost);
   endfunction
 
   function automatic void engine_records(bse_frame f, int band, int threshold,
