@@ -13,6 +13,7 @@
     "rtl/engine/bse_row_align.sv",
     "rtl/engine/bse_column_tree.sv",
     "rtl/engine/bse_row_tree.sv",
+    "rtl/engine/bse_suppress.sv",
     "rtl/engine/bse_peak_test.sv",
     "rtl/engine/bse_candidate_store.sv",
     "rtl/engine/bse_candidate_link.sv",
