@@ -208,43 +208,114 @@ candidate, even across a band seam, because both engines at a seam compute
 the same box sums from the same pixels. Two adjacent centres can never both
 be candidates, so at most one candidate is made per cycle.
 
-Candidates per disk were measured with the reference model on low-dose
-synthetic frames: disks of radius 8 with a mean of 20 counts inside on a
-background of 1, four seeds on each of two lattices, 1,296 interior disks and
-a threshold of 490 on S. The box-sum test gives a mean of 8.1 to 8.3
-candidates per disk and at most 15, against 23.5 to 24.5 and at most 32 for a
-raw 3 x 3 maximum test. It cuts the candidates about three times but does not
-reach one per disk. A band of a 40-pixel lattice holds about 39 disks, so a
-low-dose frame still reaches the cap of 64 records (3.6). The bench run
-``bse_engine_tb +test=lowdose`` checks 1 to 15 candidates per disk.
+The box-sum test alone gives several candidates per disk wherever a disk is
+wider than the box: the box sums are flat over the disk's interior, so noise
+makes several local maxima there. The store's suppression (3.6) keeps about
+one of them per disk.
 
 3.6 Candidate store
 -------------------
 
-A record is two 64-bit words (section 5.1). The first 64 candidates of a frame
-in stream order (rows in order, columns in stream order) are kept in slots 0
-to 63. Later ones are counted in the trailer's drop count and discarded. The
-store holds two frames. Frame ``n`` uses store half ``n mod 2``.
+A record is two 64-bit words (section 5.1). The store holds two frames.
+Frame ``n`` uses store half ``n mod 2`` and keeps at most 64 records, in slots
+0 to 63.
 
-Slot ``k`` of half ``f`` is SRAM address ``128 + 64*f + k``. Its four 32-bit
-words ``w`` (0 to 3: word 0 bits 31 to 0, word 0 bits 63 to 32, word 1 bits
-31 to 0, word 1 bits 63 to 32) are written in one cycle through port B of
-SRAMs ``(t + 1 + w) mod 6``, where ``t`` is the live SRAM of that cycle (0 if
-none). ``t`` is kept for each slot in a 3-bit tag, so that the reader knows
-where the words lie. A record is written in the cycle after it is made,
-because four of the five idle ports suffice.
+**Suppression.** The store holds a table of up to ``SUPPRESS_SLOTS`` = 8
+entries. An entry is the row, band-local column, S and slot of a record of
+the open frame that a later candidate may still replace. Candidate ``c`` is
+within the radius of entry ``e`` when its row is at most ``e.row + 9`` and
+its band-local column differs from ``e``'s by at most 9 (a Chebyshev radius
+``SUPPRESS_RADIUS`` of 9 pixels). An entry beats a candidate when its S is
+larger, or when the two S are equal and the entry comes first in sensor
+raster order (an earlier row, or the same row and a lower sensor column);
+otherwise the candidate beats it. Each candidate, in stream order:
 
-Store reads use port B of an SRAM in a cycle in which that port neither writes
-the live row nor a record. The reader reads slot words in order, one word a
-cycle or two when two ports are free, and presents each link word as soon as
-both of its halves are read. A record may be sent while its frame is still
-open. A word whose SRAM is live waits, at most until the row changes.
+#. is discarded if an entry within the radius beats it;
+#. otherwise, if it lies within the radius of one or more entries, replaces
+   the record of the one with the lowest slot: the new record is written
+   into that slot and the entry takes the candidate's row, column and S. The
+   other entries within the radius stay as they are;
+#. otherwise takes the next slot, and a new entry while the table has a free
+   one. A candidate that finds the table full still takes its slot, and can
+   then no longer be replaced. One that finds all 64 slots taken is
+   discarded and counted in the trailer's drop count.
 
-The trailer of each half (count, drop count, frame number, error flag) is held
-in flops. A frame is closed when its last row end, or the beat with
-``pix_sof`` that ended it early, has passed stage 6. Its trailer is sent
-after its last record, and the half is free again once the trailer has been
-taken by the link. After reset both halves are free.
+An entry is freed once the scan's centre row exceeds the entry's row plus 9,
+and every entry is freed when the frame is closed or the next one starts.
+A candidate discarded in step 1 or replaced in step 2 counts nowhere. The
+records of a frame are therefore in the order in which their slots were
+first taken, each holding the last candidate that replaced it. The
+suppression makes no use of the line buffer and no SRAM port cycle of its
+own: a replacement is written like a new record.
+
+The radius and the table size come from the reference model's study
+(``tests/dr6_study.sh``, run at commit 4645da8 with ``+radii=0,7,8,9
++seeds=4``), on the low-dose frames of 3.5 (disks of radius 8 with a mean of
+20 counts inside, background 1, threshold 490 on S) on a square and a
+hexagonal lattice of 40 pixels, four seeds each, 1,424 disks at least 11
+pixels inside the sensor:
+
+=================  ============  ============  ===========  ==============
+Lattice            Radius 0      Radius 7      Radius 8     Radius 9
+=================  ============  ============  ===========  ==============
+square 40          8.05, 15      1.43, 4       1.17, 3      1.08, 2
+hexagonal 40       8.27, 14      1.42, 3       1.16, 3      1.04, 3
+records in fullest 416           75            61           53
+band
+=================  ============  ============  ===========  ==============
+
+Each cell gives the mean and the most candidates per disk; radius 0 is the
+box-sum test alone. Every disk gives at least one record at every radius.
+At radius 9 the fullest band of a 40-pixel lattice holds 53 records, below
+the cap of 64, and the table never held more than 4 entries. At the doses of
+the existing benches the study gives 1.05 (radius-8 disks of 80 or 600
+counts on a 24 x 19.2-pixel lattice, from 8.26 and 8.37 without suppression;
+the table held up to 7 entries), 1.00 (radius-3 disks, unchanged) and 1.01
+(radius-4 disks of 300 counts on a 40-pixel lattice, from 1.18). The
+remaining extra records come from disks on a band seam, which each engine
+sees in part (2.2), and from the few candidates that lie more than 9
+pixels from the best one of their disk.
+
+**Smallest spacing.** Two disks stay distinct when every candidate of one
+lies more than 9 pixels (Chebyshev) from every candidate of the other. The
+candidates of a disk of radius ``R`` lie within about ``R - 3`` pixels of its
+centre, where the 5 x 5 box lies almost inside it, so a lattice spacing of at
+least ``9 + 2 (R - 3) + 1`` pixels keeps disks apart: 20 pixels for ``R`` = 8,
+12 for ``R`` = 4. The study's sweep (``+sweep``) confirms it: with disks of
+radius 8 on square lattices, every disk gives a record at spacings of 20 to
+28 pixels (low dose and 300 counts), one disk in 2,916 is lost at 18, and
+disks at 16 or less merge; disks of radius 4 give one record each down to a
+spacing of 12. The engine bench's ``lowdose`` run checks a lattice of
+radius-8 disks at a spacing of 20 pixels and one of radius-4 disks at 12.
+Maxima closer than the radius, such as the rows of maxima at every other
+column that earlier runs used to fill the store, now give one record per 10
+columns; the runs that fill the store space their maxima at least 10 pixels
+apart.
+
+**Slots and writes.** The new record of a candidate goes to slot ``k`` of
+half ``f``, SRAM address ``128 + 64*f + k``, where ``k`` is the next slot or
+the replaced one. Its four 32-bit words ``w`` (0 to 3: word 0 bits 31 to 0,
+word 0 bits 63 to 32, word 1 bits 31 to 0, word 1 bits 63 to 32) are written
+in one cycle through port B of SRAMs ``(t + 1 + w) mod 6``, where ``t`` is the
+live SRAM of that cycle (0 if none). ``t`` is kept for each slot in a 3-bit
+tag, so that the reader knows where the words lie. A record is written in
+the cycle after it is made, because four of the five idle ports suffice.
+
+**Reads.** Store reads use port B of an SRAM in a cycle in which that port
+neither writes the live row nor a record. The reader reads slot words in
+order, one word a cycle or two when two ports are free, and presents each
+link word as soon as both of its halves are read. A slot is read only once
+no entry holds it, so a record leaves while its frame is still open once
+the scan has passed its row by 9 more rows, and every record is final when
+its frame closes. A word whose SRAM is live waits, at most until the row
+changes.
+
+The trailer of each half (count, drop count, frame number, error flag) is
+held in flops. The count is the number of slots taken. A frame is closed
+when its last row end, or the beat with ``pix_sof`` that ended it early, has
+passed stage 6. Its trailer is sent after its last record, and the half is
+free again once the trailer has been taken by the link. After reset both
+halves are free.
 
 3.7 Link
 --------
