@@ -38,7 +38,7 @@ package bse_model_pkg;
   // Candidate suppression (specification 3.6): radius in pixels (Chebyshev
   // distance) and entries of the table of held candidates
   localparam int SUPPRESS_RADIUS = 9;
-  localparam int SUPPRESS_SLOTS  = 8;
+  localparam int SUPPRESS_SLOTS  = 7;
 
   // ==========================================================================
   // Frame
@@ -391,49 +391,59 @@ package bse_model_pkg;
     endfunction
 
     // Candidates in stream order in, the store's records in slot order out.
-    // Each held entry is a record of the store that a later candidate may
-    // still replace: its row, column, S and slot. A candidate is compared with
-    // the held entries within the radius (Chebyshev distance, rows and
-    // band-local columns). If one of them beats it, it is discarded. If it
-    // beats every one of them, it replaces the record and the entry of the
-    // one with the lowest slot, and the others stay. With none within the
-    // radius it takes the next slot and a new entry, or only the slot when
-    // the table is full, or is dropped and counted when the 64 slots are
-    // taken. An entry leaves the table once the scan has passed its row plus
-    // the radius, and at the frame's close.
+    // The table has suppress_slots numbered entries, each the row, column, S
+    // and slot of a record that a later candidate may still replace. A
+    // candidate is compared with the live entries within the radius
+    // (Chebyshev distance, rows and band-local columns). If one of them beats
+    // it, it is discarded. If it beats every one of them, it replaces the
+    // record and the entry of the lowest-numbered one, and the others stay.
+    // With none within the radius it takes the next slot and the lowest free
+    // entry, or only the slot when no entry is free, or is dropped and
+    // counted when the 64 slots are taken. An entry is free once the scan has
+    // passed its row plus the radius; the table starts empty in each frame.
     static int suppress_replaced_more;   // candidates within the radius of two or more entries
 
     static function void suppress(ref cand_t found[$], ref cand_t kept[$], output int lost);
-      cand_t held[$];
-      int    slot_of[$];
+      cand_t entry[];
+      bit    used[];
+      int    slot_of[];
       int    r;
       int    first;
-      bit    beaten;
+      int    free;
       int    in_range;
+      int    held;
+      bit    beaten;
       cand_t c;
-      cand_t e;
       r = suppress_radius;
+      entry   = new[suppress_slots];
+      used    = new[suppress_slots];
+      slot_of = new[suppress_slots];
       lost = 0;
       suppress_peak = 0;
       suppress_replaced_more = 0;
       kept.delete();
       foreach (found[n]) begin
         c = found[n];
-        for (int k = held.size() - 1; k >= 0; k--)
-          if (c.row > held[k].row + r) begin
-            held.delete(k);
-            slot_of.delete(k);
-          end
         beaten   = 1'b0;
         in_range = 0;
         first    = -1;
-        foreach (held[k]) begin
-          e = held[k];
-          if (c.row - e.row <= r && c.col - e.col <= r && e.col - c.col <= r) begin
+        free     = -1;
+        held     = 0;
+        for (int k = 0; k < suppress_slots; k++) begin
+          if (used[k] && c.row > entry[k].row + r)
+            used[k] = 1'b0;
+          if (!used[k]) begin
+            if (free < 0)
+              free = k;
+            continue;
+          end
+          held++;
+          if (c.row - entry[k].row <= r && c.col - entry[k].col <= r &&
+              entry[k].col - c.col <= r) begin
             in_range++;
-            if (!suppress_beats(c, e))
+            if (!suppress_beats(c, entry[k]))
               beaten = 1'b1;
-            if (first < 0 || slot_of[k] < slot_of[first])
+            if (first < 0)
               first = k;
           end
         end
@@ -443,7 +453,7 @@ package bse_model_pkg;
           if (in_range > 1)
             suppress_replaced_more++;
           kept[slot_of[first]] = c;
-          held[first] = c;
+          entry[first] = c;
           continue;
         end
         if (kept.size() >= suppress_cap) begin
@@ -451,12 +461,14 @@ package bse_model_pkg;
           continue;
         end
         kept.push_back(c);
-        if (held.size() < suppress_slots) begin
-          held.push_back(c);
-          slot_of.push_back(kept.size() - 1);
-          if (held.size() > suppress_peak)
-            suppress_peak = held.size();
+        if (free >= 0) begin
+          entry[free]   = c;
+          used[free]    = 1'b1;
+          slot_of[free] = kept.size() - 1;
+          held++;
         end
+        if (held > suppress_peak)
+          suppress_peak = held;
       end
     endfunction
 

@@ -57,46 +57,15 @@ module bse_candidate_store
   logic [2:0]               tag [2][MAX_RECORDS];
 
   logic        full;
-  logic        record_new;
   logic        record_drop;
   logic [15:0] oldest_next;
   logic [1:0]  unsent_up;
   logic [1:0]  unsent_down;
 
-  // Suppression (3.6): a candidate that a held record beats is discarded, one
-  // that beats the held records within the radius replaces the first of them,
-  // and any other takes the next slot.
-  logic                    beaten;
-  logic                    replace;
-  logic [RECORD_IDX_W-1:0] replace_slot;
-  logic [RECORD_IDX_W-1:0] write_index;
-  logic                    read_held;
-  logic [COUNT_W-1:0]      slot;
-
-  bse_suppress u_suppress (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .cand_valid   (record_valid),
-    .cand_row     (record_row),
-    .cand_column  (record_column),
-    .cand_sum     (record_sum),
-    .scan_row     (record_row),
-    .clear        (record_frame_start | record_frame_close),
-    .new_slot     (count[newest_half][RECORD_IDX_W-1:0]),
-    .new_ok       (~full),
-    .beaten       (beaten),
-    .replace      (replace),
-    .replace_slot (replace_slot),
-    .query_slot   (slot[RECORD_IDX_W-1:0]),
-    .query_held   (read_held)
-  );
-
   assign full         = count[newest_half][RECORD_IDX_W];
-  assign record_new   = record_valid & ~beaten & ~replace;
-  assign record_write = (record_valid & ~beaten & replace) | (record_new & ~full);
-  assign record_drop  = record_new & full;
-  assign write_index  = replace ? replace_slot : count[newest_half][RECORD_IDX_W-1:0];
-  assign record_slot  = {newest_half, write_index};
+  assign record_write = record_valid & ~full;
+  assign record_drop  = record_valid & full;
+  assign record_slot  = {newest_half, count[newest_half][RECORD_IDX_W-1:0]};
   assign oldest_next  = oldest + 16'd1;
   assign unsent_up    = unsent + {1'b0, record_frame_start};
   assign unsent_down  = unsent - {1'b0, ~record_frame_start};
@@ -140,7 +109,7 @@ module bse_candidate_store
           drops[half] <= '0;
           error[half] <= 1'b0;
         end else if (1'(half) == newest_half) begin
-          if (record_new && !full) begin
+          if (record_write) begin
             count[half] <= count[half] + COUNT_W'(1);
           end
           if (record_drop && drops[half] != 16'hffff) begin
@@ -158,7 +127,7 @@ module bse_candidate_store
   // four words at SRAMs tag + 1 to tag + 4.
   always_ff @(posedge clk) begin
     if (record_write) begin
-      tag[newest_half][write_index] <= write_live;
+      tag[newest_half][count[newest_half][RECORD_IDX_W-1:0]] <= write_live;
     end
   end
 
@@ -198,7 +167,7 @@ module bse_candidate_store
   logic                    send_ready;
   logic                    send_closed;
   logic [COUNT_W-1:0]      send_count;
-  logic                    slot_held;
+  logic [COUNT_W-1:0]      slot;
   logic [1:0]              part;
   logic [2:0]              slot_tag;
   logic                    records_left;
@@ -216,9 +185,7 @@ module bse_candidate_store
   assign slot         = read_position[8:2];
   assign part         = read_position[1:0];
   assign slot_tag     = tag[send_half][slot[RECORD_IDX_W-1:0]];
-  // A slot of the open frame waits while the suppression still holds it
-  assign slot_held    = read_held & newest_open & (send_half == newest_half);
-  assign records_left = send_ready & ~read_done & (slot < send_count) & ~slot_held;
+  assign records_left = send_ready & ~read_done & (slot < send_count);
   assign trailer_due  = send_ready & send_closed & ~read_done & (slot == send_count);
   assign first_sram   = sram_of_word(slot_tag, part, 2'd1);
   assign second_sram  = sram_of_word(slot_tag, part, 2'd2);
