@@ -29,7 +29,7 @@ package bse_pkg;
   localparam int MAX_RECORDS  = 64;
   // Suppression of candidates near a held record (specification 3.6)
   localparam int SUPPRESS_RADIUS = 9;
-  localparam int SUPPRESS_SLOTS  = 8;
+  localparam int SUPPRESS_SLOTS  = 7;
   localparam int RECORD_IDX_W = 6;
   localparam int KEY_W        = SUM_W;
   localparam int POINTER_W    = 2 + RECORD_IDX_W;

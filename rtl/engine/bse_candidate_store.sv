@@ -8,6 +8,10 @@ module bse_candidate_store
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   record_valid,
+  input  logic                   record_new,
+  input  logic                   record_drop,
+  input  logic [RECORD_IDX_W-1:0] record_index,
+  input  logic [RECORD_IDX_W:0]  held_floor,
   input  logic [ROW_W-1:0]       record_row,
   input  logic [6:0]             record_column,
   input  logic [SUM_W-1:0]       record_sum,
@@ -56,16 +60,13 @@ module bse_candidate_store
   logic [1:0]               error;
   logic [2:0]               tag [2][MAX_RECORDS];
 
-  logic        full;
-  logic        record_drop;
   logic [15:0] oldest_next;
   logic [1:0]  unsent_up;
   logic [1:0]  unsent_down;
 
-  assign full         = count[newest_half][RECORD_IDX_W];
-  assign record_write = record_valid & ~full;
-  assign record_drop  = record_valid & full;
-  assign record_slot  = {newest_half, count[newest_half][RECORD_IDX_W-1:0]};
+  // The suppression table has chosen the slot: a new one or a held one
+  assign record_write = record_valid;
+  assign record_slot  = {newest_half, record_index};
   assign oldest_next  = oldest + 16'd1;
   assign unsent_up    = unsent + {1'b0, record_frame_start};
   assign unsent_down  = unsent - {1'b0, ~record_frame_start};
@@ -109,7 +110,7 @@ module bse_candidate_store
           drops[half] <= '0;
           error[half] <= 1'b0;
         end else if (1'(half) == newest_half) begin
-          if (record_write) begin
+          if (record_new) begin
             count[half] <= count[half] + COUNT_W'(1);
           end
           if (record_drop && drops[half] != 16'hffff) begin
@@ -127,7 +128,7 @@ module bse_candidate_store
   // four words at SRAMs tag + 1 to tag + 4.
   always_ff @(posedge clk) begin
     if (record_write) begin
-      tag[newest_half][count[newest_half][RECORD_IDX_W-1:0]] <= write_live;
+      tag[newest_half][record_index] <= write_live;
     end
   end
 
@@ -167,6 +168,7 @@ module bse_candidate_store
   logic                    send_ready;
   logic                    send_closed;
   logic [COUNT_W-1:0]      send_count;
+  logic                    slot_held;
   logic [COUNT_W-1:0]      slot;
   logic [1:0]              part;
   logic [2:0]              slot_tag;
@@ -185,7 +187,9 @@ module bse_candidate_store
   assign slot         = read_position[8:2];
   assign part         = read_position[1:0];
   assign slot_tag     = tag[send_half][slot[RECORD_IDX_W-1:0]];
-  assign records_left = send_ready & ~read_done & (slot < send_count);
+  // A slot of the open frame waits until no table entry can replace it
+  assign slot_held    = newest_open & (send_half == newest_half) & (slot >= held_floor);
+  assign records_left = send_ready & ~read_done & (slot < send_count) & ~slot_held;
   assign trailer_due  = send_ready & send_closed & ~read_done & (slot == send_count);
   assign first_sram   = sram_of_word(slot_tag, part, 2'd1);
   assign second_sram  = sram_of_word(slot_tag, part, 2'd2);

@@ -261,7 +261,16 @@ module bse_engine
   // --------------------------------------------------------------------------
   // Peak test
   // --------------------------------------------------------------------------
-  logic                record_valid;
+  logic                    next_candidate;
+  logic [6:0]              next_column;
+  logic [SUM_W-1:0]        next_sum;
+  logic                    next_row_step;
+  logic                    next_clear;
+  logic                    record_take;
+  logic                    record_new;
+  logic                    record_drop;
+  logic [RECORD_IDX_W-1:0] record_index;
+  logic [RECORD_IDX_W:0]   held_floor;
   logic [ROW_W-1:0]    record_row;
   logic [6:0]          record_column;
   logic [SUM_W-1:0]    record_sum;
@@ -294,7 +303,11 @@ module bse_engine
     .moments_frame_start (moments_frame_start),
     .moments_frame_close (moments_frame_close),
     .moments_close_error (moments_close_error),
-    .record_valid        (record_valid),
+    .next_candidate      (next_candidate),
+    .next_column         (next_column),
+    .next_sum            (next_sum),
+    .next_row_step       (next_row_step),
+    .next_clear          (next_clear),
     .record_row          (record_row),
     .record_column       (record_column),
     .record_sum          (record_sum),
@@ -321,10 +334,30 @@ module bse_engine
   logic [2:0]  issue_high_sram;
   logic [39:0] trailer_word;
 
+  // Suppression of candidates near a held record
+  bse_suppress u_suppress (
+    .clk          (clk),
+    .rst_n        (engine_rst_n),
+    .cand_valid   (next_candidate),
+    .cand_column  (next_column),
+    .cand_sum     (next_sum),
+    .row_step     (next_row_step),
+    .clear        (next_clear),
+    .record_write (record_take),
+    .record_new   (record_new),
+    .record_drop  (record_drop),
+    .record_index (record_index),
+    .held_floor   (held_floor)
+  );
+
   bse_candidate_store u_store (
     .clk                (clk),
     .rst_n              (engine_rst_n),
-    .record_valid       (record_valid),
+    .record_valid       (record_take),
+    .record_new         (record_new),
+    .record_drop        (record_drop),
+    .record_index       (record_index),
+    .held_floor         (held_floor),
     .record_row         (record_row),
     .record_column      (record_column),
     .record_sum         (record_sum),

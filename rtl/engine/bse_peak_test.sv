@@ -26,7 +26,11 @@ module bse_peak_test
   input  logic                       moments_frame_start,
   input  logic                       moments_frame_close,
   input  logic                       moments_close_error,
-  output logic                       record_valid,
+  output logic                       next_candidate,
+  output logic [6:0]                 next_column,
+  output logic [SUM_W-1:0]           next_sum,
+  output logic                       next_row_step,
+  output logic                       next_clear,
   output logic [ROW_W-1:0]           record_row,
   output logic [6:0]                 record_column,
   output logic [SUM_W-1:0]           record_sum,
@@ -199,14 +203,19 @@ module bse_peak_test
   assign column_backward = 7'd5 - {beat_now[5:0], test_lane};
   assign moment_x        = {1'b0, test_x_row} + {1'b1, test_x_carry, 2'b11};
 
+  // Candidate for the suppression table, a cycle ahead of its record
+  assign next_candidate = candidate;
+  assign next_column    = reverse ? column_backward : column_forward;
+  assign next_sum       = {1'b0, test_sum_row} + {1'b0, test_sum_carry, 1'b0};
+  assign next_row_step  = test_valid & test_row_end;
+  assign next_clear     = test_valid & (test_frame_start | test_frame_close);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      record_valid <= 1'b0;
       record_frame_start <= 1'b0;
       record_frame_close <= 1'b0;
       record_close_error <= 1'b0;
     end else begin
-      record_valid <= candidate;
       record_frame_start <= test_valid & test_frame_start;
       record_frame_close <= test_valid & test_frame_close;
       record_close_error <= test_close_error;
@@ -215,8 +224,8 @@ module bse_peak_test
 
   always_ff @(posedge clk) begin
     record_row <= row_now - 9'd3;
-    record_column <= reverse ? column_backward : column_forward;
-    record_sum <= {1'b0, test_sum_row} + {1'b0, test_sum_carry, 1'b0};
+    record_column <= next_column;
+    record_sum <= next_sum;
     record_x <= reverse ? -moment_x : moment_x;
     record_y <= test_y_row + {test_y_carry, 1'b0};
     record_pixel <= test_pixel;
