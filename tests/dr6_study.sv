@@ -177,6 +177,93 @@ module dr6_study;
     end
   endtask
 
+  // Distinct disks and rows of the peak list of the last top_result
+  function automatic void peak_spread(lattice_t l, output int disks, output int first_row,
+                                      output int last_row);
+    logic [7:0] pointers[$];
+    bit         overflow;
+    bit         dropped;
+    real        cx[$];
+    real        cy[$];
+    int         ii[$];
+    int         jj[$];
+    int         hits[$];
+    lattice_points(l.ax, l.ay, l.bx, l.by, l.ox, l.oy, l.radius, 512, cx, cy, ii, jj);
+    foreach (cx[n])
+      hits.push_back(0);
+    bse_model::stored_peaks(pointers, overflow, dropped);
+    first_row = 512;
+    last_row  = 0;
+    foreach (pointers[k]) begin
+      logic [63:0] word;
+      real         x;
+      real         y;
+      real         best;
+      int          nearest;
+      word = bse_model::frame_words[pointers[k][7:6]][2 * pointers[k][5:0]];
+      x = 128.0 * pointers[k][7:6] + word[46:38];
+      y = word[55:47];
+      if (int'(word[55:47]) < first_row) first_row = word[55:47];
+      if (int'(word[55:47]) > last_row) last_row = word[55:47];
+      best = 1.0e9;
+      nearest = 0;
+      foreach (cx[n])
+        if ((x - cx[n]) ** 2 + (y - cy[n]) ** 2 < best) begin
+          best = (x - cx[n]) ** 2 + (y - cy[n]) ** 2;
+          nearest = n;
+        end
+      hits[nearest]++;
+    end
+    disks = 0;
+    foreach (hits[n])
+      if (hits[n] > 0)
+        disks++;
+  endfunction
+
+  // The fit on an unstrained low-dose frame whose reference lattice is the
+  // frame's own: the strain and rotation of the result are the fitted
+  // lattice's error, without suppression (radius 0, as release 1.1) and with
+  task automatic fit_error(lattice_t lats[$], int seeds);
+    bse_frame     f;
+    fit_cfg_t     cfg;
+    int           thresholds[4];
+    logic [127:0] result;
+    real          det;
+    int           disks;
+    int           first_row;
+    int           last_row;
+    thresholds = '{490, 490, 490, 490};
+    $display("== fit error on low-dose frames (strain and rotation of an unstrained lattice)");
+    foreach (lats[li]) begin
+      det = lats[li].ax * lats[li].by - lats[li].bx * lats[li].ay;
+      cfg.origin_x = 24'($rtoi(lats[li].ox * 4096.0));
+      cfg.origin_y = 24'($rtoi(lats[li].oy * 4096.0));
+      cfg.m11      = 16'($rtoi(lats[li].by / det * 65536.0));
+      cfg.m12      = 16'($rtoi(-lats[li].bx / det * 65536.0));
+      cfg.m21      = 16'($rtoi(-lats[li].ay / det * 65536.0));
+      cfg.m22      = 16'($rtoi(lats[li].ax / det * 65536.0));
+      for (int seed = 1; seed <= seeds; seed++) begin
+        f = new(512);
+        make_pattern(f, seed, lats[li].ax, lats[li].ay, lats[li].bx, lats[li].by, lats[li].ox,
+                     lats[li].oy, lats[li].radius, lats[li].counts, lats[li].background, 512);
+        foreach (radii[ri]) begin
+          bse_model::suppress_radius = radii[ri];
+          bse_model::suppress_slots  = SUPPRESS_SLOTS;
+          bse_model::suppress_cap    = STORE_SLOTS;
+          result = top_result(f, thresholds, cfg, 0, 1'b0);
+          peak_spread(lats[li], disks, first_row, last_row);
+          $display("%-18s seed %0d radius %2d: exx %9.6f eyy %9.6f exy %9.6f rot %9.6f, peaks %2d on %2d disks, rows %3d to %3d, no_fit %0d, dropped %0d, overflow %0d",
+                   lats[li].name, seed, radii[ri],
+                   real'($signed(result[23:0])) / 1048576.0, real'($signed(result[47:24])) / 1048576.0,
+                   real'($signed(result[71:48])) / 1048576.0, real'($signed(result[95:72])) / 1048576.0,
+                   result[118:112], disks, first_row, last_row, result[119], result[122],
+                   result[123]);
+        end
+      end
+    end
+    bse_model::suppress_radius = SUPPRESS_RADIUS;
+  endtask
+
   initial begin
     lattice_t low[$];
     lattice_t high[$];
@@ -221,6 +308,8 @@ module dr6_study;
     high.push_back('{name: "radius 4, 300 counts, 40", ax: 40.0, ay: 0.0, bx: 0.0, by: 40.0,
                      ox: 256.0, oy: 256.0, radius: 4, counts: 300, background: 2});
     study("bench doses", high, seeds, 600);
+
+    fit_error(low, seeds);
 
     if ($test$plusargs("sweep")) begin
       spacing_sweep(8, 20, 1, 490, seeds);
