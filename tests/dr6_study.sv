@@ -276,7 +276,7 @@ module dr6_study;
     if (!$value$plusargs("seeds=%d", seeds))
       seeds = 4;
     if (!$value$plusargs("slots=%d", slots))
-      slots = 1000;
+      slots = SUPPRESS_SLOTS;
     // parse a comma list
     value = 0;
     for (pos = 0; pos < list.len(); pos++) begin
