@@ -83,8 +83,8 @@ module bse_row_tree
     return compress(stage[0], stage[1], ~negative[1], 1'b1);
   endfunction
 
-  function automatic logic [1:0][MOMENT_W-1:0] narrow(input logic [1:0][TREE_W-1:0] rows);
-    return {rows[1][MOMENT_W-1:0], rows[0][MOMENT_W-1:0]};
+  function automatic logic [1:0][MOMENT_W-1:0] narrow(input logic [1:0][TREE_W-1:0] carry_save);
+    return {carry_save[1][MOMENT_W-1:0], carry_save[0][MOMENT_W-1:0]};
   endfunction
 
   // --------------------------------------------------------------------------
