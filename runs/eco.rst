@@ -353,3 +353,58 @@ build folder: the engine with 31 checks
 (``runs/signoff/bse_top_eco_release.txt``). A release run of over 10,000
 cells leaves the kit's extra drc rules out, so the top's extra rules are
 judged by the whole run above, not by the release run.
+
+8 Idle-power check beside sign-off's power
+==========================================
+
+After the ECO the idle-power check (``make eco-idle-power`` on T13, section
+7) gives 193.8 mW of standard cells and 102.3 mW of SRAMs at full load,
+296.1 mW together, while sign-off gives 318.2 mW of workload power for the
+same layouts. Both take the typical corner (typ_1p20V_25C), and neither
+counts glitches or has pads. The check takes the block flat, with the
+typical SPEF that the ECO wrote for each level, over the load window of the
+top's workload run (219,994 to 878,618 ns). Its activity comes from the RTL
+simulation of that run, set on the 20,207 pins that keep an RTL name and
+propagated to the other 532,281. Sign-off's run bse_top_eco counts only the
+top's own cells and SRAMs, with its own extraction, over the whole workload
+run (0 to 950,214 ns, with pixel beats offered in 92% of it), and takes the
+activity of every pin from a simulation of the final netlist. It counts each
+engine as a macro at the 64.89 mW of the run bse_engine_eco, which is the
+engine's own netlist on its own bench's workload (0 to 878,579 ns), SRAMs
+included. The following table gives the power groups of each run, from the
+check's report and from the report of each sign-off run in T13's build
+folder. The internal and switching rows count the SRAMs' power as internal
+power, as the check's report does.
+
+=========================  ===========  ============  ===============  =================
+Power (mW)                 Idle check,  bse_top_eco,  bse_engine_eco,  Sign-off,
+                           load window  top alone     one engine       top and 4 engines
+=========================  ===========  ============  ===============  =================
+Sequential                 97.4         39.1          25.6             141.4
+Combinational              48.0         4.2           5.5              26.2
+Clock network              48.4         15.4          8.1              47.8
+Standard cells             193.8        58.6          39.2             215.5
+Standard cells, internal   122.5        43.9          28.1             156.3
+Standard cells, switching  71.3         14.7          11.1             59.2
+Standard cells, leakage    0.04         0.01          0.01             0.04
+SRAMs                      102.3        0.01          25.7             102.7
+Pads                       0            0             0                0
+Total                      296.1        58.6          64.9             318.2
+=========================  ===========  ============  ===============  =================
+
+The two differ by 21.6 mW of standard cells and 0.4 mW of SRAMs. The clock
+network, the leakage and the SRAMs agree within 0.7 mW, while sign-off's
+sequential power is 44.0 mW higher and its combinational power 21.7 mW
+lower. The sequential excess is there at the top alone as well, where both
+runs follow the same workload and sign-off's window holds less traffic. The
+check gives 23.4 mW for the registers of the top's units, against sign-off's
+39.1 mW. This points to how activity reaches the pins, or to the two
+extractions, rather than to the window. How the 21.6 mW divides between the
+activity source, the engines' own bench and the extraction was not
+determined, since the check was not run with sign-off's activity. The check
+also gives no standard-cell power of the engines apart from the top's (only
+their registers, 74.0 mW), and no share of the top's four single-port SRAMs
+in its 102.3 mW. The idle ratio stays the standard-cell ratio of
+specification 8.7, 9.637 mW of 193.8 mW (4.97%). Sign-off's 318.2 mW holds
+the SRAMs and averages the whole run, so it is not the full-load figure of
+that ratio.
