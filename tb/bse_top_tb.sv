@@ -487,6 +487,68 @@ module bse_top_tb;
                        b, cycle - threshold_cycle + 1, threshold));
     end
   end
+
+  // A sink is ready for the words of its frame n only while the sorter
+  // collects frame n, bank half n mod 2 is free of frame n - 2, its key FIFO
+  // has room and no refine read goes through its bank. Frames, keys, sorter
+  // copies and bank releases are counted from reset.
+  logic [3:0] link_valid;
+  logic [3:0] link_ready;
+  logic [3:0] link_last;
+  int         link_frames[4];
+  int         link_words[4];
+  int         link_keys[4];
+  int         sorter_copies;
+  int         bank_releases;
+
+  for (genvar b = 0; b < 4; b++) begin : g_link
+    assign link_valid[b] = dut.g_band[b].u_engine.cand_valid;
+    assign link_ready[b] = dut.g_band[b].u_engine.cand_ready;
+    assign link_last[b]  = dut.g_band[b].u_engine.cand_last;
+  end
+
+  always @(negedge clk) begin
+    if (rst_n !== 1'b1) begin
+      link_frames   = '{default: 0};
+      link_words    = '{default: 0};
+      link_keys     = '{default: 0};
+      sorter_copies = 0;
+      bank_releases = 0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (armed && link_ready[b] === 1'b1) begin
+          if (sorter_copies != link_frames[b])
+            fail($sformatf("sink %0d is ready for frame %0d while the sorter collects frame %0d",
+                           b, link_frames[b], sorter_copies));
+          if (bank_releases < link_frames[b] - 1)
+            fail($sformatf("sink %0d is ready for frame %0d while bank half %0d still holds frame %0d",
+                           b, link_frames[b], link_frames[b] % 2, link_frames[b] - 2));
+          if (link_keys[b] >= 4)
+            fail($sformatf("sink %0d is ready with %0d keys in its FIFO", b, link_keys[b]));
+          if (dut.bank_request[b] === 1'b1 && dut.read_grant[b] === 1'b1)
+            fail($sformatf("sink %0d is ready in a cycle in which refine reads its bank", b));
+        end
+
+        // words taken and keys popped in this cycle
+        if (link_valid[b] === 1'b1 && link_ready[b] === 1'b1) begin
+          if (link_last[b] === 1'b1) begin
+            link_frames[b]++;
+            link_words[b] = 0;
+          end else begin
+            if (link_words[b] % 2 == 0)
+              link_keys[b]++;
+            link_words[b]++;
+          end
+        end
+        if (dut.key_pop[b] === 1'b1 && dut.key_valid[b] === 1'b1)
+          link_keys[b]--;
+      end
+      if (dut.u_sorter.copy === 1'b1)
+        sorter_copies++;
+      if (dut.u_peak_list.bank_release === 1'b1)
+        bank_releases++;
+    end
+  end
 `endif
 
   // ===========================================================================
@@ -742,27 +804,31 @@ module bse_top_tb;
     return job;
   endfunction
 
-  // Every other column of one row in all four bands: 62, 64, 64 and 63
-  // candidates on centre row peak_row - 2, plus two disks in band 0 and one
-  // in band 3, so that each engine makes exactly 64 records.
-  function automatic frame_job burst_job(string name, int rows, int peak_row, int extra_row);
+  // Disks 10 pixels apart, just outside each other's suppression radius, so
+  // that each is one record: 13 a row in each band at band-local columns 4
+  // to 124, on rows 10 apart from first_row. Each engine makes 64 records
+  // where five rows fit and 52 where only four do.
+  function automatic frame_job burst_job(string name, int rows, int first_row);
     frame_job job;
     bse_frame f;
+    int       last_row;
     f = pattern::blank(rows);
-    if (peak_row - 10 >= 0)
-      pattern::noise(f, 0, peak_row - 10, 3);
-    if (peak_row + 10 < rows)
-      pattern::noise(f, peak_row + 10, rows - 1, 3);
-    for (int c = 0; c < 512; c += 2) begin
-      int b;
-      int pos;
-      b   = c / 128;
-      pos = (b % 2 == 0) ? c % 128 : 127 - c % 128;
-      pattern::pixel(f, peak_row, c, 500 + 3 * pos);
+    last_row = first_row;
+    for (int b = 0; b < 4; b++) begin
+      int made;
+      made = 0;
+      for (int row = first_row; row <= rows - 4 && made < 64; row += 10)
+        for (int k = 0; k < 13 && made < 64; k++) begin
+          pattern::disk(f, row, 128 * b + 4 + 10 * k, 300 + 5 * made + b);
+          made++;
+          if (row > last_row)
+            last_row = row;
+        end
     end
-    pattern::disk(f, extra_row, 40, 400);
-    pattern::disk(f, extra_row, 80, 400);
-    pattern::disk(f, extra_row, 450, 400);
+    if (first_row - 10 >= 0)
+      pattern::noise(f, 0, first_row - 10, 3);
+    if (last_row + 10 < rows)
+      pattern::noise(f, last_row + 10, rows - 1, 3);
     job = new(f, name);
     job.want_peaks    = 64;
     job.want_overflow = 1;
@@ -927,14 +993,14 @@ module bse_top_tb;
   endtask
 
   // ===========================================================================
-  // Run dr1_burst: 64 records a cycle apart in every engine
+  // Run dr1_burst: 64 records close together in every engine
   // ===========================================================================
   task automatic run_dr1_burst();
     frame_job jobs[$];
 
-    jobs.push_back(burst_job("burst on centre row 198", 512, 200, 100));
-    jobs.push_back(burst_job("burst on centre row 508", 512, 510, 100));
-    jobs.push_back(burst_job("burst on centre row 6 while refine reads", 40, 8, 24));
+    jobs.push_back(burst_job("burst on centre rows 158 to 198", 512, 158));
+    jobs.push_back(burst_job("burst on centre rows 468 to 508", 512, 468));
+    jobs.push_back(burst_job("burst on centre rows 6 to 36 while refine reads", 40, 6));
     jobs.push_back(closing_job());
     foreach (jobs[i])
       queue_frame(jobs[i]);
@@ -1383,13 +1449,19 @@ module bse_top_tb;
   // ===========================================================================
   // Run dr6_low_dose: low-dose disks, and a band beyond 64 candidates
   // ===========================================================================
+  // Eighty disks in band 2 and three in each other band, all 10 pixels or
+  // more apart, so that each is a record: band 2 keeps 64 and drops 16.
   function automatic frame_job drop_job();
     frame_job job;
     bse_frame f;
-    f = pattern::blank(48);
-    for (int r = 6; r <= 38; r += 8)
-      for (int c = 260; c <= 380; c += 8)
-        pattern::disk(f, r, c, 200 + c - r);
+    f = pattern::blank(72);
+    for (int i = 0; i < 80; i++) begin
+      int r;
+      int c;
+      r = 6 + 10 * (i / 13);
+      c = 260 + 10 * (i % 13);
+      pattern::disk(f, r, c, 200 + c - r);
+    end
     for (int b = 0; b < 4; b++)
       if (b != 2)
         for (int i = 0; i < 3; i++)
@@ -1444,9 +1516,102 @@ module bse_top_tb;
       fail($sformatf("%s: %0d candidates, more than the peak count can show", job.name, total));
   endfunction
 
+  function automatic int nearest_disk(real x, real y, real cx[$], real cy[$], output real dist2);
+    int nearest;
+    dist2   = 1.0e9;
+    nearest = 0;
+    foreach (cx[n])
+      if ((x - cx[n]) * (x - cx[n]) + (y - cy[n]) * (y - cy[n]) < dist2) begin
+        dist2   = (x - cx[n]) * (x - cx[n]) + (y - cy[n]) * (y - cy[n]);
+        nearest = n;
+      end
+    return nearest;
+  endfunction
+
+  // Candidates and records of the model per disk of a lattice frame, for the
+  // disks at least 11 pixels inside the sensor. Each goes to the nearest disk
+  // centre, or counts as stray beyond 10 pixels from every centre. Every band
+  // must hold its records without a drop, and every disk must keep a record.
+  function automatic void lattice_figures(frame_job job, int threshold, real ax, real ay, real bx,
+                                          real by, real ox, real oy, int radius);
+    real         cx[$];
+    real         cy[$];
+    int          index_i[$];
+    int          index_j[$];
+    int          cands[$];
+    int          records[$];
+    cand_t       found[$];
+    logic [63:0] words[$];
+    logic [63:0] trailer;
+    real         dist2;
+    int          n;
+    int          stray;
+    int          disks;
+    int          cand_sum;
+    int          cand_most;
+    int          record_sum;
+    int          record_most;
+    int          band_records[4];
+
+    lattice_points(ax, ay, bx, by, ox, oy, radius, job.rows, cx, cy, index_i, index_j);
+    foreach (cx[k]) begin
+      cands.push_back(0);
+      records.push_back(0);
+    end
+    stray = 0;
+
+    // each band, before and after suppression
+    for (int b = 0; b < 4; b++) begin
+      band_candidates(job.f, b, threshold, 1'b0, found);
+      foreach (found[k]) begin
+        n = nearest_disk(128.0 * b + found[k].col, real'(found[k].row), cx, cy, dist2);
+        if (dist2 <= 100.0)
+          cands[n]++;
+      end
+      engine_records(job.f, b, threshold, words, trailer);
+      band_records[b] = words.size() / 2;
+      for (int k = 0; k < words.size(); k += 2) begin
+        n = nearest_disk(128.0 * b + real'(words[k][46:38]), real'(words[k][55:47]), cx, cy, dist2);
+        if (dist2 <= 100.0)
+          records[n]++;
+        else
+          stray++;
+      end
+      if (trailer[22:7] != 0)
+        fail($sformatf("%s: band %0d keeps %0d records and drops %0d in the model", job.name, b,
+                       band_records[b], trailer[22:7]));
+    end
+
+    // interior disks
+    disks       = 0;
+    cand_sum    = 0;
+    cand_most   = 0;
+    record_sum  = 0;
+    record_most = 0;
+    foreach (cx[k]) begin
+      if (cx[k] < 11.0 || cx[k] > 500.0 || cy[k] < 11.0 || cy[k] > 500.0)
+        continue;
+      disks++;
+      cand_sum   += cands[k];
+      record_sum += records[k];
+      if (cands[k] > cand_most)
+        cand_most = cands[k];
+      if (records[k] > record_most)
+        record_most = records[k];
+      if (records[k] == 0)
+        fail($sformatf("%s: the disk at %0.1f, %0.1f keeps no record in the model", job.name, cx[k], cy[k]));
+    end
+    $display("%s: %0d interior disks, candidates per disk %0.2f (at most %0d), records per disk %0.2f (at most %0d), %0d stray records",
+             job.name, disks, real'(cand_sum) / real'(disks), cand_most, real'(record_sum) / real'(disks),
+             record_most, stray);
+    $display("%s: records by band %0d, %0d, %0d, %0d", job.name, band_records[0], band_records[1],
+             band_records[2], band_records[3]);
+  endfunction
+
   task automatic run_dr6_low_dose();
     frame_job sparse;
-    frame_job full;
+    frame_job square;
+    frame_job hexagonal;
     real      cx[$];
     real      cy[$];
     cfg_set_t low;
@@ -1465,10 +1630,26 @@ module bse_top_tb;
     count_per_disk(sparse, 490, cx, cy);
     queue_frame(sparse);
 
-    full = new(pattern::blank(512), "low-dose full frame");
-    make_low_dose(full.f, int'($urandom_range(1, 1000000)));
+    // Full low-dose frames on a square and a hexagonal 40-pixel lattice. Each
+    // band holds its records without a drop, but the frame has far more than
+    // 64 records in all, so overflow is set.
+    square = new(pattern::blank(512), "low-dose square lattice");
+    make_low_dose(square.f, int'($urandom_range(1, 1000000)));
+    square.want_dropped  = 0;
+    square.want_overflow = 1;
+    lattice_figures(square, 490, 40.0, 0.0, 0.0, 40.0, 256.0, 256.0, 8);
+
+    hexagonal = new(pattern::blank(512), "low-dose hexagonal lattice");
+    make_pattern(hexagonal.f, int'($urandom_range(1, 1000000)), 40.0, 0.0, 20.0, 34.64, 256.0, 256.0,
+                 8, 20, 1, 512);
+    hexagonal.want_dropped  = 0;
+    hexagonal.want_overflow = 1;
+    lattice_figures(hexagonal, 490, 40.0, 0.0, 20.0, 34.64, 256.0, 256.0, 8);
+
     update_after(make_cfg(490, 490, 490, 490, default_cfg().fit), sparse);
-    queue_frame(full);
+    queue_frame(square);
+    update_after(make_cfg(490, 490, 490, 490, make_fit(256.0, 256.0, 40.0, 0.0, 20.0, 34.64)), square);
+    queue_frame(hexagonal);
     queue_frame(drop_job());
     queue_frame(closing_job());
     drain();
@@ -1493,7 +1674,8 @@ module bse_top_tb;
     pattern::disk(f, 20, 125, 200);
     pattern::disk(f, 30, 130, 200);
     pattern::disk(f, 10, 253, 200);
-    pattern::disk(f, 30, 258, 200);
+    // 10 rows above the disk at 36, 256, outside its suppression radius
+    pattern::disk(f, 26, 258, 200);
     pattern::disk(f, 10, 381, 200);
     pattern::disk(f, 20, 386, 200);
     pattern::disk(f, 36, 127, 200);
@@ -1555,44 +1737,67 @@ module bse_top_tb;
   // Run sorter_ties: equal S at the 64th place under several timings
   // ===========================================================================
   // 56 strong disks, then 12 of equal S (six in band 1 late in the frame, six
-  // in band 2 early), then 10 weak ones. Favour 1 lifts the six band-2 ties
-  // by one count, favour 2 only its last two.
+  // in band 2 early), then 10 weak ones. They lie on a 12-pixel grid, each
+  // moved by up to a pixel, so that no two come within the suppression radius
+  // and each disk is one record. Favour 1 lifts the six band-2 ties by one
+  // count, favour 2 only its last two. The band-2 ties share one row, so
+  // their slots follow their columns and those two come last.
+  localparam int TIE_GRID = 12;
+
+  function automatic int tie_col(int c);
+    return 8 + TIE_GRID * c;
+  endfunction
+
+  function automatic int nudge();
+    return int'($urandom_range(0, 2)) - 1;
+  endfunction
+
   function automatic frame_job tie_job(int favour);
     frame_job job;
     bse_frame f;
-    bit       used[4][52];
+    bit       used[4][42];
     int       placed;
     int       value;
     f = pattern::blank(48);
+
+    // grid column 10 lies on the seam of bands 0 and 1
     foreach (used[r, c])
-      used[r][c] = 0;
+      used[r][c] = (c == 10);
+
+    // ties
+    for (int i = 0; i < 6; i++) begin
+      used[3][12 + i] = 1;
+      used[0][22 + i] = 1;
+      pattern::disk(f, 6 + 3 * TIE_GRID + nudge(), tie_col(12 + i) + nudge(), 600);
+      pattern::disk(f, 6, tie_col(22 + i) + nudge(),
+                    600 + ((favour == 1 || (favour == 2 && i >= 4)) ? 1 : 0));
+    end
+
+    // weak disks in bands 0 and 3
+    for (int i = 0; i < 10; i++) begin
+      int c;
+      c = (i < 5) ? 2 * i + 1 : 33 + 2 * (i - 5);
+      used[2][c] = 1;
+      pattern::disk(f, 6 + 2 * TIE_GRID + nudge(), tie_col(c) + nudge(), 300);
+    end
+
+    // strong disks, 14 a band
     for (int b = 0; b < 4; b++) begin
       placed = 0;
       while (placed < 14) begin
         int r;
         int c;
         r = $urandom_range(0, 3);
-        c = 13 * b + $urandom_range(0, 11);
-        if ((b == 1 && r == 3) || (b == 2 && r == 0) || used[r][c])
+        c = $urandom_range(0, 41);
+        if (used[r][c] || tie_col(c) / 128 != b)
           continue;
         used[r][c] = 1;
         value = 800 + 50 * (14 * b + placed) + $urandom_range(0, 40);
-        pattern::disk(f, 6 + 10 * r + $urandom_range(0, 2) - 1, 8 + 10 * c + $urandom_range(0, 2) - 1, value);
+        pattern::disk(f, 6 + TIE_GRID * r + nudge(), tie_col(c) + nudge(), value);
         placed++;
       end
     end
-    for (int i = 0; i < 6; i++) begin
-      pattern::disk(f, 36 + $urandom_range(0, 2) - 1, 8 + 10 * (13 + 2 * i) + $urandom_range(0, 2) - 1, 600);
-      pattern::disk(f, 6 + $urandom_range(0, 2) - 1, 8 + 10 * (26 + 2 * i) + $urandom_range(0, 2) - 1,
-                    600 + ((favour == 1 || (favour == 2 && i >= 4)) ? 1 : 0));
-    end
-    for (int i = 0; i < 10; i++) begin
-      int b;
-      int c;
-      b = (i < 5) ? 0 : 3;
-      c = 13 * b + 2 * (i % 5) + 1;
-      pattern::disk(f, 26 + $urandom_range(0, 2) - 1, 8 + 10 * c + $urandom_range(0, 2) - 1, 300);
-    end
+
     job = new(f, "equal S at the 64th place");
     job.want_peaks    = 64;
     job.want_overflow = 1;
@@ -1604,25 +1809,25 @@ module bse_top_tb;
     frame_job ties[$];
     frame_job tie;
     frame_job other;
-    cfg_set_t c10;
+    cfg_set_t c12;
     int       state;
     int       gaps[4];
     int       readies[4];
 
-    c10   = make_cfg(1500, 1500, 1500, 1500, make_fit(256.0, 21.0, 10.0, 0.0, 0.0, 10.0));
+    c12   = make_cfg(1500, 1500, 1500, 1500, make_fit(248.0, 18.0, 12.0, 0.0, 0.0, 12.0));
     state = $urandom;
     void'($urandom(state));
     tie   = tie_job(0);
     void'($urandom(state));
     other = tie_job(1);
-    if (!results_differ(tie, c10, other, c10))
+    if (!results_differ(tie, c12, other, c12))
       fail("the tie frame gives the same result when band 2 wins the tie");
     void'($urandom(state));
     other = tie_job(2);
-    if (!results_differ(tie, c10, other, c10))
+    if (!results_differ(tie, c12, other, c12))
       fail("the tie frame gives the same result when the higher records of band 2 win");
     void'($urandom(state + 1));
-    update_after(c10, null);
+    update_after(c12, null);
 
     // each copy follows a frame whose refine reads the banks meanwhile
     gaps    = '{0, 30, 0, 60};
