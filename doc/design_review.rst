@@ -13,9 +13,9 @@ The plan was reviewed before design work began. Each finding below was shown
 with a concrete failing case, and the plan was changed as the fix column
 states. A second reading of the plan added the cases SR-1 to SR-5. Every row
 has since been worked through the *Ipoh-BSE Bragg-disk strain engine
-specification* again, which now states each fix in full. DR-6 is fixed only
-in part, and its remedy is still open. Section numbers refer to that
-specification.
+specification* again, which now states each fix in full. DR-6 was fixed only
+in part at first, and release 1.2 adds its remedy, the suppression of 3.6.
+Section numbers refer to that specification.
 
 A bench run is named after its testbench and its ``+test`` argument
 (``bse_top_tb +test=dr1_burst``). A flow run is named after its report. Where
@@ -94,24 +94,21 @@ DR-5   A vacuum position shows only the direct   high      The normal-matrix det
        frames occur in most scans.                         ``no_fit``, and after pass 2 the first
                                                            solution is kept with ``second_singular``
                                                            (4.5).
-DR-6   Inside a disk of mean 20 counts,          high      Partly fixed. The 3 x 3 maximum test runs on    ``bse_engine_tb +test=lowdose`` (1 to 15
-       independent Poisson pixels pass a raw 3             the 5 x 5 box sums, whose nine values come      candidates per disk, the cap and the
-       x 3 maximum test about one time in nine,            from the seven rows already in the window, and  drop count),
-       about 25 candidates per disk. With six              the threshold applies to S (3.5). Measured      ``bse_top_tb +test=dr6_low_dose``
-       disks in a band the 64-record cap is                with the reference model, the box sums give a   (low-dose disks, a band with 80
-       reached halfway down the frame, later               mean of 8.1 to 8.3 candidates per disk (at      candidates sets ``dropped`` and
-       disks are lost, and the sorter fills                most 15) against 23.5 to 24.5 (at most 32) for  ``overflow``)
-       with copies of the brightest disks.                 raw pixels, about three times fewer but not
-                                                           one per disk. A band of a 40-pixel lattice
-                                                           holds about 39 disks, so the cap is still
-                                                           reached at low dose. A low-dose lattice frame
-                                                           of the engine bench kept 64 records and
-                                                           dropped 299. Open: the remedy, a wider
-                                                           suppression, needs rows that the line buffer
-                                                           does not hold. Not adopted: the test on S
-                                                           itself, which needs two more rows of S in the
-                                                           idle ports and leaves none for the candidate
-                                                           store of DR-1.
+DR-6   Inside a disk of mean 20 counts,          high      Fixed in release 1.2. The 3 x 3 maximum test    ``bse_engine_tb +test=lowdose`` (1 to 3
+       independent Poisson pixels pass a raw 3             runs on the 5 x 5 box sums (3.5), which still   records per disk, at most 1.2 per disk
+       x 3 maximum test about one time in nine,            gives 8.1 to 8.3 candidates per low-dose disk.  and no drop on a low-dose lattice,
+       about 25 candidates per disk. With six              A table of 7 held records ahead of the store    the smallest spacings, the cap and the
+       disks in a band the 64-record cap is                (3.6) discards a candidate that a held record   drop count), ``bse_top_tb
+       reached halfway down the frame, later               within 9 pixels beats, and writes one that      +test=dr6_low_dose`` (two low-dose
+       disks are lost, and the sorter fills                beats them over the held record. The model's    lattice frames with no drop and
+       with copies of the brightest disks.                 study gives 1.04 to 1.08 records per low-dose   results against the model, a band with
+       A low-dose lattice frame of the engine              disk, at most 3, and at most 53 records in a    80 candidates sets ``dropped`` and
+       bench kept 64 records and dropped 299.              band of a 40-pixel lattice, from 8.05 to 8.27   ``overflow``), ``tests/dr6_study.sh``
+                                                           (``runs/dr6_study.txt``). It is an RTL change   (``runs/dr6_study.txt``)
+                                                           after the freeze (7.7). The test on S over a
+                                                           wider window was not adopted, because it needs
+                                                           more rows of S than the idle ports can read
+                                                           beside the candidate store of DR-1.
 DR-7   With ties broken in stream order, equal   medium    Static inputs ``band_reverse`` and              ``bse_top_tb +test=dr7_seams`` (twin
        maxima at columns 127 and 128 are                   ``band_edge``, tied in the top. Ties are        maxima and plateaus across each seam,
        reported by engines 0 and 1 both, and               broken in sensor raster order, so a             disks at and near both sensor edges),

@@ -220,37 +220,39 @@ A record is two 64-bit words (section 5.1). The store holds two frames.
 Frame ``n`` uses store half ``n mod 2`` and keeps at most 64 records, in slots
 0 to 63.
 
-**Suppression.** The store holds a table of up to ``SUPPRESS_SLOTS`` = 8
-entries. An entry is the row, band-local column, S and slot of a record of
-the open frame that a later candidate may still replace. Candidate ``c`` is
-within the radius of entry ``e`` when its row is at most ``e.row + 9`` and
-its band-local column differs from ``e``'s by at most 9 (a Chebyshev radius
-``SUPPRESS_RADIUS`` of 9 pixels). An entry beats a candidate when its S is
-larger, or when the two S are equal and the entry comes first in sensor
-raster order (an earlier row, or the same row and a lower sensor column);
-otherwise the candidate beats it. Each candidate, in stream order:
+**Suppression.** The engine holds a table of ``SUPPRESS_SLOTS`` = 7
+numbered entries ahead of the store. An entry is the row, band-local column,
+S and slot of a record of the open frame that a later candidate may still
+replace. Candidate ``c`` is within the radius of entry ``e`` when its row is
+at most ``e.row + 9`` and its band-local column differs from ``e``'s by at
+most 9 (a Chebyshev radius ``SUPPRESS_RADIUS`` of 9 pixels). An entry beats
+a candidate when its S is larger, or when the two S are equal and the entry
+comes first in sensor raster order (an earlier row, or the same row and a
+lower sensor column). Otherwise the candidate beats it. Each candidate, in
+stream order:
 
 #. is discarded if an entry within the radius beats it;
 #. otherwise, if it lies within the radius of one or more entries, replaces
-   the record of the one with the lowest slot: the new record is written
-   into that slot and the entry takes the candidate's row, column and S. The
-   other entries within the radius stay as they are;
-#. otherwise takes the next slot, and a new entry while the table has a free
-   one. A candidate that finds the table full still takes its slot, and can
-   then no longer be replaced. One that finds all 64 slots taken is
-   discarded and counted in the trailer's drop count.
+   the record of the lowest-numbered one: the new record is written into
+   that entry's slot and the entry takes the candidate's row, column and S.
+   The other entries within the radius stay as they are;
+#. otherwise takes the next slot and the lowest-numbered free entry. A
+   candidate that finds no free entry still takes its slot, and can then no
+   longer be replaced. One that finds all 64 slots taken is discarded and
+   counted in the trailer's drop count.
 
 An entry is freed once the scan's centre row exceeds the entry's row plus 9,
 and every entry is freed when the frame is closed or the next one starts.
 A candidate discarded in step 1 or replaced in step 2 counts nowhere. The
 records of a frame are therefore in the order in which their slots were
-first taken, each holding the last candidate that replaced it. The
-suppression makes no use of the line buffer and no SRAM port cycle of its
-own: a replacement is written like a new record.
+first taken, each holding the last candidate that replaced it. The table
+decides in the peak test's last stage, so the record and its slot reach the
+store together. The suppression uses no line-buffer row and no SRAM port
+cycle of its own, because a replacement is written like a new record.
 
 The radius and the table size come from the reference model's study
-(``tests/dr6_study.sh``, run at commit 4645da8 with ``+radii=0,7,8,9
-+seeds=4``), on the low-dose frames of 3.5 (disks of radius 8 with a mean of
+(``tests/dr6_study.sh +radii=0,7,8,9 +seeds=4 +sweep`` at commit 3ba859c,
+output in ``runs/dr6_study.txt``), on the low-dose frames of 3.5 (disks of radius 8 with a mean of
 20 counts inside, background 1, threshold 490 on S) on a square and a
 hexagonal lattice of 40 pixels, four seeds each, 1,424 disks at least 11
 pixels inside the sensor:
@@ -287,10 +289,63 @@ radius 8 on square lattices, every disk gives a record at spacings of 20 to
 disks at 16 or less merge; disks of radius 4 give one record each down to a
 spacing of 12. The engine bench's ``lowdose`` run checks a lattice of
 radius-8 disks at a spacing of 20 pixels and one of radius-4 disks at 12.
-Maxima closer than the radius, such as the rows of maxima at every other
-column that earlier runs used to fill the store, now give one record per 10
-columns; the runs that fill the store space their maxima at least 10 pixels
-apart.
+Maxima closer than the radius merge only while the table has a free
+entry. A row of equal maxima at every other column, which earlier runs used
+to fill the store, takes all 7 entries within the first 70 columns of a
+forward band, and every later maximum of that row then keeps its own record.
+In a reversed band each later maximum of such a row lies at a lower sensor
+column, so it wins the tie and replaces the entry, and the whole row gives
+one record. The runs that fill the store space their maxima at least 10
+pixels apart.
+
+A replacing candidate moves its entry, so suppression follows a chain of
+rising S. A streak of maxima along a line, each within 9 pixels of the last
+and stronger than it, gives one record at its strongest end, and such a
+slot stays held until the scan has passed the streak's end by 9 rows. Disks
+at the spacings above are not affected, because each entry stays on a
+candidate of its own disk. A variant that keeps each entry at the first
+candidate of its slot bounds the merged region, but gives 1.30 to 1.35
+records per low-dose disk (the study's ``+anchored`` option), above the
+1.2 that the table must reach, so the entry follows the stronger candidate.
+
+**Cost.** The following table gives the engine's synthesis and placement
+for each form of the suppression that was built, against the engine of
+release 1.1. Each row's synthesis is the project's synthesis of the whole
+engine, and its utilization the floorplan check after placement and its
+repair (7.2). No form uses an SRAM port cycle of its own.
+
+==============================  =======  =========  ===========  ============
+Form                            Cells    Registers  Cell area    Utilization
+                                                    (um2)        placed
+==============================  =======  =========  ===========  ============
+None (release 1.1)              18,725   3,309      305,330      60.7% (E5)
+8 entries, decided in the store 24,125   3,669      372,911      73.3%
+8 entries, decided in stage 6   21,758   3,643      345,841      68.2%
+7 entries, decided in stage 6   21,067   3,604      337,731      66.9% (E7)
+==============================  =======  =========  ===========  ============
+
+The first form compared the record registers with the table on the way to
+the SRAM pins, and synthesis upsized the engine for that path. Deciding in
+the peak test's last stage, from the candidate before its record register,
+took that path away. Seven entries give the study's figures unchanged (at
+most 7 were ever in use) and keep the placed engine within the tolerance of
+7.2. Six entries would lose the smallest spacing below (1.45 records per
+disk at 20 pixels). A test on S over a wider window was not built, because
+it needs more rows of S than the line buffer's idle ports can read beside
+the store (DR-6).
+
+**Fit.** On the low-dose frames the fit now rests on the whole lattice. The
+study's ``fit error`` lines give the result of an unstrained frame whose
+reference lattice is its own (default fit configuration), so its strain and
+rotation are the fitted lattice's error. Without suppression the 64 peaks of
+the list lay on 21 to 30 disks in rows 10 to 100, every band dropped records
+and ``dropped`` was set. With it they lie on 61 to 63 disks in rows 10 to 502
+and nothing is dropped. The error itself did not shrink: the largest strain
+or rotation term over the eight frames is 0.0026 without suppression and
+0.0027 with it, because at this dose each peak's 7 x 7 centroid of a
+radius-8 disk carries an error of a few pixels that the wider spread of
+peaks does not average out. ``overflow`` stays set, as a low-dose lattice
+frame holds about 200 records in all.
 
 **Slots and writes.** The new record of a candidate goes to slot ``k`` of
 half ``f``, SRAM address ``128 + 64*f + k``, where ``k`` is the next slot or
@@ -305,9 +360,9 @@ the cycle after it is made, because four of the five idle ports suffice.
 neither writes the live row nor a record. The reader reads slot words in
 order, one word a cycle or two when two ports are free, and presents each
 link word as soon as both of its halves are read. A slot is read only once
-no entry holds it, so a record leaves while its frame is still open once
-the scan has passed its row by 9 more rows, and every record is final when
-its frame closes. A word whose SRAM is live waits, at most until the row
+no entry holds it or any lower slot, so a record leaves while its frame is
+still open once every entry at or below its slot has been freed, and every
+record is final when its frame closes. A word whose SRAM is live waits, at most until the row
 changes.
 
 The trailer of each half (count, drop count, frame number, error flag) is
@@ -1246,6 +1301,16 @@ placement and 66.6% after routing (7.2, run E5) and the top's regions at
 freeze an RTL change needs a reason from a report, a review or a failing
 test, given with the change.
 
+Release 1.2 changes the frozen RTL for two reasons. DR-6 and the engine
+bench's ``lowdose`` run (a low-dose lattice frame kept 64 records and
+dropped 299) brought the suppression table of 3.6 (``bse_suppress``, the
+peak test's candidate outputs, and the store's slot and read rules). Lint
+under ``-Wall`` (VARHIDDEN) renamed one function argument in the row tree,
+which leaves the synthesized netlist the same. The engine's flow ran again
+on the unchanged floorplan, outline, pins, power grid and SRAM places (run
+E7, placed at 66.9% of the free core), and the top took the new engine's
+views on its unchanged floorplan.
+
 8 Verification
 ==============
 
@@ -1327,9 +1392,10 @@ Run             Stimulus                                        Checks
 workload        Four frames at full rate with ``res_ready`` at  Results against the model,
                 1, an update during the second, then an idle    ``FIGURE frame_cycles``, the windows for power
                 window
-dr1_burst       Maxima at every other column of one row in all  Frame periods of 34,304 cycles, 64 peaks with
-                four bands, on centre rows 198 and 508 and on   ``overflow`` and no drop, results against the
-                row 6 of a 40-row frame while refine reads      model
+dr1_burst       Disks 10 pixels apart, 13 a row in each band,   Frame periods of 34,304 cycles, 64 peaks with
+                on five rows ending at centre rows 198 and      ``overflow`` and no drop, results against the
+                508 and on four rows of a 40-row frame while    model
+                refine reads
 dr2_idle        Idle, frame, its result held into the idle      Both results against the model
                 window, idle, frame
 dr3_resets      Both resets at minimum length from a random     The outcomes of 6.2, no transfer during a
@@ -1346,9 +1412,10 @@ dr5_fit         Vacuum, one disk, systematic rows, two disks,   Flags, strain an
                 the singular fitted lattice of 4.5, a tiny
                 first-pass lattice, a singular second pass,
                 saturated strain and orders
-dr6_low_dose    A row of four low-dose disks, a low-dose full   A model candidate on every disk, all within
-                frame, a band with 80 candidates                the peak list, results against the model,
-                                                                ``dropped`` and ``overflow``
+dr6_low_dose    A row of four low-dose disks, low-dose frames   A model candidate on every disk, all within
+                of a square and a hexagonal 40-pixel lattice,   the peak list, no drop and a record on every
+                80 disks 10 pixels apart in one band            interior disk of the lattices, results against
+                                                                the model, ``dropped`` and ``overflow``
 dr7_seams       Twin maxima across each seam, disks at and      Peak counts and results against the model
                 near both sensor edges and the seams, square
                 plateaus across each seam
@@ -1366,12 +1433,15 @@ random          Thirty frames of random lengths and patterns,   Every result aga
 ==============  ==============================================  ==============================================
 
 Every run of the top also checks that ``pix_ready`` is 0 in the quiet state
-of 4.9. Four rules show at no port, so the run scripts of both testbenches
+of 4.9. Five rules show at no port, so the run scripts of both testbenches
 build them with checks that read registers and macro pins inside the design.
 At the engine, port A of an SRAM never reads the word that port B writes in
 the same cycle, and row ``r`` is written into SRAM ``r mod 6`` (3.3). At the
 top, an engine's threshold has stood for four cycles when the engine takes a
-frame start (3.8), and every root gate is closed in the quiet state (4.9).
+frame start (3.8), every root gate is closed in the quiet state (4.9), and a
+sink's ``cand_ready`` is 1 only while the sorter collects its frame, the bank
+half is free, the key FIFO has room and refine is not reading that bank
+(4.2).
 Sign-off builds the testbenches without these checks, because its mutant runs
 simulate a flattened netlist that has none of the names they read.
 

@@ -386,7 +386,13 @@ package bse_model_pkg;
 
     // Entry e is beaten by the later candidate c: larger S, or equal S and c
     // first in sensor raster order (same row, lower sensor column)
+    // A study variant: an entry keeps the position of the first candidate of
+    // its slot, and equal S never replaces it
+    static bit suppress_anchored = 0;
+
     static function bit suppress_beats(cand_t c, cand_t e);
+      if (suppress_anchored)
+        return c.s > e.s;
       return (c.s > e.s) || (c.s == e.s && c.row == e.row && c.col < e.col);
     endfunction
 
@@ -453,7 +459,10 @@ package bse_model_pkg;
           if (in_range > 1)
             suppress_replaced_more++;
           kept[slot_of[first]] = c;
-          entry[first] = c;
+          if (suppress_anchored)
+            entry[first].s = c.s;
+          else
+            entry[first] = c;
           continue;
         end
         if (kept.size() >= suppress_cap) begin

@@ -2,7 +2,7 @@
 # ============================================================================
 # dr6_study.sh : model study of candidates per disk (DR-6, specification 3.6)
 # ============================================================================
-# Usage: tests/dr6_study.sh [+radii=0,7] [+seeds=4] [+sweep]
+# Usage: tests/dr6_study.sh [+radii=0,7] [+seeds=4] [+slots=7] [+anchored] [+sweep]
 # Builds tests/dr6_study.sv with the reference model alone and runs it.
 # DR6_STUDY_BUILD names another build folder. Exits non-zero if the build or
 # the run fails, or if the run prints no result line.

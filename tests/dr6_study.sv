@@ -275,6 +275,8 @@ module dr6_study;
       list = "0,7";
     if (!$value$plusargs("seeds=%d", seeds))
       seeds = 4;
+    if ($test$plusargs("anchored"))
+      bse_model::suppress_anchored = 1;
     if (!$value$plusargs("slots=%d", slots))
       slots = SUPPRESS_SLOTS;
     // parse a comma list
