@@ -283,12 +283,15 @@ lies more than 9 pixels (Chebyshev) from every candidate of the other. The
 candidates of a disk of radius ``R`` lie within about ``R - 3`` pixels of its
 centre, where the 5 x 5 box lies almost inside it, so a lattice spacing of at
 least ``9 + 2 (R - 3) + 1`` pixels keeps disks apart: 20 pixels for ``R`` = 8,
-12 for ``R`` = 4. The study's sweep (``+sweep``) confirms it: with disks of
-radius 8 on square lattices, every disk gives a record at spacings of 20 to
-28 pixels (low dose and 300 counts), one disk in 2,916 is lost at 18, and
-disks at 16 or less merge; disks of radius 4 give one record each down to a
-spacing of 12. The engine bench's ``lowdose`` run checks a lattice of
-radius-8 disks at a spacing of 20 pixels and one of radius-4 disks at 12.
+12 for ``R`` = 4. The study's sweep (``+sweep``) confirms it. Disks of
+radius 8 on square lattices give 1.04 records per disk and at most 2 at a
+spacing of 20 pixels, at low dose and at 300 counts, and none is lost. At 18
+pixels they give 1.68 per disk and up to 12, because a row of disks then
+needs more than 7 entries, and one disk in 2,916 is lost at low dose. At 16
+or less disks merge. Disks of radius 4 give 1.04 records per disk and at
+most 2 at a spacing of 12, and none is lost. The engine bench's ``lowdose``
+run checks a lattice of radius-8 disks at a spacing of 20 pixels and one of
+radius-4 disks at 12, with every disk inside the band at 1 or 2 records.
 Maxima closer than the radius merge only while the table has a free
 entry. A row of equal maxima at every other column, which earlier runs used
 to fill the store, takes all 7 entries within the first 70 columns of a
@@ -1340,16 +1343,21 @@ Run           Stimulus                                        Checks
 ============  ==============================================  ==============================================
 model         The reference model alone, without traffic      Beats against the column map and halo table,
                                                               the peak test against a separate search in
-                                                              sensor coordinates, records, the cap, fit
-                                                              cases on both sides of the singular bound
+                                                              sensor coordinates, records, the cap, the
+                                                              suppression rules of 3.6 on a directed
+                                                              frame, fit cases on both sides of the
+                                                              singular bound
 workload      Four full frames of synthetic patterns at full  Records and trailers against the model,
               rate, ``cand_ready`` at 1                       ``FIGURE frame_cycles``
-burst         Maxima at every other column of rows 200, 510   Frame periods of 34,304 cycles, no frame start
-              and 5, and of two rows in one frame, then       held and ``pix_ready`` never 0, the records of
-              random frames                                   centre row 508, 64 records and the drop count
-lowdose       A sparse lattice of low-dose disks, a           Candidates per disk within the bounds of 3.5,
-              low-dose 40-pixel lattice frame, frames of      the cap and the drop count
-              exactly 64 and 65 candidates
+burst         Maxima 10 columns apart on one row, on four     Frame periods of 34,304 cycles, no frame start
+              rows ending at centre row 508 and on six rows   held and ``pix_ready`` never 0, the records of
+              in one frame, maxima at every other column of   centre row 508, 64 records and the drop count
+              row 5, then random frames
+lowdose       A sparse lattice of low-dose disks, a           1 to 3 records per sparse disk; on the
+              low-dose 40-pixel lattice frame, radius-8       lattice fewer than 64 records, no drop and at
+              disks 20 pixels apart and radius-4 disks 12     most 1.2 per disk; 1 or 2 records per disk
+              apart, frames of exactly 64 and 65 maxima 10    at the smallest spacings; the cap with a
+              apart, the cap with a replacement               replacement, the drop count
 backpressure  ``cand_ready`` held at 0 from row 100 of a      The held frame-start beat of 3.8, with
               frame, then random ``cand_ready`` and input     ``pix_ready`` checked every cycle, word order
               bubbles over 16 frames of many kinds            and hold of 3.7, records against the model
@@ -1376,9 +1384,16 @@ starts        Early starts after 1 to 13 rows, starts at      Exact records, eve
               to back, 150 short frames
 bands         Each band's engine with its ``band_reverse``    One candidate for each pair and plateau across
               and ``band_edge``, on pairs, plateaus and       a seam, none in the sensor's outermost three
-              single pixels at every seam and sensor edge,    columns, 62, 64, 64 and 63 records from the row
-              a row of maxima, a one-row frame
+              single pixels at every seam and sensor edge,    columns, 34, 1, 36 and 1 records from the
+              a row of maxima at every other column and one   dense row and 12, 13, 13 and 13 from the
+              10 columns apart, the directed suppression      spaced one, the directed frame's records in
+              frame, a one-row frame                          slot order
 ============  ==============================================  ==============================================
+
+Every run of the engine also checks that no record that an entry of the
+suppression table holds reaches the link before the input has reached its
+row plus 13, and that each frame's records agree with the bench's own
+reading of the rules of 3.6.
 
 The following table gives the runs of the top's testbench. The gate
 assertions of ``bse_top`` (no beat to an engine whose gate has not been open

@@ -18,6 +18,8 @@ module bse_engine_tb;
   localparam longint STALL_LIMIT  = 150000;
   localparam int PRINT_LIMIT  = 40;
   localparam int RISE_LIMIT   = 1000;
+  localparam int RADIUS       = 9;
+  localparam int ENTRIES      = 7;
 
   // ==========================================================================
   // Bench types
@@ -32,6 +34,13 @@ module bse_engine_tb;
     int          gap;
   } beat_t;
 
+  // Candidate of a record by centre row, band-local column and S
+  typedef struct {
+    int row;
+    int col;
+    int s;
+  } spot_t;
+
   class tb_job;
     bse_frame    frame;
     int          band;
@@ -40,6 +49,7 @@ module bse_engine_tb;
     bit          expect_error;
     logic [63:0] words[$];
     logic [63:0] trailer_fields;
+    int          release_rows[$];
   endclass
 
   // One frame as started at the engine
@@ -53,8 +63,111 @@ module bse_engine_tb;
     int          rows_done;
     int          received;
     logic [63:0] got[$];
+    int          word_positions[$];
     logic [63:0] trailer;
     int          mismatches;
+  endclass
+
+  // The store rules as class methods, which the simulator compiles once
+  // rather than into every job
+  class store_rules;
+
+    // Entry e beats candidate c on a larger S, or on equal S when e comes
+    // first in sensor raster order
+    static function bit beats(cand_t e, cand_t c);
+      if (e.s != c.s)
+        return e.s > c.s;
+      return e.row < c.row || (e.row == c.row && e.col < c.col);
+    endfunction
+
+    // Records of a band's candidates in slot order, whether an entry held
+    // each slot, and the drop count. Entries are numbered; a new record takes
+    // the lowest free one, and a replacement goes to the lowest-numbered
+    // entry within the radius.
+    static function void run(ref cand_t found[$], ref cand_t slots[$], ref bit held[$],
+                             output int drops);
+      int    slot_of[ENTRIES];
+      bit    used[ENTRIES];
+      int    lowest;
+      int    free;
+      bit    beaten;
+      cand_t c;
+      cand_t e;
+      slots.delete();
+      held.delete();
+      drops = 0;
+      used  = '{default: 1'b0};
+      foreach (found[n]) begin
+        c = found[n];
+
+        // entries that the scan has passed
+        for (int k = 0; k < ENTRIES; k++)
+          if (used[k] && c.row > slots[slot_of[k]].row + RADIUS)
+            used[k] = 1'b0;
+
+        // entries within the radius
+        lowest = -1;
+        free   = -1;
+        beaten = 1'b0;
+        for (int k = 0; k < ENTRIES; k++) begin
+          if (!used[k]) begin
+            if (free < 0)
+              free = k;
+            continue;
+          end
+          e = slots[slot_of[k]];
+          if (c.row <= e.row + RADIUS && c.col <= e.col + RADIUS && e.col <= c.col + RADIUS) begin
+            if (beats(e, c))
+              beaten = 1'b1;
+            if (lowest < 0)
+              lowest = k;
+          end
+        end
+
+        // discard, replace, new slot or drop
+        if (beaten)
+          continue;
+        if (lowest >= 0)
+          slots[slot_of[lowest]] = c;
+        else if (slots.size() == STORE_SLOTS)
+          drops++;
+        else begin
+          slots.push_back(c);
+          held.push_back(free >= 0);
+          if (free >= 0) begin
+            used[free]    = 1'b1;
+            slot_of[free] = slots.size() - 1;
+          end
+        end
+      end
+    endfunction
+
+    // The model's records of a job against the rules, and the row of each
+    // held slot's last candidate
+    static function bit agree(tb_job job, output int count, output int drops);
+      cand_t found[$];
+      cand_t slots[$];
+      bit    held[$];
+      bit    same;
+      band_candidates(job.frame, job.band, job.threshold, 1'b0, found);
+      run(found, slots, held, drops);
+      count = slots.size();
+      same  = job.words.size() == 2 * count && job.trailer_fields[6:0] == 7'(count) &&
+              job.trailer_fields[22:7] == 16'(drops);
+      job.release_rows.delete();
+      foreach (slots[k]) begin
+        if (same && (job.words[2 * k] !== record_word0(slots[k]) ||
+                     job.words[2 * k + 1] !== record_word1(slots[k])))
+          same = 1'b0;
+        job.release_rows.push_back(held[k] ? slots[k].row : -1);
+      end
+      // a slot is read only after every lower held slot (3.6)
+      for (int k = 1; k < job.release_rows.size(); k++)
+        if (job.release_rows[k - 1] > job.release_rows[k])
+          job.release_rows[k] = job.release_rows[k - 1];
+      return same;
+    endfunction
+
   endclass
 
   // ==========================================================================
@@ -157,6 +270,13 @@ module bse_engine_tb;
   bit      ready_was_low;
   longint  first_fall_cycle;
   longint  words_taken;
+
+  // input position before each edge, for the release of held slots
+  tb_frame link_frame;
+  int      link_row;
+  int      link_beat;
+  longint  release_checks;
+  int      least_margin;
 
   // frame starts held in stage 1 while their store half is busy
   bit      hold_active;
@@ -293,10 +413,29 @@ module bse_engine_tb;
   // ==========================================================================
   // Link words
   // ==========================================================================
+  // A slot that an entry of row R held is read only once the scan's centre
+  // row has passed R + 9, which needs a beat of input row R + 13. position
+  // counts the frame's beats taken before the word, and is -1 once the
+  // frame's last beat has gone in.
+  function automatic void check_release(tb_frame frame, tb_job job, int slot, int position);
+    int due;
+    if (position < 0 || slot >= job.release_rows.size() || job.release_rows[slot] < 0)
+      return;
+    due = (job.release_rows[slot] + RADIUS + 4) * ROW_BEATS + 1;
+    release_checks++;
+    if (position < due)
+      fail($sformatf("frame %0d: record %0d of row %0d sent at input row %0d beat %0d, before %0d",
+                     frame.number, slot, job.release_rows[slot], position / ROW_BEATS,
+                     position % ROW_BEATS, job.release_rows[slot] + RADIUS + 4));
+    else if (least_margin < 0 || position - due < least_margin)
+      least_margin = position - due;
+  endfunction
+
   function automatic void accept_word(logic [63:0] data, logic last);
     tb_frame     frame;
     tb_job       job;
     logic [63:0] expected;
+    int          position;
     words_taken++;
     if (frames_q.size() == 0) begin
       fail($sformatf("link word %h with no frame started", data));
@@ -322,6 +461,12 @@ module bse_engine_tb;
         end
       end else if (frame.received >= 2 * STORE_SLOTS)
         fail($sformatf("frame %0d: more than 64 records", frame.number));
+      if (frame.received % 2 == 0) begin
+        position = (frame == link_frame) ? link_row * ROW_BEATS + link_beat : -1;
+        frame.word_positions.push_back(position);
+        if (frame.records_known)
+          check_release(frame, job, frame.received / 2, position);
+      end
       frame.got.push_back(data);
       frame.received++;
       return;
@@ -486,6 +631,11 @@ module bse_engine_tb;
         end
       end
 
+      // input position before this edge
+      link_frame = frame_open ? current : null;
+      link_row   = row;
+      link_beat  = beat_in_row;
+
       // input transfer
       taken = offering && pix_ready === 1'b1;
       if (taken) begin
@@ -637,6 +787,253 @@ module bse_engine_tb;
 `endif
 
   // ==========================================================================
+  // Directed maxima
+  // ==========================================================================
+  // Frame builders as class methods, which the simulator compiles once rather
+  // than at every call
+  class maxima;
+
+    static function spot_t at(int row, int col, int s);
+      spot_t spot;
+      spot.row = row;
+      spot.col = col;
+      spot.s   = s;
+      return spot;
+    endfunction
+
+    // A single pixel gives a flat 5 x 5 plateau of box sums, and sensor-order
+    // ties put its candidate two rows above and two columns left of it
+    static function void add(bse_frame f, int band, spot_t spot);
+      f.add(spot.row + 2, 128 * band + spot.col + 2, spot.s);
+    endfunction
+
+    static function void from_words(ref logic [63:0] words[$], ref spot_t spots[$]);
+      spots.delete();
+      for (int k = 0; k + 1 < words.size(); k += 2)
+        spots.push_back(at(int'(words[k][55:47]), int'(words[k][46:38]), int'(words[k][37:16])));
+    endfunction
+
+    static function bit same(ref spot_t a[$], ref spot_t b[$]);
+      if (a.size() != b.size())
+        return 1'b0;
+      foreach (a[k])
+        if (a[k].row != b[k].row || a[k].col != b[k].col || a[k].s != b[k].s)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
+    static function string text(ref spot_t spots[$]);
+      string line;
+      line = "";
+      foreach (spots[k])
+        line = {line, $sformatf(" %0d/%0d/%0d", spots[k].row, spots[k].col, spots[k].s)};
+      return line;
+    endfunction
+
+    // Stream order: by row, then by column in the band's scan direction
+    static function bit stream_before(int band, spot_t a, spot_t b);
+      if (a.row != b.row)
+        return a.row < b.row;
+      return band_reverse_of(band) ? a.col > b.col : a.col < b.col;
+    endfunction
+
+    static function void stream_order(int band, ref spot_t spots[$]);
+      spot_t spot;
+      int    k;
+      for (int n = 1; n < spots.size(); n++) begin
+        spot = spots[n];
+        k    = n;
+        while (k > 0 && stream_before(band, spot, spots[k - 1])) begin
+          spots[k] = spots[k - 1];
+          k--;
+        end
+        spots[k] = spot;
+      end
+    endfunction
+
+    // Maxima 10 pixels apart, twelve a row from centre row 10 and band-local
+    // column 5, in stream order
+    static function void grid(bse_frame f, int band, int count, ref spot_t spots[$]);
+      spots.delete();
+      for (int n = 0; n < count; n++)
+        spots.push_back(at(10 + 10 * (n / 12), 5 + 10 * (n % 12), 1000));
+      foreach (spots[k])
+        add(f, band, spots[k]);
+      stream_order(band, spots);
+    endfunction
+
+    // 64 maxima take every slot. Then a stronger maximum 9 columns from the
+    // entry of the last row replaces its record, one apart from every entry is
+    // dropped, and a weaker one within the radius of two entries is discarded.
+    static function void cap(bse_frame f, int band, ref spot_t expected[$]);
+      spot_t stronger;
+      grid(f, band, 64, expected);
+      stronger = at(65, 44, 1500);
+      add(f, band, stronger);
+      add(f, band, at(65, 100, 1000));
+      add(f, band, at(69, 10, 900));
+      foreach (expected[k])
+        if (expected[k].row == 60 && expected[k].col == 35)
+          expected[k] = stronger;
+    endfunction
+
+    // Pixel maxima of the suppression rules in a frame of 140 rows, and the
+    // records that the rules give in slot order
+    static function void suppression(bse_frame f, int band, ref spot_t expected[$]);
+      spot_t spots[$];
+      spot_t row_120[$];
+      bit    reverse;
+      reverse = band_reverse_of(band);
+
+      // 9 and 10 columns apart, and equal S in one row
+      spots.push_back(at(10, 20, 1000));
+      spots.push_back(at(10, 29, 1200));
+      spots.push_back(at(10, 50, 1000));
+      spots.push_back(at(10, 60, 1200));
+      spots.push_back(at(10, 80, 1100));
+      spots.push_back(at(10, 89, 1100));
+
+      // 9 and 10 rows apart, equal S across rows, 9 rows and 9 columns
+      spots.push_back(at(30, 20, 1000));
+      spots.push_back(at(39, 20, 1200));
+      spots.push_back(at(30, 50, 1000));
+      spots.push_back(at(40, 50, 1200));
+      spots.push_back(at(30, 80, 1100));
+      spots.push_back(at(39, 71, 1100));
+      spots.push_back(at(30, 100, 1000));
+      spots.push_back(at(39, 109, 1200));
+
+      // 9 rows and 10 columns, 10 rows and 9 columns, a later weaker maximum
+      spots.push_back(at(60, 20, 1000));
+      spots.push_back(at(69, 30, 1200));
+      spots.push_back(at(60, 50, 1000));
+      spots.push_back(at(70, 59, 1200));
+      spots.push_back(at(60, 90, 1000));
+      spots.push_back(at(69, 81, 1200));
+      spots.push_back(at(60, 110, 1200));
+      spots.push_back(at(69, 110, 1000));
+
+      // within the radius of two entries, then a weaker maximum near each
+      spots.push_back(at(90, 30, 1000));
+      spots.push_back(at(90, 48, 1000));
+      spots.push_back(at(95, 39, 1500));
+      spots.push_back(at(98, 57, 900));
+      spots.push_back(at(98, 21, 900));
+
+      // nine in one row, the last in stream order without an entry, and a
+      // stronger maximum 9 columns past it
+      for (int k = 0; k < 9; k++)
+        row_120.push_back(at(120, 14 + 11 * k, 1000));
+      stream_order(band, row_120);
+      foreach (row_120[k])
+        spots.push_back(row_120[k]);
+      spots.push_back(reverse ? at(125, 5, 1500) : at(125, 111, 1500));
+      foreach (spots[k])
+        add(f, band, spots[k]);
+
+      expected.delete();
+      if (!reverse) begin
+        expected.push_back(at(10, 29, 1200));
+        expected.push_back(at(10, 50, 1000));
+        expected.push_back(at(10, 60, 1200));
+        expected.push_back(at(10, 80, 1100));
+        expected.push_back(at(39, 20, 1200));
+        expected.push_back(at(30, 50, 1000));
+        expected.push_back(at(30, 80, 1100));
+        expected.push_back(at(39, 109, 1200));
+        expected.push_back(at(40, 50, 1200));
+        expected.push_back(at(60, 20, 1000));
+        expected.push_back(at(60, 50, 1000));
+        expected.push_back(at(69, 81, 1200));
+        expected.push_back(at(60, 110, 1200));
+        expected.push_back(at(69, 30, 1200));
+        expected.push_back(at(70, 59, 1200));
+        expected.push_back(at(95, 39, 1500));
+        expected.push_back(at(90, 48, 1000));
+        expected.push_back(at(98, 21, 900));
+      end else begin
+        expected.push_back(at(10, 80, 1100));
+        expected.push_back(at(10, 60, 1200));
+        expected.push_back(at(10, 50, 1000));
+        expected.push_back(at(10, 29, 1200));
+        expected.push_back(at(39, 109, 1200));
+        expected.push_back(at(30, 80, 1100));
+        expected.push_back(at(30, 50, 1000));
+        expected.push_back(at(39, 20, 1200));
+        expected.push_back(at(40, 50, 1200));
+        expected.push_back(at(60, 110, 1200));
+        expected.push_back(at(69, 81, 1200));
+        expected.push_back(at(60, 50, 1000));
+        expected.push_back(at(60, 20, 1000));
+        expected.push_back(at(69, 30, 1200));
+        expected.push_back(at(70, 59, 1200));
+        expected.push_back(at(95, 39, 1500));
+        expected.push_back(at(90, 30, 1000));
+        expected.push_back(at(98, 57, 900));
+      end
+      foreach (row_120[k])
+        expected.push_back(row_120[k]);
+      expected.push_back(spots[$]);
+    endfunction
+
+    // One pixel every ten columns of a row: maxima at sensor columns 8 to 508.
+    // The pixel at column 0 makes none, because the box sum left of column 0
+    // holds it too.
+    static function void spaced_row(bse_frame f, int row);
+      for (int c = 0; c <= 511; c += 10)
+        f.add(row, c, 2000);
+    endfunction
+
+    static function int spaced_row_records(int band);
+      int counts[4];
+      counts = '{12, 13, 13, 13};
+      return counts[band];
+    endfunction
+
+    // Maxima at every other column of a row, all of equal S. A forward band
+    // keeps one in ten columns until the 7 entries are taken and then every
+    // one. A reversed band meets each maximum after its right neighbour,
+    // which it beats on the tie, so one record moves down to the band's first
+    // maximum.
+    static function int dense_row_records(int band);
+      int counts[4];
+      counts = '{34, 1, 36, 1};
+      return counts[band];
+    endfunction
+
+  endclass
+
+  // Records of a received frame against spots in slot order
+  function automatic void check_spots(tb_frame frame, ref spot_t expected[$], input int drops,
+                                      string label);
+    spot_t got[$];
+    if (frame == null) begin
+      fail($sformatf("%s: frame not received", label));
+      return;
+    end
+    maxima::from_words(frame.got, got);
+    check(maxima::same(got, expected) && frame.trailer[6:0] == 7'(expected.size()) &&
+          frame.trailer[22:7] == 16'(drops),
+          $sformatf("%s: records (row/col/S)%s, %0d drops; expected%s, %0d drops", label,
+                    maxima::text(got), frame.trailer[22:7], maxima::text(expected), drops));
+  endfunction
+
+  // The model's records of a frame against spots in slot order
+  function automatic void check_model_spots(bse_frame f, int band, int threshold,
+                                            ref spot_t expected[$], input int drops,
+                                            string label);
+    logic [63:0] words[$];
+    logic [63:0] trailer;
+    spot_t       got[$];
+    engine_records(f, band, threshold, words, trailer);
+    maxima::from_words(words, got);
+    check(maxima::same(got, expected) && trailer[6:0] == 7'(expected.size()) &&
+          trailer[22:7] == 16'(drops),
+          $sformatf("%s: records (row/col/S)%s, %0d drops; expected%s, %0d drops", label,
+                    maxima::text(got), trailer[22:7], maxima::text(expected), drops));
+  endfunction
+
+  // ==========================================================================
   // Stimulus helpers
   // ==========================================================================
   task automatic wait_cycles(int count);
@@ -688,6 +1085,8 @@ module bse_engine_tb;
     tb_job       job;
     logic [63:0] words[$];
     logic [63:0] trailer;
+    int          count;
+    int          drops;
     job               = new();
     job.frame         = frame;
     job.band          = band;
@@ -698,6 +1097,9 @@ module bse_engine_tb;
       engine_records(frame, band, threshold, words, trailer);
       job.words          = words;
       job.trailer_fields = trailer;
+      if (!store_rules::agree(job, count, drops))
+        fail($sformatf("job %0d: store rules give %0d records and %0d drops, the model %0d and %0d",
+                       jobs.size(), count, drops, trailer[6:0], trailer[22:7]));
     end
     jobs.push_back(job);
     return jobs.size() - 1;
@@ -718,13 +1120,6 @@ module bse_engine_tb;
     cfg_change_cycle = cycle;
     wait_cycles(6);
   endtask
-
-  // Records of one row of maxima at every other column, by band
-  function automatic int row_records(int band);
-    int counts[4];
-    counts = '{62, 64, 64, 63};
-    return counts[band];
-  endfunction
 
   // Beats of a frame. cut_row stops the frame after cut_beat beats of that row;
   // short_row ends that row early with pix_eol; no_eol_row drops pix_eol on beat 66.
@@ -965,6 +1360,7 @@ module bse_engine_tb;
     logic signed [22:0] y;
     fit_cfg_t           cfg;
     cand_t              found[$];
+    spot_t              spots[$];
     int                 rows_q[$];
     int                 cols_q[$];
     int                 sums_q[$];
@@ -1059,12 +1455,22 @@ module bse_engine_tb;
     engine_records(f, 2, 100, words, trailer);
     check(words.size() == 0 && trailer == 64'd0, "model band 2 sees no pixel of band 1");
 
-    // cap of 64 and the drop count
+    // cap of 64 and the drop count: six rows of 13 maxima 10 columns apart
     f = new_frame();
-    add_peak_row(f, 100, 0, 511, 1000);
-    add_peak_row(f, 300, 0, 511, 1000);
+    for (int n = 0; n < 6; n++)
+      maxima::spaced_row(f, 100 + 10 * n);
     engine_records(f, 2, 1500, words, trailer);
-    check(words.size() == 128 && trailer == {41'h0, 16'd64, 7'd64}, "model cap and drop count");
+    check(words.size() == 128 && trailer == {41'h0, 16'd14, 7'd64}, "model cap and drop count");
+
+    // suppression rules and the cap with a replacement, in every band
+    for (int b = 0; b < 4; b++) begin
+      f = new_frame(140);
+      maxima::suppression(f, b, spots);
+      check_model_spots(f, b, 500, spots, 0, $sformatf("model suppression band %0d", b));
+      f = new_frame();
+      maxima::cap(f, b, spots);
+      check_model_spots(f, b, 500, spots, 1, $sformatf("model cap with a replacement band %0d", b));
+    end
 
     // fit: exact 40-pixel square lattice, default settings
     cfg.origin_x = 24'sd1048576;
@@ -1259,20 +1665,31 @@ module bse_engine_tb;
   // ==========================================================================
   // Test: one record a cycle (DR-1)
   // ==========================================================================
+  // Rows of maxima 10 columns apart: one row, six rows that overflow the
+  // store, and four rows ending on centre row 508. The row of maxima at every
+  // other column still makes a candidate each cycle, most of them suppressed.
   task automatic test_burst(int band);
     bse_frame f;
     int       job_index[6];
+    int       per_row;
+    int       due;
     tb_frame  frame;
+    per_row = maxima::spaced_row_records(band);
     reset_engine(band, 4);
     for (int n = 0; n < 6; n++) begin
       f = new_frame();
       case (n)
-        0: add_peak_row(f, 200, 0, 511, 1000);
+        0: maxima::spaced_row(f, 200);
         1: begin
-          add_peak_row(f, 100, 0, 511, 1000);
-          add_peak_row(f, 300, 0, 511, 1000);
+          for (int k = 0; k < 3; k++) begin
+            maxima::spaced_row(f, 100 + 10 * k);
+            maxima::spaced_row(f, 300 + 10 * k);
+          end
         end
-        2: add_peak_row(f, 510, 0, 511, 1000);
+        2: begin
+          for (int k = 0; k < 4; k++)
+            maxima::spaced_row(f, 480 + 10 * k);
+        end
         3: add_peak_row(f, 5, 0, 511, 1000);
         default: random_pattern(f);
       endcase
@@ -1290,25 +1707,139 @@ module bse_engine_tb;
       $display("burst: frame after the last-row burst took %0d cycles",
                sof_cycles[4] - sof_cycles[3]);
     frame = find_done(job_index[0]);
-    check(frame != null && frame.trailer[6:0] == 7'(row_records(band)) &&
-          frame.trailer[22:7] == 16'd0, "burst: records of one row");
+    check(frame != null && frame.trailer[6:0] == 7'(per_row) && frame.trailer[22:7] == 16'd0,
+          "burst: records of one row");
+
+    // with the link idle, the first record of row 198 leaves while the frame
+    // is open, once a beat of input row 211 has gone in
+    due = (198 + RADIUS + 4) * ROW_BEATS + 1;
+    if (frame == null || frame.word_positions.size() == 0)
+      fail("burst: no record of row 198 sent");
+    else if (frame.word_positions[0] < 0)
+      fail("burst: first record of row 198 sent after the last beat of its frame");
+    else begin
+      check(frame.word_positions[0] >= due,
+            $sformatf("burst: first record of row 198 sent at input row %0d beat %0d",
+                      frame.word_positions[0] / ROW_BEATS, frame.word_positions[0] % ROW_BEATS));
+      $display("burst: first record of row 198 sent at input row %0d beat %0d, %0d beats after due",
+               frame.word_positions[0] / ROW_BEATS, frame.word_positions[0] % ROW_BEATS,
+               frame.word_positions[0] - due);
+    end
     frame = find_done(job_index[2]);
-    check(frame != null && frame.trailer[6:0] == 7'(row_records(band)) &&
-          frame.trailer[22:7] == 16'd0 && count_row(frame, 508) == row_records(band),
+    check(frame != null && frame.trailer[6:0] == 7'(4 * per_row) &&
+          frame.trailer[22:7] == 16'd0 && count_row(frame, 508) == per_row,
           "burst: records of row 508");
     frame = find_done(job_index[1]);
     check(frame != null && frame.trailer[6:0] == 7'd64 &&
-          frame.trailer[22:7] == 16'(2 * row_records(band) - 64),
-          "burst: two rows give 64 records and drops");
+          frame.trailer[22:7] == 16'(6 * per_row - 64),
+          "burst: six rows give 64 records and drops");
   endtask
 
   // ==========================================================================
   // Test: low dose (DR-6) and the record cap
   // ==========================================================================
+  // Records of a frame given to their nearest disk centre. A record farther
+  // than 10 pixels from every centre fails.
+  function automatic void records_per_disk(tb_frame frame, ref real cx[$], ref real cy[$],
+                                           ref int per_disk[$], input string label);
+    int  rows_q[$];
+    int  cols_q[$];
+    int  sums_q[$];
+    int  nearest;
+    real best;
+    real distance;
+    per_disk.delete();
+    foreach (cx[n])
+      per_disk.push_back(0);
+    record_positions(frame, rows_q, cols_q, sums_q);
+    foreach (rows_q[k]) begin
+      best    = 1.0e9;
+      nearest = -1;
+      foreach (cx[n]) begin
+        distance = (cols_q[k] - cx[n]) ** 2 + (rows_q[k] - cy[n]) ** 2;
+        if (distance < best) begin
+          best    = distance;
+          nearest = n;
+        end
+      end
+      check(best <= 100.0, $sformatf("%s: record at row %0d col %0d far from a disk", label,
+                                     rows_q[k], cols_q[k]));
+      if (best <= 100.0)
+        per_disk[nearest]++;
+    end
+  endfunction
+
+  // Square lattice: fewer than 64 records and no drop, 1 to most records on
+  // each disk whose window stays inside the band and the frame, and when
+  // mean_limit is above 0, at most that many records a disk over the disks
+  // whose window stays inside the sensor and that reach into the band
+  function automatic void check_lattice(tb_frame frame, int band, real spacing, real ox, real oy,
+                                        int radius, int most, real mean_limit, string label);
+    real cx[$];
+    real cy[$];
+    int  index_i[$];
+    int  index_j[$];
+    int  per_disk[$];
+    int  rows;
+    int  enclosed;
+    int  fewest;
+    int  largest;
+    int  reaching;
+    int  records;
+    real low;
+    real high;
+    real mean;
+    if (frame == null) begin
+      fail($sformatf("%s: frame not received", label));
+      return;
+    end
+    check(frame.trailer[6:0] < 7'd64 && frame.trailer[22:7] == 16'd0,
+          $sformatf("%s: %0d records and %0d drops, expected fewer than 64 and none", label,
+                    frame.trailer[6:0], frame.trailer[22:7]));
+    rows = jobs[frame.job].frame.rows;
+    lattice_points(spacing, 0.0, 0.0, spacing, ox, oy, radius, rows, cx, cy, index_i, index_j);
+    records_per_disk(frame, cx, cy, per_disk, label);
+    low      = 128.0 * band;
+    high     = low + 127.0;
+    enclosed = 0;
+    fewest   = 1000;
+    largest  = 0;
+    reaching = 0;
+    records  = 0;
+    foreach (cx[n]) begin
+      if (cx[n] >= low + radius + 3 && cx[n] <= high - radius - 3 && cy[n] >= radius + 3 &&
+          cy[n] <= rows - radius - 4) begin
+        enclosed++;
+        check(per_disk[n] >= 1 && per_disk[n] <= most,
+              $sformatf("%s: disk at col %0.1f row %0.1f has %0d records, outside 1 to %0d", label,
+                        cx[n], cy[n], per_disk[n], most));
+        if (per_disk[n] < fewest)
+          fewest = per_disk[n];
+        if (per_disk[n] > largest)
+          largest = per_disk[n];
+      end
+      if (cx[n] + radius >= low && cx[n] - radius <= high && cx[n] >= radius + 3 &&
+          cx[n] <= 508 - radius && cy[n] >= radius + 3 && cy[n] <= rows - radius - 4) begin
+        reaching++;
+        records += per_disk[n];
+      end
+    end
+    mean = (reaching > 0) ? real'(records) / reaching : 0.0;
+    check(enclosed > 0 && reaching > 0, $sformatf("%s: no disk inside the band", label));
+    if (mean_limit > 0.0)
+      check(mean <= mean_limit, $sformatf("%s: %0d records on %0d disks, above %0.2f a disk",
+                                          label, records, reaching, mean_limit));
+    $display("%s: %0d records, %0d to %0d on each of %0d disks in the band, %0.3f a disk on %0d",
+             label, frame.trailer[6:0], fewest, largest, enclosed, mean, reaching);
+  endfunction
+
   task automatic test_lowdose(int band);
     bse_frame f;
-    int       job_index[4];
+    int       job_index[7];
     tb_frame  frame;
+    spot_t    grid_64[$];
+    spot_t    grid_65[$];
+    spot_t    capped[$];
     int       rows_q[$];
     int       cols_q[$];
     int       sums_q[$];
@@ -1318,83 +1849,82 @@ module bse_engine_tb;
     int       index_j[$];
     int       per_disk[$];
     int       disks;
-    int       nearest;
-    real      best;
-    real      distance;
+    real      base;
     reset_engine(band, 4);
+    base = 128.0 * band;
 
+    // sparse lattice and the 40-pixel lattice of the study
     f = new_frame();
     make_pattern(f, seed, 64.0, 0.0, 0.0, 170.0, 160.0, 100.0, 8, 20, 1);
     job_index[0] = add_job(f, band, 490, 1'b1, 1'b0);
     send_frame(job_index[0]);
-
     f = new_frame();
     make_low_dose(f, seed);
     job_index[1] = add_job(f, band, 490, 1'b1, 1'b0);
     send_frame(job_index[1]);
 
-    for (int n = 2; n < 4; n++) begin
-      f = new_frame();
-      add_peak_row(f, 250, 0, 511, 300);
-      for (int extra = 0; extra < 64 - row_records(band) + n - 2; extra++)
-        f.add(330 + 10 * extra, 128 * band + 60, 600);
-      job_index[n] = add_job(f, band, 490, 1'b1, 1'b0);
-      send_frame(job_index[n]);
-    end
+    // Smallest spacings: radius-8 disks 20 pixels apart at low dose, radius-4
+    // disks 12 apart at 300 counts. The lattice origins lie off the frame, so
+    // that no disk is the brighter direct beam.
+    f = new_frame(100);
+    make_pattern(f, seed + 1, 20.0, 0.0, 0.0, 20.0, base - 386.0, -385.0, 8, 20, 1, 100);
+    job_index[2] = add_job(f, band, 490, 1'b1, 1'b1);
+    send_frame(job_index[2]);
+    f = new_frame(50);
+    make_pattern(f, seed + 2, 12.0, 0.0, 0.0, 12.0, base - 352.0, -352.0, 4, 300, 2, 50);
+    job_index[3] = add_job(f, band, 600, 1'b1, 1'b1);
+    send_frame(job_index[3]);
+
+    // exactly 64 and 65 maxima 10 pixels apart, and the cap with a replacement
+    f = new_frame();
+    maxima::grid(f, band, 64, grid_64);
+    job_index[4] = add_job(f, band, 490, 1'b1, 1'b0);
+    send_frame(job_index[4]);
+    f = new_frame();
+    maxima::grid(f, band, 65, grid_65);
+    job_index[5] = add_job(f, band, 490, 1'b1, 1'b0);
+    send_frame(job_index[5]);
+    f = new_frame();
+    maxima::cap(f, band, capped);
+    job_index[6] = add_job(f, band, 490, 1'b1, 1'b0);
+    send_frame(job_index[6]);
     wait_drained();
 
-    // candidates per disk in the sparse frame
+    // records per disk in the sparse frame
     frame = find_done(job_index[0]);
     check(frame != null, "lowdose: sparse frame received");
     if (frame != null) begin
-      record_positions(frame, rows_q, cols_q, sums_q);
       lattice_points(64.0, 0.0, 0.0, 170.0, 160.0, 100.0, 8, 512, cx, cy, index_i, index_j);
-      per_disk.delete();
-      foreach (cx[n])
-        per_disk.push_back(0);
-      foreach (rows_q[k]) begin
-        best    = 1.0e9;
-        nearest = -1;
-        foreach (cx[n]) begin
-          distance = (cols_q[k] - cx[n]) ** 2 + (rows_q[k] - cy[n]) ** 2;
-          if (distance < best) begin
-            best    = distance;
-            nearest = n;
-          end
-        end
-        check(best <= 100.0, $sformatf("lowdose: candidate at row %0d col %0d far from a disk",
-                                       rows_q[k], cols_q[k]));
-        if (best <= 100.0)
-          per_disk[nearest]++;
-      end
+      records_per_disk(frame, cx, cy, per_disk, "lowdose");
       disks = 0;
       foreach (cx[n])
         if (cx[n] >= 128 * band + 8 && cx[n] <= 128 * band + 119 && cy[n] > 0.0 &&
             cy[n] < 512.0) begin
           disks++;
-          check(per_disk[n] >= 1 && per_disk[n] <= 15,
-                $sformatf("lowdose: disk at %0.1f, %0.1f has %0d candidates, outside 1 to 15",
+          check(per_disk[n] >= 1 && per_disk[n] <= 3,
+                $sformatf("lowdose: disk at %0.1f, %0.1f has %0d records, outside 1 to 3",
                           cx[n], cy[n], per_disk[n]));
-          $display("lowdose: disk at col %0.1f row %0.1f: %0d candidates", cx[n], cy[n],
+          $display("lowdose: disk at col %0.1f row %0.1f: %0d records", cx[n], cy[n],
                    per_disk[n]);
         end
       check(disks == 6, $sformatf("lowdose: %0d disks in the band, expected 6", disks));
       check(frame.trailer[22:7] == 16'd0, "lowdose: sparse frame dropped records");
     end
 
-    // the lattice frame overflows the store
-    frame = find_done(job_index[1]);
-    check(frame != null && frame.trailer[6:0] == 7'd64 && frame.trailer[22:7] > 16'd0,
-          "lowdose: lattice frame keeps 64 records and counts drops");
-    if (frame != null)
-      $display("lowdose: lattice frame kept %0d records, dropped %0d", frame.trailer[6:0],
-               frame.trailer[22:7]);
-    frame = find_done(job_index[2]);
-    check(frame != null && frame.trailer[6:0] == 7'd64 && frame.trailer[22:7] == 16'd0,
-          "lowdose: exactly 64 candidates");
-    frame = find_done(job_index[3]);
-    check(frame != null && frame.trailer[6:0] == 7'd64 && frame.trailer[22:7] == 16'd1,
-          "lowdose: 65 candidates drop one");
+    // lattices and the cap
+    check_lattice(find_done(job_index[1]), band, 40.0, 256.0, 256.0, 8, 2, 1.2,
+                  "lowdose: lattice frame");
+    check_lattice(find_done(job_index[2]), band, 20.0, base - 386.0, -385.0, 8, 2, 0.0,
+                  "lowdose: radius 8 at 20 pixels");
+
+    // Ten disks a row overfill the table of 7 entries, so a disk whose
+    // candidates all find it full can keep two records
+    check_lattice(find_done(job_index[3]), band, 12.0, base - 352.0, -352.0, 4, 2, 0.0,
+                  "lowdose: radius 4 at 12 pixels");
+    check_spots(find_done(job_index[4]), grid_64, 0, "lowdose: exactly 64 candidates");
+    void'(grid_65.pop_back());
+    check_spots(find_done(job_index[5]), grid_65, 1, "lowdose: 65 candidates drop one");
+    check_spots(find_done(job_index[6]), capped, 1, "lowdose: a replacement with 64 slots taken");
   endtask
 
   // ==========================================================================
@@ -1564,7 +2094,7 @@ module bse_engine_tb;
     for (int i = 0; i < 5; i++) begin
       f.add(last_row, base + 2 + 10 * i, values[i]);
       f.add(5, base + 60 + 10 * i, values[i]);
-      f.add(last_row, base + 80 + 9 * i, values[i]);
+      f.add(last_row, base + 80 + 11 * i, values[i]);
     end
     add_disk(f, base + 64.0, 200.0, 3, 200);
     add_disk(f, base + 70.0, last_row - 4.0, 3, 100);
@@ -1738,7 +2268,11 @@ module bse_engine_tb;
   // ==========================================================================
   // Test: band direction, tie rule and edge rule
   // ==========================================================================
-  // Pairs of equal pixels around every seam, single pixels at the edges
+  // Pairs of equal pixels around every seam, plateaus across them, single
+  // pixels at the sensor edges and beside each seam. Candidates of
+  // neighbouring structures lie at least 10 rows apart, so that no record
+  // suppresses another. A 2 x 4 plateau's candidate lies a row above it,
+  // hence the 11 rows after each 3 x 3 plateau.
   task automatic seam_pattern(bse_frame f);
     int seams[3];
     int r;
@@ -1751,20 +2285,20 @@ module bse_engine_tb;
       end
     foreach (seams[i]) begin
       add_plateau(f, r, seams[i] - 1, 3, 3, 600);
-      r += 10;
+      r += 11;
       add_plateau(f, r, seams[i] - 2, 2, 4, 600);
       r += 10;
     end
     for (int c = 0; c <= 5; c++) begin
       f.add(r, c, 800);
       f.add(r, 511 - c, 800);
-      r += 8;
+      r += 10;
     end
-    foreach (seams[i])
-      for (int c = seams[i] - 5; c <= seams[i] + 4; c++) begin
-        f.add(r, c, 800);
-        r += 7;
-      end
+    for (int c = -5; c <= 4; c++) begin
+      foreach (seams[i])
+        f.add(r, seams[i] + c, 800);
+      r += 10;
+    end
     add_disk(f, 1.0, 480.0, 4, 300);
     add_disk(f, 510.0, 480.0, 4, 300);
     add_disk(f, 300.0, 505.0, 4, 300);
@@ -1790,8 +2324,11 @@ module bse_engine_tb;
     bse_frame seam_frame;
     bse_frame row_frame;
     bse_frame one_row;
+    bse_frame directed;
+    spot_t    expected[$];
     int       seam_job[4];
     int       row_job[4];
+    int       directed_job[4];
     tb_frame  frame;
     int       rows_q[$];
     int       cols_q[$];
@@ -1800,28 +2337,43 @@ module bse_engine_tb;
     int       all_cols[$];
     int       seams[3];
     int       r;
-    int       expected_row_records[4];
+    int       dense;
+    int       spaced;
     seams = '{128, 256, 384};
-    expected_row_records = '{62, 64, 64, 63};
     bubble_rate = 0.05;
     seam_frame = new_frame();
     seam_pattern(seam_frame);
     row_frame = new_frame(40);
     add_peak_row(row_frame, 20, 0, 511, 1000);
+    maxima::spaced_row(row_frame, 32);
     one_row = new_frame(1);
 
     for (int b = 0; b < 4; b++) begin
+      directed = new_frame(140);
+      maxima::suppression(directed, b, expected);
       reset_engine(b, 2 + b);
       seam_job[b] = add_job(seam_frame, b, 500, 1'b1, 1'b0);
       send_frame(seam_job[b]);
       row_job[b] = add_job(row_frame, b, 1500, 1'b1, 1'b1);
       send_frame(row_job[b]);
+      directed_job[b] = add_job(directed, b, 500, 1'b1, 1'b1);
+      send_frame(directed_job[b]);
       send_frame(add_job(one_row, b, 1500, 1'b1, 1'b1));
       wait_drained();
+
+      // rows of maxima at every other column and 10 columns apart
       frame = find_done(row_job[b]);
-      check(frame != null && int'(frame.trailer[6:0]) == expected_row_records[b],
-            $sformatf("bands: band %0d row of maxima gave %0d records, expected %0d", b,
-                      frame == null ? -1 : int'(frame.trailer[6:0]), expected_row_records[b]));
+      dense  = maxima::dense_row_records(b);
+      spaced = maxima::spaced_row_records(b);
+      check(frame != null && count_row(frame, 18) == dense && count_row(frame, 30) == spaced &&
+            int'(frame.trailer[6:0]) == dense + spaced && frame.trailer[22:7] == 16'd0,
+            $sformatf("bands: band %0d rows of maxima gave %0d and %0d records, expected %0d, %0d",
+                      b, count_row(frame, 18), count_row(frame, 30), dense, spaced));
+
+      // suppression rules, in slot order
+      check_spots(find_done(directed_job[b]), expected, 0,
+                  $sformatf("bands: suppression in band %0d", b));
+
       frame = find_done(seam_job[b]);
       if (frame != null) begin
         record_positions(frame, rows_q, cols_q, sums_q);
@@ -1847,7 +2399,7 @@ module bse_engine_tb;
             count_in(all_rows, all_cols, r - 2, r + 4, 0, 511) == 1,
             $sformatf("bands: 3 x 3 plateau across seam %0d gave %0d candidates", seams[i],
                       count_in(all_rows, all_cols, r - 2, r + 4, 0, 511)));
-      r += 10;
+      r += 11;
       check(count_at(all_rows, all_cols, r - 1, seams[i] - 1, seams[i] - 1) == 1 &&
             count_in(all_rows, all_cols, r - 2, r + 3, 0, 511) == 1,
             $sformatf("bands: 2 x 4 plateau across seam %0d gave %0d candidates", seams[i],
@@ -1863,15 +2415,17 @@ module bse_engine_tb;
             count_in(all_rows, all_cols, r - 2, r + 2, 448, 511) == int'(c >= 1) &&
             count_at(all_rows, all_cols, r - 2, 509 - c, 509 - c) == int'(c >= 1),
             $sformatf("bands: edge pixels at columns %0d and %0d", c, 511 - c));
-      r += 8;
+      r += 10;
     end
-    foreach (seams[i])
-      for (int c = seams[i] - 5; c <= seams[i] + 4; c++) begin
-        check(count_at(all_rows, all_cols, r - 2, c - 2, c - 2) == 1 &&
-              count_in(all_rows, all_cols, r - 2, r + 2, 0, 511) == 1,
-              $sformatf("bands: pixel at column %0d near seam %0d", c, seams[i]));
-        r += 7;
-      end
+    for (int c = -5; c <= 4; c++) begin
+      foreach (seams[i])
+        check(count_at(all_rows, all_cols, r - 2, seams[i] + c - 2, seams[i] + c - 2) == 1,
+              $sformatf("bands: pixel at column %0d near seam %0d", seams[i] + c, seams[i]));
+      check(count_in(all_rows, all_cols, r - 2, r + 2, 0, 511) == 3,
+            $sformatf("bands: pixels at offset %0d from the seams gave %0d candidates", c,
+                      count_in(all_rows, all_cols, r - 2, r + 2, 0, 511)));
+      r += 10;
+    end
   endtask
 
   // ==========================================================================
@@ -2010,13 +2564,14 @@ module bse_engine_tb;
       bright_lanes = '{0, 0};
       planted.delete();
 
-      // cones in 40-row frames, five rows of ten, every row position and both lanes
+      // cones in 50-row frames, five rows of ten 10 rows apart, every row
+      // position and both lanes
       for (int m = 0; m < 2; m++) begin
-        f = new_frame(40);
+        f = new_frame(50);
         cones.delete();
         for (int j = 0; j < 5; j++)
           for (int i = 0; i < 10; i++) begin
-            r    = 3 + m + 8 * j;
+            r    = 3 + m + 10 * j;
             c    = 128 * bands[n] + 8 + 5 * m + 11 * i;
             peak = ((i + j + m) % 3 == 0) ? 65535 : rng.range(32768, 65535);
             add_cone(f, r, c, peak, rng.range(60, peak / 18));
@@ -2262,6 +2817,11 @@ module bse_engine_tb;
     holds_empty      = 0;
     hold_cycles      = 0;
     longest_hold     = 0;
+    link_frame       = null;
+    link_row         = 0;
+    link_beat        = 0;
+    release_checks   = 0;
+    least_margin     = -1;
     clear_tracking();
 
     if (!$value$plusargs("test=%s", test_name))
@@ -2323,6 +2883,9 @@ module bse_engine_tb;
              words_taken, cycle);
     $display("%s: %0d frame starts held (%0d mid-row, %0d freed at once), %0d cycles, longest %0d",
              test_name, holds, holds_mid_row, holds_empty, hold_cycles, longest_hold);
+    if (release_checks > 0)
+      $display("%s: %0d held records sent in their open frame, the earliest %0d beats after due",
+               test_name, release_checks, least_margin);
     finish_run();
   end
 
