@@ -207,3 +207,40 @@ SR-5   A ring reset during an update loads a     high      The shadow is not res
                                                            update is lost with the sticky flags that it
                                                            cleared, as 5.5 states.
 =====  ========================================  ========  ==============================================  ========================================
+
+3 Review of the suppression
+===========================
+
+The suppression table of specification 3.6, added for DR-6 in release 1.2,
+changes the engine's architecture, so it was reviewed in the same way by a
+reader who had no part in it. The reader worked frame boundaries (a
+candidate in the close cycle, early and held frame starts, one-row and
+40-row frames, back-to-back frames, a reset in mid-frame), the reader's
+floor against the store's count, its rewind under ``cand_ready``
+back-pressure, the slot counter at the cap, the row count-down under input
+gaps, reversed bands and ties, and a random stress of tied S and capped
+frames, and found the RTL and the reference model in agreement throughout.
+The findings below concern the rule as the specification first stated it.
+The following table gives them.
+
+=====  ========================================  ========  ==============================================  ========================================
+ID     Failing case                              Severity  Fix, or reason for none                         Covered by
+=====  ========================================  ========  ==============================================  ========================================
+RS-1   A row of equal maxima at every other      medium    The rule is kept and 3.6 now states it: in a    ``bse_engine_tb +test=bands`` (34, 1, 36
+       column gives 34, 1, 36 and 1 records in             forward band the 7 entries fill within 70       and 1 records from the dense row, 12,
+       bands 0 to 3, against the "one record               columns and later maxima keep their records,    13, 13 and 13 from a row 10 apart)
+       per 10 columns" that 3.6 first claimed.             and in a reversed band each later maximum wins
+                                                           the tie and moves the entry. The runs that
+                                                           fill the store space maxima 10 apart.
+RS-2   56 maxima down one column, 8 rows apart   medium    Kept, and stated in 3.6. An entry that stays    ``tests/dr6_study.sh +anchored`` (the
+       with rising S, give one record: a                   at the first candidate of its slot bounds the   variant's figures),
+       replacing candidate moves its entry, so             merged region, but gives 1.30 to 1.35 records   ``bse_engine_tb +test=lowdose`` (disks
+       suppression follows a chain.                        per low-dose disk, above the 1.2 that DR-6      at the smallest spacings keep their
+                                                           needs. Disks at 20 pixels or more for radius    records). No bench run holds a streak.
+                                                           8 are not affected, since each entry stays on
+                                                           its own disk's candidates.
+RS-3   A record in slot 1 far from a held slot   low       3.6 now says that a slot is read once no entry  Every run of ``bse_engine_tb`` (no held
+       0 leaves at input row 461 rather than               holds it or any lower slot. Nothing is lost,    record, nor one behind a lower held
+       about 24, behind the held slot: reads go            and the records wait at most until their        slot, reaches the link before the input
+       in slot order.                                      frame closes.                                   reaches its row plus 13)
+=====  ========================================  ========  ==============================================  ========================================
