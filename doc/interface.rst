@@ -324,10 +324,14 @@ never change while the engine runs.
 5.3 Candidate link
 ------------------
 
-The engine keeps the first 64 candidates of each frame in stream order and
-sends them in that order, each as word 0 then word 1, followed by the frame's
-trailer with ``cand_last`` at 1. Frames are sent in order. Records can be sent
-while their frame is still open. The trailer is sent once the frame is closed.
+The engine keeps up to 64 records of each frame and sends them in slot
+order, each as word 0 then word 1, followed by the frame's trailer with
+``cand_last`` at 1. A candidate within 9 pixels of a held record is
+discarded or replaces that record (specification 3.6), so a slot holds the
+strongest candidate of its neighbourhood and the slots are in the order in
+which they were first taken. Frames are sent in order. A record can be sent
+while its frame is still open, once no later candidate can replace it or a
+lower slot. The trailer is sent once the frame is closed.
 ``cand_data`` and ``cand_last`` do not change while ``cand_valid`` is 1 and
 ``cand_ready`` is 0. ``cand_valid`` is 0 during reset and for two cycles
 after its release.
