@@ -132,6 +132,34 @@ records. The sink stores it in the bank unchanged and refine never reads it
 depends on it. The engine's own testbench checks that field in every record,
 and kills the same change in 11 of its 12 runs.
 
+Top mutant 10 (``!trailer_done`` stuck at 1 in the sink's ``pending_next``)
+is equivalent at every output and every register. It changes ``pending_next``
+only in a cycle in which ``trailer_done`` is 1. In that cycle ``count_next``
+has already moved to the next frame's parity while the sorter still collects
+the frame just ended (specification 4.3), so the sorter-parity term of
+``ready_next`` is 0 and ``cand_ready`` is 0 in both. The top bench now checks
+the four conditions of specification 4.2 whenever a sink's ``cand_ready`` is
+1 (under ``DUT_CHECKS``). Forcing the sorter-parity term or the refine-grant
+term of ``ready_next`` fails all 12 runs there, forcing the key-FIFO term
+fails 2 of them, and mutant 10 passes every run with link traces identical
+to the design's. The bank-release term cannot fail alone, because the pulse
+that copies the peak list out also releases the bank half.
+
+With the suppression table of release 1.2, the top's draw (sign-off's
+``mutants`` at commit fa83035, 27 of 30 and 16 of 20 caught) had two
+survivors in ``bse_suppress`` of engine 2. Mutant 31 (``~live[4]`` inverted
+in the lowest-free search, so a new record may take a live entry 4) needs 5
+live entries, which no top run reaches; the engine bench kills it in 7 of its
+12 runs (the records of a full table in ``bands``, ``lowdose`` and the release
+check in every run). Mutant 30 (``take_new`` inverted where a new entry takes
+its slot) is equivalent on every reachable state and passes all 12 engine
+runs. With it, the lowest free entry copies the next slot in every cycle
+without a new record, and misses it only in a cycle with one. The lowest free
+entry changes only at a row end or a frame's close, and no candidate comes in
+the 3 beats after a row end or for 400 cycles after a close. Two new records
+in consecutive cycles lie within 3 columns, so the second finds the first's
+entry, or the table was full and no entry takes a slot.
+
 5 Not checked
 =============
 
