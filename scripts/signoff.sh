@@ -92,7 +92,7 @@ light_lane() {
   step handoff       make --no-print-directory handoff
   step banned_engine make --no-print-directory banned-engine BANNED_ENGINE_NETLIST="$PWD/build/eco/engine/final/bse_engine.v"
   step banned_top    make --no-print-directory banned-top BANNED_TOP_NETLIST="$PWD/build/eco/top/final/bse_top.v"
-  step eco_frozen    bash -c "make --no-print-directory eco-frozen && git diff --exit-code signoff/bse_top_eco_frozen.toml"
+  step eco_frozen    bash -c "make --no-print-directory eco-frozen && git diff --exit-code signoff/bse_top_eco_frozen.toml signoff/bse_engine_eco_frozen.toml"
 
   step flat_timing   make --no-print-directory flat-timing
   step idle_power    make --no-print-directory idle-power

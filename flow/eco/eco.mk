@@ -247,10 +247,13 @@ handoff: eco-engine eco-top
 # the ECO changed, so it follows the layouts. The file is committed, and a
 # stale one fails sign-off's frozen check.
 .PHONY: eco-frozen
-eco-frozen: $(ECO_TOP_FINAL)/bse_top.def
+eco-frozen: $(ECO_TOP_FINAL)/bse_top.def $(ECO_ENGINE_FINAL)/bse_engine.def
 	python3 $(ECO_ROOT)/scripts/frozen_clock_except.py --start $(ECO_TOP_BUILD)/final/bse_top.def \
 	  --result $(ECO_TOP_FINAL)/bse_top.def --start-var '$$top_build/final/bse_top.def' \
-	  --out $(ECO_ROOT)/signoff/bse_top_eco_frozen.toml
+	  --level top --out $(ECO_ROOT)/signoff/bse_top_eco_frozen.toml
+	python3 $(ECO_ROOT)/scripts/frozen_clock_except.py --start $(ECO_ENGINE_BUILD)/final/bse_engine.def \
+	  --result $(ECO_ENGINE_FINAL)/bse_engine.def --start-var 'build/engine/final/bse_engine.def' \
+	  --level engine --out $(ECO_ROOT)/signoff/bse_engine_eco_frozen.toml
 
 # ----------------------------------------------------------------------------
 # Flat timing and idle power after the ECO
