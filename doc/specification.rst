@@ -1049,7 +1049,9 @@ Tolerance, rounded up                                                   6.0
 An engine placed at the lower limit reaches about 62% once routed. An
 engine further from 62% than the tolerance, on either side, has moved
 further than the whole layout flow moves it, so its netlist or its outline
-has changed. E5 is placed at 60.7% and routed at 66.6%.
+has changed. E5 is placed at 60.7% and routed at 66.6%. E7, which adds the
+suppression table of 3.6 on E5's floorplan, is placed at 66.9% (429,193 um2
+of cells) and routed at 72.6% (465,577 um2, sign-off's count).
 
 7.3 Die
 -------
