@@ -145,9 +145,14 @@ fails 2 of them, and mutant 10 passes every run with link traces identical
 to the design's. The bank-release term cannot fail alone, because the pulse
 that copies the peak list out also releases the bank half.
 
-With the suppression table of release 1.2, the top's draw (sign-off's
-``mutants`` at commit fa83035, 27 of 30 and 16 of 20 caught) had two
-survivors in ``bse_suppress`` of engine 2. Mutant 31 (``~live[4]`` inverted
+With the suppression table of release 1.2 the draw changed, and the top's
+whole run at commit e0d94df caught 27 of 30 and 16 of 20. Its survivors are
+23, 30 and 31 of the first set and 91, 101, 108 and 109 of the control set.
+Top 23, 101 and 108 are the earlier 22, 99 and 106 under new numbers, and 91
+is unchanged. Three survivors lie in ``bse_suppress`` of engine 2. Mutant 109
+(``live[6]`` stuck at 0, so entry 6 never holds a record) needs 7 live
+entries, and the engine bench kills it in 4 of its 12 runs (``lowdose``,
+``backpressure``, ``bands``, ``bright``). Mutant 31 (``~live[4]`` inverted
 in the lowest-free search, so a new record may take a live entry 4) needs 5
 live entries, which no top run reaches; the engine bench kills it in 7 of its
 12 runs (the records of a full table in ``bands``, ``lowdose`` and the release
