@@ -1,63 +1,65 @@
 name,figure,value
 bse_engine,bench_frame_cycles,34304
-bse_engine,cell_area_um2,426741
+bse_engine,cell_area_um2,465577
 bse_engine,core_area_um2,1.24412e+06
 bse_engine,die_area_um2,1.26449e+06
 bse_engine,excepted_endpoints,0
 bse_engine,exceptions,4
-bse_engine,hold_slack_ns,0.167195
+bse_engine,hold_slack_ns,0.164045
 bse_engine,period_ns,6.4
-bse_engine,power_mw,64.2665
-bse_engine,setup_slack_ns,0.478247
-bse_engine,synth_cells,18719
-bse_engine,timed_endpoints,14460
-bse_engine,wire_length_um,1.35006e+06
+bse_engine,power_mw,66.2101
+bse_engine,setup_slack_ns,0.417857
+bse_engine,synth_cells,21061
+bse_engine,timed_endpoints,15728
+bse_engine,wire_length_um,1.52075e+06
 bse_engine_eco,bench_frame_cycles,34304
-bse_engine_eco,cell_area_um2,434180
+bse_engine_eco,cell_area_um2,473876
 bse_engine_eco,core_area_um2,1.24412e+06
 bse_engine_eco,die_area_um2,1.26449e+06
 bse_engine_eco,excepted_endpoints,0
 bse_engine_eco,exceptions,4
-bse_engine_eco,hold_slack_ns,0.166172
+bse_engine_eco,hold_slack_ns,0.164888
+bse_engine_eco,moved_per_resized,0.698732
 bse_engine_eco,period_ns,6.4
-bse_engine_eco,power_mw,64.8886
-bse_engine_eco,setup_slack_ns,0.390743
-bse_engine_eco,synth_cells,18719
-bse_engine_eco,timed_endpoints,14460
-bse_engine_eco,wire_length_um,1.35982e+06
+bse_engine_eco,power_mw,66.9115
+bse_engine_eco,rerouted_per_resized,1.64167
+bse_engine_eco,setup_slack_ns,0.276569
+bse_engine_eco,synth_cells,21061
+bse_engine_eco,timed_endpoints,15728
+bse_engine_eco,wire_length_um,1.53084e+06
 bse_top,bench_frame_cycles,34304
-bse_top,bench_idle_end_ns,950214
-bse_top,bench_idle_start_ns,924614
+bse_top,bench_idle_end_ns,950227
+bse_top,bench_idle_start_ns,924627
 bse_top,bench_load_end_ns,878618
 bse_top,bench_load_start_ns,219994
-bse_top,cell_area_um2,949456
+bse_top,cell_area_um2,948991
 bse_top,core_area_um2,6.93812e+06
 bse_top,die_area_um2,6.98414e+06
 bse_top,excepted_endpoints,972
 bse_top,exceptions,20
-bse_top,hold_slack_ns,0.116632
+bse_top,hold_slack_ns,0.122699
 bse_top,max_delays_ns,46.4
 bse_top,period_ns,6.4
-bse_top,power_mw,314.84
-bse_top,setup_slack_ns,0.137802
-bse_top,synth_cells,44248
+bse_top,power_mw,324.844
+bse_top,setup_slack_ns,0.070144
+bse_top,synth_cells,44198
 bse_top,timed_endpoints,33501
-bse_top,wire_length_um,3.57867e+06
+bse_top,wire_length_um,3.60569e+06
 bse_top_eco,bench_frame_cycles,34304
-bse_top_eco,bench_idle_end_ns,950214
-bse_top_eco,bench_idle_start_ns,924614
+bse_top_eco,bench_idle_end_ns,950227
+bse_top_eco,bench_idle_start_ns,924627
 bse_top_eco,bench_load_end_ns,878618
 bse_top_eco,bench_load_start_ns,219994
-bse_top_eco,cell_area_um2,968008
+bse_top_eco,cell_area_um2,967402
 bse_top_eco,core_area_um2,6.93812e+06
 bse_top_eco,die_area_um2,6.98414e+06
 bse_top_eco,excepted_endpoints,972
 bse_top_eco,exceptions,20
-bse_top_eco,hold_slack_ns,0.050964
+bse_top_eco,hold_slack_ns,0.119106
 bse_top_eco,max_delays_ns,46.4
 bse_top_eco,period_ns,6.4
-bse_top_eco,power_mw,318.157
-bse_top_eco,setup_slack_ns,0.033768
-bse_top_eco,synth_cells,44248
+bse_top_eco,power_mw,328.434
+bse_top_eco,setup_slack_ns,0.083503
+bse_top_eco,synth_cells,44198
 bse_top_eco,timed_endpoints,33501
-bse_top_eco,wire_length_um,3.63783e+06
+bse_top_eco,wire_length_um,3.65977e+06
