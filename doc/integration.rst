@@ -62,13 +62,14 @@ The static drop limit is 3% on each rail, shared as 1.5% inside an engine and
 feed points, so the chip grid's own drop up to the west and east edges is not
 part of it. The following table gives sign-off's static drop with ideal
 supplies at the feed points (528 points at each engine's TopMetal1 straps,
-62 at the ends of the top's TopMetal2 straps), after the ECO.
+62 at the ends of the top's TopMetal2 straps), after the ECO, for release
+1.2 (E7 and T14).
 
 =========  ==================  ==================  ===========
 Rail       Engine              Top                 Limit
 =========  ==================  ==================  ===========
-``VDD``    0.052%              0.697%              1.5% each
-``VSS``    0.077%              0.491%              1.5% each
+``VDD``    0.045%              0.722%              1.5% each
+``VSS``    0.089%              0.495%              1.5% each
 =========  ==================  ==================  ===========
 
 4 Clocks and resets
@@ -186,14 +187,16 @@ replaced by the allowed cell of the same function, and timing is repaired
 with the new capacitance. The outline, the pins, the logic and the macros
 are kept, so the LEF of the block does not change; the timing views, the
 netlist, the parasitics and the GDS do, and the chip must take the views
-that ``make handoff`` builds. The following table gives the result.
+that ``make handoff`` builds. The following table gives the result for
+release 1.2, whose engine adds the suppression of specification 3.6 with
+the pins and outline of release 1.1.
 
 ====================  ======================  ======================
 Figure                Engine                  Top
 ====================  ======================  ======================
-Barred instances      4,100 before, 0 after   10,320 before, 0 after
-Setup, slow corner    +0.391 ns               +0.034 ns
-Hold, fast corner     +0.166 ns               +0.051 ns
+Barred instances      4,574 before, 0 after   10,133 before, 0 after
+Setup, slow corner    +0.277 ns               +0.084 ns
+Hold, fast corner     +0.165 ns               +0.119 ns
 Sign-off              SIGNOFF PASS            SIGNOFF PASS
 ====================  ======================  ======================
 

@@ -41,6 +41,8 @@ T10  top     5ff6e33  sign-off     +0.130 (23 slew misses)   0         +0.116   
 T11  top     1a78a7d  sign-off     +0.097                    0         +0.067     131 tracks   0    964,709 um2  --
 T12  top     a2a6f56  sign-off     +0.085                    0         +0.119     0 tracks     0    947,410 um2  --
 T13  top     d8c84a1  sign-off     +0.138                    0         +0.117     0 tracks     0    949,456 um2  --
+E7   engine  72d3f5c  sign-off     +0.418                    0         +0.164     0.1% of die  0    465,577 um2  72.6%
+T14  top     72d3f5c  sign-off     +0.070                    0         +0.123     11 tracks    0    948,991 um2  --
 ===  ======  =======  ===========  ========================  ========  =========  ===========  ===  ===========  =====
 
 Utilization is the engine's standard-cell area over the core outside the
@@ -65,7 +67,10 @@ wide-spacing stage (``runs/top_route.rst``, section 6). The figures of T12
 are those of sign-off's slack, electrical and placement checks alone, and
 its cell area is sign-off's count; its whole sign-off has not run. T13 is
 T12's floorplan with the engine outputs buffered, and passes the whole
-sign-off (``runs/signoff/bse_top_T13.txt``); it is the closure layout.
+sign-off (``runs/signoff/bse_top_T13.txt``); it was release 1.1's closure
+layout. E7 and T14 are release 1.2's layouts, with the suppressing engine on
+E6's and T13's floorplans, as ``make signoff`` built them from a clean clone
+of 72d3f5c; both pass the whole sign-off (``runs/release_1_2.rst``).
 
 2 Records
 =========
@@ -74,6 +79,7 @@ sign-off (``runs/signoff/bse_top_T13.txt``); it is the closure layout.
 * ``top_place.rst``: runs T1 to T4.
 * ``engine_route.rst``: runs E4 and E5.
 * ``top_route.rst``: runs T5 to T13.
+* ``release_1_2.rst``: runs E7 and T14, the suppression of candidates.
 
 3 make signoff from a clean clone
 =================================
