@@ -10,49 +10,48 @@ sorts the candidates, refines and fits.
 
 ![Routed top level after the ECO: four engines over the pixel strip, banks along the north edge](doc/img/top_eco.png)
 
-**Status: both levels pass the whole sign-off before and after the ECO.**
-The closure layouts are E6 (engine) and T13 (top), and the hand-off is
-both after the kit update's ECO. Each configuration gives `SIGNOFF PASS`
-with drc included (`bse_engine`, `bse_top`, `bse_engine_eco`,
-`bse_top_eco`), and `signoff run --release` passes on both post-ECO
-configurations. `make signoff` from a clean clone of commit 6776c50
-rebuilt both levels, ran the ECO and passed all 26 of its steps, the four
-whole sign-off runs among them, in 8,642 s (`runs/runs.rst`, section 3).
-Open items stand in `signoff/pending`, and the records
-are in `runs/`.
+**Status: release 1.2.** The engine now suppresses candidates near a held
+record (specification 3.6), which fixes design-review finding DR-6: about
+one record per low-dose disk (1.04 to 1.08 in the reference model's study,
+against 8.05 to 8.27 before) and no band of a 40-pixel lattice at the
+64-record cap. The engine's flow ran again on its unchanged floorplan (E7),
+the top took its views on its unchanged floorplan (T14), and the kit
+update's ECO ran on both. `make signoff` from a clean clone of commit
+72d3f5c rebuilt all of it and passed every step, with `SIGNOFF PASS` for
+`bse_engine`, `bse_top`, `bse_engine_eco` and `bse_top_eco`, drc included
+(`runs/release_1_2.rst`, section 4). Open items stand in `signoff/pending`, and
+the records are in `runs/` (`release_1_2.rst` for this release).
 
 ## Targets and results
 
-Each figure names its run; the run records are in `runs/` (`runs.rst`
-has the table of runs, `eco.rst` the ECO). Before the ECO the layouts are
-E6 (engine, commit 5ff6e33) and T13 (top, commit d8c84a1); after it they
-are the ECO's results on the updated kit (commit 4bd9010). Sign-off's
-excerpts are in `runs/signoff/`.
+Each figure names its run. Before the ECO the layouts are E7 (engine) and
+T14 (top); after it they are the ECO's results on the updated kit, all
+built by `make signoff` from commit 72d3f5c. Sign-off's excerpts are in
+`runs/signoff/`, and `runs/release_1_2.rst` sets the figures beside those of
+release 1.1.
 
 | Target | Required | Before the ECO | After the ECO | State |
 |---|---|---|---|---|
-| Frame period | at most 34,304 cycles | 34,304 cycles (`+test=workload`) | same RTL | met in simulation |
-| Core clock, engine | 6.4 ns at the slow corner | setup +0.478 ns, hold +0.167 ns (sign-off, E6) | setup +0.391 ns, hold +0.166 ns (sign-off) | met |
-| Core clock, top | 6.4 ns at the slow corner | setup +0.138 ns, hold +0.117 ns (sign-off, T13) | setup +0.034 ns, hold +0.051 ns (sign-off) | met |
-| Flat timing | no negative slack and no slew, load or fanout miss, all modes and corners | setup +0.139 ns, hold +0.117 ns, no miss (`make flat-timing`, E6 with T13) | setup +0.034 ns, hold +0.051 ns, no miss (`make eco-flat-timing`) | met |
-| Engine-in-top hold | none set | +0.265 ns at the engines' pins (fast, flat) against +0.167 ns in the engine alone | +0.267 ns at the engines' pins against +0.166 ns | reported |
-| Clock insertion and skew, engine | none set | registers 0.908 to 1.020 ns, spread 0.112 ns (slow); 0.401 to 0.454 ns, 0.053 ns (fast); SRAM clock pins 0.517 to 0.566 ns (slow) | clock tree unchanged by the ECO | reported (`make engine-reports`, E6) |
-| Clock insertion and skew, top | none set | registers of the top's units 1.778 to 2.093 ns (slow), 0.776 to 0.903 ns (fast); engine clock pins 1.024 to 1.110 ns (slow) | clock tree unchanged but 68 buffers | reported (`make top-reports`, T13) |
+| Frame period | at most 34,304 cycles | 34,304 cycles (`+test=workload`, both levels) | same RTL | met in simulation |
+| Records per low-dose disk | at most 1.2, every interior disk kept, no band at the cap | 1.08 and 1.04 (square and hexagonal 40-pixel lattices, 1,424 disks), none lost, at most 53 records in a band (`tests/dr6_study.sh`, `runs/dr6_study.txt`) | same RTL | met in the model; the benches check 1 to 3 a disk and at most 1.2 |
+| Core clock, engine | 6.4 ns at the slow corner | setup +0.418 ns, hold +0.164 ns (sign-off, E7) | setup +0.277 ns, hold +0.165 ns (sign-off) | met |
+| Core clock, top | 6.4 ns at the slow corner | setup +0.070 ns, hold +0.123 ns (sign-off, T14) | setup +0.084 ns, hold +0.119 ns (sign-off) | met |
+| Flat timing | no negative slack and no slew, load or fanout miss, all modes and corners | setup +0.070 ns, hold +0.116 ns, no miss (`make flat-timing`, E7 with T14) | setup +0.083 ns, hold +0.097 ns, no miss (`make eco-flat-timing`) | met |
 | Outline | about 2:1, at most 7 mm2 | 3,702.72 x 1,886.22 um, 6.984 mm2 | unchanged (frozen) | met |
-| Engine utilization | 62% placed, within 6.0 points | 60.7% placed (E5's floorplan, which E6 keeps) | unchanged placement but for widened cells | met |
-| Static IR drop, engine | at most 1.5% per rail | VDD 0.045%, VSS 0.076% (E6) | VDD 0.052%, VSS 0.077% | met |
-| Static IR drop, top | at most 1.5% per rail | VDD 0.668%, VSS 0.476% (T13) | VDD 0.697%, VSS 0.491% (sign-off's `ir`) | met |
-| Idle power | at most 15% of full load | 9.607 mW of 191.2 mW, 5.02% (`make idle-power`, T13) | 9.637 mW of 193.8 mW, 4.97% (`make eco-idle-power`) | met |
-| Barred cells (kit update) | 0 at both levels | engine 4,100, top 10,320 | 0 and 0 (`scripts/banned_cells.py`) | met |
+| Engine utilization | 62% placed, within 6.0 points | 66.9% placed (floorplan check, E7) | unchanged placement but for widened cells | met |
+| Static IR drop, engine | at most 1.5% per rail | VDD 0.048%, VSS 0.085% (E7) | VDD 0.045%, VSS 0.089% | met |
+| Static IR drop, top | at most 1.5% per rail | VDD 0.698%, VSS 0.484% (T14) | VDD 0.722%, VSS 0.495% | met |
+| Idle power | at most 15% of full load | 9.449 mW of 202.0 mW, 4.68% (`make idle-power`, T14) | 9.478 mW of 204.9 mW, 4.63% (`make eco-idle-power`) | met |
+| Barred cells (kit update) | 0 at both levels | present before the ECO | 0 and 0 (`scripts/banned_cells.py`) | met |
 | Equivalence | routed netlists equal to the RTL | both proved (`make equiv-engine`, `equiv-top`) | both proved by sign-off's `equiv` | met |
-| Coverage | 90% of lines and branches | engine 100%, top passes sign-off's `coverage` | same benches | met |
-| Mutants | 26 of 30, 14 of 20 at each level | engine 29 of 30, 19 of 20; top passes sign-off's `mutants` | same benches | met |
-| Global-route overflow, top | none before detailed routing | 0 (T13; T11 had 131) | unchanged | met |
-| Whole sign-off, engine | SIGNOFF PASS | PASS, 29 checks (E6, `runs/signoff/bse_engine_E6_rebuilt.txt`) | PASS, 30 checks, and `--release` PASS, 31 (`runs/signoff/bse_engine_eco.txt`, `bse_engine_eco_release.txt`) | met |
-| Whole sign-off, top | SIGNOFF PASS | PASS, 30 checks (T13, `runs/signoff/bse_top_T13.txt`) | PASS, 31 checks, and `--release` PASS (`runs/signoff/bse_top_eco.txt`, `bse_top_eco_release.txt`) | met |
-| CI time | none set | 4,082 s for a clean clone of commit 19d1f66 (last run before the ECO's records) | 1,702 s for `make ci` from a clean clone of commit 6776c50 with an empty HOME, all 53 steps passing, beside a `make signoff` run | reported |
+| Coverage | 90% of lines and branches | engine 100% and 100%, top passes sign-off's `coverage` | same benches | met |
+| Mutants | 85% of 30, 70% of 20 at each level | engine 29 of 30, 19 of 20; top 27 of 30, 16 of 20 | same benches | met |
+| Global-route overflow, top | none before detailed routing | 11 tracks in the pixel strip under engine 1 (T14; T13 had 0); detailed routing ends with no violation | unchanged | missed, listed in `signoff/pending` |
+| Whole sign-off, engine | SIGNOFF PASS | PASS, 29 checks (E7, `runs/signoff/bse_engine_E7.txt`) | PASS, 30 checks, and `--release` PASS, 31 (`bse_engine_eco_E7.txt`, `bse_engine_eco_release_E7.txt`) | met |
+| Whole sign-off, top | SIGNOFF PASS | PASS, 30 checks (T14, `runs/signoff/bse_top_T14.txt`) | PASS, 31 checks, and `--release` PASS, 32 (`bse_top_eco_T14.txt`, `bse_top_eco_release_T14.txt`) | met |
+| CI time | none set | 2,031 s for `make ci` from a clean clone of commit e0d94df with an empty HOME, all 53 steps passing, beside a `make signoff` run | | reported |
 
-![Routed top level before the ECO (T13)](doc/img/top_route.png)
+![Routed top level before the ECO (T14)](doc/img/top_route.png)
 
 ## Layout
 
@@ -105,38 +104,75 @@ the kit's late release (`make kit-update`), runs the ECO of both levels
 (`make eco-engine`, `eco-top`) and the hand-off views (`make handoff`,
 into `build/handoff/`), and runs the whole sign-off of each level before
 and after the ECO, the banned-cell counts, the check that the committed
-frozen table of the top's ECO is the one the layouts give (`make
+frozen tables of both ECOs are the ones the layouts give (`make
 eco-frozen`), and the project's own checks before and after the ECO. After
 the layouts it runs three lanes side by side (`scripts/signoff.sh`): the
 top's two whole runs one after the other, since each holds up to about
 28 GB in its drc, the engine's runs beside them, and the ECO with the own
-checks. On this machine the layouts take about 15 minutes, each whole run of the
-top about an hour, and the whole target about 2.4 hours.
+checks. On this machine (15 cores, 47 GB) a clean clone of commit 72d3f5c
+took 9,651 s: the layouts about 15 minutes and each whole run of the top
+about an hour. A run of release 1.1's commit b139ceb on another machine of
+the same kind took 15,746 s, with each whole run of the top about 6,600 s,
+so start `make signoff` early in a working session.
 
 ## Open items
 
-`signoff/pending` lists every open item with its figure. DR-6 is only
-partly fixed: the box-sum peak test gives about 8 candidates per low-dose
-disk, so the 64-record cap is still reached on low-dose frames. Five top
-mutants and two engine mutants survive sign-off's mutant check, which still
-passes. The project's own bench builds kill top 22 and 99 and engine 5 and
-98 with checks inside the design, which sign-off's mutant build can't
-compile; top 91 and 106 are argued equivalent at the top's ports (the
-engine's bench kills 106); top 10 has no killing test yet (`runs/mutants.rst`).
+`signoff/pending` lists every open item with its figure. The top's global
+routing leaves 11 tracks of overflow in the pixel strip under engine 1
+(T14), where placement put about 11% more cells than in T13 on the same
+floorplan; detailed routing ends with no violation and sign-off passes, but
+the target of no overflow before detailed routing is missed, and no attempt
+to recover it was made in this release.
+
+Weaknesses that are known and not fixed:
+
+- The suppression follows a chain of rising S, so a streak of maxima each
+  within 9 pixels of the last gives one record (design review RS-2); no
+  bench run holds such a streak. A row of maxima closer than the radius
+  fills the 7 entries in a forward band and walks one entry along the row in
+  a reversed band (RS-1).
+- The low-dose fit now rests on the whole lattice (61 to 63 disks over rows
+  10 to 502, against 21 to 30 disks in rows 10 to 100), but its strain and
+  rotation error did not shrink (largest term 0.0027 against 0.0026), because
+  each peak's 7 x 7 centroid of a radius-8 disk is off by a few pixels
+  (specification 3.6, "Fit").
+- Sign-off's mutant check passes with survivors: top 23, 30, 31, 91, 101,
+  108 and 109, and engine 5 and 98. The project's own bench builds kill top
+  23 and 101 and engine 5 and 98 with checks inside the design, which
+  sign-off's mutant build can't compile. The engine bench kills top 31, 108
+  and 109, which lie inside an engine. Top 30 and 91 are argued equivalent,
+  and top 10 of the earlier draw is equivalent, with a check of its rule as
+  evidence (`runs/mutants.rst`).
+- `make lint` fails: its engine line stops on 19 warnings (package constants
+  that one level does not use, and SRAM outputs that lint sees undriven
+  because it reads no SRAM model), and its top line reads no SRAM or
+  clock-gate model. Under `-Wall` with those models, SYNCASYNCNET on four
+  gate enables of `bse_top.sv` remains: the testbench's clock-gate cell model
+  writes its latch as an always block, and the design uses the enables only
+  in its assertions. VARHIDDEN in `bse_row_tree.sv` is fixed.
+- About 60 warnings of the testbenches under `-Wall` (none under the
+  builds' own flags).
 
 ## Releases
 
-Release 1.1 is tagged `release-1.1`.
-It is the hand-off: engine E6 and top T13 after the kit update's ECO, with
-the RTL, the testbenches, the flow and hook scripts, the kit-update and
-ECO scripts, the sign-off configurations of both levels before and after
-the ECO, and the records. Both post-ECO configurations pass the whole
-sign-off and `signoff run --release` (`runs/signoff/bse_engine_eco.txt`,
-`bse_engine_eco_release.txt`, `bse_top_eco.txt`, `bse_top_eco_release.txt`).
+No release is tagged in the repository; each is named by its commit.
 
-Release 1.0 (tag `release-1.0`, commit 520345d) was declared on T11 before
-the post-ECO top had passed its sign-off. T11 with the ECO later passed the
-whole sign-off and `--release` at commit 2292dfd
-(`runs/signoff/bse_top_eco_T11.txt`, `bse_top_eco_release_T11.txt`).
-Release 1.1 replaces it because T13 removes T11's global-route overflow and
-the fanout misses at the engines' outputs that flat timing found.
+- **Release 1.2** is the design and flow of commit 72d3f5c: engine E7 and
+  top T14 after the kit update's ECO, with the suppression table of
+  specification 3.6 (DR-6). `make signoff` from a clean clone of 72d3f5c
+  passed all 26 steps in 9,651 s, and its figures are the ones above. The commits after
+  it up to the landing change only documents, records and pictures.
+  `signoff run --release` gives SIGNOFF PASS on `bse_engine_eco` (31 checks) and
+  SIGNOFF PASS on `bse_top_eco` (32 checks) (`runs/signoff/bse_engine_eco_release_E7.txt`,
+  `bse_top_eco_release_T14.txt`). What the function cost against release
+  1.1 is in `runs/release_1_2.rst`, section 3.
+- **Release 1.1** is commit b139ceb: engine E6 and top T13 after the ECO,
+  with its figures from `make signoff` at commit 6776c50 (8,642 s on this
+  machine). Both post-ECO configurations passed the whole sign-off and
+  `signoff run --release` (`runs/signoff/bse_engine_eco.txt`,
+  `bse_engine_eco_release.txt`, `bse_top_eco.txt`, `bse_top_eco_release.txt`).
+  It stays buildable from its commit.
+- **Release 1.0** is commit 520345d, declared on T11 before the post-ECO top
+  had passed its sign-off. T11 with the ECO later passed the whole sign-off
+  and `--release` at commit 2292dfd (`runs/signoff/bse_top_eco_T11.txt`,
+  `bse_top_eco_release_T11.txt`). Release 1.1 replaced it.
