@@ -161,7 +161,8 @@ No release is tagged in the repository; each is named by its commit.
   top T14 after the kit update's ECO, with the suppression table of
   specification 3.6 (DR-6). `make signoff` from a clean clone of 72d3f5c
   passed all 26 steps in 9,651 s, and its figures are the ones above. The commits after
-  it up to the landing change only documents, records and pictures.
+  it up to the landing change only documents, records, pictures and the
+  pending list.
   `signoff run --release` gives SIGNOFF PASS on `bse_engine_eco` (31 checks) and
   SIGNOFF PASS on `bse_top_eco` (32 checks) (`runs/signoff/bse_engine_eco_release_E7.txt`,
   `bse_top_eco_release_T14.txt`). What the function cost against release
