@@ -49,7 +49,7 @@ release 1.1.
 | Global-route overflow, top | none before detailed routing | 11 tracks in the pixel strip under engine 1 (T14; T13 had 0); detailed routing ends with no violation | unchanged | missed, listed in `signoff/pending` |
 | Whole sign-off, engine | SIGNOFF PASS | PASS, 29 checks (E7, `runs/signoff/bse_engine_E7.txt`) | PASS, 30 checks, and `--release` PASS, 31 (`bse_engine_eco_E7.txt`, `bse_engine_eco_release_E7.txt`) | met |
 | Whole sign-off, top | SIGNOFF PASS | PASS, 30 checks (T14, `runs/signoff/bse_top_T14.txt`) | PASS, 31 checks, and `--release` PASS, 32 (`bse_top_eco_T14.txt`, `bse_top_eco_release_T14.txt`) | met |
-| CI time | none set | 2,031 s for `make ci` from a clean clone of commit e0d94df with an empty HOME, all 53 steps passing, beside a `make signoff` run | | reported |
+| CI time | none set | 2,133 s for `make ci` from a clean clone of commit 372fbe4 with an empty HOME, all 53 steps passing (2,031 s at e0d94df beside a `make signoff` run) | | reported |
 
 ![Routed top level before the ECO (T14)](doc/img/top_route.png)
 
