@@ -28,16 +28,27 @@ include flow/eco/eco.mk
 # ----------------------------------------------------------------------------
 # Lint
 # ----------------------------------------------------------------------------
-RTL_PKG     := rtl/bse_pkg.sv
-RTL_LIB     := $(sort $(wildcard rtl/lib/*.sv))
-RTL_ENGINE  := $(sort $(wildcard rtl/engine/*.sv))
-RTL_TOP     := $(sort $(wildcard rtl/top/*.sv))
+LINT_RTL    ?= rtl
+RTL_PKG     := $(LINT_RTL)/bse_pkg.sv
+RTL_LIB     := $(sort $(wildcard $(LINT_RTL)/lib/*.sv))
+RTL_ENGINE  := $(sort $(wildcard $(LINT_RTL)/engine/*.sv))
+RTL_TOP     := $(sort $(wildcard $(LINT_RTL)/top/*.sv))
+
+# The kit's models are read as libraries and waived in rtl/lint.vlt. The cell
+# library declares its own timescale, so the other files take the benches' one.
+LINT_SRAM   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+LINT_CELLS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+LINT_2P     := -v $(LINT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               -v $(LINT_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+LINT_1P     := -v $(LINT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               -v $(LINT_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+LINT_GATE   := -v $(LINT_CELLS)/sg13g2_stdcell.v -v $(LINT_CELLS)/sg13g2_udp.v
+LINT        := verilator --lint-only -Wall --timescale 1ns/1ps rtl/lint.vlt
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module bse_engine \
-	  $(RTL_PKG) $(RTL_LIB) $(RTL_ENGINE) -Wno-MODMISSING --bbox-unsup
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL --top-module bse_top \
-	  $(RTL_PKG) $(RTL_LIB) $(RTL_ENGINE) $(RTL_TOP)
+	$(LINT) --top-module bse_engine $(RTL_PKG) $(RTL_LIB) $(RTL_ENGINE) $(LINT_2P)
+	$(LINT) --top-module bse_top $(RTL_PKG) $(RTL_LIB) $(RTL_ENGINE) $(RTL_TOP) \
+	  $(LINT_2P) $(LINT_1P) $(LINT_GATE)
 
 # ----------------------------------------------------------------------------
 # Benches
