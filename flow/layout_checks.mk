@@ -72,3 +72,34 @@ engine-layout-checks:
 
 top-layout-checks:
 	$(call layout_checks,top,TOP)
+
+# ----------------------------------------------------------------------------
+# Hold slack shift
+# ----------------------------------------------------------------------------
+# The routed DEFs are timed at the fast corner on the route repair's
+# extraction, on sign-off's SPEF and on the kit update's rules. A sign-off
+# folder must be of the same DEF, so the script compares its counts and its
+# worst hold slack with sign-off's report. The defaults are sign-off's runs
+# of E7 and T14 in the build folder.
+HOLD_SHIFT_BUILD      ?= $(CHECKS_ROOT)/build/hold-shift
+HOLD_SHIFT_REPORT     ?= $(CHECKS_ROOT)/runs/hold_shift.txt
+HOLD_SHIFT_RULES      ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+HOLD_SHIFT_KIT        ?= $(CHECKS_ROOT)/build/kit
+HOLD_SHIFT_ENGINE_DEF ?= $(CHECKS_ROOT)/build/engine/final/bse_engine.def
+HOLD_SHIFT_TOP_DEF    ?= $(CHECKS_ROOT)/build/top/final/bse_top.def
+HOLD_SHIFT_ENGINE_SO  ?= $(CHECKS_ROOT)/build/signoff/engine_pre
+HOLD_SHIFT_TOP_SO     ?= $(CHECKS_ROOT)/build/signoff/top_pre
+HOLD_SHIFT_THREADS    ?= 4
+
+.PHONY: hold-shift
+
+hold-shift:
+	python3 $(CHECKS_ROOT)/scripts/hold_shift.py --work $(HOLD_SHIFT_BUILD) --out $(HOLD_SHIFT_REPORT) \
+	  --command 'make hold-shift$(if $(MAKEOVERRIDES), $(MAKEOVERRIDES))' --threads $(HOLD_SHIFT_THREADS) \
+	  --rules $(HOLD_SHIFT_RULES) --kit-rules $(HOLD_SHIFT_KIT)/$(notdir $(HOLD_SHIFT_RULES)) \
+	  --kit-lef $(HOLD_SHIFT_KIT)/sg13g2_tech.lef \
+	  --extract $(CHECKS_ROOT)/flow/common/extract.tcl --timing $(CHECKS_ROOT)/scripts/hold_shift.tcl \
+	  --level engine $(HOLD_SHIFT_ENGINE_DEF) $(CHECKS_ENGINE_SDC) $(CHECKS_ROOT)/flow/engine/back.mk $(HOLD_SHIFT_ENGINE_SO) \
+	  --lefs $(CHECKS_ENGINE_LEFS) --libs $(CHECKS_ENGINE_fast) \
+	  --level top $(HOLD_SHIFT_TOP_DEF) $(CHECKS_TOP_SDC) $(CHECKS_ROOT)/flow/top/back.mk $(HOLD_SHIFT_TOP_SO) \
+	  --lefs $(CHECKS_TOP_LEFS) --libs $(CHECKS_TOP_fast)
