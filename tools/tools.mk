@@ -10,6 +10,7 @@ TOOLS_DIR     := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 # ----------------------------------------------------------------------------
 SYNTH         ?= gatesyn
 SYNTH_THREADS ?= 4
+SYNTH_EFFORT  ?= medium
 SYNTH_SDC_DIR ?= /opt/signoff
 
 # $(call synthesize,TOP,NETLIST,SOURCES,SDC,LIBS,LEFS,DONT_USE,LOG)
@@ -17,7 +18,8 @@ SYNTH_SDC_DIR ?= /opt/signoff
 synthesize = SYNTH_TOP='$(1)' SYNTH_NETLIST='$(2)' SYNTH_SOURCES='$(3)' \
              SYNTH_SDC='$(4)' SYNTH_LIBS='$(5)' SYNTH_LEFS='$(6)' \
              SYNTH_DONT_USE='$(7)' SYNTH_THREADS='$(SYNTH_THREADS)' \
-             SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' \
+             SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' \
+             SYNTH_GATE_BITS='$(SYNTH_GATE_BITS)' SYNTH_EFFORT='$(SYNTH_EFFORT)' \
              $(SYNTH) $(TOOLS_DIR)/synth.tcl > $(8) 2>&1
 
 # ----------------------------------------------------------------------------
