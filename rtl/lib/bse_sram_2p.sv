@@ -16,6 +16,29 @@ module bse_sram_2p (
 );
 
   // --------------------------------------------------------------------------
+  // Port B input latches
+  // --------------------------------------------------------------------------
+  // The macro asks 0.38 ns of hold on port B at the fast corner, and its
+  // launch registers stand beside it on the same edge. The latches open while
+  // the clock is low, so the pins change half a cycle after the capturing edge
+  // and carry the same values at that edge as the registers did.
+  logic        b_enable_held;
+  logic        b_write_held;
+  logic        b_read_held;
+  logic [7:0]  b_address_held;
+  logic [31:0] b_wdata_held;
+
+  always_latch begin
+    if (!clk) begin
+      b_enable_held <= b_enable;
+      b_write_held <= b_write;
+      b_read_held <= b_read;
+      b_address_held <= b_address;
+      b_wdata_held <= b_wdata;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Macro
   // --------------------------------------------------------------------------
   // Port A only reads and port B writes whole words. The delay inputs must be
@@ -39,11 +62,11 @@ module bse_sram_2p (
     .A_BIST_DIN  (32'h0000_0000),
     .A_BIST_BM   (32'h0000_0000),
     .B_CLK       (clk),
-    .B_MEN       (b_enable),
-    .B_WEN       (b_write),
-    .B_REN       (b_read),
-    .B_ADDR      (b_address),
-    .B_DIN       (b_wdata),
+    .B_MEN       (b_enable_held),
+    .B_WEN       (b_write_held),
+    .B_REN       (b_read_held),
+    .B_ADDR      (b_address_held),
+    .B_DIN       (b_wdata_held),
     .B_DLY       (1'b1),
     .B_DOUT      (b_rdata),
     .B_BM        (32'hffff_ffff),
