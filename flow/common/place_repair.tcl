@@ -46,17 +46,25 @@ level_hook REPAIR_OPEN_TCL
 # the placement as it was but cannot grow a weak buffer on a long wire.
 set footprint [expr {[info exists ::env(REPAIR_MATCH_FOOTPRINT)] && $::env(REPAIR_MATCH_FOOTPRINT) ? "-match_cell_footprint" : ""}]
 
+# A level may also keep setup repair to the cells of failing paths, where
+# the repair would otherwise size the whole netlist for a few endpoints.
+set setup_scope $footprint
+if {[info exists ::env(REPAIR_FEW_CELLS)] && $::env(REPAIR_FEW_CELLS)} {
+  lappend setup_scope -few_cells
+}
+
 repair_design {*}$footprint
 slack_summary "After design repair"
 
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) {*}$footprint
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) {*}$setup_scope
 slack_summary "After setup repair, before legalization"
 
 legalize
 slack_summary "Legalized"
 
 # A second setup repair takes up what legalization lost.
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) {*}$footprint
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) {*}$setup_scope
+level_hook REPAIR_TIES_TCL
 legalize
 slack_summary "Repaired again and legalized"
 

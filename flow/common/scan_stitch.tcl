@@ -359,7 +359,8 @@ foreach entry $chains {
     dict lappend segments $branch [list $members $entry_x $entry_y $exit_x $exit_y]
   }
   # Branches go in the order that makes the shortest path from scan_in
-  # through their centres to scan_out.
+  # through their centres to scan_out. A chain of more than six branches
+  # keeps their order along the curve, since the search grows factorially.
   set centres [dict create]
   dict for {branch units} $segments {
     set xs [lmap unit $units {lindex $unit 1}]
@@ -368,7 +369,8 @@ foreach entry $chains {
   }
   set branches  [dict keys $segments]
   set best_path Inf
-  foreach candidate [scan_permutations $branches] {
+  set candidates [expr {[llength $branches] <= 6 ? [scan_permutations $branches] : [list $branches]}]
+  foreach candidate $candidates {
     set path 0
     set here $start
     foreach branch [concat $candidate [list ""]] {

@@ -111,7 +111,28 @@ $scan_low setDoNotTouch 1
 # ----------------------------------------------------------------------------
 # Clock gates
 # ----------------------------------------------------------------------------
-# A root gate's test enable must come from scan_en, through buffers at most.
+# Gates that synthesis inferred come with their test enable tied low, and
+# take scan_en, so that their registers shift.
+set gates_joined 0
+foreach gate $clock_gates {
+  set net [[$gate findITerm SCE] getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set tie [$net getFirstOutput]
+  if {[[$tie getMTerm] getName] ne "L_LO"} {
+    continue
+  }
+  [$gate findITerm SCE] disconnect
+  [$gate findITerm SCE] connect $scan_enable
+  incr gates_joined
+  if {[$net getITermCount] == 1 && [$net getBTermCount] == 0} {
+    odb::dbInst_destroy [$tie getInst]
+    odb::dbNet_destroy $net
+  }
+}
+
+# A gate's test enable must come from scan_en, through buffers at most.
 set gates_off_enable {}
 foreach gate $clock_gates {
   set net [[$gate findITerm SCE] getNet]
@@ -152,7 +173,7 @@ dict for {master names} $no_twin {
 if {[dict size $no_twin] == 0} {
   puts "scan swap: every flop has a scan twin"
 }
-puts "scan swap: [llength $clock_gates] clock gates, [llength $gates_off_enable] with a test enable off scan_en"
+puts "scan swap: [llength $clock_gates] clock gates, $gates_joined joined to scan_en, [llength $gates_off_enable] with a test enable off scan_en"
 if {[llength $gates_off_enable] > 0} {
   error "scan swap: clock gates without scan_en on their test enable: $gates_off_enable"
 }

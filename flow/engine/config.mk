@@ -53,6 +53,11 @@ export POST_FLOORPLAN_TCL    = $(ENGINE_ROOT)/flow/common/scan_swap.tcl
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.70
+
+# Timing-driven placement weights nets only. Its own buffering and sizing,
+# kept by default, added 20,107 um2 (5.5%) on E7 that the repairs after
+# placement did not need.
+export GPL_KEEP_OVERFLOW     = 0
 export POST_GLOBAL_PLACE_TCL = $(ENGINE_FLOW)/global_place.tcl
 export SCAN_CHAINS           = clk {0 1 2 3}
 export SCAN_LOCKUP           = none

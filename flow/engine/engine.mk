@@ -51,20 +51,28 @@ define content_stamp
 endef
 
 $(ENGINE_BUILD)/synth.sum: engine-force
-	$(call content_stamp,$(ENGINE_SOURCES) $(ENGINE_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(ENGINE_LIBS) $(ENGINE_BARRED))
+	$(call content_stamp,$(ENGINE_SOURCES) $(ENGINE_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(ENGINE_LIBS) $(ENGINE_BARRED) sg13g2_slgcp_1 8 $(ENGINE_SYNTH_EFFORT))
 
 $(ENGINE_BUILD)/floorplan.sum: $(ENGINE_NETLIST) engine-force
 	$(call content_stamp,$(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_CONFIG) $(addprefix $(ENGINE_FLOW)/,tracks.tcl fastroute.tcl pins.tcl floorplan.tcl pdn.tcl rows.tcl) $(ENGINE_ROOT)/flow/common/scan_swap.tcl $(TOOLS_DIR)/tools.mk,$(FLOW_HOME))
 
 $(ENGINE_BUILD)/place.sum: $(ENGINE_BUILD)/floorplan.def engine-force
-	$(call content_stamp,$(ENGINE_BUILD)/floorplan.def $(addprefix $(ENGINE_FLOW)/,global_place.tcl capture.tcl spares.tcl) $(ENGINE_ROOT)/flow/common/scan_stitch.tcl,)
+	$(call content_stamp,$(ENGINE_BUILD)/floorplan.def $(ENGINE_CONFIG) $(addprefix $(ENGINE_FLOW)/,global_place.tcl capture.tcl spares.tcl scan_enable_tree.tcl) $(ENGINE_ROOT)/flow/common/scan_stitch.tcl,)
 
 $(ENGINE_BUILD)/repair.sum: $(ENGINE_BUILD)/place.def engine-force
-	$(call content_stamp,$(ENGINE_BUILD)/place.def $(ENGINE_SDC) $(ENGINE_ROOT)/flow/common/place_repair.tcl $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/top.mk,$(ENGINE_LIBS) $(ENGINE_BARRED) $(ENGINE_SETUP_MARGIN))
+	$(call content_stamp,$(ENGINE_BUILD)/place.def $(ENGINE_SDC) $(ENGINE_ROOT)/flow/common/place_repair.tcl $(ENGINE_FLOW)/sram_ties.tcl $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/top.mk,$(ENGINE_LIBS) $(ENGINE_BARRED) $(ENGINE_SETUP_MARGIN) few_cells)
 
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+# Registers that share an enable are clock-gated, eight at most behind a gate.
+# The engine has setup slack to spend on the slower mapping's smaller area.
+ENGINE_SYNTH_EFFORT ?= high
+
+$(ENGINE_NETLIST): SYNTH_CLOCK_GATE := sg13g2_slgcp_1
+$(ENGINE_NETLIST): SYNTH_GATE_BITS  := 8
+$(ENGINE_NETLIST): SYNTH_EFFORT     := $(ENGINE_SYNTH_EFFORT)
+
 $(ENGINE_NETLIST): $(ENGINE_BUILD)/synth.sum
 	@mkdir -p $(@D)
 	$(call synthesize,bse_engine,$@,$(ENGINE_SOURCES),$(ENGINE_SDC),$(ENGINE_LIBS),$(ENGINE_LEFS),$(ENGINE_BARRED),$(@D)/synth.log)
@@ -93,7 +101,8 @@ ENGINE_SETUP_MARGIN := 0.05
 $(ENGINE_BUILD)/place_repaired.def: $(ENGINE_BUILD)/repair.sum | $(ENGINE_BUILD)/place.def
 	REPAIR_FROM=$(ENGINE_RESULTS)/3_place.odb REPAIR_LIBS='$(ENGINE_LIBS)' REPAIR_SDC=$(ENGINE_SDC) \
 	REPAIR_RC=$(ENGINE_KIT)/setRC.tcl REPAIR_DONT_USE='$(ENGINE_BARRED)' \
-	REPAIR_SETUP_MARGIN=$(ENGINE_SETUP_MARGIN) REPAIR_MATCH_FOOTPRINT=1 \
+	REPAIR_SETUP_MARGIN=$(ENGINE_SETUP_MARGIN) REPAIR_MATCH_FOOTPRINT=1 REPAIR_TIES_TCL=$(ENGINE_FLOW)/sram_ties.tcl \
+	REPAIR_FEW_CELLS=1 \
 	REPAIR_ODB=$(ENGINE_BUILD)/place_repaired.odb REPAIR_DEF=$@ \
 	$(call layout_script,$(ENGINE_ROOT)/flow/common/place_repair.tcl,$(ENGINE_BUILD)/place_repair.log)
 

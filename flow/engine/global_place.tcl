@@ -6,3 +6,4 @@ set hooks [file dirname [info script]]
 source $hooks/capture.tcl
 source $hooks/../common/scan_stitch.tcl
 source $hooks/spares.tcl
+source $hooks/scan_enable_tree.tcl
