@@ -26,7 +26,11 @@ export SETUP_SLACK_MARGIN    = 0.05
 # sign-off's.
 export SLEW_MARGIN           = 20
 export CAP_MARGIN            = 20
-export HOLD_SLACK_MARGIN     = 0.1
+# Hold repair keeps 15 ps above the constraints' own 50 ps of uncertainty:
+# what the kit update's capacitance took from a hold slack on E7 and T14
+# (13 ps at worst), while sign-off's extraction equals the repair's
+# (runs/hold_shift.txt).
+export HOLD_SLACK_MARGIN     = 0.015
 export HOLD_BARRED           = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1
 
 # ----------------------------------------------------------------------------
@@ -53,7 +57,7 @@ export ROUTE_REPAIR_LEFS     = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 # The routing stage clears the flow's own margins, so they come again under
 # names of their own.
 export ROUTE_SETUP_MARGIN    = 0.1
-export ROUTE_HOLD_MARGIN     = 0.15
+export ROUTE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
 export ROUTE_SLEW_MARGIN     = 30
 export ROUTE_CAP_MARGIN      = $(CAP_MARGIN)
 # The repair reads the capacitance as sign-off scales it at each corner,

@@ -23,7 +23,11 @@ export LAYOUT_SETTINGS_TCL   = $(TOP_ROOT)/tools/layout_settings.tcl
 # know the tree, so post_cts.tcl repairs instead.
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN    = 0.15
-export HOLD_SLACK_MARGIN     = 0.1
+# Hold repair keeps 15 ps above the constraints' own 50 ps of uncertainty:
+# what the kit update's capacitance took from a hold slack on E7 and T14
+# (13 ps at worst), while sign-off's extraction equals the repair's
+# (runs/hold_shift.txt).
+export HOLD_SLACK_MARGIN     = 0.015
 export HOLD_BARRED           = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_buf_1
 
 # Design repair aims a fifth inside the slew and load limits, because the
@@ -64,7 +68,7 @@ export ROUTE_REPAIR_LEFS     = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 # 0.23 to 0.34 ns. The repair aims at the limits themselves, with small
 # margins, so that it touches few nets.
 export ROUTE_SETUP_MARGIN    = 0.05
-export ROUTE_HOLD_MARGIN     = 0.05
+export ROUTE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
 export ROUTE_SLEW_MARGIN     = 0
 export ROUTE_CAP_MARGIN      = $(CAP_MARGIN)
 # The repair reads the capacitance as sign-off scales it at each corner,
