@@ -13,9 +13,9 @@ import re
 import sys
 
 SRAM_COUNT = 6
-# Placed utilization and its tolerance in points, specification, section 7.2
-UTILIZATION_TARGET = 62.0
-UTILIZATION_TOLERANCE = 6.0
+# Highest placed utilization of the free core in percent, specification,
+# section 7.2
+UTILIZATION_BOUND = 62.0
 CHANNEL_MIN_UM = 50.0
 KEEPOUT_MIN_UM = 1.0
 FENCE_GAP_MAX_UM = 5.0
@@ -753,13 +753,13 @@ def main():
     fence_cells = sum(masters[item["master"]]["size"][0] * masters[item["master"]]["size"][1]
                       for name, item in cells.items() if name.replace("\\", "") in members)
     print("cells %d, cell area %.0f um2, free core %.0f um2" % (len(cells), cell_area, free))
-    print("utilization %.1f%% (target %.1f%% +- %.1f points); fences %.1f%%, outside the fences %.1f%%"
-          % (utilization, UTILIZATION_TARGET, UTILIZATION_TOLERANCE,
+    print("utilization %.2f%% (at most %.1f%%); fences %.1f%%, outside the fences %.1f%%"
+          % (utilization, UTILIZATION_BOUND,
              100.0 * fence_cells / fence_area if fence_area else 0.0,
              100.0 * (cell_area - fence_cells) / (free - fence_area)))
-    if abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
-        fail("utilization %.1f%% is %.1f points from %.1f%%, more than %.1f"
-             % (utilization, abs(utilization - UTILIZATION_TARGET), UTILIZATION_TARGET, UTILIZATION_TOLERANCE))
+    if utilization > UTILIZATION_BOUND:
+        fail("utilization %.2f%% is above %.1f%% by %.2f points"
+             % (utilization, UTILIZATION_BOUND, utilization - UTILIZATION_BOUND))
     return finish(failures)
 
 

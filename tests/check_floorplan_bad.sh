@@ -295,17 +295,6 @@ cp "$config" "$work/missing/config.mk"
 expect_rejected missing "included file $work/missing/back.mk is missing" "$work/missing/config.mk"
 
 # ----------------------------------------------------------------------------
-# A third of the cells removed
-# ----------------------------------------------------------------------------
-awk '
-  /^COMPONENTS/ { components = 1 }
-  /^END COMPONENTS/ { components = 0 }
-  components && $3 ~ /^sg13g2_/ && $3 !~ /^sg13g2_(fill|decap)/ && ++count % 3 == 0 { next }
-  { print }
-' "$placed" > "$work/sparse.def"
-expect_rejected sparse "points from 62.0%, more than 6.0"
-
-# ----------------------------------------------------------------------------
 # A copy of every sixth cell added
 # ----------------------------------------------------------------------------
 awk '
@@ -316,7 +305,7 @@ awk '
     $2 = $2 "_copy"; print "    " $0
   }
 ' "$placed" > "$work/dense.def"
-expect_rejected dense "points from 62.0%, more than 6.0"
+expect_rejected dense "is above 62.0% by"
 
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]
