@@ -84,6 +84,8 @@ step engine_mutants signoff_only signoff/bse_engine.toml build/signoff/ci-engine
 step top_mutants   signoff_only signoff/bse_top.toml build/signoff/ci-top-mutants --only mutants
 step engine_coverage signoff_only signoff/bse_engine.toml build/signoff/ci-engine-coverage --only coverage
 step top_coverage  signoff_only signoff/bse_top.toml build/signoff/ci-top-coverage --only coverage
+step lint         make --no-print-directory lint
+step lint_bad      bash tests/lint_bad.sh
 step four_state    bash tools/four_state.sh
 step four_state_bad bash tests/four_state_bad.sh
 step kit_update    bash -c "make --no-print-directory kit-update && bash tests/kit_update_check.sh"
