@@ -61,8 +61,10 @@ def is_flop(master):
     return master.startswith("sg13g2_df") or is_scan_flop(master)
 
 
-def is_lockup(master):
-    return master.startswith("sg13g2_dll")
+def is_lockup(master, name):
+    # The stitch names its lockup latches; other latches, such as those on
+    # the SRAMs' port B inputs, hang on chain nets without being part of them.
+    return master.startswith("sg13g2_dll") and name.replace("\\", "").startswith("scan_lockup_")
 
 
 def is_clock_gate(master):
@@ -115,7 +117,7 @@ def walk(index, cells, loads, macros=None):
         for each in nets:
             for name, pin in loads.get(each, []):
                 master = cells[name][0]
-                if (is_scan_flop(master) and pin == "SCD") or (is_lockup(master) and pin == "D"):
+                if (is_scan_flop(master) and pin == "SCD") or (is_lockup(master, name) and pin == "D"):
                     steps.append((name, None))
                 elif master in macros and pin.startswith("scan_in["):
                     steps.append((name, int(pin[len("scan_in["):-1])))
@@ -140,7 +142,7 @@ def walk(index, cells, loads, macros=None):
             path.append(("macro", "%s chain %d" % (name, bit), macros[master][bit]))
             length += macros[master][bit]
             net = pins.get("scan_out[%d]" % bit)
-        elif is_lockup(master):
+        elif is_lockup(master, name):
             path.append(("lockup", name, 0))
             net = pins.get("Q")
         else:
@@ -265,7 +267,7 @@ def main():
     off_chain = [name for name in scan_flops if name not in on_chain]
     twice = [name for name, chains in on_chain.items() if len(chains) > 1]
     plain = [name for name, (master, _) in cells.items() if is_flop(master) and not is_scan_flop(master)]
-    lockups = [name for name, (master, _) in cells.items() if is_lockup(master)]
+    lockups = [name for name, (master, _) in cells.items() if is_lockup(master, name)]
     loose = [name for name in lockups if name not in on_chain]
     print("scan flops %d, on chains %d" % (len(scan_flops), len(scan_flops) - len(off_chain)))
     print("lockup latches %d, on chains %d" % (len(lockups), len(lockups) - len(loose)))
