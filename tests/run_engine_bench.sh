@@ -60,6 +60,8 @@ waivers=$build/waivers.vlt
   echo '`verilator_config'
   echo '// the SRAM model sets a 32-bit parameter from a 40-bit constant'
   echo 'lint_off -rule WIDTHTRUNC -file "*/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"'
+  echo '// the port B latches assign with <=, and none reads another'
+  echo 'lint_off -rule COMBDLY -file "*/bse_sram_2p.sv"'
 } > "$waivers"
 
 # Build
