@@ -203,7 +203,7 @@ set registers {}
 foreach cell [get_cells -hierarchical -filter "is_hierarchical == 0" *] {
   set cell_path [get_full_name $cell]
   set name [string map {/ .} $cell_path]
-  if {[get_property $cell is_macro] || [get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
+  if {[get_property $cell is_macro] || ([get_property $cell ref_name] eq "sg13g2_slgcp_1" && [string match *u_cell $cell_path])} {
     foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
       dict lappend targets $name.[get_name $pin] [list $cell_path [get_name $pin] 0]
       dict set claimed [get_full_name $pin] 1
@@ -340,7 +340,10 @@ proc register_power {file registers} {
   return $units
 }
 
-set gates [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *] -filter "direction == output"]
+# Root gates are the wrapper's cells. The engines' own gates, which
+# synthesis made from register enables, have no RTL name and take the
+# activity of their enables and clock.
+set gates [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *u_cell] -filter "direction == output"]
 if {[llength $gates] == 0} {
   error "idle power: no root clock gate in the netlist"
 }
