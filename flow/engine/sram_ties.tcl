@@ -4,7 +4,8 @@
 
 # The flow gives every constant pin of a macro a tie cell of its own, 1,524
 # of them on the six SRAMs. Pins that lie next to each other along the edge
-# share one tie, up to the library's fanout limit of 8.
+# share one tie, up to the library's fanout limit of 8, and the shared ties
+# are kept from later repairs.
 set block      [ord::get_db_block]
 set group_size 8
 set kept       0
@@ -51,6 +52,9 @@ foreach inst $macros {
         odb::dbNet_destroy $old_net
         incr removed
       }
+      # Design repair would give each pin its own tie again.
+      [$keeper getInst] setDoNotTouch 1
+      $net setDoNotTouch 1
       incr kept
     }
   }
