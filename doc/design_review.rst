@@ -129,6 +129,11 @@ DR-8   The SRAM's input hold is about 0.40 ns    medium    The macro clock pins 
                                                                                                            fast corner, worst read setup +0.60 ns
                                                                                                            and +1.45 ns at the slow corner. No
                                                                                                            repair uses delay cells.
+                                                           From release 1.3 port B's inputs pass latches   E8: 0 hold buffers on SRAM inputs, 57 in
+                                                           open while the clock is low (3.3), so they      all (scripts/hold_buffers.py on the
+                                                           change half a period after the macro's edge     routed DEF).
+                                                           and need no buffer; E5 and E7 had carried
+                                                           2,114 and 1,904 buffers there.
 DR-9   The sorter is 1,920 scan flops of 63.5    medium    Regions are sized from scan-flop area and from  Top placement report (utilization by
        um2 with muxes and comparators, about               the cells of the first placements. The die is   region: sorter 82.2%, east block 81.1%,
        0.20 mm2 of cells against a region of               6.984 mm2 with a pixel strip of 75.60 um and a  pixel bands 64.3% to 74.1%, run T12), engine
@@ -243,4 +248,71 @@ RS-3   A record in slot 1 far from a held slot   low       3.6 now says that a s
        0 leaves at input row 461 rather than               holds it or any lower slot. Nothing is lost,    record, nor one behind a lower held
        about 24, behind the held slot: reads go            and the records wait at most until their        slot, reaches the link before the input
        in slot order.                                      frame closes.                                   reaches its row plus 13)
+=====  ========================================  ========  ==============================================  ========================================
+
+4 Review of release 1.2
+=======================
+
+Release 1.2 was read and rebuilt by a reader who had no part in it. The
+following table gives the findings.
+
+=====  ========================================  ========  ==============================================  ========================================
+ID     Failing case                              Severity  Fix, or reason for none                         Covered by
+=====  ========================================  ========  ==============================================  ========================================
+R2-1   The floorplan check read the              medium    The check now holds the placed engine to at     tests/check_floorplan_bad.sh (a denser
+       requirements' 62% as 56 to 68% placed,              most 62.0%, and 7.2 gives the routed figure     copy fails), E7's placement fails the
+       so E7 passed at 66.9%.                              beside it. Release 1.3 recovers the area        check (66.91%), E8 passes.
+                                                           (7.2).
+R2-2   make lint failed: 19 warnings at the      low       The kit's models are read as library files and  make lint and tests/lint_bad.sh, both CI
+       engine, and the top read no SRAM or                 each waiver is named with its reason in         steps.
+       clock-gate model.                                   rtl/lint.vlt.
+R2-3   The top's release run first failed        low       The README's release procedure records the      The release procedure of the README,
+       record against release 1.1's figures,               whole run's figures with --record and commits   followed for release 1.3.
+       and the passing run read figures written            runs/signoff.csv before --release runs.
+       by hand into the clone's
+       runs/signoff.csv.
+R2-4   Release 1.2 rebuilt from a clean          none      Nothing to change: 26 of 26 steps passed and    make signoff.
+       checkout on another machine of the same             every figure equalled the README's.
+       kind.
+=====  ========================================  ========  ==============================================  ========================================
+
+5 Review of the area and hold recovery
+======================================
+
+The latches of 3.3 and the clock gates of 6.1, added in release 1.3, were
+read by a reviewer who had no part in them. The reviewer worked the
+simulators at the latches' edge, reset and power-up through an open latch,
+shift and capture through the gates, hold from register to latch and from
+latch to macro at both corners, gate enable timing, chains across gate
+branches and the equivalence of latches and gates, on a placed trial
+engine. The following table gives the findings.
+
+=====  ========================================  ========  ==============================================  ========================================
+ID     Failing case                              Severity  Fix, or reason for none                         Covered by
+=====  ========================================  ========  ==============================================  ========================================
+RV-1   The locked engine bench's SRAM check      high      Not fixed in this release, since the benches    tests/run_engine_bench.sh other (starts
+       samples the macros' pins at the falling             are locked. Verilator, which sign-off runs,     fails at cycle 7,517);
+       edge, where port B's latched pins now               orders the latch first and passes. The check    tests/run_engine_bench.sh verilator
+       change. The four-state simulator reads              must sample at the rising edge, which the next  passes 12 of 12.
+       them before the latches, pairs port B of            functional release adds. Listed as a miss.
+       the last cycle with port A, and reports
+       a false collision in the starts run; a
+       real collision on one edge then goes
+       unseen there.
+RV-2   The scan chain trace took every latch on  high      A lockup latch is one that the stitch named     tests/scan_shift.sh on E8 passes,
+       a chain net for a lockup latch and                  (scan_lockup_*).                                tests/scan_shift_bad.sh.
+       stopped at the port B latches.
+RV-3   The bench scripts' own waivers did not    medium    The scripts waive COMBDLY for the SRAM          tests/run_engine_bench.sh and
+       cover the latches' nonblocking                      wrapper, as rtl/lint.vlt does.                  tests/run_top_bench.sh in Verilator.
+       assignments, so the Verilator builds
+       stopped.
+RV-4   The idle power check took every clock-    medium    Root gates are the wrapper's cells only; the    make idle-power on T15.
+       gate cell for a root gate that needs                inferred gates take the activity of their
+       activity from the RTL, which the                    enables.
+       engines' 295 inferred gates each have
+       none of.
+RV-5   No proof compares release 1.2's RTL with  low       The locked benches and the proofs of each       Sign-off's bench and equiv on E8 and
+       the new netlist: the SRAMs' box pins                netlist against its own RTL carry the claim; a  T15.
+       differ by half a cycle on port B.                   proof with the SRAM's behaviour in place of
+                                                           its box was not run.
 =====  ========================================  ========  ==============================================  ========================================

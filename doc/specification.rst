@@ -165,6 +165,15 @@ in that cycle. In a cycle without a live write no SRAM is live.
 Addresses 67 to 127 are not used. Addresses 128 to 255 hold the candidate
 store.
 
+Port B's enable, write, read, address and data registers reach each macro
+through latches that are open while ``clk`` is low (258 ``sg13g2_dllrq_1``
+in an engine). The macro therefore sees the same values at its capturing
+edge as it would from the registers, and its inputs change half a cycle
+after that edge, which meets the macro's port B hold of 0.33 to 0.38 ns at
+the fast corner without buffers (7.6). Port A's address and read enable
+come straight from the input registers, which stand further from the
+macros.
+
 3.4 Moments
 -----------
 
@@ -257,14 +266,13 @@ output in ``runs/dr6_study.txt``), on the low-dose frames of 3.5 (disks of radiu
 hexagonal lattice of 40 pixels, four seeds each, 1,424 disks at least 11
 pixels inside the sensor:
 
-=================  ============  ============  ===========  ==============
-Lattice            Radius 0      Radius 7      Radius 8     Radius 9
-=================  ============  ============  ===========  ==============
-square 40          8.05, 15      1.43, 4       1.17, 3      1.08, 2
-hexagonal 40       8.27, 14      1.42, 3       1.16, 3      1.04, 3
-records in fullest 416           75            61           53
-band
-=================  ============  ============  ===========  ==============
+========================  ============  ============  ===========  ==============
+Lattice                   Radius 0      Radius 7      Radius 8     Radius 9
+========================  ============  ============  ===========  ==============
+square 40                 8.05, 15      1.43, 4       1.17, 3      1.08, 2
+hexagonal 40              8.27, 14      1.42, 3       1.16, 3      1.04, 3
+Records in fullest band   416           75            61           53
+========================  ============  ============  ===========  ==============
 
 Each cell gives the mean and the most candidates per disk; radius 0 is the
 box-sum test alone. Every disk gives at least one record at every radius.
@@ -317,22 +325,21 @@ release 1.1. Each row's synthesis is the project's synthesis of the whole
 engine, and its utilization the floorplan check after placement and its
 repair (7.2). No form uses an SRAM port cycle of its own.
 
-==============================  =======  =========  ===========  ============
-Form                            Cells    Registers  Cell area    Utilization
-                                                    (um2)        placed
-==============================  =======  =========  ===========  ============
-None (release 1.1)              18,725   3,309      305,330      60.7% (E5)
-8 entries, decided in the store 24,125   3,669      372,911      73.3%
-8 entries, decided in stage 6   21,758   3,643      345,841      68.2%
-7 entries, decided in stage 6   21,067   3,604      337,731      66.9% (E7)
-==============================  =======  =========  ===========  ============
+=================================  =======  =========  ===========  ============
+Form                               Cells    Registers  Cell area    Utilization
+                                                       (um2)        placed
+=================================  =======  =========  ===========  ============
+None (release 1.1)                 18,725   3,309      305,330      60.7% (E5)
+8 entries, decided in the store    24,125   3,669      372,911      73.3%
+8 entries, decided in stage 6      21,758   3,643      345,841      68.2%
+7 entries, decided in stage 6      21,067   3,604      337,731      66.9% (E7)
+=================================  =======  =========  ===========  ============
 
 The first form compared the record registers with the table on the way to
 the SRAM pins, and synthesis upsized the engine for that path. Deciding in
 the peak test's last stage, from the candidate before its record register,
 took that path away. Seven entries give the study's figures unchanged (at
-most 7 were ever in use) and keep the placed engine within the tolerance of
-7.2. Six entries would lose the smallest spacing below (1.45 records per
+most 7 were ever in use). Six entries would lose the smallest spacing below (1.45 records per
 disk at 20 pixels). A test on S over a wider window was not built, because
 it needs more rows of S than the line buffer's idle ports can read beside
 the store (DR-6).
@@ -814,6 +821,13 @@ The clocks are asynchronous in every mode. The only crossings are the update
 request and acknowledge (two-flop synchronizers), the shadow and the snapshot
 (held stable by the handshake) and the two resets.
 
+Inside the engine, synthesis turns each group of registers that share a load
+enable into a clock-gated group: one ``sg13g2_slgcp_1`` for at most 8
+registers, so that the gate drives them without a tree of its own under the
+kit's fanout limit. An engine has 295 such gates for 1,618 of its 3,604
+registers. The gates' test enable is ``scan_en``, so every register clocks
+in ``shift`` mode. The top's root gates of 4.9 are unchanged.
+
 6.2 Resets
 ----------
 
@@ -882,7 +896,9 @@ and the ring does not shift.
 ---------
 
 In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both
-are 1 and both clocks run at 25 MHz. Every flop is a scan flop. Chains do not
+are 1 and both clocks run at 25 MHz. Every flop is a scan flop, and every
+clock gate is open while ``scan_en`` is 1. The port B latches of 3.3 are no
+part of a chain, since they only pass their register's value. Chains do not
 cross clock domains, and the chains that one level stitches in one domain are
 balanced within 10%: the engine's four (827 and 828 flops) and the top's own
 four ``clk`` chains (1,887 and 1,888 flops). The top's ports also carry the
@@ -1011,47 +1027,43 @@ The height is 1,436.40 um: the two SRAM rows of 702.83 um each, a strip of
 the core margins of 3.78 um. The pins stay on the north and south edges east
 of x = 717.63 um, where the top's sinks and pixel FIFOs meet them. Placement
 rows end 2.5 um short of every SRAM, because the kit wants 1.8 um of PWell
-between the NWell of a fill cell and that of an SRAM (rule NW.b1). The following table
-derives the utilization of this outline from the floorplan check of the
-placed and repaired engine (run E5).
+between the NWell of a fill cell and that of an SRAM (rule NW.b1).
 
-==========================================================  ======================
-Item                                                        Area (um2)
-==========================================================  ======================
-Outline, 880.32 x 1,436.40 um                               1,264,492
-Core for cells, outside the SRAMs and their keep-outs       641,412
-Cells with scan, after placement and its repair             389,581
-Utilization                                                 60.7%
-==========================================================  ======================
+The requirements set the engine's utilization at 62%. The floorplan check
+holds the placed and repaired engine to at most 62.0% of the free core, the
+core outside the SRAMs and their keep-outs (641,412 um2), and fails above
+it. The clock tree, the hold buffers and the repairs after the tree and
+after routing come on top, so the routed figure, which sign-off counts, is
+given beside it. The following table gives both for the runs on this
+outline.
 
-The clock tree, hold buffers and the repair after routing bring the routed
-engine to 427,240 um2 of cells, 66.6% of the free core (run E5).
+=====  ==========================================  ============  ============
+Run    Engine                                      Placed        Routed
+=====  ==========================================  ============  ============
+E5     Release 1.1 netlist                         60.7%         66.6%
+E7     Release 1.2, suppression table of 3.6       66.9%         72.6%
+E8     Release 1.3, the recovery below             @E8PLACED@    @E8ROUTED@
+=====  ==========================================  ============  ============
 
-The floorplan check holds the placed and repaired engine to 62% within 6.0
-points, 56.0 to 68.0%. The tolerance covers the cells that are added after
-the check, which sign-off sees and the check cannot, and the step in which
-the outline can be set. The height of the core is fixed by the two SRAM
-rows, so the outline moves only in whole sites of 0.48 um of width, and half
-a site column over the core height of 1,428.84 um is 343 um2. The following
-table derives the tolerance from run E5, over the free core of 641,412 um2.
+E7's 429,193 um2 of placed cells were 337,843 um2 from synthesis, 52,313 um2
+of scan flops over plain ones, 14,522 um2 of tie cells (one for each of the
+SRAMs' 1,524 constant pins) and 26,487 um2 of buffers from placement and its
+repair, of which the timing-driven placer's own buffering was 23,252 um2.
+Release 1.3 recovers the area with the same function and floorplan. The
+following table gives each change and what it saved on the trial placements
+of ``runs/release_1_3.rst``, in the order in which they were added.
 
-==========================================================  ==========  ======
-Item                                                        Area (um2)  Points
-==========================================================  ==========  ======
-Clock tree, 514 cells                                       8,718       1.36
-Hold buffers, 2,628 cells                                   24,745      3.86
-Repair after the tree and after routing                     4,199       0.65
-Cells added after placement                                 37,662      5.87
-Half a site column of the outline                           343         0.05
-Tolerance, rounded up                                                   6.0
-==========================================================  ==========  ======
-
-An engine placed at the lower limit reaches about 62% once routed. An
-engine further from 62% than the tolerance, on either side, has moved
-further than the whole layout flow moves it, so its netlist or its outline
-has changed. E5 is placed at 60.7% and routed at 66.6%. E7, which adds the
-suppression table of 3.6 on E5's floorplan, is placed at 66.9% (429,193 um2
-of cells) and routed at 72.6% (465,577 um2, sign-off's count).
+==============================================================  ============
+Change                                                          Placed area
+==============================================================  ============
+Register groups with a shared enable get a clock gate in place  -22,300 um2
+of their multiplexers (295 gates for 1,618 registers, 6.1)
+Constant SRAM pins share a tie cell, up to 8 pins a tie         -9,300 um2
+The placer keeps no buffering of its own, and the repairs       -5,800 um2
+after it buffer and size only for limits and failing paths
+Synthesis maps with more effort                                 -2,150 um2
+Port B latches of 3.3 (258 latches)                             +7,500 um2
+==============================================================  ============
 
 7.3 Die
 -------
@@ -1253,9 +1265,13 @@ The following table derives each budget.
 | Flop to SRAM input,    | 6.4 - 0.4 - 0.19 - 1.0 (macro setup, at  | about 4.4 ns                       |
 | setup                  | most) - 0.4 (clock to output)            |                                    |
 +------------------------+------------------------------------------+------------------------------------+
-| Flop to SRAM input,    | 0.40 (macro hold) + 0.05 - 0.12 to 0.15  | about 0.1 ns to repair with        |
-| hold, fast corner      | (clock to output) - about 0.2 (early     | buffers                            |
-|                        | macro clock)                             |                                    |
+| Latch to SRAM input,   | 3.2 (half period) - 0.38 (macro hold) -  | about 2.7 ns, no repair            |
+| hold, fast corner,     | 0.05 - about 0.1 (early macro clock)     |                                    |
+| port B                 |                                          |                                    |
++------------------------+------------------------------------------+------------------------------------+
+| Latch to SRAM input,   | 6.4 - 3.2 - 0.4 (early macro clock) -    | about 1.2 ns                       |
+| setup, port B          | 0.19 - 1.0 (macro setup, at most) - 0.4  |                                    |
+|                        | (latch, gate to output)                  |                                    |
 +------------------------+------------------------------------------+------------------------------------+
 | Bank read to capture   | 6.4 - 0.19 - 5.46 x 1.05 - 0.15          | 0.33 ns with ideal clocks, handled |
 | flop                   |                                          | as in the engine                   |
@@ -1281,11 +1297,21 @@ The read path leaves about 0.2 ns with ideal clocks, which is not enough for
 the capture flop's wire and clock skew. The macros' clock pins are therefore
 clocked about 0.4 ns (slow corner) before the flops around them, by taking
 them from a point higher in the tree. A buffer inserted at the macro pin would
-delay the macro clock instead. The same tap gives back about 0.2 ns of the
-macros' input hold at the fast corner, and the rest is repaired with buffers
-of drive 2 or more, never with delay cells, so that the late kit update leaves
-the SRAM channels alone. The input paths to the macros lose the 0.4 ns and
-still have about 4.4 ns to spare.
+delay the macro clock instead. The same tap gives back only about 0.1 ns of
+the macros' input hold at the fast corner, where port B asks 0.33 ns on
+address and 0.38 ns on data. Until release 1.2 about nine buffers in a chain
+on each port B pin made up the rest (1,904 on E7). From release 1.3 port B's
+inputs pass the latches of 3.3, which open half a period after the macro's
+capturing edge, so their hold is met by design. The latches cost half the
+period of the input paths' setup, which had about 4.4 ns to spare. Port A's
+address and read enable keep the register tree's own delay and wire, and
+need a few buffers at most.
+
+Hold repair aims 15 ps above the constraints' 50 ps of uncertainty, after
+the clock tree and after routing. That is what the kit update's capacitance
+took from a hold slack on E7 and T14 (13 ps at worst, ``make hold-shift``,
+``runs/hold_shift.txt``). Sign-off's extraction equals the route repair's,
+so it moves no hold slack.
 
 Port budgets are measured from the mean clock arrival at the registers. The
 band's input flops lie within 300 um of their pins, and the result's output
@@ -1315,6 +1341,14 @@ which leaves the synthesized netlist the same. The engine's flow ran again
 on the unchanged floorplan, outline, pins, power grid and SRAM places (run
 E7, placed at 66.9% of the free core), and the top took the new engine's
 views on its unchanged floorplan.
+
+Release 1.3 changes the frozen RTL for one reason. E5 and E7 carried 2,114
+and 1,904 hold buffers on the SRAMs' port B pins, 3.3 to 3.9 points of the
+engine's utilization (``runs/engine_route.rst``, section 3), so port B's
+inputs now pass the latches of 3.3. The engine's function at its ports is
+that of release 1.2, which the locked benches and the equivalence proofs of
+both routed netlists show. The clock gates of 6.1 come from synthesis, not
+from the RTL.
 
 8 Verification
 ==============
