@@ -1042,7 +1042,7 @@ Run    Engine                                      Placed        Routed
 =====  ==========================================  ============  ============
 E5     Release 1.1 netlist                         60.7%         66.6%
 E7     Release 1.2, suppression table of 3.6       66.9%         72.6%
-E8     Release 1.3, the recovery below             @E8PLACED@    @E8ROUTED@
+E8     Release 1.3, the recovery below             61.92%        65.15%
 =====  ==========================================  ============  ============
 
 E7's 429,193 um2 of placed cells were 337,843 um2 from synthesis, 52,313 um2

@@ -155,7 +155,20 @@ Weaknesses that are known and not fixed:
 
 ## Releases
 
-No release is tagged in the repository; each is named by its commit.
+No release is tagged in the repository; each is named by its commit. A
+release is made in this order:
+
+1. Commit the design, flow and frozen tables (`make eco-frozen` writes
+   `signoff/*_eco_frozen.toml` from the layouts).
+2. Run `make signoff` in a clean clone of that commit, with the lock folder
+   beside it. Its whole runs write their figures into the clone's
+   `runs/signoff.csv` (`--record`).
+3. Commit that `runs/signoff.csv` to the repository, and pull it into the
+   clone, so that the next step reads a committed record.
+4. Run `signoff run signoff/bse_engine_eco.toml --release` and
+   `signoff run signoff/bse_top_eco.toml --release` in the clone.
+5. Declare the release below by the commit of step 1.
+
 
 - **Release 1.2** is the design and flow of commit 72d3f5c: engine E7 and
   top T14 after the kit update's ECO, with the suppression table of
