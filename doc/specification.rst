@@ -1303,9 +1303,12 @@ address and 0.38 ns on data. Until release 1.2 about nine buffers in a chain
 on each port B pin made up the rest (1,904 on E7). From release 1.3 port B's
 inputs pass the latches of 3.3, which open half a period after the macro's
 capturing edge, so their hold is met by design. The latches cost half the
-period of the input paths' setup, which had about 4.4 ns to spare. Port A's
-address and read enable keep the register tree's own delay and wire, and
-need a few buffers at most.
+period of the input paths' setup, which had about 4.4 ns to spare. On E8
+(``make engine-reports``, extracted wires) port B's worst hold slack is
++3.19 ns at the fast corner with no buffer, and its worst setup slack, from
+a latch to the macro, is +1.20 ns at the slow corner, against +3.66 ns from
+the registers on E5. Port A's address and read enable keep the register
+tree's own delay and wire, with a hold slack of +0.34 ns at the fast corner.
 
 Hold repair aims 15 ps above the constraints' 50 ps of uncertainty, after
 the clock tree and after routing. That is what the kit update's capacitance

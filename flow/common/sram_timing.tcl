@@ -39,6 +39,13 @@ puts "\nCorner $::env(TIMING_CORNER): SRAM inputs, hold"
 report_checks -path_delay min -to $sram_inputs -format end -group_path_count 5
 report_checks -path_delay min -to $sram_inputs -fields {slew cap fanout}
 
+# Port B's inputs pass latches in the engine, so their hold is reported apart.
+set port_b_inputs [get_pins -quiet {*u_macro/B_DIN* *u_macro/B_ADDR* *u_macro/B_WEN *u_macro/B_REN *u_macro/B_MEN}]
+if {[llength $port_b_inputs] > 0} {
+  puts "\nCorner $::env(TIMING_CORNER): SRAM port B inputs, hold"
+  report_checks -path_delay min -to $port_b_inputs -format end -group_path_count 3
+}
+
 # ----------------------------------------------------------------------------
 # Read side: SRAM outputs into the capture registers
 # ----------------------------------------------------------------------------
