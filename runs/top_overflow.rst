@@ -184,7 +184,10 @@ capacity away.
 
 Global placement without timing-driven mode gave 0 tracks with the default
 seed (band 1 mean 284, setup +0.344 ns, hold +0.110 ns). That is a setting
-of the whole top and a single draw, and it was not taken further.
+of the whole top and a single draw. On T15's inputs (release 1.3, E8's
+views) the same setting left 1 track, with setup +0.068 ns and hold
++0.102 ns after routing, against T15's 3 tracks, +0.083 ns and +0.095 ns,
+so it was not kept either.
 
 5 Not run
 =========

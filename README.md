@@ -118,14 +118,31 @@ so start `make signoff` early in a working session.
 ## Open items
 
 `signoff/pending` lists every open item with its figure. The top's global
-routing leaves 11 tracks of overflow in the pixel strip under engine 1
-(T14), where placement put about 11% more cells than in T13 on the same
-floorplan; detailed routing ends with no violation and sign-off passes, but
-the target of no overflow before detailed routing is missed, and no attempt
-to recover it was made in this release.
+routing leaves 3 tracks of overflow in the pixel strip under engine 1 (T15;
+11 on T14, 0 on T13 on the same floorplan). Band 1's FIFO fills the strip
+with wires that run its whole length, and the timing-driven placer draws
+its read registers east toward the engine's pixel pins, so the figure
+follows the placement draw (`runs/top_overflow.rst`). Three region changes
+of the strip did not reach 0. Detailed routing ends with no violation and
+sign-off passes, but the target of no overflow before detailed routing is
+missed.
 
 Weaknesses that are known and not fixed:
 
+- The locked engine testbench checks for an SRAM read-write collision by
+  sampling the macros' pins at the falling edge, where the port B latches of
+  release 1.3 now change them. In the four-state simulator the check reads
+  the pins before the latches, reports a false collision in the `starts`
+  run (`tests/run_engine_bench.sh other`, 11 of 12 runs pass), and would
+  not see a real collision on one edge. Verilator, which sign-off runs, orders
+  the latches first and passes all 12 runs. A check at the rising edge is
+  left to the next functional release, since the benches are locked for this
+  one (design review RV-1).
+- No proof compares release 1.2's RTL with release 1.3's netlists: the
+  SRAMs' port B pins differ by half a cycle, which a proof at the macro
+  boxes' pins counts as a difference. The locked benches and the proofs of
+  each netlist against its own RTL carry the claim of unchanged function
+  (RV-5).
 - The suppression follows a chain of rising S, so a streak of maxima each
   within 9 pixels of the last gives one record (design review RS-2); no
   bench run holds such a streak. A row of maxima closer than the radius
@@ -137,21 +154,19 @@ Weaknesses that are known and not fixed:
   each peak's 7 x 7 centroid of a radius-8 disk is off by a few pixels
   (specification 3.6, "Fit").
 - Sign-off's mutant check passes with survivors: top 23, 30, 31, 91, 101,
-  108 and 109, and engine 5 and 98. The project's own bench builds kill top
-  23 and 101 and engine 5 and 98 with checks inside the design, which
-  sign-off's mutant build can't compile. The engine bench kills top 31, 108
-  and 109, which lie inside an engine. Top 30 and 91 are argued equivalent,
-  and top 10 of the earlier draw is equivalent, with a check of its rule as
-  evidence (`runs/mutants.rst`).
-- `make lint` fails: its engine line stops on 19 warnings (package constants
-  that one level does not use, and SRAM outputs that lint sees undriven
-  because it reads no SRAM model), and its top line reads no SRAM or
-  clock-gate model. Under `-Wall` with those models, SYNCASYNCNET on four
-  gate enables of `bse_top.sv` remains: the testbench's clock-gate cell model
-  writes its latch as an always block, and the design uses the enables only
-  in its assertions. VARHIDDEN in `bse_row_tree.sv` is fixed.
-- About 60 warnings of the testbenches under `-Wall` (none under the
-  builds' own flags).
+  108 and 109, and engine 5 and 98 (release 1.2's draw). The project's own
+  bench builds kill top 23 and 101 and engine 5 and 98 with checks inside the
+  design, which sign-off's mutant build can't compile. The engine bench
+  kills top 31, 108 and 109, which lie inside an engine. Top 30 and 91 are
+  argued equivalent, and top 10 of the earlier draw is equivalent, with a
+  check of its rule as evidence (`runs/mutants.rst`).
+- `make lint` passes with the kit's SRAM and clock-gate models read and
+  each waiver named in `rtl/lint.vlt`. The testbenches under `-Wall` give
+  68 warnings in the engine bench's own files and 71 in the top bench's
+  (BLKSEQ, UNUSEDSIGNAL, VARHIDDEN, DECLFILENAME, SYNCASYNCNET), and the
+  reference model 15, none under the builds' own flags. SYNCASYNCNET on four
+  gate enables of `bse_top.sv` comes from the testbench's clock-gate cell
+  model, which writes its latch as an always block.
 
 ## Releases
 
