@@ -35,8 +35,21 @@ foreach inst $macros {
     }
     set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
 
-    for {set first 0} {$first < [llength $loads]} {incr first $group_size} {
-      set group [lrange $loads $first [expr {$first + $group_size - 1}]]
+    # Pins next to each other go to different ties, two ties taking turns
+    # along each run of 16, because the router joins neighbours on one net
+    # with a Metal2 jog along the pin edge, and the macro's pin shapes then
+    # leave notches below the Metal2 space (M2.b).
+    set groups {}
+    for {set first 0} {$first < [llength $loads]} {incr first [expr {2 * $group_size}]} {
+      set run [lrange $loads $first [expr {$first + 2 * $group_size - 1}]]
+      lappend groups [lmap {even odd} $run {set even}]
+      set odds [lsearch -all -inline -not -exact [lmap {even odd} $run {set odd}] {}]
+      if {[llength $odds] > 0} {
+        lappend groups $odds
+      }
+    }
+
+    foreach group $groups {
       set keeper [lindex $group [expr {[llength $group] / 2}] 3]
       set net [$keeper getNet]
       foreach load $group {
