@@ -22,7 +22,12 @@ export LAYOUT_SETTINGS_TCL   = $(TOP_ROOT)/tools/layout_settings.tcl
 # The flow's own repair after the tree would run before the port budgets
 # know the tree, so post_cts.tcl repairs instead.
 export SKIP_CTS_REPAIR_TIMING = 1
-export SETUP_SLACK_MARGIN    = 0.15
+
+# The late kit update's capacitance and its cell swaps took 0.21 ns from the
+# fit's accumulator path on T15 (+0.083 ns before the ECO, -0.131 ns after),
+# more than the ECO's sizing could give back. The repairs after the tree and
+# after routing keep that much setup in hand on the nominal kit.
+export SETUP_SLACK_MARGIN    = 0.35
 # Hold repair keeps 15 ps above the constraints' own 50 ps of uncertainty:
 # what the kit update's capacitance took from a hold slack on E7 and T14
 # (13 ps at worst), while sign-off's extraction equals the repair's
@@ -65,9 +70,10 @@ export ROUTE_REPAIR_LEFS     = $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 # little over the limit; a repair aimed a third inside the limit, with a hold
 # margin of 0.15 ns, changed 1,574 cells and 4,876 nets in its first round
 # (1,010 of them hold buffers), and the rerouted layout then missed setup by
-# 0.23 to 0.34 ns. The repair aims at the limits themselves, with small
-# margins, so that it touches few nets.
-export ROUTE_SETUP_MARGIN    = 0.05
+# 0.23 to 0.34 ns. The repair aims at the slew and load limits themselves,
+# so that it touches few nets, and its setup margin covers the kit update as
+# the one after the tree does.
+export ROUTE_SETUP_MARGIN    = 0.25
 export ROUTE_HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
 export ROUTE_SLEW_MARGIN     = 0
 export ROUTE_CAP_MARGIN      = $(CAP_MARGIN)
