@@ -1,0 +1,162 @@
+.. ============================================================================
+.. release_1_3.rst : area and hold recovery, engine E8 and top T15
+.. ============================================================================
+
+===================================================
+Release 1.3: area and hold recovery, E8 and T15
+===================================================
+
+1 Change
+========
+
+Release 1.3 keeps the function of release 1.2 and recovers the engine's
+area and hold buffers on the unchanged floorplans of both levels. E7 was
+placed at 66.9% of the engine's free core, against the requirements' 62%,
+and carried 2,375 hold buffers, 1,904 of them on the SRAMs' port B pins.
+The RTL changes in one place: port B's inputs pass latches that open while
+the clock is low (specification 3.3). The rest is synthesis and the layout
+flow: clock gates in place of enable multiplexers, shared SRAM ties, no
+buffering kept from the timing-driven placer, a scan enable tree by
+location, setup repair of failing paths only, and hold margins from
+measurement (specification 7.2 and 7.6). Release 1.2 stays buildable from
+its commit (72d3f5c).
+
+2 Where E7's area went
+======================
+
+The following table splits E7's cells by kind, placed and repaired
+(``place_repaired.def``) and routed (``route.def``), from the clean build of
+release 1.2, beside E8 from the build of this release. Area is the cells'
+LEF area without fill.
+
+======================================  ===================  ===================  ===================  ===================
+Kind                                    E7 placed            E7 routed            E8 placed            E8 routed
+======================================  ===================  ===================  ===================  ===================
+Scan flops                              3,604 / 229,014      3,604 / 229,175      3,604 / 228,908      3,604 / 230,086
+Logic                                   16,510 / 153,828     16,510 / 154,904     12,821 / 123,989     12,835 / 124,722
+Buffers and inverters of the repairs    3,598 / 26,487       3,872 / 31,531       2,394 / 18,344       2,919 / 25,024
+Tie cells                               2,001 / 14,522       2,000 / 14,515       709 / 5,146          709 / 5,146
+Spare cells                             352 / 5,342          352 / 5,342          275 / 4,173          275 / 4,173
+Clock gates                             0                    0                    295 / 9,099          295 / 9,099
+Port B latches                          0                    0                    258 / 7,490          258 / 7,490
+Clock tree                              0                    623 / 8,134          0                    800 / 11,658
+Hold buffers                            0                    2,375 / 21,971       0                    53 / 481
+Antenna diodes                          0                    1 / 5                0                    3 / 16
+All (cells / um2)                       26,065 / 429,193     29,337 / 465,577     20,356 / 397,149     21,751 / 417,894
+Share of the free core (641,412 um2)    66.9%                72.6%                61.92%               65.15%
+======================================  ===================  ===================  ===================  ===================
+
+Synthesis gave E7 337,843 um2 (176,625 um2 of plain flops), and the scan
+swap added 52,313 um2. The placer's own timing-driven buffering added
+20,107 um2 (5.5%, its log), and the SRAMs' 1,524 constant pins each had a
+tie cell of their own. The spare cells are 1% of the cells, as before.
+
+3 Trial placements
+==================
+
+Each trial below ran synthesis and placement of the engine on its own
+build folder and was judged by the floorplan check, in the order given.
+The figure is the placed and repaired cell area over the free core.
+
+=====  ===============================================================  ===========  ==========
+Trial  Change over the one before                                       Cell area    Placed
+=====  ===============================================================  ===========  ==========
+E7     Release 1.2                                                      429,193      66.91%
+E8a    Port B latches, shared SRAM ties, the placer keeps no buffering  423,601      66.04%
+E8b    E8a with placement's design repair at the limits, more effort    422,329      65.84%
+E8c    E8a with clock gates from synthesis                              401,349      62.57%
+E8e    E8c with more synthesis effort                                   399,199      62.24%
+E8d    E8e with placement's design repair at the limits                 399,163      62.23%
+E8g    E8e with no setup margin after placement                         399,340      62.26%
+E8k    E8e without timing-driven placement                              403,325      62.88%
+E8m    E8e with the scan enable tree                                    399,170      62.23%
+E8n    E8m with setup repair of failing paths only                      397,149      61.92%
+=====  ===============================================================  ===========  ==========
+
+E8b, E8d and E8g changed nothing that counts and were dropped. E8k lost
+0.6 points. Power recovery after the setup repair changed no cell, and the
+most effort and an area goal in synthesis gave E8e's netlist again. E8n is
+the flow of this release, and E8 is its build.
+
+The setup repair after placement had resized 1,825 cells, 1,519 of them up,
+for 5 endpoints that missed by up to 0.18 ns with placement's estimates.
+Limited to the failing paths, it leaves E8 placed at -0.007 ns on 2
+endpoints, which the repair after the clock tree mends.
+
+The first E8 route showed the shared SRAM ties split again by the design
+repair after the clock tree (2,035 ties routed). The kept ties are now
+dont-touch, and E8 routes with 709.
+
+4 Hold buffers
+==============
+
+The following table gives the hold buffers by the endpoints that they
+delay (``scripts/hold_buffers.py`` on each routed DEF, the first stage
+being the clock tree's).
+
+=====================================  ========  ========
+Endpoint class                         E7        E8
+=====================================  ========  ========
+SRAM inputs                            1,904     0
+Scan shift (SCD, SCE)                  219       3
+Scan shift and functional D            6         0
+Scan shift and SRAM inputs             2         0
+Functional D                           113       50
+Output ports                           131       0
+All                                    2,375     53
+=====================================  ========  ========
+
+The port B latches remove the SRAM class. The margins of 15 ps remove
+most of the rest, which the stock 0.1 ns and 0.15 ns had padded.
+
+5 Top
+=====
+
+The top took E8's views on its unchanged floorplan (T15). Its global route
+leaves 3 tracks of overflow in the pixel strip under engine 1, where T14
+had 11. ``runs/top_overflow.rst`` gives the cause and three region changes
+that did not reach 0, and the item stays in ``signoff/pending``.
+
+6 First clean sign-off run
+==========================
+
+The first ``make signoff`` from a clean clone (commit 5cd0fb5) rebuilt E8
+and T15 exactly, since the committed frozen tables matched, and failed two
+steps.
+
+The engine's whole sign-off failed drc alone, on 15 Metal2 notches at the
+pin edge of the west SRAM column:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed
+         fail rule/M2.b: 15 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 um.'
+         at (141.45, 174.11) in bse_engine, (141.46, 465.55) in bse_engine ...
+
+Each lay on a shared tie net: the router joined two neighbouring constant
+pins of one SRAM with a short Metal2 jog along the pin edge, and the
+macro's pin shapes left a notch below the space rule, which the router
+does not see. The ties now take pins in turns, two ties along each run of
+16 constant pins, so that no two neighbours share a net (E9, 204 ties).
+Sign-off's drc then passed on the engine alone (``--only drc``). The
+placed figure stays 61.92%.
+
+The post-ECO flat timing failed at the slow corner, -0.131 ns on 17
+endpoints of the fit's accumulator (``u_fit.u_mac.acc_carry[11]``), a path
+of about 30 gates that met with +0.083 ns before the ECO. The kit update's
+swaps and capacitance took 0.19 ns from it, and the ECO's sizing gave back
+0.06 ns. Three repairs were tried on T15's database and judged by the
+ECO's own final figures.
+
+===  ================================================================  ===========  ===========
+Try  Change                                                            Before ECO   After ECO
+===  ================================================================  ===========  ===========
+--   T15 as built (margins 0.15 ns after the tree, 0.05 ns routed)     +0.083       -0.131
+tC   ECO with a setup margin of 0.1 ns, 10 um windows, 6 rounds        +0.083       -0.076
+tA   Route repair with a setup margin of 0.25 ns                       +0.170       -0.059
+tD   Margins of 0.35 ns after the tree and 0.25 ns after routing       +0.262       +0.082
+===  ================================================================  ===========  ===========
+
+The top's flow now keeps tD's margins, the cost of the kit update on its
+deepest path, and T16 is its layout on E9's views.
+
