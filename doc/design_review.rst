@@ -129,7 +129,7 @@ DR-8   The SRAM's input hold is about 0.40 ns    medium    The macro clock pins 
                                                                                                            fast corner, worst read setup +0.60 ns
                                                                                                            and +1.45 ns at the slow corner. No
                                                                                                            repair uses delay cells.
-                                                           From release 1.3 port B's inputs pass latches   E8: 0 hold buffers on SRAM inputs, 57 in
+                                                           From release 1.3 port B's inputs pass latches   E9: 0 hold buffers on SRAM inputs, 56 in
                                                            open while the clock is low (3.3), so they      all (scripts/hold_buffers.py on the
                                                            change half a period after the macro's edge     routed DEF).
                                                            and need no buffer; E5 and E7 had carried
@@ -261,7 +261,7 @@ ID     Failing case                              Severity  Fix, or reason for no
 =====  ========================================  ========  ==============================================  ========================================
 R2-1   The floorplan check read the              medium    The check now holds the placed engine to at     tests/check_floorplan_bad.sh (a denser
        requirements' 62% as 56 to 68% placed,              most 62.0%, and 7.2 gives the routed figure     copy fails), E7's placement fails the
-       so E7 passed at 66.9%.                              beside it. Release 1.3 recovers the area        check (66.91%), E8 passes.
+       so E7 passed at 66.9%.                              beside it. Release 1.3 recovers the area        check (66.91%), E9 passes.
                                                            (7.2).
 R2-2   make lint failed: 19 warnings at the      low       The kit's models are read as library files and  make lint and tests/lint_bad.sh, both CI
        engine, and the top read no SRAM or                 each waiver is named with its reason in         steps.
@@ -299,20 +299,20 @@ RV-1   The locked engine bench's SRAM check      high      Not fixed in this rel
        a false collision in the starts run; a
        real collision on one edge then goes
        unseen there.
-RV-2   The scan chain trace took every latch on  high      A lockup latch is one that the stitch named     tests/scan_shift.sh on E8 passes,
+RV-2   The scan chain trace took every latch on  high      A lockup latch is one that the stitch named     tests/scan_shift.sh on E9 passes,
        a chain net for a lockup latch and                  (scan_lockup_*).                                tests/scan_shift_bad.sh.
        stopped at the port B latches.
 RV-3   The bench scripts' own waivers did not    medium    The scripts waive COMBDLY for the SRAM          tests/run_engine_bench.sh and
        cover the latches' nonblocking                      wrapper, as rtl/lint.vlt does.                  tests/run_top_bench.sh in Verilator.
        assignments, so the Verilator builds
        stopped.
-RV-4   The idle power check took every clock-    medium    Root gates are the wrapper's cells only; the    make idle-power on T15.
+RV-4   The idle power check took every clock-    medium    Root gates are the wrapper's cells only; the    make idle-power on T16.
        gate cell for a root gate that needs                inferred gates take the activity of their
        activity from the RTL, which the                    enables.
        engines' 295 inferred gates each have
        none of.
-RV-5   No proof compares release 1.2's RTL with  low       The locked benches and the proofs of each       Sign-off's bench and equiv on E8 and
-       the new netlist: the SRAMs' box pins                netlist against its own RTL carry the claim; a  T15.
+RV-5   No proof compares release 1.2's RTL with  low       The locked benches and the proofs of each       Sign-off's bench and equiv on E9 and
+       the new netlist: the SRAMs' box pins                netlist against its own RTL carry the claim; a  T16.
        differ by half a cycle on port B.                   proof with the SRAM's behaviour in place of
                                                            its box was not run.
 =====  ========================================  ========  ==============================================  ========================================

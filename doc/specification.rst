@@ -1042,7 +1042,7 @@ Run    Engine                                      Placed        Routed
 =====  ==========================================  ============  ============
 E5     Release 1.1 netlist                         60.7%         66.6%
 E7     Release 1.2, suppression table of 3.6       66.9%         72.6%
-E8     Release 1.3, the recovery below             61.92%        65.15%
+E9     Release 1.3, the recovery below             61.92%        65.11%
 =====  ==========================================  ============  ============
 
 E7's 429,193 um2 of placed cells were 337,843 um2 from synthesis, 52,313 um2
@@ -1303,10 +1303,10 @@ address and 0.38 ns on data. Until release 1.2 about nine buffers in a chain
 on each port B pin made up the rest (1,904 on E7). From release 1.3 port B's
 inputs pass the latches of 3.3, which open half a period after the macro's
 capturing edge, so their hold is met by design. The latches cost half the
-period of the input paths' setup, which had about 4.4 ns to spare. On E8
+period of the input paths' setup, which had about 4.4 ns to spare. On E9
 (``make engine-reports``, extracted wires) port B's worst hold slack is
 +3.19 ns at the fast corner with no buffer, and its worst setup slack, from
-a latch to the macro, is +1.20 ns at the slow corner, against +3.66 ns from
+a latch to the macro, is +1.18 ns at the slow corner, against +3.66 ns from
 the registers on E5. Port A's address and read enable keep the register
 tree's own delay and wire, with a hold slack of +0.34 ns at the fast corner.
 

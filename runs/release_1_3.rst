@@ -1,9 +1,9 @@
 .. ============================================================================
-.. release_1_3.rst : area and hold recovery, engine E8 and top T15
+.. release_1_3.rst : area and hold recovery, engine E9 and top T16
 .. ============================================================================
 
 ===================================================
-Release 1.3: area and hold recovery, E8 and T15
+Release 1.3: area and hold recovery, E9 and T16
 ===================================================
 
 1 Change
@@ -26,24 +26,24 @@ its commit (72d3f5c).
 
 The following table splits E7's cells by kind, placed and repaired
 (``place_repaired.def``) and routed (``route.def``), from the clean build of
-release 1.2, beside E8 from the build of this release. Area is the cells'
+release 1.2, beside E9 from the build of this release. Area is the cells'
 LEF area without fill.
 
 ======================================  ===================  ===================  ===================  ===================
-Kind                                    E7 placed            E7 routed            E8 placed            E8 routed
+Kind                                    E7 placed            E7 routed            E9 placed            E9 routed
 ======================================  ===================  ===================  ===================  ===================
-Scan flops                              3,604 / 229,014      3,604 / 229,175      3,604 / 228,908      3,604 / 230,086
-Logic                                   16,510 / 153,828     16,510 / 154,904     12,821 / 123,989     12,835 / 124,722
-Buffers and inverters of the repairs    3,598 / 26,487       3,872 / 31,531       2,394 / 18,344       2,919 / 25,024
-Tie cells                               2,001 / 14,522       2,000 / 14,515       709 / 5,146          709 / 5,146
+Scan flops                              3,604 / 229,014      3,604 / 229,175      3,604 / 228,908      3,604 / 230,077
+Logic                                   16,510 / 153,828     16,510 / 154,904     12,821 / 123,989     12,833 / 124,662
+Buffers and inverters of the repairs    3,598 / 26,487       3,872 / 31,531       2,394 / 18,344       2,903 / 24,783
+Tie cells                               2,001 / 14,522       2,000 / 14,515       715 / 5,189          715 / 5,189
 Spare cells                             352 / 5,342          352 / 5,342          275 / 4,173          275 / 4,173
 Clock gates                             0                    0                    295 / 9,099          295 / 9,099
 Port B latches                          0                    0                    258 / 7,490          258 / 7,490
 Clock tree                              0                    623 / 8,134          0                    800 / 11,658
-Hold buffers                            0                    2,375 / 21,971       0                    53 / 481
-Antenna diodes                          0                    1 / 5                0                    3 / 16
-All (cells / um2)                       26,065 / 429,193     29,337 / 465,577     20,356 / 397,149     21,751 / 417,894
-Share of the free core (641,412 um2)    66.9%                72.6%                61.92%               65.15%
+Hold buffers                            0                    2,375 / 21,971       0                    56 / 508
+Antenna diodes                          0                    1 / 5                0                    1 / 5
+All (cells / um2)                       26,065 / 429,193     29,337 / 465,577     20,362 / 397,192     21,740 / 417,644
+Share of the free core (641,412 um2)    66.9%                72.6%                61.92%               65.11%
 ======================================  ===================  ===================  ===================  ===================
 
 Synthesis gave E7 337,843 um2 (176,625 um2 of plain flops), and the scan
@@ -71,21 +71,22 @@ E8g    E8e with no setup margin after placement                         399,340 
 E8k    E8e without timing-driven placement                              403,325      62.88%
 E8m    E8e with the scan enable tree                                    399,170      62.23%
 E8n    E8m with setup repair of failing paths only                      397,149      61.92%
+E9     E8n with the SRAM ties in turns (section 6)                      397,192      61.92%
 =====  ===============================================================  ===========  ==========
 
 E8b, E8d and E8g changed nothing that counts and were dropped. E8k lost
 0.6 points. Power recovery after the setup repair changed no cell, and the
 most effort and an area goal in synthesis gave E8e's netlist again. E8n is
-the flow of this release, and E8 is its build.
+the flow of the first clean sign-off run (E8), and E9 that of the release.
 
 The setup repair after placement had resized 1,825 cells, 1,519 of them up,
 for 5 endpoints that missed by up to 0.18 ns with placement's estimates.
-Limited to the failing paths, it leaves E8 placed at -0.007 ns on 2
+Limited to the failing paths, it leaves E9 placed at -0.007 ns on 2
 endpoints, which the repair after the clock tree mends.
 
 The first E8 route showed the shared SRAM ties split again by the design
 repair after the clock tree (2,035 ties routed). The kept ties are now
-dont-touch, and E8 routes with 709.
+dont-touch, and E9 routes with 715.
 
 4 Hold buffers
 ==============
@@ -95,15 +96,15 @@ delay (``scripts/hold_buffers.py`` on each routed DEF, the first stage
 being the clock tree's).
 
 =====================================  ========  ========
-Endpoint class                         E7        E8
+Endpoint class                         E7        E9
 =====================================  ========  ========
 SRAM inputs                            1,904     0
 Scan shift (SCD, SCE)                  219       3
 Scan shift and functional D            6         0
 Scan shift and SRAM inputs             2         0
-Functional D                           113       50
+Functional D                           113       53
 Output ports                           131       0
-All                                    2,375     53
+All                                    2,375     56
 =====================================  ========  ========
 
 The port B latches remove the SRAM class. The margins of 15 ps remove
@@ -112,10 +113,11 @@ most of the rest, which the stock 0.1 ns and 0.15 ns had padded.
 5 Top
 =====
 
-The top took E8's views on its unchanged floorplan (T15). Its global route
-leaves 3 tracks of overflow in the pixel strip under engine 1, where T14
-had 11. ``runs/top_overflow.rst`` gives the cause and three region changes
-that did not reach 0, and the item stays in ``signoff/pending``.
+The top took E8's views on its unchanged floorplan (T15), and E9's with the
+setup margins of section 6 (T16). Its global route leaves 3 tracks of
+overflow in the pixel strip under engine 1 on T15 and 11 on T16, as on T14.
+``runs/top_overflow.rst`` gives the cause and the changes that did not
+reach 0, and the item stays in ``signoff/pending``.
 
 6 First clean sign-off run
 ==========================
