@@ -162,3 +162,35 @@ tD   Margins of 0.35 ns after the tree and 0.25 ns after routing       +0.262   
 The top's flow now keeps tD's margins, the cost of the kit update on its
 deepest path, and T16 is its layout on E9's views.
 
+7 Checks of the change
+======================
+
+The floorplan check's new bound was run on E7's placement from the clean
+build of release 1.2, which it fails:
+
+.. code-block:: text
+
+   cells 26065, cell area 429193 um2, free core 641412 um2
+   utilization 66.91% (at most 62.0%); fences 63.4%, outside the fences 67.4%
+   FAIL  utilization 66.91% is above 62.0% by 4.91 points
+   floorplan check: FAIL (1 failures)
+
+The locked benches ran on the release's RTL in both simulators with the
+project's scripts. The top bench passed 12 of 12 runs in each. The engine
+bench passed 12 of 12 in Verilator and 11 of 12 in the four-state
+simulator, where the bench's SRAM collision check reads port B at the
+falling edge, the edge at which its latches now change (design review
+RV-1):
+
+.. code-block:: text
+
+   +test=starts    FAIL    0.83 s
+   ERROR cycle 7517: SRAM 2: port A reads address 0 while port B writes it
+   ERROR cycle 7518: SRAM 2: port A reads address 1 while port B writes it
+   11 passed, 1 failed, 12.25 s of runs
+
+The same run passes with release 1.2's SRAM wrapper, and a probe at the
+macro's rising edge finds no collision, so the report is the check's and
+not the design's. The failing run stays as a listed miss; the bench is
+locked for this release.
+
