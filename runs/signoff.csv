@@ -1,32 +1,32 @@
 name,figure,value
 bse_engine,bench_frame_cycles,34304
-bse_engine,cell_area_um2,465577
+bse_engine,cell_area_um2,417644
 bse_engine,core_area_um2,1.24412e+06
 bse_engine,die_area_um2,1.26449e+06
 bse_engine,excepted_endpoints,0
 bse_engine,exceptions,4
-bse_engine,hold_slack_ns,0.164045
+bse_engine,hold_slack_ns,0.057185
 bse_engine,period_ns,6.4
-bse_engine,power_mw,66.2101
-bse_engine,setup_slack_ns,0.417857
-bse_engine,synth_cells,21061
-bse_engine,timed_endpoints,15728
-bse_engine,wire_length_um,1.52075e+06
+bse_engine,power_mw,64.866
+bse_engine,setup_slack_ns,0.495209
+bse_engine,synth_cells,17349
+bse_engine,timed_endpoints,16834
+bse_engine,wire_length_um,1.49519e+06
 bse_engine_eco,bench_frame_cycles,34304
-bse_engine_eco,cell_area_um2,473876
+bse_engine_eco,cell_area_um2,422080
 bse_engine_eco,core_area_um2,1.24412e+06
 bse_engine_eco,die_area_um2,1.26449e+06
 bse_engine_eco,excepted_endpoints,0
 bse_engine_eco,exceptions,4
-bse_engine_eco,hold_slack_ns,0.164888
-bse_engine_eco,moved_per_resized,0.698732
+bse_engine_eco,hold_slack_ns,0.05722
+bse_engine_eco,moved_per_resized,0.685072
 bse_engine_eco,period_ns,6.4
-bse_engine_eco,power_mw,66.9115
-bse_engine_eco,rerouted_per_resized,1.64167
-bse_engine_eco,setup_slack_ns,0.276569
-bse_engine_eco,synth_cells,21061
-bse_engine_eco,timed_endpoints,15728
-bse_engine_eco,wire_length_um,1.53084e+06
+bse_engine_eco,power_mw,65.5132
+bse_engine_eco,rerouted_per_resized,1.67648
+bse_engine_eco,setup_slack_ns,0.396306
+bse_engine_eco,synth_cells,17349
+bse_engine_eco,timed_endpoints,16834
+bse_engine_eco,wire_length_um,1.50153e+06
 bse_top,bench_frame_cycles,34304
 bse_top,bench_idle_end_ns,950227
 bse_top,bench_idle_start_ns,924627
