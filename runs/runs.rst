@@ -43,6 +43,10 @@ T12  top     a2a6f56  sign-off     +0.085                    0         +0.119   
 T13  top     d8c84a1  sign-off     +0.138                    0         +0.117     0 tracks     0    949,456 um2  --
 E7   engine  72d3f5c  sign-off     +0.418                    0         +0.164     0.1% of die  0    465,577 um2  72.6%
 T14  top     72d3f5c  sign-off     +0.070                    0         +0.123     11 tracks    0    948,991 um2  --
+E8   engine  5cd0fb5  sign-off     +0.497                    0         +0.057     545 tracks   15   417,890 um2  65.2%
+T15  top     5cd0fb5  flat timing  +0.083                    0         +0.095     3 tracks     0    --           --
+E9   engine  8b7a52b  sign-off     +0.495                    0         +0.057     608 tracks   0    417,644 um2  65.1%
+T16  top     8b7a52b  sign-off     +0.210                    0         +0.095     11 tracks    0    953,990 um2  --
 ===  ======  =======  ===========  ========================  ========  =========  ===========  ===  ===========  =====
 
 Utilization is the engine's standard-cell area over the core outside the
@@ -95,3 +99,11 @@ run counts one check less than the runs in the project's folder. Every
 figure that the runs recorded equals those of the runs by hand
 (``runs/signoff.csv`` is unchanged), and the committed frozen table of the
 top's ECO was the one that the rebuilt layouts give.
+
+E8 to T16 are release 1.3's runs, each built by ``make signoff`` from a
+clean clone of the commit given (``runs/release_1_3.rst``). E8's drc counts
+sign-off's 15 Metal2 notches at SRAM pins, which the router did not see,
+and its overflow, like E9's, is the global router's total over the engine,
+which detailed routing clears. T15's whole sign-off was stopped when its
+ECO missed setup, so its slack and hold are those of ``make flat-timing``
+before the ECO, and its cell area was not recorded.
