@@ -32,34 +32,34 @@ bse_top,bench_idle_end_ns,950227
 bse_top,bench_idle_start_ns,924627
 bse_top,bench_load_end_ns,878618
 bse_top,bench_load_start_ns,219994
-bse_top,cell_area_um2,948991
+bse_top,cell_area_um2,953992
 bse_top,core_area_um2,6.93812e+06
 bse_top,die_area_um2,6.98414e+06
 bse_top,excepted_endpoints,972
 bse_top,exceptions,20
-bse_top,hold_slack_ns,0.122699
+bse_top,hold_slack_ns,0.094889
 bse_top,max_delays_ns,46.4
 bse_top,period_ns,6.4
-bse_top,power_mw,324.844
-bse_top,setup_slack_ns,0.070144
-bse_top,synth_cells,44198
+bse_top,power_mw,317.658
+bse_top,setup_slack_ns,0.210356
+bse_top,synth_cells,44423
 bse_top,timed_endpoints,33501
-bse_top,wire_length_um,3.60569e+06
+bse_top,wire_length_um,3.64267e+06
 bse_top_eco,bench_frame_cycles,34304
 bse_top_eco,bench_idle_end_ns,950227
 bse_top_eco,bench_idle_start_ns,924627
 bse_top_eco,bench_load_end_ns,878618
 bse_top_eco,bench_load_start_ns,219994
-bse_top_eco,cell_area_um2,967402
+bse_top_eco,cell_area_um2,972678
 bse_top_eco,core_area_um2,6.93812e+06
 bse_top_eco,die_area_um2,6.98414e+06
 bse_top_eco,excepted_endpoints,972
 bse_top_eco,exceptions,20
-bse_top_eco,hold_slack_ns,0.119106
+bse_top_eco,hold_slack_ns,0.047333
 bse_top_eco,max_delays_ns,46.4
 bse_top_eco,period_ns,6.4
-bse_top_eco,power_mw,328.434
-bse_top_eco,setup_slack_ns,0.083503
-bse_top_eco,synth_cells,44198
+bse_top_eco,power_mw,321.047
+bse_top_eco,setup_slack_ns,0.019246
+bse_top_eco,synth_cells,44423
 bse_top_eco,timed_endpoints,33501
-bse_top_eco,wire_length_um,3.65977e+06
+bse_top_eco,wire_length_um,3.69617e+06
