@@ -194,3 +194,78 @@ macro's rising edge finds no collision, so the report is the check's and
 not the design's. The failing run stays as a listed miss; the bench is
 locked for this release.
 
+8 Figures against release 1.2
+=============================
+
+The following table sets release 1.3's sign-off figures beside release
+1.2's (``runs/signoff.csv`` of each release, from ``make signoff`` at
+72d3f5c and 8b7a52b). Power is sign-off's workload power at the typical
+corner. Idle and full load are the idle-power check's standard-cell power
+over the top's bench windows (``make idle-power``, ``make eco-idle-power``).
+
+==================================  ======================  ======================
+Figure                              Release 1.2 (E7, T14)   Release 1.3 (E9, T16)
+==================================  ======================  ======================
+Engine setup / hold                 +0.418 / +0.164 ns      +0.495 / +0.057 ns
+Engine setup / hold after the ECO   +0.277 / +0.165 ns      +0.396 / +0.057 ns
+Engine cell area                    465,577 um2             417,644 um2
+Engine cell area after the ECO      473,876 um2             422,080 um2
+Engine IR drop, VDD / VSS           0.048 / 0.085%          0.055 / 0.066%
+Engine power                        66.21 mW                64.87 mW
+Engine power after the ECO          66.91 mW                65.51 mW
+Top setup / hold                    +0.070 / +0.123 ns      +0.210 / +0.095 ns
+Top setup / hold after the ECO      +0.084 / +0.119 ns      +0.019 / +0.047 ns
+Top cell area                       948,991 um2             953,990 um2
+Top cell area after the ECO         967,402 um2             972,680 um2
+Top IR drop, VDD / VSS              0.698 / 0.484%          0.673 / 0.474%
+Top IR drop after the ECO           0.722 / 0.495%          0.702 / 0.479%
+Top power                           324.84 mW               317.66 mW
+Top power after the ECO             328.43 mW               321.05 mW
+Idle / full load                    9.449 / 202.0 mW        9.746 / 201.0 mW
+                                    (4.68%)                 (4.85%)
+Idle / full load after the ECO      9.478 / 204.9 mW        9.772 / 203.7 mW
+                                    (4.63%)                 (4.80%)
+==================================  ======================  ======================
+
+The engine's hold slack is smaller because the repairs now keep 15 ps
+beyond the constraints' uncertainty instead of 0.1 to 0.15 ns, which is
+what removed the padding buffers. The top's full load fell by 1.0 mW and
+its workload power by 7.2 mW, most of it in the engines (1.3 mW each by
+sign-off's engine figure). The idle figure rose by 0.3 mW, outside the
+engines, whose registers take 0.011 mW in idle; the cause was not analysed.
+The top's cell area grew by 5,000 um2 with its larger setup margins.
+
+The top's setup after the ECO is thin (+0.019 ns on the fit's accumulator
+path), though positive in sign-off and in flat timing at every corner.
+
+9 Sign-off
+==========
+
+``make signoff`` from a clean clone of 8b7a52b, with the lock folder beside
+it, passed all 26 steps in 9,364 s on this machine (15 cores, 47 GB,
+``runs/signoff/make_signoff_1_3.txt``). The following table gives the
+whole runs.
+
+=====================  ============  ======  ===============================
+Configuration          Verdict       Checks  Excerpt
+=====================  ============  ======  ===============================
+``bse_engine``         SIGNOFF PASS  29      ``bse_engine_E9.txt``
+``bse_engine_eco``     SIGNOFF PASS  30      ``bse_engine_eco_E9.txt``
+``bse_top``            SIGNOFF PASS  30      ``bse_top_T16.txt``
+``bse_top_eco``        SIGNOFF PASS  31      ``bse_top_eco_T16.txt``
+=====================  ============  ======  ===============================
+
+Following the README's release procedure, ``runs/signoff.csv`` as the
+whole runs recorded it was committed, pulled into the clone, and
+``signoff run --release`` then ran on the post-ECO configurations:
+``bse_engine_eco`` passed with 31 checks
+(``bse_engine_eco_release_E9.txt``).
+
+The project's own steps of ``make signoff`` passed before and after the
+ECO: scan shift of both routed levels, equivalence of both routed netlists,
+the key copies, flat timing, idle power, views and banned cells. CI from a
+clean clone with an empty HOME passed all 55 steps in 2,366 s at 65606e6.
+
+Not run for this release: a proof of release 1.2's RTL against the new
+netlists with the SRAMs' behaviour in place of their boxes, and an analysis
+of the new mutant survivors (README).

@@ -10,48 +10,55 @@ sorts the candidates, refines and fits.
 
 ![Routed top level after the ECO: four engines over the pixel strip, banks along the north edge](doc/img/top_eco.png)
 
-**Status: release 1.2.** The engine now suppresses candidates near a held
-record (specification 3.6), which fixes design-review finding DR-6: about
-one record per low-dose disk (1.04 to 1.08 in the reference model's study,
-against 8.05 to 8.27 before) and no band of a 40-pixel lattice at the
-64-record cap. The engine's flow ran again on its unchanged floorplan (E7),
-the top took its views on its unchanged floorplan (T14), and the kit
-update's ECO ran on both. `make signoff` from a clean clone of commit
-72d3f5c rebuilt all of it and passed every step, with `SIGNOFF PASS` for
-`bse_engine`, `bse_top`, `bse_engine_eco` and `bse_top_eco`, drc included
-(`runs/release_1_2.rst`, section 4). Open items stand in `signoff/pending`, and
-the records are in `runs/` (`release_1_2.rst` for this release).
+**Status: release 1.3.** The engine keeps release 1.2's function and now
+meets the requirements' 62% utilization: placed at 61.92% of its free core
+(E7: 66.9%), routed at 65.11% (E7: 72.6%). Port B of each SRAM takes its
+inputs through latches that open half a period after the macro's edge, so
+their hold needs no buffers (0 on SRAM inputs and 56 in all, against 1,904
+and 2,375 on E7). Synthesis clock-gates the engine's enable registers, the
+SRAMs' constant pins share ties, and the repairs keep margins from
+measurement (`runs/release_1_3.rst`). The engine's flow ran on its unchanged
+floorplan (E9), the top took its views on its unchanged floorplan (T16), and
+the kit update's ECO ran on both. `make signoff` from a clean clone of
+commit 8b7a52b rebuilt all of it and passed every step in 9,364 s, with
+`SIGNOFF PASS` for `bse_engine`, `bse_top`, `bse_engine_eco` and
+`bse_top_eco`, drc included (`runs/release_1_3.rst`, section 9). The top's
+global route still leaves overflow in the pixel strip, which stands in
+`signoff/pending`, and the locked engine testbench's SRAM collision check
+reads the new latches at the edge where they change (see the weaknesses
+below).
 
 ## Targets and results
 
-Each figure names its run. Before the ECO the layouts are E7 (engine) and
-T14 (top); after it they are the ECO's results on the updated kit, all
-built by `make signoff` from commit 72d3f5c. Sign-off's excerpts are in
-`runs/signoff/`, and `runs/release_1_2.rst` sets the figures beside those of
-release 1.1.
+Each figure names its run. Before the ECO the layouts are E9 (engine) and
+T16 (top); after it they are the ECO's results on the updated kit, all
+built by `make signoff` from commit 8b7a52b. Sign-off's excerpts are in
+`runs/signoff/`, and `runs/release_1_3.rst` sets the figures beside those of
+release 1.2.
 
 | Target | Required | Before the ECO | After the ECO | State |
 |---|---|---|---|---|
 | Frame period | at most 34,304 cycles | 34,304 cycles (`+test=workload`, both levels) | same RTL | met in simulation |
-| Records per low-dose disk | at most 1.2, every interior disk kept, no band at the cap | 1.08 and 1.04 (square and hexagonal 40-pixel lattices, 1,424 disks), none lost, at most 53 records in a band (`tests/dr6_study.sh`, `runs/dr6_study.txt`) | same RTL | met in the model; the benches check 1 to 3 a disk and at most 1.2 |
-| Core clock, engine | 6.4 ns at the slow corner | setup +0.418 ns, hold +0.164 ns (sign-off, E7) | setup +0.277 ns, hold +0.165 ns (sign-off) | met |
-| Core clock, top | 6.4 ns at the slow corner | setup +0.070 ns, hold +0.123 ns (sign-off, T14) | setup +0.084 ns, hold +0.119 ns (sign-off) | met |
-| Flat timing | no negative slack and no slew, load or fanout miss, all modes and corners | setup +0.070 ns, hold +0.116 ns, no miss (`make flat-timing`, E7 with T14) | setup +0.083 ns, hold +0.097 ns, no miss (`make eco-flat-timing`) | met |
+| Records per low-dose disk | at most 1.2, every interior disk kept, no band at the cap | 1.08 and 1.04 (`tests/dr6_study.sh`, `runs/dr6_study.txt`); the engine's function is release 1.2's | same RTL | met in the model; the benches check 1 to 3 a disk and at most 1.2 |
+| Core clock, engine | 6.4 ns at the slow corner | setup +0.495 ns, hold +0.057 ns (sign-off, E9) | setup +0.396 ns, hold +0.057 ns (sign-off) | met |
+| Core clock, top | 6.4 ns at the slow corner | setup +0.210 ns, hold +0.095 ns (sign-off, T16) | setup +0.019 ns, hold +0.047 ns (sign-off) | met |
+| Flat timing | no negative slack and no slew, load or fanout miss, all modes and corners | setup +0.210 ns, hold +0.061 ns, no miss (`make flat-timing`, E9 with T16) | setup +0.019 ns, hold +0.053 ns, no miss (`make eco-flat-timing`) | met |
 | Outline | about 2:1, at most 7 mm2 | 3,702.72 x 1,886.22 um, 6.984 mm2 | unchanged (frozen) | met |
-| Engine utilization | 62% placed, within 6.0 points | 66.9% placed (floorplan check, E7) | unchanged placement but for widened cells | met |
-| Static IR drop, engine | at most 1.5% per rail | VDD 0.048%, VSS 0.085% (E7) | VDD 0.045%, VSS 0.089% | met |
-| Static IR drop, top | at most 1.5% per rail | VDD 0.698%, VSS 0.484% (T14) | VDD 0.722%, VSS 0.495% | met |
-| Idle power | at most 15% of full load | 9.449 mW of 202.0 mW, 4.68% (`make idle-power`, T14) | 9.478 mW of 204.9 mW, 4.63% (`make eco-idle-power`) | met |
+| Engine utilization | at most 62.0% placed (floorplan check) | 61.92% placed, 397,192 um2 (E9); routed 65.11%, 417,644 um2 | unchanged placement but for widened cells | met |
+| Hold buffers, engine | at most 100 on SRAM inputs and 600 in all | 0 on SRAM inputs, 56 in all (`scripts/hold_buffers.py`, E9; E7: 1,904 and 2,375) | the ECO widens barred cells and adds no hold buffer on SRAM inputs | met |
+| Static IR drop, engine | at most 1.5% per rail | VDD 0.055%, VSS 0.066% (E9) | VDD 0.053%, VSS 0.068% | met |
+| Static IR drop, top | at most 1.5% per rail | VDD 0.673%, VSS 0.474% (T16) | VDD 0.702%, VSS 0.479% | met |
+| Idle power | at most 15% of full load | 9.746 mW of 201.0 mW, 4.85% (`make idle-power`, T16) | 9.772 mW of 203.7 mW, 4.80% (`make eco-idle-power`) | met |
 | Barred cells (kit update) | 0 at both levels | present before the ECO | 0 and 0 (`scripts/banned_cells.py`) | met |
 | Equivalence | routed netlists equal to the RTL | both proved (`make equiv-engine`, `equiv-top`) | both proved by sign-off's `equiv` | met |
-| Coverage | 90% of lines and branches | engine 100% and 100%, top passes sign-off's `coverage` | same benches | met |
-| Mutants | 85% of 30, 70% of 20 at each level | engine 29 of 30, 19 of 20; top 27 of 30, 16 of 20 | same benches | met |
-| Global-route overflow, top | none before detailed routing | 11 tracks in the pixel strip under engine 1 (T14; T13 had 0); detailed routing ends with no violation | unchanged | missed, listed in `signoff/pending` |
-| Whole sign-off, engine | SIGNOFF PASS | PASS, 29 checks (E7, `runs/signoff/bse_engine_E7.txt`) | PASS, 30 checks, and `--release` PASS, 31 (`bse_engine_eco_E7.txt`, `bse_engine_eco_release_E7.txt`) | met |
-| Whole sign-off, top | SIGNOFF PASS | PASS, 30 checks (T14, `runs/signoff/bse_top_T14.txt`) | PASS, 31 checks, and `--release` PASS, 32 (`bse_top_eco_T14.txt`, `bse_top_eco_release_T14.txt`) | met |
-| CI time | none set | 2,133 s for `make ci` from a clean clone of commit 372fbe4 with an empty HOME, all 53 steps passing (2,031 s at e0d94df beside a `make signoff` run) | | reported |
+| Coverage | 90% of lines and branches | engine 100% and 100%, top 99.3% and 98.7% (sign-off's `coverage`) | same benches | met |
+| Mutants | 85% of 30, 70% of 20 at each level | engine 28 of 30, 19 of 20; top 27 of 30, 16 of 20 | same benches | met |
+| Global-route overflow, top | none before detailed routing | 11 tracks in the pixel strip under engine 1 (T16; T15 3, T14 11); detailed routing ends with no violation | unchanged | missed, listed in `signoff/pending` |
+| Whole sign-off, engine | SIGNOFF PASS | PASS, 29 checks (E9, `runs/signoff/bse_engine_E9.txt`) | PASS, 30 checks, and `--release` PASS, 31 (`bse_engine_eco_E9.txt`, `bse_engine_eco_release_E9.txt`) | met |
+| Whole sign-off, top | SIGNOFF PASS | PASS, 30 checks (T16, `runs/signoff/bse_top_T16.txt`) | PASS, 31 checks (`bse_top_eco_T16.txt`) | met |
+| CI time | none set | 2,366 s for `make ci` from a clean clone of commit 65606e6 with an empty HOME, all 55 steps passing, beside a `make signoff` run | | reported |
 
-![Routed top level before the ECO (T14)](doc/img/top_route.png)
+![Routed top level before the ECO (T16)](doc/img/top_route.png)
 
 ## Layout
 
@@ -109,9 +116,9 @@ eco-frozen`), and the project's own checks before and after the ECO. After
 the layouts it runs three lanes side by side (`scripts/signoff.sh`): the
 top's two whole runs one after the other, since each holds up to about
 28 GB in its drc, the engine's runs beside them, and the ECO with the own
-checks. On this machine (15 cores, 47 GB) a clean clone of commit 72d3f5c
-took 9,651 s: the layouts about 15 minutes and each whole run of the top
-about an hour. A run of release 1.1's commit b139ceb on another machine of
+checks. On this machine (15 cores, 47 GB) a clean clone of commit 8b7a52b
+took 9,364 s: the layouts about 10 minutes and each whole run of the top
+about an hour (72d3f5c took 9,651 s). A run of release 1.1's commit b139ceb on another machine of
 the same kind took 15,746 s, with each whole run of the top about 6,600 s,
 so start `make signoff` early in a working session.
 
@@ -153,13 +160,18 @@ Weaknesses that are known and not fixed:
   rotation error did not shrink (largest term 0.0027 against 0.0026), because
   each peak's 7 x 7 centroid of a radius-8 disk is off by a few pixels
   (specification 3.6, "Fit").
-- Sign-off's mutant check passes with survivors: top 23, 30, 31, 91, 101,
-  108 and 109, and engine 5 and 98 (release 1.2's draw). The project's own
-  bench builds kill top 23 and 101 and engine 5 and 98 with checks inside the
-  design, which sign-off's mutant build can't compile. The engine bench
-  kills top 31, 108 and 109, which lie inside an engine. Top 30 and 91 are
-  argued equivalent, and top 10 of the earlier draw is equivalent, with a
-  check of its rule as evidence (`runs/mutants.rst`).
+- Sign-off's mutant check passes with survivors. Release 1.3's RTL moved
+  the draw: engine 5, 12 and 98, and top 11, 23, 30, 91, 101, 108 and 109
+  survive (`make signoff` at 8b7a52b). Engine 12 is new with the port B
+  latches: `b_read_held` stuck at 1 makes port B read in every cycle in
+  which it is enabled, and no port of the engine shows such reads, so the
+  locked benches can't see it. Top 11 (`!trailer_done` stuck at 1 in
+  `bse_cand_sink.sv`) and top 30 (`take_new` inverted in `bse_suppress.sv`,
+  inside an engine) are new in this draw and were not analysed. Of release
+  1.2's survivors, the project's own bench builds kill top 23 and 101 and
+  engine 5 and 98 with checks inside the design, which sign-off's mutant
+  build can't compile, the engine bench kills top 108 and 109, which lie
+  inside an engine, and top 91 is argued equivalent (`runs/mutants.rst`).
 - `make lint` passes with the kit's SRAM and clock-gate models read and
   each waiver named in `rtl/lint.vlt`. The testbenches under `-Wall` give
   68 warnings in the engine bench's own files and 71 in the top bench's
@@ -185,6 +197,15 @@ release is made in this order:
 5. Declare the release below by the commit of step 1.
 
 
+- **Release 1.3** is the design and flow of commit 8b7a52b: engine E9 and top
+  T16 after the kit update's ECO, with release 1.2's function, the engine at
+  61.92% placed and no hold buffer on its SRAM inputs. `make signoff` from a
+  clean clone of 8b7a52b passed all 26 steps in 9,364 s, and `signoff run
+  --release` gives SIGNOFF PASS on `bse_engine_eco` (31 checks,
+  `runs/signoff/bse_engine_eco_release_E9.txt`). What the recovery gained
+  against release 1.2 is in `runs/release_1_3.rst`. The commits after it up
+  to the landing change only documents, records, pictures and the tools'
+  README.
 - **Release 1.2** is the design and flow of commit 72d3f5c: engine E7 and
   top T14 after the kit update's ECO, with the suppression table of
   specification 3.6 (DR-6). `make signoff` from a clean clone of 72d3f5c
