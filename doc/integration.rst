@@ -63,13 +63,13 @@ feed points, so the chip grid's own drop up to the west and east edges is not
 part of it. The following table gives sign-off's static drop with ideal
 supplies at the feed points (528 points at each engine's TopMetal1 straps,
 62 at the ends of the top's TopMetal2 straps), after the ECO, for release
-1.2 (E7 and T14).
+1.3 (E9 and T16).
 
 =========  ==================  ==================  ===========
 Rail       Engine              Top                 Limit
 =========  ==================  ==================  ===========
-``VDD``    0.045%              0.722%              1.5% each
-``VSS``    0.089%              0.495%              1.5% each
+``VDD``    0.053%              0.702%              1.5% each
+``VSS``    0.068%              0.479%              1.5% each
 =========  ==================  ==================  ===========
 
 4 Clocks and resets
@@ -147,8 +147,9 @@ Chains      Clock           Flops
 20          ``ring_clk``    Flops of the ring domain
 ==========  ==============  ============================================================
 
-``scan_en`` is also the test enable of every root clock gate, so all gates
-pass the clock while shifting.
+``scan_en`` is also the test enable of every root clock gate and of the
+engines' own gates, so all gates pass the clock while shifting. Each engine
+chain holds 901 flops.
 
 7 Idle power
 ============
@@ -188,15 +189,14 @@ with the new capacitance. The outline, the pins, the logic and the macros
 are kept, so the LEF of the block does not change; the timing views, the
 netlist, the parasitics and the GDS do, and the chip must take the views
 that ``make handoff`` builds. The following table gives the result for
-release 1.2, whose engine adds the suppression of specification 3.6 with
-the pins and outline of release 1.1.
+release 1.3, whose engine keeps the pins and outline of release 1.1.
 
 ====================  ======================  ======================
 Figure                Engine                  Top
 ====================  ======================  ======================
-Barred instances      4,574 before, 0 after   10,133 before, 0 after
-Setup, slow corner    +0.277 ns               +0.084 ns
-Hold, fast corner     +0.165 ns               +0.119 ns
+Barred instances      2,445 before, 0 after   10,311 before, 0 after
+Setup, slow corner    +0.396 ns               +0.019 ns
+Hold, fast corner     +0.057 ns               +0.047 ns
 Sign-off              SIGNOFF PASS            SIGNOFF PASS
 ====================  ======================  ======================
 

@@ -900,7 +900,7 @@ are 1 and both clocks run at 25 MHz. Every flop is a scan flop, and every
 clock gate is open while ``scan_en`` is 1. The port B latches of 3.3 are no
 part of a chain, since they only pass their register's value. Chains do not
 cross clock domains, and the chains that one level stitches in one domain are
-balanced within 10%: the engine's four (827 and 828 flops) and the top's own
+balanced within 10%: the engine's four (901 flops each, E9) and the top's own
 four ``clk`` chains (1,887 and 1,888 flops). The top's ports also carry the
 engines' chains, which are shorter, so the ``clk`` chains at the top ports
 are not balanced against each other.
