@@ -264,7 +264,8 @@ whole runs recorded it was committed, pulled into the clone, and
 The project's own steps of ``make signoff`` passed before and after the
 ECO: scan shift of both routed levels, equivalence of both routed netlists,
 the key copies, flat timing, idle power, views and banned cells. CI from a
-clean clone with an empty HOME passed all 55 steps in 2,366 s at 65606e6.
+clean clone with an empty HOME passed all 55 steps in 1,887 s at 642a3f5
+(2,366 s at 65606e6).
 
 Not run for this release: a proof of release 1.2's RTL against the new
 netlists with the SRAMs' behaviour in place of their boxes, and an analysis

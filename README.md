@@ -56,7 +56,7 @@ release 1.2.
 | Global-route overflow, top | none before detailed routing | 11 tracks in the pixel strip under engine 1 (T16; T15 3, T14 11); detailed routing ends with no violation | unchanged | missed, listed in `signoff/pending` |
 | Whole sign-off, engine | SIGNOFF PASS | PASS, 29 checks (E9, `runs/signoff/bse_engine_E9.txt`) | PASS, 30 checks, and `--release` PASS, 31 (`bse_engine_eco_E9.txt`, `bse_engine_eco_release_E9.txt`) | met |
 | Whole sign-off, top | SIGNOFF PASS | PASS, 30 checks (T16, `runs/signoff/bse_top_T16.txt`) | PASS, 31 checks (`bse_top_eco_T16.txt`) | met |
-| CI time | none set | 2,366 s for `make ci` from a clean clone of commit 65606e6 with an empty HOME, all 55 steps passing, beside a `make signoff` run | | reported |
+| CI time | none set | 1,887 s for `make ci` from a clean clone of commit 642a3f5 with an empty HOME, all 55 steps passing, beside a sign-off run of the top (2,366 s at 65606e6 beside `make signoff`) | | reported |
 
 ![Routed top level before the ECO (T16)](doc/img/top_route.png)
 
