@@ -93,7 +93,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs sign-off's lock, design, bench, mutant and coverage checks at both
-levels, the four-state reset check, both flows at full size through
+levels, `make lint` and its bad-input test, the four-state reset check, both flows at full size through
 detailed routing and GDS, seven layout checks of each routed level
 (unconstrained endpoints, constraints that match nothing, macros, supply
 pins, unrouted nets, router DRC, slack), the floorplan checks, the scan
