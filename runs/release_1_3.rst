@@ -259,7 +259,8 @@ Following the README's release procedure, ``runs/signoff.csv`` as the
 whole runs recorded it was committed, pulled into the clone, and
 ``signoff run --release`` then ran on the post-ECO configurations:
 ``bse_engine_eco`` passed with 31 checks
-(``bse_engine_eco_release_E9.txt``).
+(``bse_engine_eco_release_E9.txt``) and ``bse_top_eco`` with 32
+(``bse_top_eco_release_T16.txt``).
 
 The project's own steps of ``make signoff`` passed before and after the
 ECO: scan shift of both routed levels, equivalence of both routed netlists,

@@ -55,7 +55,7 @@ release 1.2.
 | Mutants | 85% of 30, 70% of 20 at each level | engine 28 of 30, 19 of 20; top 27 of 30, 16 of 20 | same benches | met |
 | Global-route overflow, top | none before detailed routing | 11 tracks in the pixel strip under engine 1 (T16; T15 3, T14 11); detailed routing ends with no violation | unchanged | missed, listed in `signoff/pending` |
 | Whole sign-off, engine | SIGNOFF PASS | PASS, 29 checks (E9, `runs/signoff/bse_engine_E9.txt`) | PASS, 30 checks, and `--release` PASS, 31 (`bse_engine_eco_E9.txt`, `bse_engine_eco_release_E9.txt`) | met |
-| Whole sign-off, top | SIGNOFF PASS | PASS, 30 checks (T16, `runs/signoff/bse_top_T16.txt`) | PASS, 31 checks (`bse_top_eco_T16.txt`) | met |
+| Whole sign-off, top | SIGNOFF PASS | PASS, 30 checks (T16, `runs/signoff/bse_top_T16.txt`) | PASS, 31 checks, and `--release` PASS, 32 (`bse_top_eco_T16.txt`, `bse_top_eco_release_T16.txt`) | met |
 | CI time | none set | 1,887 s for `make ci` from a clean clone of commit 642a3f5 with an empty HOME, all 55 steps passing, beside a sign-off run of the top (2,366 s at 65606e6 beside `make signoff`) | | reported |
 
 ![Routed top level before the ECO (T16)](doc/img/top_route.png)
@@ -202,7 +202,8 @@ release is made in this order:
   61.92% placed and no hold buffer on its SRAM inputs. `make signoff` from a
   clean clone of 8b7a52b passed all 26 steps in 9,364 s, and `signoff run
   --release` gives SIGNOFF PASS on `bse_engine_eco` (31 checks,
-  `runs/signoff/bse_engine_eco_release_E9.txt`). What the recovery gained
+  `runs/signoff/bse_engine_eco_release_E9.txt`) and on `bse_top_eco` (32
+  checks, `bse_top_eco_release_T16.txt`). What the recovery gained
   against release 1.2 is in `runs/release_1_3.rst`. The commits after it up
   to the landing change only documents, records, pictures and the tools'
   README.
