@@ -70,7 +70,8 @@ set_load 0.050 [get_ports {res_data[*] res_valid}]
 set_max_transition 0.75 [current_design]
 
 # Budgets count from the mean clock arrival at the registers. In shift every
-# port has the tester's 10 ns. The scan data ports carry nothing at the core
+# port but the ring's has the tester's 10 ns, and the ring ports keep their
+# 20 ns in both modes. The scan data ports carry nothing at the core
 # rate, so in func they get 0.1 ns outside the block, which leaves the
 # engines' chain ends time to reach the west edge. The reset and
 # the scan controls are asynchronous or constant in func, and get no time

@@ -117,14 +117,14 @@ registers. The Liberty views include the block's clock insertion delay in
 every arc, so the chip's clock tree is balanced against them. The following
 table gives the external delays that the block is built for.
 
-==================  ==========  ================  ================  ==================================
-Ports               Mode        Input delay       Output delay      Load and driver
-==================  ==========  ================  ================  ==================================
-``pix_*``           func        0 to 2.6 ns       0 to 2.6 ns       10 fF, driven by ``sg13g2_buf_4``
-``res_*``           func        0 to 2.9 ns       0 to 2.9 ns       50 fF, driven by ``sg13g2_buf_4``
-``ring_*``          func        0 to 20 ns        0 to 20 ns        10 fF, driven by ``sg13g2_buf_4``
-every port          shift       0 to 10 ns        0 to 10 ns        10 fF, driven by ``sg13g2_buf_4``
-==================  ==========  ================  ================  ==================================
+============================  ==============  ================  ================  ==================================
+Ports                         Mode            Input delay       Output delay      Load and driver
+============================  ==============  ================  ================  ==================================
+``pix_*``                     func            0 to 2.6 ns       0 to 2.6 ns       10 fF, driven by ``sg13g2_buf_4``
+``res_*``                     func            0 to 2.9 ns       0 to 2.9 ns       50 fF, driven by ``sg13g2_buf_4``
+``ring_*``                    func and shift  0 to 20 ns        0 to 20 ns        10 fF, driven by ``sg13g2_buf_4``
+every port but ``ring_*``     shift           0 to 10 ns        0 to 10 ns        10 fF, driven by ``sg13g2_buf_4``
+============================  ==============  ================  ================  ==================================
 
 The pixel readout abuts the south edge, so its pins have the tightest budget.
 The result link crosses to the serializer and is sized for 50 fF of wire. The
@@ -166,9 +166,10 @@ reaches the cooled sensor between scans.
 
 Two effects of the gates are seen at the ports. ``pix_ready`` stays 0 while
 the pixel input is idle, so the source must raise ``pix_valid`` with its first
-beat and not wait for ``pix_ready`` first. The first beat is taken a few
-cycles later, once the gates have opened. A result that the serializer has
-not taken keeps the output unit's clock running.
+beat and not wait for ``pix_ready`` first. From idle, the first beat is taken
+at the second rising edge of ``clk`` at which ``pix_valid`` is 1, once the
+gates have opened. A result that the serializer has not taken keeps the
+output unit's clock running.
 
 8 Late kit update
 =================

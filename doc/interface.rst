@@ -178,9 +178,11 @@ takes, so ``pix_ready`` falls for about 3 cycles in every row, and a frame
 takes 34,304 cycles at full rate.
 
 ``pix_ready`` is also 0 while the clock of the pixel distribution is stopped,
-which is the case while ``pix_valid`` is 0 and no band FIFO holds a beat
-(specification 4.9). The source must therefore raise ``pix_valid`` with its
-first beat and must not wait for ``pix_ready`` first.
+which is the case while ``pix_valid`` is 0, no band FIFO holds a beat and no
+row has stopped after its first beat (specification 4.9). The source must
+therefore raise ``pix_valid`` with its first beat and must not wait for
+``pix_ready`` first. From idle, the first beat is taken at the second rising
+edge of ``clk`` at which ``pix_valid`` is 1.
 
 3.3 Framing
 -----------
@@ -248,7 +250,8 @@ Bits      Field                Meaning
 120       ``second_singular``  Pass 2 was singular and pass 1 is reported
 121       ``framing_error``    The top or an engine saw a framing error in this frame
 122       ``dropped``          An engine dropped records of this frame
-123       ``overflow``         The four engines made more than 64 records in all
+123       ``overflow``         The engines made more than 64 records in all, records
+                               dropped at an engine's 64 slots included.
 127:124   reserved             0
 ========  ===================  ========================================================
 
@@ -421,10 +424,12 @@ bits with ``F`` fraction bits.
 
 The snapshot is taken on the ``clk`` side at each update, and the sticky flags
 are cleared by it. An event in the cycle of the snapshot is kept for the next
-one, and the counters are taken as they stood before that cycle. The snapshot
-register is not reset, so a core reset cannot change it while the ring loads
-it. An update cut short by a ring reset loses its snapshot and the sticky
-flags that it cleared. The following table gives the fields.
+one, and the counters are taken as they stood before that cycle. A frame's
+flags are set by the first rising edge at which its record can be taken, and
+``discarded`` and the top's framing errors by the edge after the beat. The
+snapshot register is not reset, so a core reset cannot change it while the
+ring loads it. An update cut short by a ring reset loses its snapshot and the
+sticky flags that it cleared. The following table gives the fields.
 
 =======  ===============  ============================================================
 Bits     Field            Meaning
@@ -437,7 +442,8 @@ Bits     Field            Meaning
 35       no_fit           Sticky. A record had ``no_fit`` set.
 36       discarded        Sticky. A beat was taken outside a frame, at the top or in
                           an engine.
-37       waiting          An earlier update had not yet become active.
+37       waiting          An earlier update had not yet become active, as it stood
+                          before the cycle of the snapshot.
 39:38    reserved         0
 =======  ===============  ============================================================
 
@@ -469,19 +475,23 @@ Reset             Minimum     While asserted                      After release
                               are 0. All ``clk`` state is         raised before or during the reset
                               cleared, the pending and active     and whose acknowledge it has not
                               sets take their defaults and the    yet seen is served. An update
-                              engines are reset. The ring, its    whose acknowledge it had seen is
-                              shadow, the snapshot register and   lost, and the host repeats it.
+                              engines are reset. The ring, its    whose acknowledge it had seen may
+                              shadow, the snapshot register and   be lost, so the host repeats it.
                               a request already raised are        Status counters start from 0.
                               kept.                               ``pix_ready`` rises in cycle 4,
-                                                                  counted from the first rising
-                                                                  edge that samples ``rst_n`` high
-                                                                  (specification 6.2).
+                                                                  counted from the first rising edge
+                                                                  that samples ``rst_n`` high
+                                                                  (specification 6.2). ``pix_ready``
+                                                                  is 1 in cycles 4 and 5 even with
+                                                                  ``pix_valid`` at 0, and follows
+                                                                  3.2 from cycle 6.
 ``ring_rst_n``    3 cycles    The ring does not shift. The        The core holds either its previous
                   (120 ns)    request, the acknowledge            pending set or the complete new
                               synchronizer and the shift control  one. An update cut short loses its
-                              are cleared. The shadow, the        snapshot.
-                              status bits of R and all ``clk``
-                              state are kept.
+                              are cleared. The shadow, the        snapshot. R shifts from the third
+                              status bits of R and all ``clk``    rising edge of ``ring_clk`` that
+                              state are kept.                     samples ``ring_rst_n`` high, and
+                                                                  from the first in ``test_mode``.
 engine ``rst_n``  2 cycles    ``pix_ready`` and ``cand_valid``    Both stay 0 for the two cycles of
                               are 0. Counters, frames, store      the engine's reset synchronizer.
                               halves, trailers and the link are   ``pix_ready`` rises in the third
@@ -578,9 +588,9 @@ table gives the outcome, or states that the order is free.
 | Update and ``rst_n``   | The reset restores the default sets. If the ring side    | 5.5, 6.2 |
 |                        | has not yet seen the acknowledge, the request is still   |          |
 |                        | up and is served after release into the default pending  |          |
-|                        | set. If it has, the update is lost and the host repeats  |          |
-|                        | it. The snapshot register is not reset, so the ring      |          |
-|                        | never loads a changing value.                            |          |
+|                        | set. An update whose acknowledge it had seen may be      |          |
+|                        | lost, so the host repeats it. The snapshot register is   |          |
+|                        | not reset, so the ring never loads a changing value.     |          |
 +------------------------+----------------------------------------------------------+----------+
 | Update and             | The request falls. The shadow is neither reset nor       | 6.2      |
 | ``ring_rst_n``         | shifted while the core may still copy it, so the core    |          |

@@ -691,7 +691,9 @@ in that cycle, so an output that froze when its clock stopped is never read.
   result is being built.
 * ``result_out``: open while the result register is being written or holds a
   record.
-* ``pix_dist``: open while ``pix_valid`` is 1 or a band FIFO holds a beat.
+* ``pix_dist``: open while ``pix_valid`` is 1, a band FIFO holds a beat, or a
+  row has stopped after its first beat, which waits for the second beat's
+  halo.
 
 The reset synchronizers, the gate enables, the ``clk`` side of the update
 handshake and the pending and active sets run on the ungated clock. Gates are
@@ -752,7 +754,8 @@ Bits       Field              Meaning
 120        second_singular    pass 2 was singular, pass 1 is reported
 121        framing_error      the top or any engine saw a framing error
 122        dropped            an engine dropped records of this frame
-123        overflow           the frame had more than 64 records in all
+123        overflow           the engines made more than 64 records in all,
+                              records dropped at an engine's 64 slots included
 127:124    reserved           0
 =========  =================  ====================================================
 
@@ -783,7 +786,9 @@ Bits        Field            Default     Meaning
 
 The status snapshot is taken on the ``clk`` side at each update. Sticky flags
 are cleared by the snapshot, and an event in the snapshot cycle is kept for
-the next one. Counters are taken as they stood before that cycle. The
+the next one. Counters are taken as they stood before that cycle. A frame's
+flags are set by the first rising edge at which its record can be taken, and
+``discarded`` and the top's framing errors by the edge after the beat. The
 snapshot register is not reset, so a core reset cannot change it while the
 ring side loads it. An update cut short by a ring reset loses its snapshot,
 and the sticky flags that it cleared.
@@ -798,7 +803,8 @@ Bits    Field             Meaning
 34      dropped           sticky: an engine dropped records
 35      no_fit            sticky: a record had no_fit
 36      discarded         sticky: a beat outside a frame, at the top or an engine
-37      waiting           an earlier update had not yet become active
+37      waiting           an earlier update had not yet become active, as it
+                          stood before the cycle of the snapshot
 39:38   reserved          0
 ======  ================  ==========================================================
 
@@ -862,8 +868,8 @@ Reset             Clears                                        Keeps
 
 A core reset during an update clears the sets to their defaults. If the ring
 side has not yet seen the acknowledge, the request is still up and is served
-after release. If it has, the update is lost, and the host repeats updates
-made during a core reset.
+after release. An update whose acknowledge it had seen may be lost, so the
+host repeats it.
 
 The following table gives the release of the core reset. Cycle 1 begins with
 the first rising edge of ``clk`` at which ``rst_n`` is high. A beat offered in
