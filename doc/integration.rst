@@ -55,7 +55,10 @@ nominal. The SRAMs' ``VDDARRAY`` pins are joined to ``VDD`` inside the block.
 The top grid ends in horizontal TopMetal2 straps across the whole die, and
 the block is fed where these straps meet the chip grid at the west and east
 edges. Both edges must be connected. The straps reach the engines through
-TopMetal1, and each engine carries its own grid on Metal5 and TopMetal1.
+TopMetal1. Each engine carries its own grid: Metal1 rails, upright
+TopMetal1 straps that are its supply pins, and horizontal Metal5 straps
+across its logic core joined to them (specification 7.5). Metal5 over an
+engine's SRAMs holds no strap.
 
 The static drop limit is 3% on each rail, shared as 1.5% inside an engine and
 1.5% from the feed points to the engine pins. The budget is measured from the

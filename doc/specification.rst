@@ -1227,10 +1227,17 @@ The following table gives the grid by level and layer.
 Level     Layer         Direction     Use
 ========  ============  ============  ==========================================================
 engine    Metal1        horizontal    Cell rails, one for each row of 3.78 um
+engine    Metal5        horizontal    Straps of 1.8 um across the logic core, from the SRAM
+                                      block's keep-out to the core's east edge, one of each net
+                                      every 60.48 um (16 rows), each half a row above a rail of
+                                      its net, so that it meets no rail's via stack; joined to
+                                      the TopMetal1 straps of their net by TopVia1 arrays. Metal5
+                                      over the SRAMs and their channels carries the signals that
+                                      cross the SRAMs and holds no strap.
 engine    TopMetal1     vertical      Straps that are the engine's supply pins, joined by via
-                                      stacks to the SRAMs' Metal4 supply pins (``VDD``,
-                                      ``VDDARRAY``, ``VSS``), which run east to west in the turned
-                                      SRAMs
+                                      stacks to the rails and to the SRAMs' Metal4 supply pins
+                                      (``VDD``, ``VDDARRAY``, ``VSS``), which run east to west in
+                                      the turned SRAMs
 top       Metal1        horizontal    Cell rails in the pixel strip and the north region
 top       Metal5        horizontal    Straps over the banks, joined to their Metal4 supply pins
 top       TopMetal1     vertical      Straps outside the engines, in the strip, the channels and
@@ -1238,6 +1245,12 @@ top       TopMetal1     vertical      Straps outside the engines, in the strip, 
 top       TopMetal2     horizontal    Straps over the whole die, joined to the engines'
                                       TopMetal1 by TopVia2 and fed at the west and east edges
 ========  ============  ============  ==========================================================
+
+The engine's floorplan check (``scripts/check_floorplan.py``, a CI step)
+fails a placed engine whose grid has no Metal5 strap of a supply net across
+the logic core, whose straps of a net leave a gap of more than 64 um between
+them or to the core's edge, or whose straps stop short of the SRAM block or
+the core's east edge or have no via to TopMetal1.
 
 The block is fed where its TopMetal2 straps meet the chip grid at the west and
 east edges, and the drop analysis is given these feed points. The static drop

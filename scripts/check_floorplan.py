@@ -28,6 +28,12 @@ SCAN_INPUT_PIN = "SCD"
 STRIP_MARGIN_UM = 10.0
 TOP_SIGNAL_LAYER = "Metal5"
 TOP_SUPPLY_LAYER = "TopMetal1"
+# The engine's grid runs on Metal5 and TopMetal1 (statement of work, layers):
+# Metal5 straps of each supply net cross the logic core from the SRAM block to
+# the core's east edge, at most this far apart and from the core's edges
+# (specification, section 7.5), each joined to TopMetal1 by vias.
+GRID_STRAP_GAP_MAX_UM = 64.0
+GRID_STRAP_END_TOLERANCE_UM = 5.0
 CORE_SIDE = "east"
 SOUTH_PORTS = re.compile(r"pix_")
 NOT_COUNTED = ("SPACER", "WELLTAP", "ANTENNACELL", "ENDCAP")
@@ -707,6 +713,57 @@ def main():
                   % (TOP_SIGNAL_LAYER, name, len(straps), len(pads), 100.0 * closed / (box[across[1]] - box[across[0]])))
             if unsized:
                 print("      vias of unknown size not counted: %s" % " ".join(sorted(unsized)))
+
+    # Grid straps on Metal5 outside the SRAMs
+    if design["special_read"] and TOP_SIGNAL_LAYER in layer_directions:
+        horizontal = layer_directions[TOP_SIGNAL_LAYER] == "HORIZONTAL"
+        run, across = ((0, 2), (1, 3)) if horizontal else ((1, 3), (0, 2))
+        sram_end = max(box[run[1]] for box in macro_boxes.values())
+        core_end = core[run[1]]
+        tolerance = GRID_STRAP_END_TOLERANCE_UM * dbu
+        supply_nets = sorted({entry[0] for entry in design["special"]})
+        if not supply_nets:
+            fail("no supply nets in the special nets to check the grid on %s" % TOP_SIGNAL_LAYER)
+        for net in supply_nets:
+            straps = [data for name, layer, kind, data in design["special"]
+                      if name == net and layer == TOP_SIGNAL_LAYER and kind in ("wire", "rect")
+                      and not any(overlaps(data, box) for box in macro_boxes.values())
+                      and data[run[1]] - data[run[0]] > data[across[1]] - data[across[0]]
+                      and data[run[1]] - data[run[0]] >= (core_end - sram_end) / 2]
+            if not straps:
+                fail("grid: %s has no %s strap across the logic core; the engine's grid is on %s and %s"
+                     % (net, TOP_SIGNAL_LAYER, TOP_SIGNAL_LAYER, TOP_SUPPLY_LAYER))
+                continue
+            short = [data for data in straps
+                     if data[run[0]] > sram_end + tolerance or data[run[1]] < core_end - tolerance]
+            if short:
+                data = short[0]
+                fail("grid: %d %s straps of %s do not reach from the SRAM block to the core edge, such as (%.2f, %.2f) to (%.2f, %.2f)"
+                     % (len(short), TOP_SIGNAL_LAYER, net, *(value / dbu for value in data)))
+            tops = []
+            for name, layer, kind, data in design["special"]:
+                if name != net or kind != "via" or data[0] not in design["vias"]:
+                    continue
+                shapes = design["vias"][data[0]]
+                if TOP_SUPPLY_LAYER not in shapes or TOP_SIGNAL_LAYER not in shapes:
+                    continue
+                x, y = data[1]
+                tops.extend((x + shape[0], y + shape[1], x + shape[2], y + shape[3]) for shape in shapes[TOP_SIGNAL_LAYER])
+            loose = [data for data in straps if not any(overlaps(pad, data) for pad in tops)]
+            if loose:
+                data = loose[0]
+                fail("grid: %d %s straps of %s have no via to %s, such as (%.2f, %.2f) to (%.2f, %.2f)"
+                     % (len(loose), TOP_SIGNAL_LAYER, net, TOP_SUPPLY_LAYER, *(value / dbu for value in data)))
+            centres = sorted((data[across[0]] + data[across[1]]) / 2 for data in straps)
+            edges = [core[across[0]]] + centres + [core[across[1]]]
+            gap = max(high - low for low, high in zip(edges, edges[1:])) / dbu
+            print("grid on %s: %s has %d straps from %.2f to %.2f um, %d vias to %s, largest gap %.2f um"
+                  % (TOP_SIGNAL_LAYER, net, len(straps), min(data[run[0]] for data in straps) / dbu,
+                     max(data[run[1]] for data in straps) / dbu,
+                     sum(1 for pad in tops if any(overlaps(pad, data) for data in straps)), TOP_SUPPLY_LAYER, gap))
+            if gap > GRID_STRAP_GAP_MAX_UM:
+                fail("grid: %s straps of %s leave a gap of %.2f um, more than %.1f"
+                     % (TOP_SIGNAL_LAYER, net, gap, GRID_STRAP_GAP_MAX_UM))
 
     # Pin sides and layers
     strip_west = core[0] + round((max(masters[item["master"]]["size"][0] for item in macros.values()) + STRIP_MARGIN_UM) * dbu)

@@ -144,6 +144,27 @@ awk '
 expect_rejected strap "$(sram_name 3): 1 Metal5 supply shapes over it"
 
 # ----------------------------------------------------------------------------
+# Engine grid without its Metal5 straps
+# ----------------------------------------------------------------------------
+sed -E '/^ *NEW Metal5 1800 \+ SHAPE STRIPE /d' "$placed" > "$work/no_metal5_grid.def"
+expect_rejected no_metal5_grid "grid: VDD has no Metal5 strap across the logic core"
+
+# ----------------------------------------------------------------------------
+# One Metal5 strap of VDD left out, and one cut short
+# ----------------------------------------------------------------------------
+awk '
+  /^ *NEW Metal5 1800 \+ SHAPE STRIPE / && ++straps == 2 { next }
+  { print }
+' "$placed" > "$work/metal5_gap.def"
+expect_rejected metal5_gap "grid: Metal5 straps of VDD leave a gap of 120.96 um, more than 64.0"
+
+awk '
+  /^ *NEW Metal5 1800 \+ SHAPE STRIPE / && ++straps == 3 { $12 = 700000; $0 = "      " $0 }
+  { print }
+' "$placed" > "$work/metal5_short.def"
+expect_rejected metal5_short "grid: 1 Metal5 straps of VDD do not reach from the SRAM block to the core edge"
+
+# ----------------------------------------------------------------------------
 # No special nets
 # ----------------------------------------------------------------------------
 awk '

@@ -43,6 +43,7 @@ export FASTROUTE_TCL         = $(ENGINE_FLOW)/fastroute.tcl
 export FOOTPRINT_TCL         = $(ENGINE_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL   = $(ENGINE_FLOW)/floorplan.tcl
 export PDN_TCL               = $(ENGINE_FLOW)/pdn.tcl
+export POST_PDN_TCL          = $(ENGINE_FLOW)/pdn_metal5.tcl
 export TAPCELL_TCL           = $(ENGINE_FLOW)/rows.tcl
 
 # Scan flops go in before the power grid, since swapping cells on a built

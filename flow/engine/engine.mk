@@ -54,7 +54,7 @@ $(ENGINE_BUILD)/synth.sum: engine-force
 	$(call content_stamp,$(ENGINE_SOURCES) $(ENGINE_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(ENGINE_LIBS) $(ENGINE_BARRED) sg13g2_slgcp_1 8 $(ENGINE_SYNTH_EFFORT))
 
 $(ENGINE_BUILD)/floorplan.sum: $(ENGINE_NETLIST) engine-force
-	$(call content_stamp,$(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_CONFIG) $(addprefix $(ENGINE_FLOW)/,tracks.tcl fastroute.tcl pins.tcl floorplan.tcl pdn.tcl rows.tcl) $(ENGINE_ROOT)/flow/common/scan_swap.tcl $(TOOLS_DIR)/tools.mk,$(FLOW_HOME))
+	$(call content_stamp,$(ENGINE_NETLIST) $(ENGINE_SDC) $(ENGINE_CONFIG) $(addprefix $(ENGINE_FLOW)/,tracks.tcl fastroute.tcl pins.tcl floorplan.tcl pdn.tcl pdn_metal5.tcl rows.tcl) $(ENGINE_ROOT)/flow/common/scan_swap.tcl $(TOOLS_DIR)/tools.mk,$(FLOW_HOME))
 
 $(ENGINE_BUILD)/place.sum: $(ENGINE_BUILD)/floorplan.def engine-force
 	$(call content_stamp,$(ENGINE_BUILD)/floorplan.def $(ENGINE_CONFIG) $(addprefix $(ENGINE_FLOW)/,global_place.tcl capture.tcl spares.tcl scan_enable_tree.tcl) $(ENGINE_ROOT)/flow/common/scan_stitch.tcl,)

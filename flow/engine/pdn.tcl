@@ -19,8 +19,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ----------------------------------------------------------------------------
 # Metal1 rails under every row, joined by via stacks to upright TopMetal1
-# straps, which are the supply pins of the partition. No strap uses Metal2 to
-# Metal5 outside the SRAMs, so those layers stay free for signals.
+# straps, which are the supply pins of the partition. Horizontal Metal5
+# straps across the logic core join the TopMetal1 straps after the grid is
+# built (pdn_metal5.tcl). No strap uses Metal2 to Metal4, so those layers stay
+# free for signals.
 define_pdn_grid -name engine -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid engine -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid engine -layer TopMetal1 -width 3.2 -pitch 40.0 -offset 10.0
