@@ -50,16 +50,16 @@ bse_top_eco,bench_idle_end_ns,950227
 bse_top_eco,bench_idle_start_ns,924627
 bse_top_eco,bench_load_end_ns,878618
 bse_top_eco,bench_load_start_ns,219994
-bse_top_eco,cell_area_um2,972678
+bse_top_eco,cell_area_um2,961207
 bse_top_eco,core_area_um2,6.93812e+06
 bse_top_eco,die_area_um2,6.98414e+06
 bse_top_eco,excepted_endpoints,972
 bse_top_eco,exceptions,20
-bse_top_eco,hold_slack_ns,0.047333
+bse_top_eco,hold_slack_ns,0.102269
 bse_top_eco,max_delays_ns,46.4
 bse_top_eco,period_ns,6.4
-bse_top_eco,power_mw,321.047
-bse_top_eco,setup_slack_ns,0.019246
-bse_top_eco,synth_cells,44423
+bse_top_eco,power_mw,321.237
+bse_top_eco,setup_slack_ns,0.019839
+bse_top_eco,synth_cells,44278
 bse_top_eco,timed_endpoints,33501
-bse_top_eco,wire_length_um,3.69617e+06
+bse_top_eco,wire_length_um,3.67794e+06
