@@ -66,13 +66,13 @@ feed points, so the chip grid's own drop up to the west and east edges is not
 part of it. The following table gives sign-off's static drop with ideal
 supplies at the feed points (528 points at each engine's TopMetal1 straps,
 62 at the ends of the top's TopMetal2 straps), after the ECO, for release
-1.3 (E9 and T16).
+1.4 (E10 and T17).
 
 =========  ==================  ==================  ===========
 Rail       Engine              Top                 Limit
 =========  ==================  ==================  ===========
-``VDD``    0.053%              0.702%              1.5% each
-``VSS``    0.068%              0.479%              1.5% each
+``VDD``    0.053%              0.703%              1.5% each
+``VSS``    0.071%              0.487%              1.5% each
 =========  ==================  ==================  ===========
 
 4 Clocks and resets

@@ -1049,6 +1049,7 @@ Run    Engine                                      Placed        Routed
 E5     Release 1.1 netlist                         60.7%         66.6%
 E7     Release 1.2, suppression table of 3.6       66.9%         72.6%
 E9     Release 1.3, the recovery below             61.92%        65.11%
+E10    Release 1.4, Metal5 straps in the grid      61.92%        65.09%
 =====  ==========================================  ============  ============
 
 E7's 429,193 um2 of placed cells were 337,843 um2 from synthesis, 52,313 um2

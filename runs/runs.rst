@@ -47,6 +47,8 @@ E8   engine  5cd0fb5  sign-off     +0.497                    0         +0.057   
 T15  top     5cd0fb5  flat timing  +0.083                    0         +0.095     3 tracks     0    --           --
 E9   engine  8b7a52b  sign-off     +0.495                    0         +0.057     608 tracks   0    417,644 um2  65.1%
 T16  top     8b7a52b  sign-off     +0.210                    0         +0.095     11 tracks    0    953,990 um2  --
+E10  engine  744839c  sign-off     +0.609                    0         +0.067     552 tracks   0    417,464 um2  65.1%
+T17  top     744839c  sign-off     +0.350                    0         +0.106     0 tracks     0    942,926 um2  --
 ===  ======  =======  ===========  ========================  ========  =========  ===========  ===  ===========  =====
 
 Utilization is the engine's standard-cell area over the core outside the
@@ -107,3 +109,9 @@ and its overflow, like E9's, is the global router's total over the engine,
 which detailed routing clears. T15's whole sign-off was stopped when its
 ECO missed setup, so its slack and hold are those of ``make flat-timing``
 before the ECO, and its cell area was not recorded.
+
+E10 and T17 are release 1.4's runs, built by ``make signoff`` from a clean
+clone of 744839c (``runs/release_1_4.rst``). E10 is E9's flow with the
+engine grid's Metal5 straps, and its overflow, like E9's, is the global
+router's total over the engine, which detailed routing clears. T17 is the
+top's flow on E10's views; its global route ends without overflow.
