@@ -10,55 +10,56 @@ sorts the candidates, refines and fits.
 
 ![Routed top level after the ECO: four engines over the pixel strip, banks along the north edge](doc/img/top_eco.png)
 
-**Status: release 1.3.** The engine keeps release 1.2's function and now
-meets the requirements' 62% utilization: placed at 61.92% of its free core
-(E7: 66.9%), routed at 65.11% (E7: 72.6%). Port B of each SRAM takes its
-inputs through latches that open half a period after the macro's edge, so
-their hold needs no buffers (0 on SRAM inputs and 56 in all, against 1,904
-and 2,375 on E7). Synthesis clock-gates the engine's enable registers, the
-SRAMs' constant pins share ties, and the repairs keep margins from
-measurement (`runs/release_1_3.rst`). The engine's flow ran on its unchanged
-floorplan (E9), the top took its views on its unchanged floorplan (T16), and
-the kit update's ECO ran on both. `make signoff` from a clean clone of
-commit 8b7a52b rebuilt all of it and passed every step in 9,364 s, with
-`SIGNOFF PASS` for `bse_engine`, `bse_top`, `bse_engine_eco` and
-`bse_top_eco`, drc included (`runs/release_1_3.rst`, section 9). The top's
-global route still leaves overflow in the pixel strip, which stands in
-`signoff/pending`, and the locked engine testbench's SRAM collision check
-reads the new latches at the edge where they change (see the weaknesses
-below).
+**Status: release 1.4.** Each engine now carries its grid on Metal5 and
+TopMetal1, as the requirements ask: horizontal Metal5 straps cross its logic
+core and join the TopMetal1 straps that are its supply pins (specification
+7.5), and the floorplan check fails an engine grid without them. The RTL,
+the floorplans, the pins and the later stages' settings are release 1.3's.
+The engine was laid out again (E10), the top on E10's views (T17), and the
+kit update's ECO ran on both. `make signoff` from a clean clone of commit
+744839c rebuilt all of it and passed 25 of its 26 steps in 9,926 s, with
+`SIGNOFF PASS` for `bse_engine`, `bse_top` and `bse_engine_eco`, drc
+included; `bse_top_eco` failed only its frozen check, because the table's
+generator had left out a clock gate that the ECO moved by 0.48 um. With the
+generator fixed (7f1a950) the same clone's frozen tables match again and
+`signoff run --release` gives `SIGNOFF PASS` on both post-ECO
+configurations (`runs/release_1_4.rst`). T17's global route ends without overflow,
+so no item is pending; the locked engine testbench's SRAM collision check
+still reads the port B latches at the edge where they change (see the
+weaknesses below).
 
 ## Targets and results
 
-Each figure names its run. Before the ECO the layouts are E9 (engine) and
-T16 (top); after it they are the ECO's results on the updated kit, all
-built by `make signoff` from commit 8b7a52b. Sign-off's excerpts are in
-`runs/signoff/`, and `runs/release_1_3.rst` sets the figures beside those of
-release 1.2.
+Each figure names its run. Before the ECO the layouts are E10 (engine) and
+T17 (top); after it they are the ECO's results on the updated kit, all
+built by `make signoff` from commit 744839c. Sign-off's excerpts are in
+`runs/signoff/`, and `runs/release_1_4.rst` sets the figures beside those of
+release 1.3.
 
 | Target | Required | Before the ECO | After the ECO | State |
 |---|---|---|---|---|
 | Frame period | at most 34,304 cycles | 34,304 cycles (`+test=workload`, both levels) | same RTL | met in simulation |
 | Records per low-dose disk | at most 1.2, every interior disk kept, no band at the cap | 1.08 and 1.04 (`tests/dr6_study.sh`, `runs/dr6_study.txt`); the engine's function is release 1.2's | same RTL | met in the model; the benches check 1 to 3 a disk and at most 1.2 |
-| Core clock, engine | 6.4 ns at the slow corner | setup +0.495 ns, hold +0.057 ns (sign-off, E9) | setup +0.396 ns, hold +0.057 ns (sign-off) | met |
-| Core clock, top | 6.4 ns at the slow corner | setup +0.210 ns, hold +0.095 ns (sign-off, T16) | setup +0.019 ns, hold +0.047 ns (sign-off) | met |
-| Flat timing | no negative slack and no slew, load or fanout miss, all modes and corners | setup +0.210 ns, hold +0.061 ns, no miss (`make flat-timing`, E9 with T16) | setup +0.019 ns, hold +0.053 ns, no miss (`make eco-flat-timing`) | met |
+| Core clock, engine | 6.4 ns at the slow corner | setup +0.609 ns, hold +0.067 ns (sign-off, E10) | setup +0.511 ns, hold +0.067 ns (sign-off) | met |
+| Core clock, top | 6.4 ns at the slow corner | setup +0.350 ns, hold +0.106 ns (sign-off, T17) | setup +0.020 ns, hold +0.102 ns (sign-off) | met |
+| Flat timing | no negative slack and no slew, load or fanout miss, all modes and corners | setup +0.350 ns, hold +0.098 ns, no miss (`make flat-timing`, E10 with T17) | setup +0.019 ns, hold +0.086 ns, no miss (`make eco-flat-timing`) | met |
 | Outline | about 2:1, at most 7 mm2 | 3,702.72 x 1,886.22 um, 6.984 mm2 | unchanged (frozen) | met |
-| Engine utilization | at most 62.0% placed (floorplan check) | 61.92% placed, 397,192 um2 (E9); routed 65.11%, 417,644 um2 | unchanged placement but for widened cells | met |
-| Hold buffers, engine | at most 100 on SRAM inputs and 600 in all | 0 on SRAM inputs, 56 in all (`scripts/hold_buffers.py`, E9; E7: 1,904 and 2,375) | the ECO widens barred cells and adds no hold buffer on SRAM inputs | met |
-| Static IR drop, engine | at most 1.5% per rail | VDD 0.055%, VSS 0.066% (E9) | VDD 0.053%, VSS 0.068% | met |
-| Static IR drop, top | at most 1.5% per rail | VDD 0.673%, VSS 0.474% (T16) | VDD 0.702%, VSS 0.479% | met |
-| Idle power | at most 15% of full load | 9.746 mW of 201.0 mW, 4.85% (`make idle-power`, T16) | 9.772 mW of 203.7 mW, 4.80% (`make eco-idle-power`) | met |
+| Engine utilization | at most 62.0% placed (floorplan check) | 61.92% placed, 397,181 um2 (E10); routed 65.09%, 417,464 um2 | unchanged placement but for widened cells | met |
+| Engine grid layers | Metal5 and TopMetal1 | Metal1 rails, Metal5 straps across the logic core (24 `VDD`, 23 `VSS`, 60.48 um apart) and TopMetal1 straps (floorplan check, E10) | unchanged (frozen) | met |
+| Hold buffers, engine | at most 100 on SRAM inputs and 600 in all | 0 on SRAM inputs, 46 in all (`scripts/hold_buffers.py`, E10) | the ECO widens barred cells and adds no hold buffer on SRAM inputs | met |
+| Static IR drop, engine | at most 1.5% per rail | VDD 0.052%, VSS 0.069% (E10) | VDD 0.053%, VSS 0.071% | met |
+| Static IR drop, top | at most 1.5% per rail | VDD 0.675%, VSS 0.474% (T17) | VDD 0.703%, VSS 0.487% | met |
+| Idle power | at most 15% of full load | 9.877 mW of 201.3 mW, 4.91% (`make idle-power`, T17) | 9.922 mW of 203.9 mW, 4.87% (`make eco-idle-power`) | met |
 | Barred cells (kit update) | 0 at both levels | present before the ECO | 0 and 0 (`scripts/banned_cells.py`) | met |
 | Equivalence | routed netlists equal to the RTL | both proved (`make equiv-engine`, `equiv-top`) | both proved by sign-off's `equiv` | met |
 | Coverage | 90% of lines and branches | engine 100% and 100%, top 99.3% and 98.7% (sign-off's `coverage`) | same benches | met |
 | Mutants | 85% of 30, 70% of 20 at each level | engine 28 of 30, 19 of 20; top 27 of 30, 16 of 20 | same benches | met |
-| Global-route overflow, top | none before detailed routing | 11 tracks in the pixel strip under engine 1 (T16; T15 3, T14 11); detailed routing ends with no violation | unchanged | missed, listed in `signoff/pending` |
-| Whole sign-off, engine | SIGNOFF PASS | PASS, 29 checks (E9, `runs/signoff/bse_engine_E9.txt`) | PASS, 30 checks, and `--release` PASS, 31 (`bse_engine_eco_E9.txt`, `bse_engine_eco_release_E9.txt`) | met |
-| Whole sign-off, top | SIGNOFF PASS | PASS, 30 checks (T16, `runs/signoff/bse_top_T16.txt`) | PASS, 31 checks, and `--release` PASS, 32 (`bse_top_eco_T16.txt`, `bse_top_eco_release_T16.txt`) | met |
-| CI time | none set | 1,887 s for `make ci` from a clean clone of commit 642a3f5 with an empty HOME, all 55 steps passing, beside a sign-off run of the top (2,366 s at 65606e6 beside `make signoff`) | | reported |
+| Global-route overflow, top | none before detailed routing | 0 tracks (T17; T16 11, T15 3, T14 11) | unchanged | met on T17; the cause stands (open items) |
+| Whole sign-off, engine | SIGNOFF PASS | PASS, 29 checks (E10, `runs/signoff/bse_engine_E10.txt`) | PASS, 30 checks, and `--release` PASS, 31 (`bse_engine_eco_E10.txt`, `bse_engine_eco_release_E10.txt`) | met |
+| Whole sign-off, top | SIGNOFF PASS | PASS, 30 checks (T17, `runs/signoff/bse_top_T17.txt`) | FAIL in `make signoff` on the frozen check alone, 30 of 31 checks (`bse_top_eco_T17_frozen_fail.txt`); with the fixed table `--release` PASS, 32 checks (`bse_top_eco_release_T17.txt`) | met by the release run |
+| CI time | none set | 2,126 s for `make ci` from a clean clone of commit 744839c with an empty HOME, all 55 steps passing, beside `make signoff` | | reported |
 
-![Routed top level before the ECO (T16)](doc/img/top_route.png)
+![Routed top level before the ECO (T17)](doc/img/top_route.png)
 
 ## Layout
 
@@ -116,23 +117,23 @@ eco-frozen`), and the project's own checks before and after the ECO. After
 the layouts it runs three lanes side by side (`scripts/signoff.sh`): the
 top's two whole runs one after the other, since each holds up to about
 28 GB in its drc, the engine's runs beside them, and the ECO with the own
-checks. On this machine (15 cores, 47 GB) a clean clone of commit 8b7a52b
-took 9,364 s: the layouts about 10 minutes and each whole run of the top
-about an hour (72d3f5c took 9,651 s). A run of release 1.1's commit b139ceb on another machine of
-the same kind took 15,746 s, with each whole run of the top about 6,600 s,
-so start `make signoff` early in a working session.
+checks. On this machine (15 cores, 47 GB) a clean clone of commit 744839c
+took 9,926 s: the layouts about 5 minutes and each whole run of the top
+about an hour (8b7a52b took 9,364 s). A run of release 1.1's commit b139ceb
+on another machine of the same kind took 15,746 s, with each whole run of
+the top about 6,600 s, so start `make signoff` early in a working session.
 
 ## Open items
 
-`signoff/pending` lists every open item with its figure. The top's global
-routing leaves 3 tracks of overflow in the pixel strip under engine 1 (T15;
-11 on T14, 0 on T13 on the same floorplan). Band 1's FIFO fills the strip
-with wires that run its whole length, and the timing-driven placer draws
-its read registers east toward the engine's pixel pins, so the figure
-follows the placement draw (`runs/top_overflow.rst`). Three region changes
-of the strip did not reach 0. Detailed routing ends with no violation and
-sign-off passes, but the target of no overflow before detailed routing is
-missed.
+`signoff/pending` lists every open item with its figure; it holds none for
+release 1.4. The top's global routing ends without overflow on T17, but its
+cause stands: band 1's FIFO fills the pixel strip under engine 1 with wires
+that run its whole length, and the timing-driven placer draws its read
+registers east toward the engine's pixel pins, so the figure has followed
+the placement draw (T13 0, T14 11, T15 3, T16 11, T17 0;
+`runs/top_overflow.rst`). A later change of the engine's views or the top's
+placement may bring it back; the route stage then stops unless
+`signoff/pending` lists it.
 
 Weaknesses that are known and not fixed:
 
@@ -150,6 +151,15 @@ Weaknesses that are known and not fixed:
   boxes' pins counts as a difference. The locked benches and the proofs of
   each netlist against its own RTL carry the claim of unchanged function
   (RV-5).
+- The engine's Metal5 straps stop at the SRAM block: over the SRAMs and
+  their channels Metal5 carries the signals that cross the SRAMs, and the
+  SRAMs' Metal4 supply pins are joined from TopMetal1 by via stacks, as in
+  release 1.3. The straps barely change the engine's drop (VDD 0.052% and
+  VSS 0.069% on E10, 0.055% and 0.066% on E9), which was already far below
+  its limit.
+- The top's setup slack after the ECO is thin (+0.020 ns in sign-off,
+  +0.019 ns in flat timing), on the fit's accumulator path, as in release
+  1.3.
 - The suppression follows a chain of rising S, so a streak of maxima each
   within 9 pixels of the last gives one record (design review RS-2); no
   bench run holds such a streak. A row of maxima closer than the radius
@@ -162,7 +172,8 @@ Weaknesses that are known and not fixed:
   (specification 3.6, "Fit").
 - Sign-off's mutant check passes with survivors. Release 1.3's RTL moved
   the draw: engine 5, 12 and 98, and top 11, 23, 30, 91, 101, 108 and 109
-  survive (`make signoff` at 8b7a52b). Engine 12 is new with the port B
+  survive (`make signoff` at 8b7a52b, and the same at 744839c, whose RTL
+  is the same). Engine 12 is new with the port B
   latches: `b_read_held` stuck at 1 makes port B read in every cycle in
   which it is enabled, and no port of the engine shows such reads, so the
   locked benches can't see it. Top 11 (`!trailer_done` stuck at 1 in
@@ -197,6 +208,22 @@ release is made in this order:
 5. Declare the release below by the commit of step 1.
 
 
+- **Release 1.4** is the design and flow of commit 7f1a950: engine E10 and
+  top T17 after the kit update's ECO, with release 1.3's RTL and floorplans
+  and the engine's grid on Metal5 and TopMetal1. `make signoff` from a clean
+  clone of 744839c passed 25 of 26 steps in 9,926 s; `bse_top_eco` failed
+  its frozen check, since the table left out a moved clock gate. 7f1a950
+  changes only the table's generator and the two tables, not a layout: in
+  the same clone the frozen-table step then passed, and `signoff run
+  --release` gives SIGNOFF PASS on `bse_engine_eco` (31 checks,
+  `runs/signoff/bse_engine_eco_release_E10.txt`, run before the fix; its
+  table changed only in wording, and its frozen check passes again after
+  it) and on `bse_top_eco` (32 checks, `bse_top_eco_release_T17.txt`). The grid change and its
+  figures against release 1.3 are in `runs/release_1_4.rst`. No ECO script
+  or metal patch of release 1.3 was left unused by the new layouts; release
+  1.3's layouts, without the Metal5 straps, rebuild from commit 8b7a52b. The
+  commits after 7f1a950 up to the landing change only documents, records
+  and pictures.
 - **Release 1.3** is the design and flow of commit 8b7a52b: engine E9 and top
   T16 after the kit update's ECO, with release 1.2's function, the engine at
   61.92% placed and no hold buffer on its SRAM inputs. `make signoff` from a
