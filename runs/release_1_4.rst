@@ -194,7 +194,8 @@ ECO: scan shift of both routed levels, equivalence of both routed netlists,
 the key copies, flat timing, idle power, views, banned cells and the check
 that the committed frozen tables are the ones the layouts give. CI from a
 clean clone of 744839c with an empty HOME passed all 55 steps in 2,126 s,
-beside ``make signoff``.
+beside ``make signoff``, and from a clean clone of 5978183 (the declared
+release with its records) in 2,618 s.
 
 The partition's timing views are written one corner a session
 (``flow/views.tcl``, ``flow/views.mk``), so the fast view carries the fast

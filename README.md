@@ -57,7 +57,7 @@ release 1.3.
 | Global-route overflow, top | none before detailed routing | 0 tracks (T17; T16 11, T15 3, T14 11) | unchanged | met on T17; the cause stands (open items) |
 | Whole sign-off, engine | SIGNOFF PASS | PASS, 29 checks (E10, `runs/signoff/bse_engine_E10.txt`) | PASS, 30 checks, and `--release` PASS, 31 (`bse_engine_eco_E10.txt`, `bse_engine_eco_release_E10.txt`) | met |
 | Whole sign-off, top | SIGNOFF PASS | PASS, 30 checks (T17, `runs/signoff/bse_top_T17.txt`) | FAIL in `make signoff` on the frozen check alone, 30 of 31 checks (`bse_top_eco_T17_frozen_fail.txt`); with the fixed table `--release` PASS, 32 checks (`bse_top_eco_release_T17.txt`) | met by the release run |
-| CI time | none set | 2,126 s for `make ci` from a clean clone of commit 744839c with an empty HOME, all 55 steps passing, beside `make signoff` | | reported |
+| CI time | none set | 2,618 s for `make ci` from a clean clone of commit 5978183 with an empty HOME, all 55 steps passing (2,126 s at 744839c beside `make signoff`) | | reported |
 
 ![Routed top level before the ECO (T17)](doc/img/top_route.png)
 
